@@ -1,0 +1,327 @@
+Yucca-BF interface specification
+================================
+
+Yucca-BF is the receive beamformer of one 256-channel quadrant of a sub-array
+matrix probe. It accepts coarse-delayed RF beats, forms two azimuth partial
+beams for every probe row (row pass), stores them in a transpose buffer, and
+forms ``LINES`` volume lines for every transmit by summing across rows
+(column pass). This document defines everything that is seen at the ports and
+registers, to the bit, so that a testbench and a reference model can be
+written from it alone. The separable delay and the trimmed rectangular
+apodization follow "Apodization Scheme for Hardware-Efficient Beamformer",
+Sections II.A and II.C.
+
+The top-level parameter ``LINES`` (4, 6, 8, 10 or 12) is the number of lines
+per transmit. Line ``L`` is azimuth beam ``a = L mod 2`` of elevation lane
+``e = L / 2``, and there are ``LANES = LINES / 2`` lanes.
+
+Ports
+-----
+
+=================== ===== ========= ===================================================
+Port                Dir   Clock     Function
+=================== ===== ========= ===================================================
+``clk_core``        in              core clock, 941 ps
+``rst_core_n``      in    async     core reset, active low
+``clk_ctrl``        in              control clock, 10 ns, asynchronous to the core
+``rst_ctrl_n``      in    async     control reset, active low
+``in_data[191:0]``  in    core      beat: channel ``c`` in bits ``12c+11:12c``, two's complement
+``in_valid``        in    core      beat valid
+``in_start``        in    core      first beat of a transmit
+``in_ready``        out   core      beat accepted when ``in_valid`` and ``in_ready`` are 1
+``out_data[63:0]``  out   core      four 16-bit line samples, line ``4k+j`` in bits ``16j+15:16j``
+``out_valid``       out   core      line beat valid
+``out_last``        out   core      last line beat of a transmit
+``out_ready``       in    core      line beat taken when ``out_valid`` and ``out_ready`` are 1
+``ctrl_req``        in    ctrl      register request
+``ctrl_we``         in    ctrl      1 for a write
+``ctrl_addr[11:0]`` in    ctrl      register word address
+``ctrl_wdata[31:0]`` in   ctrl      write data
+``ctrl_ack``        out   ctrl      request answered
+``ctrl_err``        out   ctrl      request refused, valid while ``ctrl_ack`` is 1
+``ctrl_rdata[31:0]`` out  ctrl      read data, valid while ``ctrl_ack`` is 1
+``scan_en``         in    both      scan shift enable, 0 in functional mode
+``scan_in[15:0]``   in    both      scan chain inputs
+``scan_out[15:0]``  out   both      scan chain outputs
+=================== ===== ========= ===================================================
+
+In functional mode ``scan_en`` is 0 and ``scan_in`` is ignored. Chains 0 to 14
+hold core flip-flops and chain 15 holds control flip-flops.
+
+Resets
+------
+
+Each reset may be asserted and released at any time, independently of the
+other and of its clock. Each is synchronized inside the block by two
+flip-flops, so it takes effect two to three clock edges after it is asserted
+and ends two to three edges after it is released. Every flip-flop has a
+synchronous reset or none, so the clock must run during reset.
+
+A core reset returns every core register of the register map to its reset
+value, empties the beat pipeline, the transpose buffer, the column pass and
+the line FIFO, and closes every open transmit. Data in flight is lost and no
+``out_last`` is sent for it. ``in_ready`` and ``out_valid`` are 0 while the
+core is in reset and until ``RUN`` is written to 1 again. The profile and zone
+tables are not reset. A register access that reaches the core while it is in
+reset waits; see the register port.
+
+A control reset returns the register port to idle. ``ctrl_ack`` and
+``ctrl_err`` are 0 while the control side is in reset, and no request is taken.
+The core keeps running, and its registers keep their values. An access that was
+in progress when the control reset arrived may or may not have taken effect.
+
+After either reset ends, a request is executed only if its rising edge on
+``ctrl_req`` is seen after the reset. A request that is already high when a
+reset ends is answered with ``ctrl_err`` and has no effect (its write may have
+landed before the reset).
+
+Beat bus
+--------
+
+A beat is accepted in a cycle of ``clk_core`` where ``in_valid`` and
+``in_ready`` are both 1. ``in_ready`` is 0 in the cycle after every accepted
+beat, so at most one beat is accepted every two cycles. ``in_ready`` is also 0
+while the core is in reset, while ``RUN`` is 0, while the transpose ring has no
+free block for the beat, and while a beat with ``in_start`` waits for the
+next transmit's set-up. The set-up is computed again after a core reset, after
+every steering write and after every table write, and takes at most 64 core
+cycles, so an ``in_start`` beat that comes 64 cycles or more after the last of
+these never waits for it. ``in_ready`` may fall while ``in_valid`` is 1, and
+the source must hold the beat until it is accepted.
+
+Framing
+~~~~~~~
+
+A transmit is a sequence of blocks of ``BURST_LEN`` sample times. Within a
+block the beats of row 0 come first, at sample times ``T`` to ``T+BURST_LEN-1``
+in order, then those of row 1 at the same times, up to row 15. The block then
+holds ``16 * BURST_LEN`` beats. The first beat of a transmit carries
+``in_start`` and is row 0 at time 0. A transmit is complete after
+``DEPTH / BURST_LEN`` blocks. The row and sample time of a beat are counted by
+the block, not sent.
+
+A beat with ``in_start`` while a transmit is still open ends that transmit
+early, sets ``FLAGS.EARLY_END``, and starts a new transmit. The early-ended
+transmit keeps only its complete blocks: its last sample time ``LAST`` is the
+end of its last complete block. A transmit without a complete block produces
+no line beats and sets ``FLAGS.EMPTY``. A beat without ``in_start`` accepted
+while no transmit is open is discarded and sets ``FLAGS.ORPHAN``.
+
+For a transmit that is complete, ``LAST = DEPTH - 1``.
+
+At most two transmits are held at once: one that is being received and one
+whose column pass has not finished. A beat with ``in_start`` waits
+(``in_ready`` 0) while two transmits are held.
+
+Line bus
+--------
+
+For each output time ``t = 0 .. LAST`` of a transmit, in order, the block sends
+``ceil(LINES / 4)`` line beats. Beat ``k`` carries line samples ``4k`` to
+``4k+3``, line ``4k+j`` in ``out_data[16j+15:16j]``. Bits of a line number
+``LINES`` or above are 0. ``out_last`` is 1 on the last beat of output time
+``LAST``. Transmits are sent in the order received. A beat is taken in a cycle
+where ``out_valid`` and ``out_ready`` are both 1. Once ``out_valid`` is 1 it
+stays 1 with ``out_data`` and ``out_last`` unchanged until the beat is taken,
+unless the core is reset. The line FIFO holds 8 beats; while it is full the
+column pass stops.
+
+Arithmetic
+----------
+
+All delays are two's complement numbers of 20 bits in units of 1/1024 sample
+(``Q10``); sums of delays are taken modulo ``2^20`` and read as signed.
+``floor`` of a ``Q10`` value is an arithmetic shift right by 10. Rounding to
+``S`` bits is ``(x + 2^(S-1)) >>> S`` (round half up), and ``sat16`` clamps to
+-32768 .. 32767.
+
+Zones
+~~~~~
+
+The zone of sample time ``t`` is ``z(t) = min(63, floor(t / ZONE_LEN))`` and
+its start is ``t0(z) = z * ZONE_LEN``. Row windows and row delays use the zone
+of the input sample time; column windows, column delays and the correction use
+the zone of the output time.
+
+Profile tables
+~~~~~~~~~~~~~~
+
+Each zone has 36 entry slots of 21 bits, of which 33 are used: slots 0 to 15
+are the channel profiles (``c = 0..15``), slots 16 to 31 the row profiles
+(``r = 0..15``), slot 32 the column correction, and slots 33 to 35 are unused.
+Slot ``j`` of zone ``z`` lies in profile SRAM ``s = (j / 3) mod 3``, word
+``4z + (j / 9)``, bits ``21i+20:21i`` with ``i = j mod 3``. Bit 63 of every
+word is unused.
+
+A profile entry holds ``START`` in bits 11:0 (unsigned, units of 1/8 sample)
+and ``SLOPE`` in bits 20:12 (signed, units of 1/1024 sample per sample time).
+The focusing delay of an entry at sample time ``t`` in zone ``z`` is::
+
+    F(t) = START * 128 + (t - t0(z)) * SLOPE        (Q10, modulo 2^20)
+
+The correction entry holds ``CORR`` in bits 11:0 (signed, units of 1/8 sample);
+bits 20:12 are ignored.
+
+Zone table
+~~~~~~~~~~
+
+Word ``z`` of the zone table (28 bits) holds the windows of zone ``z``:
+
+========= ================================================
+Bits      Field
+========= ================================================
+6:0       ``ROW_CENTRE``, signed, in channels
+13:7      ``ROW_WIDTH``, unsigned, in channels
+20:14     ``COL_CENTRE``, signed, in rows
+27:21     ``COL_WIDTH``, unsigned, in rows
+========= ================================================
+
+Window weights
+~~~~~~~~~~~~~~
+
+For a window of centre ``C`` and width field ``Wf``, with ``W = min(Wf, 32)``
+and ``lo = C - floor(W / 2)``, element ``k`` has position ``p = k - lo`` and
+weight::
+
+    w(k) = H(W, p)   if W >= 1 and 0 <= p < W
+    w(k) = 0         otherwise
+    H(W, p) = floor(255 * sin^2(pi * (p + 0.5) / W) + 0.5)
+
+The row window of zone ``z`` has ``C = ROW_CENTRE + ROW_WIN_OFF`` and the
+column window ``C = COL_CENTRE + COL_WIN_OFF`` (9-bit signed sums).
+``w_row(c)`` weighs channel ``c`` and ``w_col(r)`` weighs row ``r``. A weight of
+0 drops the element, which is how the rectangular window trims channels whose
+separable delay is far off.
+
+Row pass
+~~~~~~~~
+
+For channel ``c``, azimuth beam ``a`` and input sample time ``t``::
+
+    D(a, c, t) = Fchan_c(t) + AZ_OFF[a] + c * AZ_STEP[a]
+    I(c, t)    = floor(min(D(0, c, t), D(1, c, t)))          (signed compare)
+    f(a, c, t) = D(a, c, t) - I(c, t) * 1024                 (exact, >= 0)
+    q(a, c, t) = min(7, (f + 128) >> 8)                      (quarter samples)
+
+The acquisition buffer applies the coarse delay ``I(c, t)`` to channel ``c``;
+the block applies the fine delay ``q / 4`` sample, which lies between 0 and 7/4.
+Where the two beams of a channel differ by more than 7/4 sample the fine delay
+of the later beam is clamped, which is an error of ``f / 256 - 7/4`` quarter
+samples at most.
+
+With ``x0 = x(t)``, ``x1 = x(t-1)`` and ``x2 = x(t-2)`` the samples of that
+channel and row (12-bit signed)::
+
+    i(a, c) = 4*x0 + q*(x1 - x0)          if q < 4
+    i(a, c) = 4*x1 + (q-4)*(x2 - x1)      if q >= 4
+
+``x(t-1)`` and ``x(t-2)`` of the first beats of a burst come from the same row's
+previous burst of the same transmit. A sample before the first block of the
+transmit reads 0. The partial beam of row ``r`` at time ``t`` is::
+
+    P(a, r, t) = sat16(round10(sum over c of w_row(c) * i(a, c)))
+
+Column pass
+~~~~~~~~~~~
+
+For lane ``e``, row ``r`` and output time ``t``::
+
+    Dc(e, r, t) = Frow_r(t) + EL_OFF[e] + r * EL_STEP[e] + CORR * 128
+    d(e, r, t)  = min(63, max(0, floor(Dc)))
+
+The read of row ``r`` for output time ``t`` is ``P(a, r, t + d)`` if
+``t + d <= LAST`` and 0 otherwise. Line ``L`` (beam ``a``, lane ``e``) at output
+time ``t`` is::
+
+    line(L, t) = sat16(round12(sum over r of w_col(r) * read(a, r, t + d(e, r, t))))
+
+Steering
+~~~~~~~~
+
+The steering registers (``AZ_OFF``, ``AZ_STEP``, ``EL_OFF``, ``EL_STEP``,
+``ROW_WIN_OFF``, ``COL_WIN_OFF``) are written into a shadow set at any time. The
+shadow set is copied into a transmit's own set when its ``in_start`` beat is
+accepted, and that set is used for the whole transmit, both passes. A steering
+write that is acknowledged before the ``in_start`` beat is accepted applies to
+that transmit; one acknowledged later applies to the next.
+
+Register port
+-------------
+
+A request is a four-phase handshake on ``clk_ctrl``. The requester raises
+``ctrl_req`` with ``ctrl_we``, ``ctrl_addr`` and ``ctrl_wdata`` stable and holds
+them until ``ctrl_ack`` is 1. ``ctrl_ack`` then stays 1, with ``ctrl_err`` and
+``ctrl_rdata`` stable, until ``ctrl_req`` is 0, and falls in the next cycles.
+A new request may start once ``ctrl_ack`` is 0. ``ctrl_rdata`` is 0 for a write
+or a refused access.
+
+The ID, STATUS and unmapped registers answer in the control domain within 4
+``clk_ctrl`` cycles, also while the core is in reset. Every other register
+crosses to the core, which answers within 16 ``clk_ctrl`` cycles of the rising
+edge when the core runs. ``ctrl_err`` is 1 for:
+
+- an address outside the map, or a write to a read-only register;
+- a configuration or table access (read or write) while the core is busy or
+  ``RUN`` is 1;
+- a configuration write whose value is not allowed;
+- a request that was already high when a reset of either domain ended.
+
+A refused access has no effect. The core is busy from the acceptance of a
+beat until the last line beat of every held transmit has been taken, and
+while any beat is in its pipeline.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are word addresses on ``ctrl_addr``. Unlisted bits read 0 and are
+ignored on write.
+
+============ ============== ====== ====== ==========================================================
+Address      Name           Access Reset  Contents
+============ ============== ====== ====== ==========================================================
+0x000        ID             R      note 1 ``0x59420000 + LINES``
+0x001        STATUS         R      0      bit 0 core in reset, bit 1 core busy, bit 2 ``RUN``
+                                          (each as synchronized into the control domain)
+0x010        CTRL           RW     0      bit 0 ``RUN``
+0x011        BURST_LEN      RW     64     bits 6:0, config; even, 16 to 64
+0x012        DEPTH          RW     1024   bits 11:0, config; a multiple of ``BURST_LEN``, 16 or more
+0x013        ZONE_LEN       RW     64     bits 11:0, config; a multiple of ``BURST_LEN``
+0x014        FLAGS          R/W1C  0      bit 0 ``EARLY_END``, bit 1 ``ORPHAN``, bit 2 ``EMPTY``
+0x020, 0x021 AZ_OFF[0..1]   RW     0      bits 19:0, Q10 signed
+0x022, 0x023 AZ_STEP[0..1]  RW     0      bits 15:0, Q10 signed, per channel
+0x024        ROW_WIN_OFF    RW     0      bits 7:0, signed, channels
+0x025        COL_WIN_OFF    RW     0      bits 7:0, signed, rows
+0x030+e      EL_OFF[e]      RW     0      bits 19:0, Q10 signed, ``e < LANES``
+0x040+e      EL_STEP[e]     RW     0      bits 15:0, Q10 signed, per row, ``e < LANES``
+0x400+z      ZONE[z]        RW     none   bits 27:0, table, ``z`` 0 to 63
+0x800 +      PROFILE        RW     none   table; address ``0x800 + 512*s + 2*w + h``, SRAM ``s``
+                                          (0 to 2), word ``w``, half ``h`` (0 bits 31:0, 1 bits 63:32)
+============ ============== ====== ====== ==========================================================
+
+Note 1: ID is a constant.
+
+Configuration registers are ``BURST_LEN``, ``DEPTH`` and ``ZONE_LEN``. A write
+of ``BURST_LEN`` must leave ``DEPTH`` and ``ZONE_LEN`` multiples of the new
+value; a write of ``DEPTH`` or ``ZONE_LEN`` must be a nonzero multiple of
+``BURST_LEN``. The steering registers at ``0x030+e`` and ``0x040+e`` for
+``e >= LANES`` are unmapped. ``CTRL`` and ``FLAGS`` may be written at any time.
+Writing ``RUN`` to 0 stops beat acceptance at once; the core stays busy until
+what it holds drains.
+
+A write of one half of a profile word leaves the other half unchanged. Table
+contents are undefined after power-up and are not reset.
+
+Ordering
+--------
+
+- Transpose write and column read: the column pass reads a sample time only
+  after every row has written it, and the beat input never overwrites a ring
+  block that the column pass still needs, so no read meets a write of the
+  same word. Which of the two a bank serves first in a cycle is not visible.
+- Table or configuration access and a transmit: refused with ``ctrl_err``
+  unless the core is idle with ``RUN`` 0, so a table never changes under a
+  transmit.
+- Steering write and ``in_start``: as stated under Steering.
+- ``FLAGS`` write-1-to-clear in the same core cycle as a new flag event:
+  the flag stays set.
+- Register port against a reset: as stated under Resets.
