@@ -53,9 +53,13 @@ Resets
 
 Each reset may be asserted and released at any time, independently of the
 other and of its clock. Each is synchronized inside the block by two
-flip-flops, so it takes effect two to three clock edges after it is asserted
-and ends two to three edges after it is released. Every flip-flop has a
-synchronous reset or none, so the clock must run during reset.
+flip-flops, and the core reset is then retimed by one more register level. The
+core logic enters and leaves reset on the third rising edge of ``clk_core``
+after ``rst_core_n`` falls or rises, and the control logic on the second
+rising edge of ``clk_ctrl`` after ``rst_ctrl_n`` falls or rises (one edge
+later where the input changes too close to an edge). Every flip-flop has a
+synchronous reset or none, so the clock must run during reset, for at least
+four cycles of each clock.
 
 A core reset returns every core register of the register map to its reset
 value, empties the beat pipeline, the transpose buffer, the column pass and
@@ -186,6 +190,10 @@ weight::
     w(k) = H(W, p)   if W >= 1 and 0 <= p < W
     w(k) = 0         otherwise
     H(W, p) = floor(255 * sin^2(pi * (p + 0.5) / W) + 0.5)
+
+Where ``255 * sin^2`` is exactly a half-integer (``sin^2 = 1/2``, for example
+``W = 2``), ``H`` is rounded up (128). A floating-point model must add a
+margin of about ``1e-9`` before the floor to get this.
 
 The row window of zone ``z`` has ``C = ROW_CENTRE + ROW_WIN_OFF`` and the
 column window ``C = COL_CENTRE + COL_WIN_OFF`` (9-bit signed sums).

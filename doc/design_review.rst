@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan of Yucca-BF was reviewed before design work by reviewers who had no
+part in it and were given only the requirements and the plan. Each finding
+was worked as a concrete failing case, and the plan was fixed before the RTL
+was written. The table keeps the result. Runs are named by their bench
+plusargs (``test=NAME``), which ``design.json`` lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The start rule "rows written through t + 63" never holds for the last
+       63 output times (DEPTH 1024: outputs 961 to 1023 wait for times that
+       never come), so the transmit never ends and table loads are refused.
+     - serious
+     - Output ``t`` starts when every row is written through
+       ``min(t + 63, LAST)``, ``LAST`` being ``DEPTH - 1`` or the end of the
+       last complete block before an early ``in_start``.
+     - ``test=early_end`` (transmit, idle, table load; transmit cut short),
+       ``test=table_access``
+   * - R2
+     - Ring addresses counted from ``in_start`` made every transmit start in
+       slot 0 while the previous tail still read it: 464 beats per 1,000
+       cycles at DEPTH/BURST_LEN 1088/64.
+     - serious
+     - Free-running ring time across transmits; each transmit records its
+       base, and written-through state is kept per transmit.
+     - ``test=workload`` (back-to-back transmits at 1040/16, 320/64 and
+       1088/64, ``FIGURE beats_per_kcycle``)
+   * - R3
+     - A timed-out pair costs two writes in a full write slot; a 2-per-7
+       source grows the queue without bound and breaks the 16-cycle latency.
+     - serious
+     - The whole word replaces a queued half word that is not yet written;
+       with more than one write queued the oldest takes the next read slot.
+     - RTL assertion (acceptance to write at most 16 cycles) in
+       ``bf_transpose``, exercised by ``test=pair_latency``
+   * - R4
+     - With one shared integer delay and a fine delay of 0 to 3/4, beams at
+       2.75 and 3.25 samples leave an error of 0.5 sample or more.
+     - serious
+     - Three taps, fine delay 0 to 7/4, two carry samples per row, coarse
+       delay defined as the integer part of the smaller azimuth delay.
+     - ``test=straddle``
+   * - R5
+     - ZONE_LEN 48 with BURST_LEN 64: rows 1 to 15 replay times of zone 0
+       after the generator has moved to zone 1.
+     - serious
+     - ``ZONE_LEN`` must be a multiple of ``BURST_LEN``; other values get
+       ``ctrl_err``.
+     - ``test=zones``
+   * - R6
+     - Tables load only between volumes, so every transmit of a volume forms
+       the same lines.
+     - serious
+     - Per-transmit steering registers in a shadow set, copied at
+       ``in_start``.
+     - ``test=steering``
+   * - R7
+     - 96 to 128 start and slope pairs per zone did not fit, and the column
+       correction had no storage.
+     - serious
+     - 33 entries per zone (16 channel, 16 row, one correction) in 12 words
+       of 64 bits; field widths derived in the specification.
+     - ``test=zones`` (largest start, extreme slopes and corrections)
+   * - R8
+     - A zone-table write with a 15 ns core reset pulse is answered with
+       ``ctrl_err`` and then still executed.
+     - serious
+     - After a reset the core executes only a request whose rising edge it
+       has seen, and answers one already high with ``ctrl_err``.
+     - ``test=table_reset``, ``test=core_reset``, ``test=ctrl_reset``
+   * - R9
+     - The first beat after ``in_start`` needs zone 0's delays one cycle after
+       capture, and a prefetch goes stale after a table load.
+     - serious
+     - Zone 0's channel profiles held in registers written with the table;
+       the transmit set-up is recomputed after every table or steering write.
+     - ``test=steering`` (``in_start`` right after a table load)
+   * - R10
+     - The carry file is not reset, so the first beats of the first transmit
+       interpolate against unknown data.
+     - serious
+     - Per-row valid bits, reset and cleared at ``in_start``; an invalid
+       carry reads as zero.
+     - ``test=carry``, gate-level runs from random and all-ones starts, the
+       four-state reset simulation
+   * - R11
+     - Column delay plus correction could reach 64 and read an unwritten time.
+     - minor
+     - Saturated to 0 to 63.
+     - ``test=zones``
+   * - R12
+     - "Core idle" ignored the column pass draining after the last beat.
+     - minor
+     - Busy covers the column pass and the line FIFO.
+     - ``test=table_access``
+   * - R13
+     - Valid/ready allows a beat every cycle, which the two-cycle datapath
+       cannot take.
+     - minor
+     - ``in_ready`` is 0 in the cycle after every accepted beat.
+     - bench monitor in every run, ``test=carry`` (source holding
+       ``in_valid``)
+   * - R14
+     - After a core-only reset ``in_ready`` would rise with default
+       configuration and frame beats wrongly.
+     - minor
+     - ``RUN`` bit, reset to 0, gates ``in_ready``.
+     - ``test=core_reset``
+   * - R15
+     - A register behind a closed clock gate never resets.
+     - minor
+     - Clock gates are enabled during reset.
+     - ``test=carry`` (core reset while ``out_ready`` is 0)
+   * - R16
+     - The SRAM inputs' hold needs about 1,700 buffers that the estimate left
+       out.
+     - minor
+     - SRAM clock pins clocked about 60 ps early; buffers counted when
+       ``LINES`` is set.
+     - clock tree run record in ``runs/``
+   * - R17
+     - Within one output time rows are read at different delays and can fall
+       in different zones.
+     - minor
+     - Row windows follow input time, column windows output time; the
+       specification states it.
+     - specification (:doc:`interface`, Zones)
+   * - R18
+     - Hanning weights had no mechanism, and shared tables cannot place four
+       instances' channels.
+     - minor
+     - Hanning table by width and position; tables per instance in its own
+       element coordinates.
+     - reference model and every data-checking run
+   * - R19
+     - ``out_last`` was undefined.
+     - minor
+     - It marks the last line beat of a transmit.
+     - every data-checking run

@@ -1,0 +1,211 @@
+Yucca-BF specification
+======================
+
+Yucca-BF is the receive beamformer of one 256-channel quadrant of a sub-array
+matrix probe in a 3-D ultrasound SoC. The SoC carries four instances, and a
+neighbouring block adds their line outputs. Each instance takes coarse-delayed
+RF beats from the acquisition buffer, forms two azimuth partial beams for
+every probe row (row pass), corner-turns them through a transpose buffer, and
+forms ``LINES`` volume lines for every transmit by summing across rows
+(column pass). The separable delay and the trimmed rectangular Hanning
+apodization follow "Apodization Scheme for Hardware-Efficient Beamformer",
+Sections II.A and II.C. The block is hardened flat as one level,
+``yucca_bf``, on ASAP7 at 1.0625 GHz (941 ps).
+
+What is seen at the ports and registers is defined in :doc:`interface`. This
+document gives the structure, the clocks, the budgets and the floorplan.
+
+Sizing
+------
+
+``LINES`` is the number of lines per transmit, two azimuth beams by
+``LINES / 2`` elevation lanes. Only the column pass, the column delays and the
+line packer scale with it; the row pass, the transpose buffer and every SRAM
+keep their size. It is set to 8.
+
+Clocks, resets and modes
+------------------------
+
+=========== ============ ============ =====================================================
+Clock       Port         Period       Contents
+=========== ============ ============ =====================================================
+core        ``clk_core`` 941 ps       beat input, row pass, carry file, transpose, column
+                                      pass, generator, line output, core side of the
+                                      register crossing, all 12 SRAMs
+control     ``clk_ctrl`` 10 ns        register port, status synchronizers
+=========== ============ ============ =====================================================
+
+The clocks are asynchronous. Each reset input is synchronized by two plain
+flip-flops (``bf_reset_sync``), and every other flip-flop has a synchronous
+reset or none. The synchronized core reset is retimed by one register for each
+floorplan region (beat input and row pass, transpose, column pass and line
+output, generator and register core), so that the reset net meets 941 ps at
+its fanout. Only control state is reset. Datapath pipeline registers, carry
+data and the SRAM contents are not.
+
+The modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` is 1 and both
+clocks run at 10 ns. Scan is full, with mux-D scan flip-flops swapped in after
+the floorplan and stitched by location after the first global placement, in
+16 chains. Chains 0 to 14 hold core flip-flops and chain 15 control
+flip-flops, so no chain crosses a clock domain and no lock-up latch is
+needed. No chain ends on the first stage of a synchronizer. Every clock gate
+is an integrated clock gate (``bf_clock_gate``) whose test enable is
+``scan_en``, and every SRAM wrapper holds its chip enable low while ``scan_en``
+is 1.
+
+Units
+-----
+
+=================== ====================================================================
+Module              Function
+=================== ====================================================================
+``bf_beat_in``      beat acceptance, row and sample-time counters, transmit bookkeeping
+                    (ring base, ``LAST``, written-through time), ring flow control, flags
+``bf_carry_file``   each row's last two samples of its previous burst (16 x 2 x 192 bits),
+                    with a valid bit per row, behind one clock gate per row
+``bf_row_pass``     three-tap fine-delay interpolation, row window weights and the
+                    16-channel sum for both azimuth beams, shared over two cycles
+``bf_transpose``    eight bank wrappers, pair register, write queue, four-cycle slot
+                    schedule and one registered 8:1 read select per lane
+``bf_col_pass``     ``LINES / 2`` lanes reading one row per read slot at the column delay,
+                    weighting and accumulating both beams over 16 rows
+``bf_line_out``     rounding, packing four line samples to a beat, 8-beat output FIFO
+``bf_delay_gen``    profile SRAMs and zone table, row fine delays per beat, column delays
+                    per output time, window weights, steering sets, transmit set-up
+``bf_hann_rom``     Hanning weights ``H(W, p)`` for widths 1 to 32 (generated table)
+``bf_ctrl_regs``    register port on ``clk_ctrl``, ID and STATUS, request side of the
+                    crossing
+``bf_ctrl_core``    answer side of the crossing, configuration, flags, steering and table
+                    access in the core domain
+``bf_sync``,        two-stage synchronizer and reset synchronizer wrappers
+``bf_reset_sync``
+``bf_clock_gate``   integrated clock gate wrapper
+``bf_sram_256x64``, SRAM wrappers
+``bf_sram_64x28``
+=================== ====================================================================
+
+Memories
+--------
+
+======================== ==================== ====================================================
+Instance                 Macro                Contents
+======================== ==================== ====================================================
+``u_tr_bank[0..7]``      ``fakeram_256x64``   transpose bank ``b``, rows ``2b`` and ``2b+1``
+``u_dly_ram[0..2]``      ``fakeram_256x64``   profile entries, four words of each SRAM per zone
+``u_zone_ram``           ``fakeram7_64x28``   row and column window of each of 64 zones
+======================== ==================== ====================================================
+
+The eleven 256x64 macros take 16.72 x 42.0 um each and the 64x28 macro 14.63 x
+6.0 um, 7,812 um2 in all.
+
+Profile field widths
+~~~~~~~~~~~~~~~~~~~~
+
+The profile holds, for each of 64 zones, 16 channel and 16 row focusing
+profiles and one column correction: 33 entries in 12 words of 64 bits, so 21
+bits an entry with three entries to a word. The entry widths follow from the
+accuracy that each part needs.
+
+- ``START``, 12 bits in units of 1/8 sample, reaches 511.9 samples, beyond the
+  256-sample ring, with a quantization error of 1/16 sample, a quarter of the
+  interpolation step.
+- ``SLOPE``, 9 bits signed in units of 1/1024 sample per sample time, reaches
+  plus or minus 0.25 sample per sample time. Its rounding error of 1/2048
+  sample per sample time grows to 1/32 sample over a 64-sample zone.
+- ``CORR``, 12 bits signed in units of 1/8 sample, reaches plus or minus 256
+  samples, which covers the 0 to 63 sample range of the column delay.
+
+Delays are carried as 20-bit numbers in units of 1/1024 sample, so the
+accumulators keep the slope's resolution over 1,024 sample times.
+
+Data flow and pipeline
+----------------------
+
+Beats are captured at the pins, counted into row and sample time, and passed
+to the row pass with their fine delays and weights from the generator two
+cycles later. The row pass interpolates, weighs and sums over two cycles per
+beat, one for each azimuth beam. The partial beams of a row are paired by
+sample time (even time in the low half) into one 64-bit transpose word. Every
+fourth cycle is the write slot of every bank, and the other three are column
+read slots. Lane ``e`` reads row ``(k + 2e) mod 16`` at read slot ``k``, so the
+lanes always read distinct banks.
+
+Throughput and latency
+----------------------
+
+============================ =============================================== =====================
+Figure                       Derivation                                      Value
+============================ =============================================== =====================
+input rate                   one beat every two cycles at 1.0625 GHz         531.25 M beats/s,
+                                                                             against 512 M needed
+cycles per sample time       16 rows x 2 cycles                              32
+column reads per output time 16 per lane, 3 read slots in 4 cycles           21.3 cycles
+beat to transpose write      capture, interpolate, weight, sum, round and    at most 16 cycles,
+                             pair, then the slot wait                        asserted in the RTL
+line beats per output time   ``ceil(LINES / 4)``                             2
+============================ =============================================== =====================
+
+Budgets
+-------
+
+=========================== ================================================================
+Path                        Budget
+=========================== ================================================================
+beat input to first flop    941 - 380 - 28 = 533 ps, so every beat input is registered at its pin
+last flop to line output    941 - 470 - 28 = 443 ps, so the output FIFO's last stage drives the pins
+transpose read              SRAM clock to output 218 ps (typical-only view with a 10% derate),
+                            two-level select and wire about 250 ps, setup and uncertainty
+                            about 60 ps
+register port              10 ns - 4.5 ns - 0.3 ns both ways, flops at the pins
+crossings                   ``set_max_delay -ignore_clock_latency`` of one core period,
+                            with ``set_false_path -hold``
+=========================== ================================================================
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.5:1, wide side horizontal, sized for 52%
+utilization (standard cells, taps and macros over the core area) from the
+first placed netlist. Both data buses lie on the south edge in the acquisition
+buffer's order, ``in_data[0]`` at the west end, then the beat and line
+handshakes and ``out_data``; the pin order is written in
+``constraints/pin_order.txt`` and the floorplan script reads it. The control
+port, clocks and resets are on the west edge and the scan port on the east
+edge.
+
+The transpose banks are placed as face-to-face pairs in a 2 x 2 arrangement in
+the north-east, flush with the north edge. The left bank of each pair is
+mirrored so that both banks' pins face the channel between them, which holds
+the write staging and the first level of the bank select. The three profile
+SRAMs and the zone table pair up the same way in the north-west, above the
+generator and the register port. The row pass lanes sit above their own
+channel's pins, west to east.
+
+Power grid
+----------
+
+M1 and M2 carry the cell rails. M5 to M7 carry straps, with M5 straps across
+every macro's M4 supply pins, and M8 and M9 form the top mesh, which carries
+only power. The block's supply pins are its M9 straps. Signals route on M1 to
+M7. The static drop limit is 2.5% per rail with each SRAM at 2 mW.
+
+Clock tree
+----------
+
+Both trees are built from the west edge. The SRAM clock pins are taken off
+before the tree is built and hung on the register tree after it, clocked about
+60 ps ahead of their neighbouring registers. That helps the read path and the
+hold check at the SRAM inputs, whose address and write paths have hundreds of
+picoseconds to spare. Clock gates are enabled during reset, so gated registers
+reset.
+
+Cell list
+---------
+
+``scripts/cell_list.py`` builds the approved list from the installed Liberty at
+build time. It removes logic cells with drive below x1, full-adder, half-adder
+and majority cells, gates with more than four inputs, and SLVT flip-flops,
+latches and clock gates. Synthesis, repair, hold fixing and ECO use only the
+approved list, and ``scripts/check_cells.py`` counts banned instances (zero
+allowed) and the SLVT share (35% at most) at every checkpoint.
+:doc:`cell_list` is the table of each rule and the cells it removes.

@@ -1,0 +1,20 @@
+module bf_sram_64x28 (
+    input         clk,
+    input         scan_en,
+    input         ce,
+    input         we,
+    input  [5:0]  addr,
+    input  [27:0] wdata,
+    output [27:0] rdata
+);
+
+    fakeram7_64x28 u_sram (
+        .clk     (clk),
+        .ce_in   (ce & ~scan_en),
+        .we_in   (we),
+        .addr_in (addr),
+        .wd_in   (wdata),
+        .rd_out  (rdata)
+    );
+
+endmodule
