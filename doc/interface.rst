@@ -54,10 +54,11 @@ Resets
 Each reset may be asserted and released at any time, independently of the
 other and of its clock. Each is synchronized inside the block by two
 flip-flops, and the core reset is then retimed by one more register level. The
-core logic enters and leaves reset on the third rising edge of ``clk_core``
+core logic enters and leaves reset on the fourth rising edge of ``clk_core``
 after ``rst_core_n`` falls or rises, and the control logic on the second
 rising edge of ``clk_ctrl`` after ``rst_ctrl_n`` falls or rises (one edge
-later where the input changes too close to an edge). Every flip-flop has a
+later where the input changes too close to an edge). A transfer on the edge
+on which a side enters reset still counts, and none is taken after it. Every flip-flop has a
 synchronous reset or none, so the clock must run during reset, for at least
 four cycles of each clock.
 

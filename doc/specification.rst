@@ -21,7 +21,10 @@ Sizing
 ``LINES`` is the number of lines per transmit, two azimuth beams by
 ``LINES / 2`` elevation lanes. Only the column pass, the column delays and the
 line packer scale with it; the row pass, the transpose buffer and every SRAM
-keep their size. It is set to 8.
+keep their size. It was planned at 8. The first synthesis at 8 gave 63,112
+cells, and at 4 gave 57,469 (the generator alone takes about 21,000), so
+``LINES`` is set to 4, the value nearest the planned 50,000 placed cells. The
+counts by unit are in ``runs/synth_lines.rst``.
 
 Clocks, resets and modes
 ------------------------
@@ -142,7 +145,7 @@ cycles per sample time       16 rows x 2 cycles                              32
 column reads per output time 16 per lane, 3 read slots in 4 cycles           21.3 cycles
 beat to transpose write      capture, interpolate, weight, sum, round and    at most 16 cycles,
                              pair, then the slot wait                        asserted in the RTL
-line beats per output time   ``ceil(LINES / 4)``                             2
+line beats per output time   ``ceil(LINES / 4)``                             1
 ============================ =============================================== =====================
 
 Budgets

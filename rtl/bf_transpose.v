@@ -1,0 +1,239 @@
+module bf_transpose #(
+  parameter LANES = 4
+) (
+  input                  clk,
+  input                  rst,
+  input                  scan_en,
+
+  input                  pb_valid,
+  input  [31:0]          pb_data,
+  input  [3:0]           pb_row,
+  input  [7:0]           pb_ring,
+  input                  pb_block_end,
+  input                  pb_tx,
+
+  output                 tr_block_done,
+  output                 tr_block_tx,
+
+  input                  rd_req,
+  input  [2:0]           rd_bank,
+  input  [LANES*8-1:0]   rd_addr,
+  input  [LANES-1:0]     rd_half,
+  input  [LANES-1:0]     rd_zero,
+  output                 rd_take,
+  output                 rd_valid,
+  output [LANES*32-1:0]  rd_data,
+
+  output                 tr_busy
+);
+
+  // slot schedule: slot 0 writes, slots 1 to 3 read
+  reg [1:0] slot;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      slot <= 2'd0;
+    end else begin
+      slot <= slot + 2'd1;
+    end
+  end
+
+  wire write_slot = slot == 2'd0;
+
+  // pair register: the even-time beat waits here for its odd partner
+  reg        pair_valid;
+  reg        pair_issued;
+  reg        pair_waited;
+  reg [31:0] pair_data;
+  reg [3:0]  pair_row;
+  reg [6:0]  pair_addr;
+
+  // write register: one word waiting for a write slot
+  reg        word_valid;
+  reg        word_half;
+  reg        word_block_end;
+  reg        word_tx;
+  reg [63:0] word_data;
+  reg [3:0]  word_row;
+  reg [6:0]  word_addr;
+
+  wire pb_even    = pb_valid & ~pb_ring[0];
+  wire pb_odd     = pb_valid & pb_ring[0];
+  wire word_write = word_valid & write_slot;
+  wire half_held  = word_valid & word_half & ~write_slot;
+
+  // an even beat that has waited two cycles is written alone, or it could miss
+  // the 16-cycle bound; its partner then replaces the half word while that is
+  // still held, and is written again otherwise
+  wire timeout = pair_valid & ~pair_issued & pair_waited & ~pb_valid;
+  wire merge   = pb_odd & pair_issued & half_held;
+  wire whole   = pb_odd & ~merge;
+
+  // a new transmit can leave an even beat without partner; its word lies
+  // beyond the end of the old transmit and is dropped
+  wire drop = pb_even & pair_valid & half_held;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      pair_valid  <= 1'b0;
+      pair_issued <= 1'b0;
+      pair_waited <= 1'b0;
+    end else if (pb_even) begin
+      pair_valid  <= 1'b1;
+      pair_issued <= 1'b0;
+      pair_waited <= 1'b0;
+    end else if (pb_odd) begin
+      pair_valid <= 1'b0;
+    end else begin
+      pair_waited <= 1'b1;
+      if (timeout) begin
+        pair_issued <= 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (pb_even) begin
+      pair_data <= pb_data;
+      pair_row  <= pb_row;
+      pair_addr <= pb_ring[7:1];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      word_valid <= 1'b0;
+    end else if (whole | timeout | merge) begin
+      word_valid <= 1'b1;
+    end else if (drop | word_write) begin
+      word_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (whole | timeout) begin
+      word_data[31:0] <= pair_data;
+      word_row        <= pair_row;
+      word_addr       <= pair_addr;
+    end
+    if (whole | merge) begin
+      word_data[63:32] <= pb_data;
+    end
+    if (whole | timeout | merge) begin
+      word_half      <= timeout;
+      word_block_end <= pb_block_end & ~timeout;
+      word_tx        <= pb_tx;
+    end
+  end
+
+  assign tr_block_done = word_write & word_block_end;
+  assign tr_block_tx   = word_tx;
+  assign tr_busy       = pair_valid | word_valid;
+
+  // column reads: lane e reads bank (k / 2 + e) mod 8 at read slot k
+  assign rd_take = rd_req & ~write_slot;
+
+  wire [8*64-1:0] bank_rdata;
+  reg  [63:0]     lane_addr_all;
+  reg  [7:0]      lane_zero_all;
+  integer         i;
+
+  // lanes beyond LANES never read
+  always @(*) begin
+    lane_addr_all = 64'd0;
+    lane_zero_all = 8'hff;
+    for (i = 0; i < LANES; i = i + 1) begin
+      lane_addr_all[i*8 +: 8] = rd_addr[i*8 +: 8];
+      lane_zero_all[i]        = rd_zero[i];
+    end
+  end
+
+  genvar b;
+  genvar e;
+
+  generate
+    for (b = 0; b < 8; b = b + 1) begin : u_tr_bank
+      localparam [2:0] BANK = b;
+
+      wire [2:0] lane      = BANK - rd_bank;
+      wire [7:0] lane_addr = lane_addr_all[lane*8 +: 8];
+      wire       read_ce   = rd_take & ~lane_zero_all[lane];
+      wire       write_ce  = word_write & (word_row[3:1] == BANK);
+
+      bf_sram_256x64 u_sram (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (write_slot ? write_ce : read_ce),
+        .we      (write_slot),
+        .addr    (write_slot ? {word_row[0], word_addr} : lane_addr),
+        .wdata   (word_data),
+        .rdata   (bank_rdata[b*64 +: 64])
+      );
+    end
+  endgenerate
+
+  // registered 8:1 bank select and half select for each lane
+  reg             select_valid;
+  reg [2:0]       select_bank;
+  reg [LANES-1:0] select_half;
+  reg [LANES-1:0] select_zero;
+  reg             out_valid;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      select_valid <= 1'b0;
+      out_valid    <= 1'b0;
+    end else begin
+      select_valid <= rd_take;
+      out_valid    <= select_valid;
+    end
+    select_bank <= rd_bank;
+    select_half <= rd_half;
+    select_zero <= rd_zero;
+  end
+
+  generate
+    for (e = 0; e < LANES; e = e + 1) begin : u_lane
+      localparam [2:0] OFFSET = e;
+
+      wire [2:0]  bank  = select_bank + OFFSET;
+      wire [63:0] word  = bank_rdata[bank*64 +: 64];
+      reg  [31:0] data;
+
+      always @(posedge clk) begin
+        data <= select_zero[e] ? 32'd0 : (select_half[e] ? word[63:32] : word[31:0]);
+      end
+
+      assign rd_data[e*32 +: 32] = data;
+    end
+  endgenerate
+
+  assign rd_valid = out_valid;
+
+  // the row pass delivers a beat ten cycles after its acceptance, so the bound of
+  // 16 cycles leaves six cycles to reach the bank; an even beat followed by an
+  // even beat is the dropped one above
+  wire [10:0] write_key = {word_row, word_addr};
+  wire [10:0] beat_key  = {pb_row, pb_ring[7:1]};
+
+  always @(posedge clk) begin
+    if (!rst && !$past(rst, 1) && !$past(rst, 2) && !$past(rst, 3) && !$past(rst, 4) && !$past(rst, 5) && !$past(rst, 6)) begin
+      assert (!$past(pb_valid, 6)
+        || (!$past(pb_ring[0], 6) && ($past(pb_valid, 4) ? $past(pb_even, 4) : $past(pb_valid, 3) ? $past(pb_even, 3) : $past(pb_valid, 2) ? $past(pb_even, 2) : $past(pb_valid, 1) ? $past(pb_even, 1) : pb_even))
+        || (word_write && write_key == $past(beat_key, 6) && ($past(pb_ring[0], 6) ? word_data[63:32] : word_data[31:0]) == $past(pb_data, 6))
+        || ($past(word_write, 1) && $past(write_key, 1) == $past(beat_key, 6) && ($past(pb_ring[0], 6) ? $past(word_data[63:32], 1) : $past(word_data[31:0], 1)) == $past(pb_data, 6))
+        || ($past(word_write, 2) && $past(write_key, 2) == $past(beat_key, 6) && ($past(pb_ring[0], 6) ? $past(word_data[63:32], 2) : $past(word_data[31:0], 2)) == $past(pb_data, 6))
+        || ($past(word_write, 3) && $past(write_key, 3) == $past(beat_key, 6) && ($past(pb_ring[0], 6) ? $past(word_data[63:32], 3) : $past(word_data[31:0], 3)) == $past(pb_data, 6))
+        || ($past(word_write, 4) && $past(write_key, 4) == $past(beat_key, 6) && ($past(pb_ring[0], 6) ? $past(word_data[63:32], 4) : $past(word_data[31:0], 4)) == $past(pb_data, 6))
+        || ($past(word_write, 5) && $past(write_key, 5) == $past(beat_key, 6) && ($past(pb_ring[0], 6) ? $past(word_data[63:32], 5) : $past(word_data[31:0], 5)) == $past(pb_data, 6)));
+    end
+  end
+
+  // the write register is never loaded while it holds a word
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (!((whole | timeout) && word_valid && !write_slot && !drop));
+    end
+  end
+
+endmodule

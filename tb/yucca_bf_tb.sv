@@ -1,0 +1,2101 @@
+`timescale 1ns / 1ps
+
+package yucca_bf_tb_pkg;
+
+  import bf_model_pkg::*;
+
+  class bf_random;
+    bit [63:0] state;
+
+    function new(longint seed);
+      state = 64'(seed) ^ 64'h2545_F491_4F6C_DD1D;
+    endfunction
+
+    function bit [63:0] next();
+      bit [63:0] z;
+      state = state + 64'h9E37_79B9_7F4A_7C15;
+      z = state;
+      z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+      z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+      return z ^ (z >> 31);
+    endfunction
+
+    function int range(int low, int high);
+      bit [63:0] span;
+      span = 64'(high - low + 1);
+      return low + int'(next() % span);
+    endfunction
+
+    function bit chance(int percent);
+      return range(0, 99) < percent;
+    endfunction
+
+    function bit [31:0] word();
+      bit [63:0] value;
+      value = next();
+      return value[31:0];
+    endfunction
+  endclass
+
+  class bf_line_record;
+    bf_transmit tx;
+    bit [63:0] data[$];
+    bit last[$];
+    longint cycle[$];
+    int checked;
+    int mismatches;
+    bit finished;
+
+    function new(bf_transmit transmit);
+      tx = transmit;
+      checked = 0;
+      mismatches = 0;
+      finished = 0;
+    endfunction
+  endclass
+
+  function automatic bit [20:0] profile_entry(int start, int slope);
+    bit [20:0] entry;
+    entry[11:0] = 12'(start);
+    entry[20:12] = 9'(slope);
+    return entry;
+  endfunction
+
+  function automatic bit [27:0] zone_entry(int row_centre, int row_width, int col_centre, int col_width);
+    bit [27:0] entry;
+    entry[6:0] = 7'(row_centre);
+    entry[13:7] = 7'(row_width);
+    entry[20:14] = 7'(col_centre);
+    entry[27:21] = 7'(col_width);
+    return entry;
+  endfunction
+
+  function automatic int clamp(int value, int low, int high);
+    if (value < low)
+      return low;
+    if (value > high)
+      return high;
+    return value;
+  endfunction
+
+endpackage
+
+module yucca_bf_tb;
+
+  import bf_model_pkg::*;
+  import yucca_bf_tb_pkg::*;
+
+  logic         clk_core = 1'b0;
+  logic         clk_ctrl = 1'b0;
+  logic         rst_core_n = 1'b0;
+  logic         rst_ctrl_n = 1'b0;
+  logic [191:0] in_data = '0;
+  logic         in_valid = 1'b0;
+  logic         in_start = 1'b0;
+  wire          in_ready;
+  wire  [63:0]  out_data;
+  wire          out_valid;
+  wire          out_last;
+  logic         out_ready = 1'b0;
+  logic         ctrl_req = 1'b0;
+  logic         ctrl_we = 1'b0;
+  logic [11:0]  ctrl_addr = '0;
+  logic [31:0]  ctrl_wdata = '0;
+  wire          ctrl_ack;
+  wire          ctrl_err;
+  wire  [31:0]  ctrl_rdata;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  wire  [15:0]  scan_out;
+
+  yucca_bf dut (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .clk_ctrl   (clk_ctrl),
+    .rst_ctrl_n (rst_ctrl_n),
+    .in_data    (in_data),
+    .in_valid   (in_valid),
+    .in_start   (in_start),
+    .in_ready   (in_ready),
+    .out_data   (out_data),
+    .out_valid  (out_valid),
+    .out_last   (out_last),
+    .out_ready  (out_ready),
+    .ctrl_req   (ctrl_req),
+    .ctrl_we    (ctrl_we),
+    .ctrl_addr  (ctrl_addr),
+    .ctrl_wdata (ctrl_wdata),
+    .ctrl_ack   (ctrl_ack),
+    .ctrl_err   (ctrl_err),
+    .ctrl_rdata (ctrl_rdata),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // run options
+  string test_name = "workload";
+  int    seed = 1;
+  real   period_ns = 0.941;
+
+  bf_model  model = null;
+  bf_random rng_test = null;
+  bf_random rng_source = null;
+  bf_random rng_sink = null;
+  bf_random rng_data = null;
+  int       lines = 8;
+  int       lanes = 4;
+
+  // clocks
+  initial begin : core_clock
+    real high_ns;
+    real low_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.941;
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns) clk_core = 1'b1;
+      #(high_ns) clk_core = 1'b0;
+    end
+  end
+
+  // 2.7 ns offset keeps the control edges off the core edges
+  initial begin : control_clock
+    #2.7;
+    forever begin
+      #5.0 clk_ctrl = 1'b1;
+      #5.0 clk_ctrl = 1'b0;
+    end
+  end
+
+  // failures
+
+  int    failures = 0;
+  string first_failure = "";
+  bit    test_done = 0;
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures == 1)
+      first_failure = message;
+    if (failures <= 60)
+      $display("%t ERROR %s", $realtime, message);
+    else if (failures == 61)
+      $display("%t ERROR further errors are counted but not printed", $realtime);
+  endfunction
+
+  function automatic void note(string message);
+    $display("%t %s", $realtime, message);
+  endfunction
+
+  final begin
+    if (!test_done)
+      fail("run ended before the test sequence finished");
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $error("%0d check(s) failed, first: %s", failures, first_failure);
+      $display("BENCH FAIL");
+    end
+  end
+
+  // rising edges after a reset input changes on which the logic enters or leaves reset
+  localparam int CORE_RESET_EDGES = 4;
+  localparam int CTRL_RESET_EDGES = 2;
+
+  // core side state, kept by the core monitor
+
+  longint core_cycle = 0;
+  int     core_low_edges = 0;
+  int     core_high_edges = 0;
+  bit     core_reset_acted = 0;
+  bit     core_quiet = 0;
+  bit     run_stopped = 0;
+  int     core_reset_count = 0;
+  bit     accepted_last_edge = 0;
+  bit     out_waiting = 0;
+  bit [63:0] out_data_held = '0;
+  bit     out_last_held = 0;
+  longint last_accept_cycle = -100000;
+  longint last_line_cycle = -100000;
+  longint last_out_last_cycle = -100000;
+  realtime last_out_last_time = 0;
+  longint watchdog_cycles = 60000;
+
+  longint beats_accepted = 0;
+  longint line_beats_taken = 0;
+  int     transmits_checked = 0;
+  longint beats_unchecked = 0;
+
+  bit     measuring = 0;
+  longint measure_count = 0;
+  longint measure_first = 0;
+  longint measure_last = 0;
+
+  longint start_offered_cycle = -1;
+  longint start_accepted_cycle = -1;
+
+  // scoreboard
+
+  bf_line_record pending[$];
+
+  function automatic string line_text(bit [63:0] word, int k);
+    string text;
+    text = "";
+    for (int j = 0; j < 4; j++)
+      if (4 * k + j < lines)
+        text = {text, $sformatf(" L%0d=%0d", 4 * k + j, $signed(word[16 * j +: 16]))};
+    return text;
+  endfunction
+
+  function automatic void report_mismatch(bf_line_record rec, int index, string what);
+    int nb;
+    int t;
+    int k;
+    nb = model.beats_per_time;
+    t = index / nb;
+    k = index % nb;
+    rec.mismatches++;
+    if (rec.mismatches <= 6)
+      fail($sformatf("%s: transmit %0d output time %0d beat %0d (core cycle %0d): expected %h last %0d (%s), got %h last %0d (%s)",
+                     what, rec.tx.serial, t, k, rec.cycle[index],
+                     rec.tx.expect_data[index], rec.tx.expect_last[index], line_text(rec.tx.expect_data[index], k),
+                     rec.data[index], rec.last[index], line_text(rec.data[index], k)));
+    else
+      failures++;
+  endfunction
+
+  longint finish_cycle[int];
+
+  function automatic void finish_record(bf_line_record rec);
+    finish_cycle[rec.tx.serial] = core_cycle;
+    if (rec.mismatches > 6)
+      note($sformatf("transmit %0d had %0d mismatching line beats in all", rec.tx.serial, rec.mismatches));
+    rec.finished = 1;
+    transmits_checked++;
+    for (int i = 0; i < pending.size(); i++)
+      if (pending[i] == rec) begin
+        pending.delete(i);
+        break;
+      end
+  endfunction
+
+  function automatic void check_record(bf_line_record rec);
+    int expected;
+    expected = rec.tx.expected_beats();
+    while (rec.checked < rec.data.size() && !rec.finished) begin
+      if (rec.checked >= expected) begin
+        fail($sformatf("transmit %0d: line beat %0d beyond its %0d expected beats (core cycle %0d)",
+                       rec.tx.serial, rec.checked, expected, rec.cycle[rec.checked]));
+        rec.checked++;
+        continue;
+      end
+      if (rec.data[rec.checked] !== rec.tx.expect_data[rec.checked]
+          || rec.last[rec.checked] !== rec.tx.expect_last[rec.checked])
+        report_mismatch(rec, rec.checked, "line mismatch");
+      rec.checked++;
+      if (rec.last[rec.checked - 1] && rec.checked < expected) begin
+        fail($sformatf("transmit %0d: out_last after %0d of %0d line beats",
+                       rec.tx.serial, rec.checked, expected));
+        finish_record(rec);
+      end
+    end
+    if (!rec.finished && rec.checked == expected && expected > 0)
+      finish_record(rec);
+  endfunction
+
+  function automatic void sb_opened(bf_transmit tx);
+    bf_line_record rec;
+    rec = new(tx);
+    pending.push_back(rec);
+  endfunction
+
+  function automatic void sb_closed(bf_transmit tx);
+    foreach (pending[i])
+      if (pending[i].tx == tx) begin
+        if (tx.empty) begin
+          if (pending[i].data.size() != 0)
+            fail($sformatf("transmit %0d has no complete block but %0d line beats were sent for it",
+                           tx.serial, pending[i].data.size()));
+          transmits_checked++;
+          pending.delete(i);
+        end else begin
+          check_record(pending[i]);
+        end
+        return;
+      end
+  endfunction
+
+  function automatic void sb_line(bit [63:0] data, bit last);
+    bf_line_record rec;
+    line_beats_taken++;
+    last_line_cycle = core_cycle;
+    if (last) begin
+      last_out_last_cycle = core_cycle;
+      last_out_last_time = $realtime;
+    end
+    if (pending.size() == 0) begin
+      fail($sformatf("line beat with no transmit held: data %h last %0d", data, last));
+      return;
+    end
+    rec = pending[0];
+    rec.data.push_back(data);
+    rec.last.push_back(last);
+    rec.cycle.push_back(core_cycle);
+    if (rec.tx.closed) begin
+      check_record(rec);
+    end else if (last) begin
+      fail($sformatf("out_last on a line beat of transmit %0d, which has not ended", rec.tx.serial));
+      finish_record(rec);
+    end
+  endfunction
+
+  // A core reset drops every held transmit. Beats already taken are still compared,
+  // as far as the data that the design had received defines them.
+  function automatic void sb_core_reset();
+    bf_line_record rec;
+    int unknown;
+    while (pending.size() != 0) begin
+      rec = pending[0];
+      if (!rec.tx.closed)
+        model.compute(rec.tx, rec.tx.depth - 1);
+      unknown = 0;
+      for (int i = 0; i < rec.data.size(); i++) begin
+        if (i >= rec.tx.expected_beats()) begin
+          fail($sformatf("transmit %0d: line beat %0d beyond its expected beats before the core reset",
+                         rec.tx.serial, i));
+          break;
+        end
+        if (!rec.tx.closed && !rec.tx.expect_known[i]) begin
+          unknown++;
+          continue;
+        end
+        if (rec.data[i] !== rec.tx.expect_data[i]
+            || (rec.tx.closed && rec.last[i] !== rec.tx.expect_last[i]))
+          report_mismatch(rec, i, "line mismatch before core reset");
+      end
+      if (unknown != 0) begin
+        beats_unchecked += unknown;
+        note($sformatf("transmit %0d: %0d line beats sent before the core reset read data that had not arrived",
+                       rec.tx.serial, unknown));
+      end
+      pending.pop_front();
+    end
+  endfunction
+
+  // beat source
+
+  typedef struct packed {
+    bit         start;
+    bit [191:0] data;
+  } beat_t;
+
+  beat_t source_q[$];
+  bit    source_taken = 0;
+  int    source_gap = 0;
+  int    source_mode = 0;
+  int    pause_percent = 0;
+  int    pause_max = 0;
+  int    gap_pattern[$];
+  int    gap_index = 0;
+  bit    source_junk = 0;
+  bit    source_hold = 0;
+  bit    source_drop = 0;
+
+  function automatic int next_gap();
+    int gap;
+    case (source_mode)
+      1: gap = rng_source.chance(pause_percent) ? rng_source.range(1, pause_max) : 0;
+      2: begin
+        gap = gap_pattern.size() != 0 ? gap_pattern[gap_index % gap_pattern.size()] : 0;
+        gap_index++;
+      end
+      default: gap = 0;
+    endcase
+    return gap;
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (source_taken) begin
+      source_taken = 0;
+      if (source_q.size() != 0)
+        void'(source_q.pop_front());
+      in_valid = 1'b0;
+      source_gap = next_gap();
+    end
+    if (source_drop) begin
+      source_drop = 0;
+      if (in_valid === 1'b1)
+        source_q = source_q[0:0];
+      else
+        source_q.delete();
+    end
+    if (in_valid !== 1'b1) begin
+      if (source_gap > 0) begin
+        source_gap--;
+      end else if (source_q.size() != 0 && !source_hold) begin
+        in_data = source_q[0].data;
+        in_start = source_q[0].start;
+        in_valid = 1'b1;
+        if (source_q[0].start)
+          start_offered_cycle = core_cycle;
+      end
+      if (in_valid !== 1'b1) begin
+        if (source_junk) begin
+          for (int i = 0; i < 6; i++)
+            in_data[32 * i +: 32] = rng_source.word();
+          in_start = rng_source.chance(50);
+        end else begin
+          in_start = 1'b0;
+        end
+      end
+    end
+  end
+
+  // line sink
+
+  int sink_mode = 0;
+  int sink_stall_percent = 0;
+  int sink_stall_max = 1;
+  int sink_stall_left = 0;
+
+  always @(negedge clk_core) begin
+    case (sink_mode)
+      1: begin
+        if (sink_stall_left > 0) begin
+          sink_stall_left--;
+          out_ready = 1'b0;
+        end else if (rng_sink.chance(sink_stall_percent)) begin
+          sink_stall_left = rng_sink.range(1, sink_stall_max) - 1;
+          out_ready = 1'b0;
+        end else begin
+          out_ready = 1'b1;
+        end
+      end
+      2: out_ready = 1'b0;
+      default: out_ready = 1'b1;
+    endcase
+  end
+
+  // core monitor
+
+  function automatic void handle_beat(bit [191:0] data, bit start);
+    beats_accepted++;
+    last_accept_cycle = core_cycle;
+    if (measuring) begin
+      if (measure_count == 0)
+        measure_first = core_cycle;
+      measure_last = core_cycle;
+      measure_count++;
+    end
+    if (start)
+      start_accepted_cycle = core_cycle;
+    source_taken = 1;
+    if (model == null) begin
+      fail("beat accepted before the bench had read ID");
+      return;
+    end
+    model.accept_beat(data, start);
+    while (model.problems.size() != 0)
+      fail(model.problems.pop_front());
+    if (model.closed_tx != null)
+      sb_closed(model.closed_tx);
+    if (model.opened_tx != null)
+      sb_opened(model.opened_tx);
+  endfunction
+
+  always @(posedge clk_core) begin : core_monitor
+    bit accepted;
+    bit taken;
+    core_cycle++;
+    if (rst_core_n !== 1'b1) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      core_low_edges = 0;
+      core_high_edges++;
+    end
+    accepted = in_valid === 1'b1 && in_ready === 1'b1;
+    taken = out_valid === 1'b1 && out_ready === 1'b1;
+
+    // outputs are judged only once the first reset has acted
+    if (core_reset_acted) begin
+      if ($isunknown(in_ready))
+        fail("in_ready is unknown");
+      if ($isunknown(out_valid))
+        fail("out_valid is unknown");
+      if ($isunknown(out_last))
+        fail("out_last is unknown");
+
+      if (accepted_last_edge && in_ready === 1'b1)
+        fail("in_ready is high in the cycle after an accepted beat");
+
+      if (out_waiting && core_low_edges == 0 && core_high_edges > 1) begin
+        if (out_valid !== 1'b1)
+          fail("out_valid fell before the line beat was taken");
+        else if (out_data !== out_data_held || out_last !== out_last_held)
+          fail($sformatf("line beat changed while waiting: %h last %0d became %h last %0d",
+                         out_data_held, out_last_held, out_data, out_last));
+      end
+
+      if (core_quiet) begin
+        if (in_ready !== 1'b0 || out_valid !== 1'b0) begin
+          if (core_low_edges != 0)
+            fail($sformatf("in_ready %b, out_valid %b sampled on rising edge %0d after rst_core_n fell, although the core enters reset on edge %0d",
+                           in_ready, out_valid, core_low_edges, CORE_RESET_EDGES));
+          else
+            fail($sformatf("in_ready %b, out_valid %b after a core reset and before RUN is written to 1",
+                           in_ready, out_valid));
+        end
+        if (accepted)
+          source_taken = 1;
+      end else begin
+        if (run_stopped && accepted)
+          fail("beat accepted after the write of RUN = 0 was acknowledged");
+        if (taken && $isunknown(out_data))
+          fail($sformatf("line beat taken with unknown bits: %h", out_data));
+        if (accepted)
+          handle_beat(in_data, in_start);
+        if (taken)
+          sb_line(out_data, out_last);
+      end
+    end
+
+    // transfers up to the edge on which the core enters reset still count
+    if (core_low_edges == CORE_RESET_EDGES) begin
+      core_reset_acted = 1;
+      core_quiet = 1;
+      run_stopped = 0;
+      core_reset_count++;
+      if (model != null) begin
+        sb_core_reset();
+        model.core_reset();
+      end
+    end
+
+    accepted_last_edge = accepted;
+    out_waiting = out_valid === 1'b1 && out_ready !== 1'b1;
+    out_data_held = out_data;
+    out_last_held = out_last;
+
+    if (core_cycle >= watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name, core_cycle));
+      $finish;
+    end
+  end
+
+  // control monitor
+
+  int      ctrl_low_edges = 0;
+  int      ctrl_high_edges = 0;
+  bit      ctrl_reset_acted = 0;
+  int      ctrl_reset_count = 0;
+  bit      ack_prev = 0;
+  bit      req_prev = 0;
+  bit      err_prev = 0;
+  bit [31:0] rdata_prev = '0;
+
+  always @(posedge clk_ctrl) begin : ctrl_monitor
+    if (rst_ctrl_n !== 1'b1) begin
+      ctrl_low_edges++;
+      ctrl_high_edges = 0;
+    end else begin
+      ctrl_low_edges = 0;
+      ctrl_high_edges++;
+    end
+    if (ctrl_low_edges == CTRL_RESET_EDGES) begin
+      ctrl_reset_acted = 1;
+      ctrl_reset_count++;
+    end
+
+    if (ctrl_reset_acted) begin
+      if ($isunknown(ctrl_ack))
+        fail("ctrl_ack is unknown");
+      if ($isunknown(ctrl_err))
+        fail("ctrl_err is unknown");
+    end
+
+    if (ctrl_low_edges > CTRL_RESET_EDGES) begin
+      if (ctrl_ack !== 1'b0 || ctrl_err !== 1'b0)
+        fail("ctrl_ack or ctrl_err is high while the control side is in reset");
+    end else if (ctrl_low_edges == 0 && ctrl_high_edges > 3) begin
+      if (ack_prev && ctrl_ack === 1'b1 && (ctrl_err !== err_prev || ctrl_rdata !== rdata_prev))
+        fail($sformatf("ctrl_err or ctrl_rdata changed while ctrl_ack is high: %0d %h became %0d %h",
+                       err_prev, rdata_prev, ctrl_err, ctrl_rdata));
+      if (ack_prev && req_prev && ctrl_req === 1'b1 && ctrl_ack !== 1'b1)
+        fail("ctrl_ack fell while ctrl_req is still high");
+      if (!ack_prev && ctrl_ack === 1'b1 && !req_prev && ctrl_req !== 1'b1)
+        fail("ctrl_ack rose without a request");
+      if (ctrl_ack === 1'b1 && $isunknown(ctrl_rdata))
+        fail("ctrl_rdata is unknown while ctrl_ack is high");
+    end
+
+    ack_prev = ctrl_ack === 1'b1;
+    req_prev = ctrl_req === 1'b1;
+    err_prev = ctrl_err === 1'b1;
+    rdata_prev = ctrl_rdata;
+  end
+
+  // The sequencer sets the next values of the register port and reset inputs, and
+  // these blocks apply them on falling edges. Inputs written straight from class
+  // tasks left the design's address decode stale in Verilator.
+  bit        next_req = 0;
+  bit        next_we = 0;
+  bit [11:0] next_addr = '0;
+  bit [31:0] next_wdata = '0;
+  bit        next_rst_core_n = 0;
+  bit        next_rst_ctrl_n = 0;
+
+  always @(negedge clk_ctrl) begin
+    ctrl_req = next_req;
+    ctrl_we = next_we;
+    ctrl_addr = next_addr;
+    ctrl_wdata = next_wdata;
+    rst_ctrl_n = next_rst_ctrl_n;
+  end
+
+  always @(negedge clk_core)
+    rst_core_n = next_rst_core_n;
+
+  // register port
+
+  bit      ctrl_lock = 0;
+  realtime request_time = 0;
+  realtime last_ack_time = 0;
+
+  typedef enum int {CORE_IDLE, CORE_BUSY, CORE_UNSURE} core_state_t;
+
+  function automatic core_state_t core_state();
+    if (model == null)
+      return CORE_UNSURE;
+    if (model.open_tx != null || pending.size() != 0)
+      return CORE_BUSY;
+    if (core_cycle - last_accept_cycle < 64 || core_cycle - last_line_cycle < 32 || core_low_edges != 0)
+      return CORE_UNSURE;
+    return CORE_IDLE;
+  endfunction
+
+  function automatic bit flags_quiet();
+    return source_q.size() == 0 && in_valid !== 1'b1 && core_cycle - last_accept_cycle > 64;
+  endfunction
+
+  // tables and settings
+
+  // Focusing profiles that look like a real aperture: a delay that grows towards the
+  // edges and flattens with depth, with a start and slope fitted for each zone.
+  function automatic real aperture_delay(real curvature, real element, real base, int t);
+    return base + curvature * (element - 7.5) * (element - 7.5) / (1.0 + real'(t) / 180.0);
+  endfunction
+
+  function automatic void realistic_entries(int z, int zone_len, output bit [20:0] entry[33]);
+    real d0;
+    real d1;
+    real curvature;
+    real base;
+    int start;
+    int slope;
+    for (int j = 0; j < 33; j++)
+      entry[j] = '0;
+    for (int j = 0; j < 32; j++) begin
+      curvature = j < 16 ? 0.11 : 0.09;
+      base = j < 16 ? 2.0 + 0.37 * real'(j) : 6.0 + 0.8 * real'(j - 16);
+      d0 = aperture_delay(curvature, real'(j % 16), base, z * zone_len);
+      d1 = aperture_delay(curvature, real'(j % 16), base, (z + 1) * zone_len);
+      start = clamp(int'(d0 * 8.0), 0, 4095);
+      slope = clamp(int'((d1 - d0) * 1024.0 / real'(zone_len)), -256, 255);
+      entry[j] = profile_entry(start, slope);
+    end
+    entry[32] = profile_entry(rng_test.range(-16, 16), rng_test.range(-256, 255));
+  endfunction
+
+  function automatic bit [27:0] realistic_windows(int z);
+    return zone_entry(8 + rng_test.range(-1, 1), clamp(10 + z / 2 + rng_test.range(0, 4), 1, 22),
+                      8 + rng_test.range(-1, 1), clamp(8 + z / 3 + rng_test.range(0, 6), 1, 22));
+  endfunction
+
+  function automatic void random_entries(output bit [20:0] entry[33]);
+    for (int j = 0; j < 33; j++)
+      entry[j] = profile_entry(rng_test.range(0, 4095), rng_test.range(-256, 255));
+    for (int r = 16; r < 32; r++)
+      entry[r] = profile_entry(rng_test.range(0, 400), rng_test.range(-256, 255));
+    entry[32] = profile_entry(rng_test.range(-64, 64), 0);
+  endfunction
+
+  function automatic bit [27:0] random_windows();
+    return zone_entry(rng_test.range(-4, 20), rng_test.range(0, 40), rng_test.range(-4, 20), rng_test.range(0, 40));
+  endfunction
+
+  function automatic int gcd(int a, int b);
+    while (b != 0) begin
+      int r;
+      r = a % b;
+      a = b;
+      b = r;
+    end
+    return a;
+  endfunction
+
+  // stimulus
+
+  localparam int STYLE_ECHO = 0;
+  localparam int STYLE_FULL = 1;
+  localparam int STYLE_EXTREME = 2;
+
+  real echo_phase = 0.0;
+
+  function automatic bit [191:0] make_beat(int style, int row, int t);
+    bit [191:0] data;
+    real envelope;
+    real value;
+    int sample;
+    for (int c = 0; c < 16; c++) begin
+      case (style)
+        STYLE_FULL:
+          sample = rng_data.range(-2048, 2047);
+        STYLE_EXTREME: begin
+          case (rng_data.range(0, 3))
+            0: sample = -2048;
+            1: sample = 2047;
+            2: sample = rng_data.range(-8, 8);
+            default: sample = rng_data.range(-2048, 2047);
+          endcase
+        end
+        default: begin
+          envelope = 1900.0 / (1.0 + real'(t) / 300.0) + 90.0;
+          value = envelope * $sin(2.0 * 3.14159265 * (0.16 * real'(t) + 0.021 * real'(c * c + row * row)) + echo_phase)
+                  + real'(rng_data.range(-40, 40));
+          sample = clamp(int'(value), -2048, 2047);
+        end
+      endcase
+      data[12 * c +: 12] = 12'(sample);
+    end
+    return data;
+  endfunction
+
+  class bench;
+
+    task abort_run(string message);
+      fail(message);
+      $finish;
+    endtask
+
+    // waits until the drivers have applied the next values
+    task settle_ctrl();
+      @(negedge clk_ctrl);
+      #0.001;
+    endtask
+
+    task settle_core();
+      @(negedge clk_core);
+      #0.001;
+    endtask
+
+    task ctrl_raise(bit we, bit [11:0] addr, bit [31:0] data);
+      next_we = we;
+      next_addr = addr;
+      next_wdata = data;
+      next_req = 1'b1;
+      settle_ctrl();
+      request_time = $realtime;
+    endtask
+
+    task ctrl_wait_ack(int limit, output bit seen, output bit err, output bit [31:0] rdata,
+                       output int edges);
+      seen = 0;
+      err = 0;
+      rdata = '0;
+      edges = 0;
+      while (edges < limit) begin
+        @(posedge clk_ctrl);
+        edges++;
+        if (ctrl_ack === 1'b1) begin
+          seen = 1;
+          last_ack_time = $realtime;
+          err = ctrl_err === 1'b1;
+          rdata = ctrl_rdata;
+          break;
+        end
+      end
+    endtask
+
+    task ctrl_drop();
+      int edges;
+      next_req = 1'b0;
+      next_we = 1'b0;
+      settle_ctrl();
+      edges = 0;
+      while (edges < 20) begin
+        @(posedge clk_ctrl);
+        edges++;
+        if (ctrl_ack === 1'b0)
+          break;
+      end
+      if (ctrl_ack !== 1'b0)
+        fail("ctrl_ack stayed high for 20 control cycles after ctrl_req fell");
+    endtask
+
+    // A register access with its expected answer taken from the model and the core state.
+    task reg_access(bit we, int addr, bit [31:0] wdata, output bit err, output bit [31:0] rdata);
+      reg_kind_t   kind;
+      core_state_t state_before;
+      core_state_t state_after;
+      bit          seen;
+      int          edges;
+      int          resets;
+      bit          must_accept;
+      bit          must_refuse;
+      bit          quiet;
+      bit [31:0]   value;
+      bit [31:0]   mask;
+      bit          known;
+      string       what;
+
+      while (ctrl_lock)
+        @(posedge clk_ctrl);
+      ctrl_lock = 1;
+      kind = model.reg_kind(addr);
+      if (we)
+        what = $sformatf("write of 0x%03h", addr);
+      else
+        what = $sformatf("read of 0x%03h", addr);
+      resets = core_reset_count + ctrl_reset_count;
+      if (we && kind == KIND_CTRL && wdata[0]) begin
+        core_quiet = 0;
+        run_stopped = 0;
+      end
+      quiet = flags_quiet();
+      state_before = core_state();
+      ctrl_raise(we, 12'(addr), wdata);
+      ctrl_wait_ack(200, seen, err, rdata, edges);
+      state_after = core_state();
+      quiet = quiet && flags_quiet();
+      if (!seen) begin
+        ctrl_lock = 0;
+        abort_run($sformatf("%s: no ctrl_ack within 200 control cycles", what));
+      end
+      ctrl_drop();
+      ctrl_lock = 0;
+      if (core_reset_count + ctrl_reset_count != resets || core_low_edges != 0)
+        return;
+
+      // answer time
+      if (kind == KIND_ID || kind == KIND_STATUS || kind == KIND_UNMAPPED) begin
+        if (edges > 5)
+          fail($sformatf("%s answered after %0d control cycles, more than 4", what, edges - 1));
+      end else if (period_ns <= 0.95 && edges > 17) begin
+        fail($sformatf("%s answered after %0d control cycles, more than 16", what, edges - 1));
+      end
+
+      must_accept = 0;
+      must_refuse = 0;
+      case (kind)
+        KIND_ID, KIND_STATUS: begin
+          must_refuse = we;
+          must_accept = !we;
+        end
+        KIND_UNMAPPED:
+          must_refuse = 1;
+        KIND_CTRL, KIND_FLAGS, KIND_STEERING:
+          must_accept = 1;
+        default: begin
+          if (model.run || (state_before == CORE_BUSY && state_after == CORE_BUSY))
+            must_refuse = 1;
+          else if (we && kind == KIND_CONFIG && !model.config_value_ok(addr, wdata))
+            must_refuse = 1;
+          else if (state_before == CORE_IDLE && state_after == CORE_IDLE)
+            must_accept = 1;
+        end
+      endcase
+      if (must_accept && err)
+        fail($sformatf("%s (data %h) refused with ctrl_err", what, wdata));
+      if (must_refuse && !err)
+        fail($sformatf("%s (data %h) accepted, expected ctrl_err", what, wdata));
+      if ((err || we) && rdata !== '0)
+        fail($sformatf("%s: ctrl_rdata is %h, expected 0 for a write or a refused access", what, rdata));
+
+      if (!err && we) begin
+        if (kind == KIND_CTRL && !wdata[0])
+          run_stopped = 1;
+        if (kind != KIND_FLAGS || quiet)
+          model.write_register(addr, wdata);
+      end
+      if (!err && !we && kind != KIND_STATUS && (kind != KIND_FLAGS || quiet)) begin
+        model.read_register(addr, value, mask, known);
+        if (known && (rdata & mask) !== (value & mask))
+          fail($sformatf("%s returned %h, expected %h", what, rdata, value));
+      end
+    endtask
+
+    task reg_write(int addr, bit [31:0] data);
+      bit err;
+      bit [31:0] rdata;
+      reg_access(1, addr, data, err, rdata);
+    endtask
+
+    task reg_read(int addr, output bit [31:0] rdata);
+      bit err;
+      reg_access(0, addr, '0, err, rdata);
+    endtask
+
+    task reg_write_err(int addr, bit [31:0] data, output bit err);
+      bit [31:0] rdata;
+      reg_access(1, addr, data, err, rdata);
+    endtask
+
+    // a write that the test needs to land
+    task reg_write_ok(int addr, bit [31:0] data);
+      bit err;
+      bit [31:0] rdata;
+      reg_access(1, addr, data, err, rdata);
+      if (err)
+        abort_run($sformatf("write of 0x%03h was refused where the sequence needs it", addr));
+    endtask
+
+    task check_flags(bit [2:0] expected, string where);
+      bit [31:0] rdata;
+      reg_read(ADDR_FLAGS, rdata);
+      if (rdata[2:0] !== expected)
+        fail($sformatf("%s: FLAGS read %b, expected %b", where, rdata[2:0], expected));
+    endtask
+
+    task clear_flags();
+      reg_write(ADDR_FLAGS, 32'h7);
+      model.flags = '0;
+    endtask
+
+    task write_profile_word(int s, int w, bit [63:0] word);
+      for (int h = 0; h < 2; h++)
+        if (model.profile_known[s][w][h] != 1'b1 || model.profile[s][w][32 * h +: 32] != word[32 * h +: 32])
+          reg_write_ok(ADDR_PROFILE + 512 * s + 2 * w + h, word[32 * h +: 32]);
+    endtask
+
+    task load_zone(int z, bit [20:0] entry[33], bit [27:0] windows);
+      bit [63:0] word;
+      int j;
+      for (int offset = 0; offset < 4; offset++)
+        for (int s = 0; s < 3; s++) begin
+          if (offset == 3 && s == 2)
+            continue;
+          word = model.profile[s][4 * z + offset];
+          for (int i = 0; i < 3; i++) begin
+            j = 9 * offset + 3 * s + i;
+            word[21 * i +: 21] = j <= 32 ? entry[j] : 21'b0;
+          end
+          word[63] = 1'b0;
+          write_profile_word(s, 4 * z + offset, word);
+        end
+      if (!model.zone_known[z] || model.zone_word[z] != windows)
+        reg_write_ok(ADDR_ZONE + z, {4'b0, windows});
+    endtask
+
+    task load_realistic_zones(int first, int count, int zone_len);
+      bit [20:0] entry[33];
+      for (int z = first; z < first + count; z++) begin
+        realistic_entries(z, zone_len, entry);
+        load_zone(z, entry, realistic_windows(z));
+      end
+    endtask
+
+    task load_random_zones(int first, int count);
+      bit [20:0] entry[33];
+      for (int z = first; z < first + count; z++) begin
+        random_entries(entry);
+        load_zone(z, entry, random_windows());
+      end
+    endtask
+
+    // Writes the three configuration registers in an order that every step allows.
+    task configure(int burst, int depth, int zone_len);
+      int common;
+      if (model.depth % burst != 0 || model.zone_len % burst != 0) begin
+        if (depth % model.burst_len == 0 && zone_len % model.burst_len == 0) begin
+          reg_write_ok(ADDR_DEPTH, depth);
+          reg_write_ok(ADDR_ZONE_LEN, zone_len);
+        end else begin
+          common = model.burst_len / gcd(model.burst_len, burst) * burst;
+          reg_write_ok(ADDR_DEPTH, common);
+          reg_write_ok(ADDR_ZONE_LEN, common);
+        end
+      end
+      if (model.burst_len != burst)
+        reg_write_ok(ADDR_BURST_LEN, burst);
+      if (model.depth != depth)
+        reg_write_ok(ADDR_DEPTH, depth);
+      if (model.zone_len != zone_len)
+        reg_write_ok(ADDR_ZONE_LEN, zone_len);
+    endtask
+
+    task set_run(bit value);
+      reg_write_ok(ADDR_CTRL, {31'b0, value});
+    endtask
+
+    task write_steering(int az_off0, int az_off1, int az_step0, int az_step1,
+                        int row_off, int col_off, int el_base, int el_spacing, int el_step);
+      reg_write(ADDR_AZ_OFF, az_off0);
+      reg_write(ADDR_AZ_OFF + 1, az_off1);
+      reg_write(ADDR_AZ_STEP, az_step0);
+      reg_write(ADDR_AZ_STEP + 1, az_step1);
+      reg_write(ADDR_ROW_WIN_OFF, row_off);
+      reg_write(ADDR_COL_WIN_OFF, col_off);
+      for (int e = 0; e < lanes; e++) begin
+        reg_write(ADDR_EL_OFF + e, el_base + e * el_spacing);
+        reg_write(ADDR_EL_STEP + e, el_step * (e - lanes / 2));
+      end
+    endtask
+
+    task random_steering();
+      int az;
+      az = rng_test.range(-4096, 4096);
+      write_steering(az, az + rng_test.range(-1536, 1536), rng_test.range(-90, 90), rng_test.range(-90, 90),
+                     rng_test.range(-3, 3), rng_test.range(-3, 3), rng_test.range(0, 12288),
+                     rng_test.range(0, 2048), rng_test.range(-200, 200));
+    endtask
+
+    // Queues the beats of one transmit, or its first count beats.
+    task queue_transmit(int burst, int depth, int style, int count = -1, bit start = 1);
+      beat_t beat;
+      int total;
+      int block_beats;
+      int position;
+      total = count < 0 ? 16 * depth : count;
+      block_beats = 16 * burst;
+      echo_phase = real'(rng_data.range(0, 999)) / 159.0;
+      for (int n = 0; n < total; n++) begin
+        position = n % block_beats;
+        beat.start = start && n == 0;
+        beat.data = make_beat(style, position / burst, (n / block_beats) * burst + position % burst);
+        source_q.push_back(beat);
+      end
+    endtask
+
+    task queue_orphans(int count);
+      beat_t beat;
+      for (int n = 0; n < count; n++) begin
+        beat.start = 0;
+        beat.data = make_beat(STYLE_FULL, 0, n);
+        source_q.push_back(beat);
+      end
+    endtask
+
+    task wait_beats_left(int left, int limit);
+      longint deadline;
+      deadline = core_cycle + limit;
+      while (source_q.size() > left && core_cycle < deadline)
+        @(posedge clk_core);
+      if (source_q.size() > left)
+        abort_run($sformatf("source still holds %0d beats after %0d cycles", source_q.size(), limit));
+    endtask
+
+    task wait_source_empty(int limit);
+      wait_beats_left(0, limit);
+      while (in_valid === 1'b1)
+        @(posedge clk_core);
+    endtask
+
+    task wait_outputs(int limit);
+      longint deadline;
+      deadline = core_cycle + limit;
+      while (pending.size() != 0 && core_cycle < deadline)
+        @(posedge clk_core);
+      if (pending.size() != 0) begin
+        if (!pending[0].tx.closed)
+          abort_run($sformatf("transmit %0d still held after %0d cycles and not ended: %0d line beats taken",
+                              pending[0].tx.serial, limit, pending[0].data.size()));
+        abort_run($sformatf("transmit %0d still held after %0d cycles: %0d of %0d line beats taken",
+                            pending[0].tx.serial, limit, pending[0].data.size(), pending[0].tx.expected_beats()));
+      end
+    endtask
+
+    // Waits until every held transmit has left, then for STATUS to show the core idle.
+    task wait_idle(int limit);
+      bit [31:0] status;
+      wait_source_empty(limit);
+      if (model.open_tx != null)
+        abort_run($sformatf("wait_idle with transmit %0d still open", model.open_tx.serial));
+      wait_outputs(limit);
+      repeat (80)
+        @(posedge clk_core);
+      for (int i = 0; i < 10; i++) begin
+        reg_read(ADDR_STATUS, status);
+        if (!status[1])
+          break;
+      end
+      if (status[1])
+        fail("STATUS still shows the core busy after every transmit has left");
+    endtask
+
+    task core_cycles(int count);
+      repeat (count)
+        @(posedge clk_core);
+    endtask
+
+    task ctrl_cycles(int count);
+      repeat (count)
+        @(posedge clk_ctrl);
+    endtask
+
+    // resets
+
+    task core_reset_pulse(int cycles);
+      next_rst_core_n = 1'b0;
+      settle_core();
+      core_cycles(cycles);
+      next_rst_core_n = 1'b1;
+      settle_core();
+    endtask
+
+    // returns at the first negedge after the core reset has surely ended
+    task wait_core_reset_end();
+      while (core_high_edges < CORE_RESET_EDGES)
+        @(posedge clk_core);
+    endtask
+
+    task start_up();
+      bit seen;
+      bit err;
+      bit [31:0] rdata;
+      int edges;
+      ctrl_cycles(6);
+      next_rst_ctrl_n = 1'b1;
+      settle_ctrl();
+      next_rst_core_n = 1'b1;
+      settle_core();
+      ctrl_cycles(4);
+      ctrl_raise(0, ADDR_ID, '0);
+      ctrl_wait_ack(20, seen, err, rdata, edges);
+      if (!seen || err)
+        abort_run("ID read was not answered");
+      ctrl_drop();
+      if (rdata[31:16] != 16'h5942 || !(rdata[15:0] inside {4, 6, 8, 10, 12}))
+        abort_run($sformatf("ID reads %h, expected 0x5942000N with N = 4, 6, 8, 10 or 12", rdata));
+      lines = int'(rdata[15:0]);
+      lanes = lines / 2;
+      model = new(lines);
+      note($sformatf("test %s seed %0d, LINES %0d, core clock %0.3f ns", test_name, seed, lines, period_ns));
+    endtask
+
+    // checks an in_start beat that is offered on an idle core 64 cycles or more after the
+    // last steering or table write
+    task check_prompt_start(string where);
+      longint previous;
+      longint deadline;
+      previous = start_offered_cycle;
+      deadline = core_cycle + 500;
+      while (start_offered_cycle == previous && core_cycle < deadline)
+        @(posedge clk_core);
+      while (start_accepted_cycle <= start_offered_cycle && core_cycle < deadline)
+        @(posedge clk_core);
+      if (start_accepted_cycle != start_offered_cycle + 1)
+        fail($sformatf("%s: in_start beat offered on an idle core for cycle %0d was accepted at cycle %0d",
+                       where, start_offered_cycle + 1, start_accepted_cycle));
+    endtask
+
+    // used by several tests
+
+    task raw_access(bit we, int addr, bit [31:0] data, int limit, output bit seen,
+                    output bit err, output bit [31:0] rdata, output realtime ack_time);
+      int edges;
+      while (ctrl_lock)
+        @(posedge clk_ctrl);
+      ctrl_lock = 1;
+      ctrl_raise(we, 12'(addr), data);
+      ctrl_wait_ack(limit, seen, err, rdata, edges);
+      ack_time = $realtime;
+      ctrl_drop();
+      ctrl_lock = 0;
+    endtask
+
+    // After an access whose effect is not defined, reads the register back and takes
+    // the value into the model when it is one of the two allowed.
+    task learn_register(int addr, bit [31:0] old_value, bit [31:0] new_value, string where);
+      bit seen;
+      bit err;
+      bit [31:0] rdata;
+      realtime ack_time;
+      raw_access(0, addr, '0, 60, seen, err, rdata, ack_time);
+      if (!seen || err) begin
+        fail($sformatf("%s: read-back of 0x%03h was not answered", where, addr));
+        return;
+      end
+      if (rdata == new_value) begin
+        model.write_register(addr, new_value);
+        note($sformatf("%s: the interrupted write of 0x%03h landed", where, addr));
+      end else if (rdata == old_value) begin
+        note($sformatf("%s: the interrupted write of 0x%03h did not land", where, addr));
+      end else begin
+        fail($sformatf("%s: 0x%03h reads %h, neither the old value %h nor the written %h",
+                       where, addr, rdata, old_value, new_value));
+        model.write_register(addr, rdata);
+      end
+    endtask
+
+    // keeps the beat on offer, since a source must hold it, and drops the rest
+    task drop_queued_beats();
+      source_drop = 1;
+      while (source_drop)
+        @(posedge clk_core);
+    endtask
+
+    task wait_transmit_started(int serial, int limit);
+      longint deadline;
+      deadline = core_cycle + limit;
+      while (model.serial <= serial && core_cycle < deadline)
+        @(posedge clk_core);
+      if (model.serial <= serial)
+        abort_run($sformatf("transmit %0d did not start within %0d cycles", serial, limit));
+    endtask
+
+    task end_of_test();
+      wait_source_empty(20000);
+      set_run(0);
+      wait_idle(20000);
+    endtask
+
+    // 1: sustained traffic
+
+    task workload_phase(int burst, int depth, int zone_len, int count, output int figure);
+      int first_serial;
+      configure(burst, depth, zone_len);
+      random_steering();
+      set_run(1);
+      core_cycles(80);
+      source_mode = 0;
+      sink_mode = 0;
+      measure_count = 0;
+      measuring = 1;
+      first_serial = model.serial;
+      queue_transmit(burst, depth, STYLE_ECHO);
+      for (int k = 1; k < count; k++) begin
+        wait_transmit_started(first_serial + k - 1, 40 * 16 * depth);
+        core_cycles(200);
+        random_steering();
+        queue_transmit(burst, depth, STYLE_ECHO);
+        if (model.serial != first_serial + k)
+          fail($sformatf("workload: transmit %0d was not queued back to back", first_serial + k));
+      end
+      wait_source_empty(40 * 16 * depth);
+      measuring = 0;
+      figure = int'((longint'(1000) * measure_count) / (measure_last - measure_first));
+      note($sformatf("workload BURST_LEN %0d DEPTH %0d: %0d beats accepted in %0d cycles, %0d per 1000 cycles",
+                     burst, depth, measure_count, measure_last - measure_first, figure));
+      set_run(0);
+      wait_idle(20000);
+    endtask
+
+    task test_workload();
+      int figure;
+      int phase_figure;
+      watchdog_cycles = 700000;
+      configure(16, 1040, 16);
+      load_realistic_zones(0, 64, 16);
+      figure = 1000;
+      workload_phase(16, 1040, 16, 3, phase_figure);
+      figure = phase_figure < figure ? phase_figure : figure;
+      workload_phase(64, 320, 64, 3, phase_figure);
+      figure = phase_figure < figure ? phase_figure : figure;
+      workload_phase(64, 1088, 64, 3, phase_figure);
+      figure = phase_figure < figure ? phase_figure : figure;
+      $display("FIGURE beats_per_kcycle %0d", figure);
+      if (figure < 500)
+        fail($sformatf("sustained input is %0d beats per 1000 cycles, below 500", figure));
+    endtask
+
+    // 2: random stalls on both buses
+
+    task test_stalls();
+      watchdog_cycles = 90000;
+      configure(32, 128, 64);
+      load_realistic_zones(0, 1, 64);
+      load_random_zones(1, 1);
+      random_steering();
+      set_run(1);
+      source_mode = 1;
+      pause_percent = 30;
+      pause_max = 6;
+      source_junk = 1;
+      sink_mode = 1;
+      sink_stall_percent = 20;
+      sink_stall_max = 12;
+      queue_transmit(32, 128, STYLE_ECHO);
+      wait_transmit_started(0, 2000);
+      random_steering();
+      queue_transmit(32, 128, STYLE_FULL);
+      wait_transmit_started(1, 20000);
+      core_cycles(1500);
+      note("stalls: out_ready held low for 700 cycles");
+      sink_mode = 2;
+      core_cycles(700);
+      sink_mode = 1;
+      random_steering();
+      queue_transmit(32, 128, STYLE_EXTREME);
+      end_of_test();
+
+      configure(16, 64, 32);
+      random_steering();
+      set_run(1);
+      pause_percent = 50;
+      pause_max = 3;
+      sink_stall_percent = 45;
+      sink_stall_max = 4;
+      for (int k = 0; k < 3; k++) begin
+        queue_transmit(16, 64, k == 1 ? STYLE_FULL : STYLE_ECHO);
+        wait_transmit_started(3 + k, 20000);
+        random_steering();
+      end
+      end_of_test();
+    endtask
+
+    // 3: core reset alone in mid-traffic, and with out_ready low
+
+    task restart_after_core_reset(int burst, int depth, int zone_len);
+      configure(burst, depth, zone_len);
+      random_steering();
+      set_run(1);
+    endtask
+
+    task test_core_reset();
+      bit [31:0] rdata;
+      watchdog_cycles = 80000;
+      configure(32, 128, 128);
+      load_realistic_zones(0, 1, 128);
+      random_steering();
+      set_run(1);
+      sink_mode = 1;
+      sink_stall_percent = 10;
+      sink_stall_max = 4;
+      queue_transmit(32, 128, STYLE_ECHO);
+      queue_transmit(32, 128, STYLE_FULL);
+      wait_beats_left(16 * 128 - 700, 20000);
+      drop_queued_beats();
+      note("core_reset: core reset during the second transmit");
+      core_reset_pulse(20);
+      wait_core_reset_end();
+      if (source_q.size() == 0)
+        queue_orphans(1);
+
+      // first cycle after the reset: a register read, while a beat is on offer
+      reg_read(ADDR_CTRL, rdata);
+      if (rdata[0] !== 1'b0)
+        fail("RUN is not 0 after the core reset");
+      reg_read(ADDR_BURST_LEN, rdata);
+      reg_read(ADDR_DEPTH, rdata);
+      reg_read(ADDR_AZ_OFF + 1, rdata);
+      reg_read(ADDR_EL_STEP, rdata);
+      check_flags(3'b000, "after the core reset");
+      core_cycles(150);
+      if (in_valid !== 1'b1)
+        fail("core_reset: the source was expected to have a beat on offer");
+
+      // the beat on offer belongs to the lost transmit and arrives as an orphan
+      restart_after_core_reset(32, 128, 128);
+      core_cycles(40);
+      queue_transmit(32, 128, STYLE_EXTREME);
+      wait_source_empty(20000);
+      wait_outputs(20000);
+      check_flags(3'b010, "orphan after the core reset");
+      clear_flags();
+
+      note("core_reset: core reset with out_ready held low");
+      sink_mode = 2;
+      queue_transmit(32, 128, STYLE_ECHO);
+      while (out_valid !== 1'b1)
+        @(posedge clk_core);
+      core_cycles(400);
+      drop_queued_beats();
+      core_reset_pulse(12);
+      wait_core_reset_end();
+      sink_mode = 1;
+      core_cycles(300);
+      restart_after_core_reset(32, 128, 128);
+      core_cycles(40);
+      clear_flags();
+      queue_transmit(32, 128, STYLE_FULL);
+      end_of_test();
+    endtask
+
+    // 4: control reset alone in mid-traffic and mid-access
+
+    task ctrl_reset_during(bit we, int addr, bit [31:0] data, string where);
+      bit seen;
+      bit err;
+      bit [31:0] rdata;
+      int edges;
+      while (ctrl_lock)
+        @(posedge clk_ctrl);
+      ctrl_lock = 1;
+      ctrl_raise(we, 12'(addr), data);
+      @(posedge clk_ctrl);
+      next_rst_ctrl_n = 1'b0;
+      settle_ctrl();
+      ctrl_cycles(8);
+      next_rst_ctrl_n = 1'b1;
+      settle_ctrl();
+      ctrl_wait_ack(40, seen, err, rdata, edges);
+      if (!seen)
+        fail($sformatf("%s: request held across the control reset was never answered", where));
+      else if (!err)
+        fail($sformatf("%s: request held across the control reset was answered without ctrl_err", where));
+      else if (rdata !== '0)
+        fail($sformatf("%s: refused request returned ctrl_rdata %h", where, rdata));
+      ctrl_drop();
+      ctrl_lock = 0;
+    endtask
+
+    task test_ctrl_reset();
+      bit [31:0] old_value;
+      bit [31:0] new_value;
+      bit [31:0] rdata;
+      bit seen;
+      bit err;
+      int edges;
+      watchdog_cycles = 60000;
+      configure(32, 128, 128);
+      load_realistic_zones(0, 1, 128);
+      reg_write_ok(ADDR_ZONE + 5, 32'h0123456);
+      random_steering();
+      set_run(1);
+      sink_mode = 1;
+      sink_stall_percent = 15;
+      sink_stall_max = 5;
+      queue_transmit(32, 128, STYLE_ECHO);
+      wait_beats_left(16 * 128 - 400, 20000);
+
+      note("ctrl_reset: control reset during a steering write");
+      old_value = {12'b0, model.shadow.az_off[1]};
+      new_value = old_value ^ 32'h0_0155;
+      ctrl_reset_during(1, ADDR_AZ_OFF + 1, new_value, "steering write");
+      learn_register(ADDR_AZ_OFF + 1, old_value, new_value, "steering write");
+
+      note("ctrl_reset: access in the first cycle after a control reset");
+      next_rst_ctrl_n = 1'b0;
+      settle_ctrl();
+      ctrl_cycles(6);
+      next_rst_ctrl_n = 1'b1;
+      settle_ctrl();
+      while (ctrl_high_edges < CTRL_RESET_EDGES)
+        @(posedge clk_ctrl);
+      reg_write(ADDR_AZ_OFF + 1, old_value ^ 32'h0_0AAA);
+      reg_read(ADDR_AZ_OFF + 1, rdata);
+      reg_read(ADDR_CTRL, rdata);
+      if (rdata[0] !== 1'b1)
+        fail("RUN changed across a control reset");
+
+      note("ctrl_reset: request dropped during a control reset");
+      while (ctrl_lock)
+        @(posedge clk_ctrl);
+      ctrl_lock = 1;
+      ctrl_raise(0, ADDR_AZ_STEP, '0);
+      @(posedge clk_ctrl);
+      next_rst_ctrl_n = 1'b0;
+      settle_ctrl();
+      ctrl_cycles(2);
+      next_req = 1'b0;
+      settle_ctrl();
+      ctrl_cycles(5);
+      next_rst_ctrl_n = 1'b1;
+      settle_ctrl();
+      ctrl_cycles(25);
+      ctrl_lock = 0;
+
+      random_steering();
+      queue_transmit(32, 128, STYLE_FULL);
+      wait_source_empty(20000);
+      set_run(0);
+      wait_idle(20000);
+      reg_read(ADDR_BURST_LEN, rdata);
+      reg_read(ADDR_DEPTH, rdata);
+      reg_read(ADDR_ZONE_LEN, rdata);
+
+      note("ctrl_reset: control reset during a table write and a table read");
+      old_value = 32'h0123456;
+      new_value = 32'h0FEDCBA;
+      ctrl_reset_during(1, ADDR_ZONE + 5, new_value, "zone table write");
+      learn_register(ADDR_ZONE + 5, old_value, new_value, "zone table write");
+      ctrl_reset_during(0, ADDR_PROFILE + 3, '0, "profile read");
+      reg_read(ADDR_PROFILE + 3, rdata);
+
+      set_run(1);
+      queue_transmit(32, 128, STYLE_ECHO);
+      end_of_test();
+    endtask
+
+    // 5: table and configuration access rules
+
+    task test_table_access();
+      bit [31:0] rdata;
+      bit err;
+      int refused;
+      int unmapped[$];
+      watchdog_cycles = 60000;
+      configure(16, 64, 64);
+      load_realistic_zones(0, 1, 64);
+
+      // read-back, and the two halves of a profile word
+      reg_read(ADDR_ZONE, rdata);
+      for (int a = 0; a < 8; a++)
+        reg_read(ADDR_PROFILE + 512 * (a % 3) + a, rdata);
+      reg_write_ok(ADDR_PROFILE + 512 + 200, 32'hA5A5_1234);
+      reg_write_ok(ADDR_PROFILE + 512 + 201, 32'h7BCD_EF01);
+      reg_write_ok(ADDR_PROFILE + 512 + 200, 32'h0F0F_5678);
+      reg_read(ADDR_PROFILE + 512 + 201, rdata);
+      reg_read(ADDR_PROFILE + 512 + 200, rdata);
+      reg_write_ok(ADDR_PROFILE + 1024 + 511, 32'hFFFF_FFFF);
+      reg_read(ADDR_PROFILE + 1024 + 511, rdata);
+      reg_write_ok(ADDR_ZONE + 63, 32'hFFFF_FFFF);
+      reg_read(ADDR_ZONE + 63, rdata);
+
+      // configuration values
+      reg_write(ADDR_BURST_LEN, 15);
+      reg_write(ADDR_BURST_LEN, 14);
+      reg_write(ADDR_BURST_LEN, 66);
+      reg_write(ADDR_BURST_LEN, 0);
+      reg_write(ADDR_BURST_LEN, 32'h50);
+      reg_write(ADDR_BURST_LEN, 32'h90);
+      reg_write(ADDR_DEPTH, 0);
+      reg_write(ADDR_DEPTH, 1000);
+      reg_write(ADDR_DEPTH, 8);
+      reg_write(ADDR_DEPTH, 16);
+      reg_write(ADDR_DEPTH, 32'hF040);
+      reg_write(ADDR_ZONE_LEN, 0);
+      reg_write(ADDR_ZONE_LEN, 40);
+      reg_write(ADDR_ZONE_LEN, 4080);
+      reg_write(ADDR_BURST_LEN, 32);
+      reg_write(ADDR_BURST_LEN, 48);
+      configure(64, 128, 64);
+      reg_write(ADDR_ZONE_LEN, 48);
+      reg_write(ADDR_DEPTH, 96);
+      reg_write(ADDR_BURST_LEN, 24);
+      reg_read(ADDR_BURST_LEN, rdata);
+      reg_read(ADDR_DEPTH, rdata);
+      reg_read(ADDR_ZONE_LEN, rdata);
+
+      // address decoding
+      unmapped = '{'h002, 'h00F, 'h015, 'h01F, 'h026, 'h02F, 'h030 + lanes, 'h03F, 'h040 + lanes,
+                   'h04F, 'h050, 'h3FF, 'h440, 'h7FF, 'hE00, 'hFFF};
+      foreach (unmapped[i]) begin
+        reg_write(unmapped[i], 32'h1);
+        reg_read(unmapped[i], rdata);
+      end
+      reg_write(ADDR_ID, 32'h1);
+      reg_write(ADDR_STATUS, 32'h1);
+      reg_read(ADDR_ID, rdata);
+      reg_write(ADDR_AZ_OFF, 32'hFFFF_FFFF);
+      reg_write(ADDR_AZ_STEP + 1, 32'hFFFF_8001);
+      reg_write(ADDR_ROW_WIN_OFF, 32'h1FF);
+      reg_write(ADDR_COL_WIN_OFF, 32'h180);
+      reg_write(ADDR_EL_OFF + lanes - 1, 32'hFFF8_0000);
+      reg_write(ADDR_EL_STEP + lanes - 1, 32'h0001_7FFF);
+      for (int a = ADDR_AZ_OFF; a <= ADDR_COL_WIN_OFF; a++)
+        reg_read(a, rdata);
+      reg_read(ADDR_EL_OFF + lanes - 1, rdata);
+      reg_read(ADDR_EL_STEP + lanes - 1, rdata);
+      reg_read(ADDR_STATUS, rdata);
+      if (rdata[2:0] !== 3'b000)
+        fail($sformatf("STATUS reads %b on an idle core with RUN 0", rdata[2:0]));
+
+      // RUN = 1 on an idle core
+      configure(16, 64, 64);
+      random_steering();
+      set_run(1);
+      core_cycles(40);
+      reg_read(ADDR_STATUS, rdata);
+      if (rdata[2:0] !== 3'b100)
+        fail($sformatf("STATUS reads %b on an idle core with RUN 1", rdata[2:0]));
+      reg_write(ADDR_ZONE + 1, 32'h1);
+      reg_write(ADDR_PROFILE + 7, 32'h1);
+      reg_read(ADDR_ZONE, rdata);
+      reg_write(ADDR_DEPTH, 32);
+      reg_read(ADDR_DEPTH, rdata);
+
+      // during a transmit, also with RUN set back to 0
+      sink_mode = 1;
+      sink_stall_percent = 40;
+      sink_stall_max = 6;
+      queue_transmit(16, 64, STYLE_ECHO);
+      wait_beats_left(600, 20000);
+      reg_write(ADDR_ZONE, 32'h0ABCDEF);
+      reg_read(ADDR_PROFILE + 2, rdata);
+      reg_write(ADDR_ZONE_LEN, 128);
+      reg_read(ADDR_STATUS, rdata);
+      if (rdata[2:1] !== 2'b11)
+        fail($sformatf("STATUS reads %b during a transmit", rdata[2:0]));
+      set_run(0);
+      core_cycles(50);
+      reg_write(ADDR_PROFILE + 4, 32'h0);
+      reg_read(ADDR_DEPTH, rdata);
+      set_run(1);
+
+      // right after the last beat until the last line beat has left
+      wait_source_empty(20000);
+      set_run(0);
+      refused = 0;
+      for (int attempt = 0; attempt < 400; attempt++) begin
+        reg_write_err(ADDR_ZONE + 2, 32'h0135_79BD, err);
+        if (!err)
+          break;
+        refused++;
+      end
+      if (pending.size() != 0)
+        fail("a table write was accepted while line beats were still to be sent");
+      else if (last_ack_time < last_out_last_time)
+        fail("the table write after the transmit was answered before the last line beat was taken");
+      if (refused == 0)
+        fail("no table write was refused between the last beat and the last line beat");
+      note($sformatf("table_access: %0d table writes refused after the last beat", refused));
+      reg_read(ADDR_ZONE, rdata);
+      reg_read(ADDR_ZONE + 2, rdata);
+      reg_read(ADDR_PROFILE + 4, rdata);
+
+      // FLAGS is write-1-to-clear
+      set_run(1);
+      queue_orphans(3);
+      wait_source_empty(2000);
+      core_cycles(100);
+      check_flags(3'b010, "after orphan beats");
+      reg_write(ADDR_FLAGS, 32'h5);
+      check_flags(3'b010, "after clearing other flags");
+      reg_write(ADDR_FLAGS, 32'h2);
+      check_flags(3'b000, "after clearing ORPHAN");
+      set_run(0);
+      wait_idle(2000);
+    endtask
+
+    // 6: zone boundaries and profile extremes
+
+    task test_zones();
+      bit [20:0] entry[33];
+      bit [31:0] rdata;
+      watchdog_cycles = 90000;
+      configure(16, 96, 16);
+      load_realistic_zones(0, 1, 16);
+
+      // zone 1: largest START and both SLOPE limits
+      for (int j = 0; j < 33; j++)
+        entry[j] = profile_entry(j % 2 == 0 ? 4095 : rng_test.range(0, 40), j % 3 == 0 ? -256 : 255);
+      for (int r = 16; r < 32; r++)
+        entry[r] = profile_entry(rng_test.range(0, 200), r % 2 == 0 ? -256 : 255);
+      entry[32] = profile_entry(5, 0);
+      load_zone(1, entry, zone_entry(8, 16, 8, 16));
+
+      // zone 2: correction that saturates every column delay at 63
+      realistic_entries(2, 16, entry);
+      entry[32] = profile_entry(2047, 0);
+      load_zone(2, entry, zone_entry(7, 12, 9, 14));
+
+      // zone 3: correction that takes every column delay to 0
+      realistic_entries(3, 16, entry);
+      entry[32] = profile_entry(-2048, 0);
+      load_zone(3, entry, zone_entry(9, 6, 7, 10));
+
+      // zone 4: row start of 63 samples plus one sample of correction
+      realistic_entries(4, 16, entry);
+      for (int r = 16; r < 32; r++)
+        entry[r] = profile_entry(r < 24 ? 504 : 496 + rng_test.range(0, 8), 0);
+      entry[32] = profile_entry(8, 0);
+      load_zone(4, entry, zone_entry(8, 14, 8, 18));
+
+      // zone 5: window fields at their limits
+      realistic_entries(5, 16, entry);
+      load_zone(5, entry, zone_entry(20, 127, -64, 127));
+
+      write_steering(0, 0, 0, 0, 0, 0, 0, 0, 0);
+      set_run(1);
+      queue_transmit(16, 96, STYLE_FULL);
+      end_of_test();
+
+      configure(16, 96, 32);
+      random_steering();
+      set_run(1);
+      queue_transmit(16, 96, STYLE_ECHO);
+      end_of_test();
+
+      configure(16, 96, 48);
+      random_steering();
+      set_run(1);
+      queue_transmit(16, 96, STYLE_FULL);
+      end_of_test();
+
+      configure(32, 96, 32);
+      random_steering();
+      set_run(1);
+      queue_transmit(32, 96, STYLE_ECHO);
+      end_of_test();
+
+      configure(64, 128, 64);
+      reg_write(ADDR_ZONE_LEN, 48);
+      reg_read(ADDR_ZONE_LEN, rdata);
+      reg_write(ADDR_ZONE_LEN, 192);
+      reg_read(ADDR_ZONE_LEN, rdata);
+
+      // steering at the ends of its ranges, where delay sums wrap
+      configure(16, 64, 64);
+      write_steering(32'h7FFFF, 32'h80000, 32'h7FFF, -32'sh8000, -8, 5, 0, 0, 0);
+      set_run(1);
+      queue_transmit(16, 64, STYLE_FULL);
+      wait_transmit_started(model.serial, 2000);
+      write_steering(3000, 3300, 40, -40, 127, -128, 32'h7FFF0, 4096, 32'h7FFF);
+      reg_write(ADDR_COL_WIN_OFF, 2);
+      reg_write(ADDR_ROW_WIN_OFF, -3);
+      queue_transmit(16, 64, STYLE_FULL);
+      end_of_test();
+    endtask
+
+    // 7: beam delays that straddle sample boundaries
+
+    task test_straddle();
+      bit [20:0] entry[33];
+      int difference[6];
+      int base;
+      watchdog_cycles = 60000;
+      difference = '{256, 768, 1024, 1280, 1792, 2560};
+      configure(16, 64, 32);
+      for (int z = 0; z < 2; z++) begin
+        realistic_entries(z, 32, entry);
+        for (int c = 0; c < 16; c++)
+          entry[c] = profile_entry(rng_test.range(0, 4095), rng_test.range(-256, 255));
+        load_zone(z, entry, zone_entry(8, 16, 8, 16));
+      end
+      set_run(1);
+      for (int k = 0; k < 6; k++) begin
+        base = rng_test.range(-60000, 60000);
+        if (k % 2 == 0)
+          write_steering(base, base + difference[k], 30, 30 + 64 - 16 * k, 0, 0, 2048, 1024, 64);
+        else
+          write_steering(base + difference[k], base, -20 - 64, -20, 1, -1, 4096, 512, -64);
+        queue_transmit(16, 64, STYLE_FULL);
+        wait_transmit_started(k, 8000);
+      end
+      end_of_test();
+    endtask
+
+    // 8: per-transmit steering
+
+    task test_steering();
+      bit [20:0] entry[33];
+      watchdog_cycles = 70000;
+      configure(16, 64, 32);
+      load_realistic_zones(0, 2, 32);
+      random_steering();
+      set_run(1);
+      source_mode = 0;
+      queue_transmit(16, 64, STYLE_ECHO);
+      for (int k = 1; k < 4; k++) begin
+        wait_transmit_started(k - 1, 4000);
+        core_cycles(100);
+        random_steering();
+        queue_transmit(16, 64, STYLE_FULL);
+      end
+
+      note("steering: steering written just before an in_start");
+      wait_source_empty(20000);
+      random_steering();
+      queue_transmit(16, 64, STYLE_ECHO);
+
+      note("steering: in_start on an idle core");
+      wait_source_empty(20000);
+      wait_outputs(20000);
+      core_cycles(100);
+      queue_transmit(16, 64, STYLE_ECHO);
+      check_prompt_start("steering");
+
+      note("steering: in_start right after a table load");
+      wait_source_empty(20000);
+      set_run(0);
+      wait_idle(20000);
+      random_entries(entry);
+      load_zone(0, entry, zone_entry(7, 14, 9, 12));
+      queue_transmit(16, 64, STYLE_FULL);
+      core_cycles(20);
+      set_run(1);
+
+      note("steering: in_start in the middle of the previous transmit's second zone");
+      wait_source_empty(20000);
+      random_steering();
+      queue_transmit(16, 64, STYLE_ECHO, 16 * 16 * 3 + 16 * 5 + 3);
+      queue_transmit(16, 64, STYLE_FULL);
+      wait_source_empty(20000);
+      wait_outputs(20000);
+      check_flags(3'b001, "after an early end");
+      clear_flags();
+      end_of_test();
+    endtask
+
+    // 9: transmit end, early end, empty transmits and orphans
+
+    task test_early_end();
+      bit [20:0] entry[33];
+      int serial_g;
+      longint third_start;
+      watchdog_cycles = 80000;
+      configure(16, 128, 128);
+      realistic_entries(0, 128, entry);
+      for (int r = 16; r < 32; r++)
+        entry[r] = profile_entry(r % 2 == 0 ? 600 : 160 + 16 * (r - 16), r % 2 == 0 ? 0 : 40);
+      entry[32] = profile_entry(0, 0);
+      load_zone(0, entry, zone_entry(8, 16, 8, 18));
+      write_steering(700, 1100, 12, -12, 0, 0, 0, 0, 0);
+      set_run(1);
+
+      note("early_end: complete transmit, idle, then a table write");
+      queue_transmit(16, 128, STYLE_ECHO);
+      wait_source_empty(20000);
+      wait_outputs(20000);
+      set_run(0);
+      wait_idle(5000);
+      reg_write_ok(ADDR_ZONE + 1, 32'h0040810);
+      check_flags(3'b000, "after a complete transmit");
+      set_run(1);
+
+      note("early_end: cut in the last row of a block, on a block boundary, and empty");
+      queue_transmit(16, 128, STYLE_FULL, 5 * 256 + 15 * 16 + 15);
+      queue_transmit(16, 128, STYLE_ECHO, 3 * 256);
+      queue_transmit(16, 128, STYLE_FULL, 100);
+      queue_transmit(16, 128, STYLE_FULL, 1);
+      queue_transmit(16, 128, STYLE_ECHO);
+      queue_orphans(12);
+      wait_source_empty(20000);
+      wait_outputs(20000);
+      check_flags(3'b111, "after early ends, empty transmits and orphans");
+      reg_write(ADDR_FLAGS, 32'h1);
+      check_flags(3'b110, "after clearing EARLY_END");
+      reg_write(ADDR_FLAGS, 32'h4);
+      check_flags(3'b010, "after clearing EMPTY");
+      clear_flags();
+
+      note("early_end: a third in_start while two transmits are held");
+      serial_g = model.serial;
+      queue_transmit(16, 128, STYLE_ECHO);
+      queue_transmit(16, 128, STYLE_FULL, 256 + 10);
+      queue_transmit(16, 128, STYLE_ECHO);
+      wait_transmit_started(serial_g + 2, 20000);
+      third_start = start_accepted_cycle;
+      end_of_test();
+      if (!finish_cycle.exists(serial_g))
+        fail($sformatf("transmit %0d never finished", serial_g));
+      else if (third_start < finish_cycle[serial_g] - 32)
+        fail($sformatf("in_start accepted at cycle %0d while transmit %0d was still held (its last line beat left at cycle %0d)",
+                       third_start, serial_g, finish_cycle[serial_g]));
+      check_flags(3'b001, "after the early end of a held transmit");
+    endtask
+
+    // 10: pair writes under directed pause patterns
+
+    task test_pair_latency();
+      watchdog_cycles = 70000;
+      configure(32, 64, 64);
+      load_realistic_zones(0, 1, 64);
+      random_steering();
+      set_run(1);
+      source_mode = 2;
+
+      // partner delays 3 to 9, with the next pair 2 to 5 cycles later to visit every slot phase
+      gap_pattern.delete();
+      for (int phase = 0; phase < 4; phase++)
+        for (int delay = 3; delay <= 9; delay++) begin
+          gap_pattern.push_back(delay - 1);
+          gap_pattern.push_back(1 + phase);
+        end
+      gap_index = 0;
+      queue_transmit(32, 64, STYLE_FULL);
+      wait_source_empty(30000);
+
+      // two beats every seven cycles, each partner five cycles late
+      gap_pattern = '{4, 1};
+      gap_index = 0;
+      queue_transmit(32, 64, STYLE_ECHO);
+      wait_source_empty(30000);
+
+      // one late partner, then full rate for the rest of the burst
+      gap_pattern.delete();
+      gap_pattern.push_back(4);
+      for (int i = 1; i < 32; i++)
+        gap_pattern.push_back(1);
+      gap_index = 0;
+      queue_transmit(32, 64, STYLE_FULL);
+      end_of_test();
+    endtask
+
+    // 11: core reset during table accesses
+
+    task table_access_across_core_reset(bit we, int addr, bit [31:0] data, output bit seen,
+                                        output bit err, output bit [31:0] rdata, input string where);
+      realtime assert_time;
+      realtime release_time;
+      realtime ack_time;
+      int edges;
+      while (ctrl_lock)
+        @(posedge clk_ctrl);
+      ctrl_lock = 1;
+      ctrl_raise(we, 12'(addr), data);
+      #1.5;
+      next_rst_core_n = 1'b0;
+      settle_core();
+      assert_time = $realtime;
+      release_time = assert_time + 150.0;
+      fork
+        begin
+          #149.0;
+          next_rst_core_n = 1'b1;
+        end
+      join_none
+      ctrl_wait_ack(60, seen, err, rdata, edges);
+      ack_time = $realtime;
+      if (!seen) begin
+        fail($sformatf("%s: request across a core reset was never answered", where));
+      end else if (ack_time > assert_time + 3.0 * period_ns + 30.0 && ack_time < release_time) begin
+        fail($sformatf("%s: answered at %0.1f ns while the core was in reset (%0.1f to %0.1f ns)",
+                       where, ack_time, assert_time, release_time));
+      end else if (ack_time > release_time && !err) begin
+        fail($sformatf("%s: request that was high when the core reset ended was answered without ctrl_err", where));
+      end
+      if (seen && err && rdata !== '0)
+        fail($sformatf("%s: refused request returned ctrl_rdata %h", where, rdata));
+      ctrl_drop();
+      ctrl_lock = 0;
+      wait_core_reset_end();
+    endtask
+
+    task test_table_reset();
+      bit seen;
+      bit err;
+      bit [31:0] rdata;
+      bit [31:0] value;
+      bit [31:0] mask;
+      bit known;
+      int edges;
+      realtime ack_time;
+      watchdog_cycles = 50000;
+      configure(16, 64, 64);
+      load_realistic_zones(0, 1, 64);
+      reg_write_ok(ADDR_ZONE + 10, 32'h0555_5555);
+
+      note("table_reset: core reset during a zone table write");
+      table_access_across_core_reset(1, ADDR_ZONE + 10, 32'h0AAA_AAAA, seen, err, rdata, "zone table write");
+      learn_register(ADDR_ZONE + 10, 32'h0555_5555, 32'h0AAA_AAAA, "zone table write");
+
+      note("table_reset: core reset during a profile read");
+      table_access_across_core_reset(0, ADDR_PROFILE + 1, '0, seen, err, rdata, "profile read");
+      model.read_register(ADDR_PROFILE + 1, value, mask, known);
+      if (seen && !err && rdata !== value)
+        fail($sformatf("profile read answered before the core reset returned %h, expected %h", rdata, value));
+
+      note("table_reset: accesses in the first cycle after a core reset");
+      core_reset_pulse(15);
+      wait_core_reset_end();
+      reg_write(ADDR_ZONE + 11, 32'h0765_4321);
+      reg_read(ADDR_ZONE + 11, rdata);
+      core_reset_pulse(15);
+      wait_core_reset_end();
+      reg_read(ADDR_PROFILE + 1, rdata);
+      reg_read(ADDR_BURST_LEN, rdata);
+
+      note("table_reset: register port while the core is held in reset");
+      next_rst_core_n = 1'b0;
+      settle_core();
+      ctrl_cycles(4);
+      raw_access(0, ADDR_STATUS, '0, 5, seen, err, rdata, ack_time);
+      if (!seen)
+        fail("STATUS was not answered within 4 control cycles during a core reset");
+      else if (err || rdata[0] !== 1'b1)
+        fail($sformatf("STATUS during a core reset: ctrl_err %0d, value %b", err, rdata[2:0]));
+      raw_access(0, ADDR_ID, '0, 5, seen, err, rdata, ack_time);
+      if (!seen || err || rdata !== 32'h5942_0000 + lines)
+        fail("ID was not answered correctly during a core reset");
+      raw_access(0, 'h3FF, '0, 5, seen, err, rdata, ack_time);
+      if (!seen || !err)
+        fail("an unmapped read during a core reset was not refused within 4 control cycles");
+      while (ctrl_lock)
+        @(posedge clk_ctrl);
+      ctrl_lock = 1;
+      ctrl_raise(0, ADDR_CTRL, '0);
+      ctrl_wait_ack(12, seen, err, rdata, edges);
+      if (seen)
+        fail("a core register was answered while the core was in reset");
+      next_rst_core_n = 1'b1;
+      settle_core();
+      ctrl_wait_ack(40, seen, err, rdata, edges);
+      if (!seen || !err)
+        fail("a core register request that waited through the core reset was not answered with ctrl_err");
+      ctrl_drop();
+      ctrl_lock = 0;
+      wait_core_reset_end();
+
+      configure(16, 64, 64);
+      random_steering();
+      set_run(1);
+      queue_transmit(16, 64, STYLE_ECHO);
+      end_of_test();
+    endtask
+
+    // 12: carry validity and a source that holds in_valid high
+
+    task test_carry();
+      watchdog_cycles = 50000;
+      configure(16, 64, 64);
+      load_realistic_zones(0, 1, 64);
+      random_steering();
+      set_run(1);
+      source_mode = 0;
+      queue_transmit(16, 64, STYLE_EXTREME);
+      queue_transmit(16, 64, STYLE_EXTREME);
+      queue_transmit(16, 64, STYLE_FULL, 256 + 128);
+      queue_transmit(16, 64, STYLE_EXTREME);
+      wait_beats_left(0, 20000);
+
+      note("carry: core reset in mid-transmit with out_ready low, then a new transmit");
+      sink_mode = 2;
+      queue_transmit(16, 64, STYLE_EXTREME, 300);
+      wait_beats_left(20, 20000);
+      drop_queued_beats();
+      if (out_valid !== 1'b1)
+        fail("carry: no line beat was waiting when the core reset was applied");
+      core_reset_pulse(10);
+      wait_core_reset_end();
+      sink_mode = 0;
+      configure(16, 64, 64);
+      random_steering();
+      set_run(1);
+      queue_transmit(16, 64, STYLE_EXTREME);
+      end_of_test();
+    endtask
+
+  endclass
+
+  bench sequencer = null;
+
+  initial begin : main
+    $timeformat(-9, 3, " ns", 12);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng_test = new(seed);
+    rng_source = new(seed + 1000);
+    rng_sink = new(seed + 2000);
+    rng_data = new(seed + 3000);
+    sequencer = new();
+    sequencer.start_up();
+    case (test_name)
+      "workload":     sequencer.test_workload();
+      "stalls":       sequencer.test_stalls();
+      "core_reset":   sequencer.test_core_reset();
+      "ctrl_reset":   sequencer.test_ctrl_reset();
+      "table_access": sequencer.test_table_access();
+      "zones":        sequencer.test_zones();
+      "straddle":     sequencer.test_straddle();
+      "steering":     sequencer.test_steering();
+      "early_end":    sequencer.test_early_end();
+      "pair_latency": sequencer.test_pair_latency();
+      "table_reset":  sequencer.test_table_reset();
+      "carry":        sequencer.test_carry();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    note($sformatf("%0d beats accepted, %0d line beats taken, %0d transmits checked, %0d core cycles",
+                   beats_accepted, line_beats_taken, transmits_checked, core_cycle));
+    if (beats_unchecked != 0)
+      note($sformatf("%0d line beats sent before a core reset could not be checked", beats_unchecked));
+    $display("FIGURE cycles %0d", core_cycle);
+    test_done = 1;
+    $finish;
+  end
+
+endmodule
