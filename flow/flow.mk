@@ -1,0 +1,98 @@
+# PNR_CMD comes from tools/tools.mk
+PNR_THREADS ?= 8
+PNR_RUN = $(PNR_CMD) -no_init -threads $(PNR_THREADS)
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+PNR_DIR ?= $(BUILD)/pnr
+SYNTH_NETLIST ?= $(BUILD)/synth/yucca_bf.v
+DONT_USE_FILE ?= $(BUILD)/lib/dont_use.txt
+FUNC_SDC ?= constraints/yucca_bf.func.sdc
+SHIFT_SDC ?= constraints/yucca_bf.shift.sdc
+export PNR_DIR SYNTH_NETLIST DONT_USE_FILE FUNC_SDC SHIFT_SDC
+export REPORTS_DIR = $(PNR_DIR)/reports
+
+FLOW_COMMON = flow/setup.tcl $(FUNC_SDC) $(SHIFT_SDC) $(DONT_USE_FILE)
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+
+.PHONY: floorplan place cts route eco finish place-ci picture
+floorplan: $(PNR_DIR)/1_floorplan.odb
+place: $(PNR_DIR)/3_3_place.odb $(PNR_DIR)/place_check.ok
+cts: $(PNR_DIR)/4_cts.odb
+route: $(PNR_DIR)/5_2_route.odb
+eco: $(PNR_DIR)/5_3_eco.odb
+finish: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final_ss.lib $(PNR_DIR)/6_final_ff.lib
+place-ci: $(PNR_DIR)/place_ci.ok
+picture: doc/layout.png
+
+# content stamps
+# a stamp is rewritten only when the md5 of one of its inputs changes, so that a stage is redone
+# for a change of content and not for a newer date
+$(PNR_DIR)/%.md5: FORCE
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+FORCE:
+.PRECIOUS: $(PNR_DIR)/%.md5
+
+$(PNR_DIR)/floorplan.md5: flow/floorplan.tcl constraints/pin_order.txt $(FLOW_COMMON) $(SYNTH_NETLIST) \
+	$(wildcard flow/scan_insert.tcl)
+$(PNR_DIR)/pdn.md5: flow/pdn.tcl $(FLOW_COMMON) $(PNR_DIR)/1_floorplan.odb
+$(PNR_DIR)/place.md5: flow/place.tcl $(FLOW_COMMON) $(PNR_DIR)/2_pdn.odb $(wildcard flow/scan_stitch.tcl)
+$(PNR_DIR)/cts.md5: flow/cts.tcl $(FLOW_COMMON) $(PNR_DIR)/3_3_place.odb
+$(PNR_DIR)/route.md5: flow/route.tcl $(FLOW_COMMON) $(PNR_DIR)/4_cts.odb
+$(PNR_DIR)/eco.md5: flow/eco.tcl $(FLOW_COMMON) $(PNR_DIR)/5_2_route.odb
+$(PNR_DIR)/finish.md5: flow/finish.tcl $(FLOW_COMMON) $(PNR_DIR)/5_3_eco.odb
+$(PNR_DIR)/gds.md5: flow/gds_merge.py $(PNR_DIR)/6_final.def
+$(PNR_DIR)/place_ci.md5: flow/place.tcl scripts/check_floorplan.py $(FLOW_COMMON) $(PNR_DIR)/2_pdn.odb \
+	$(wildcard flow/scan_stitch.tcl)
+
+# stages
+$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.md5
+	$(PNR_RUN) -log $(PNR_DIR)/logs/floorplan.log flow/floorplan.tcl
+
+$(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/pdn.md5
+	$(PNR_RUN) -log $(PNR_DIR)/logs/pdn.log flow/pdn.tcl
+
+$(PNR_DIR)/3_3_place.odb: $(PNR_DIR)/place.md5
+	$(PNR_RUN) -log $(PNR_DIR)/logs/place.log flow/place.tcl
+
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/cts.md5
+	$(PNR_RUN) -log $(PNR_DIR)/logs/cts.log flow/cts.tcl
+
+$(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/route.md5
+	$(PNR_RUN) -log $(PNR_DIR)/logs/route.log flow/route.tcl
+
+$(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/eco.md5
+	$(PNR_RUN) -log $(PNR_DIR)/logs/eco.log flow/eco.tcl
+
+$(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.odb &: $(PNR_DIR)/finish.md5
+	$(PNR_RUN) -log $(PNR_DIR)/logs/finish.log flow/finish.tcl
+
+# timing views, one corner a session
+$(PNR_DIR)/6_final_%.lib: $(PNR_DIR)/6_final.odb
+	VIEW_CORNER=$* $(PNR_RUN) -log $(PNR_DIR)/logs/finish_$*.log flow/finish.tcl
+
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/gds.md5
+	klayout -zz -r flow/gds_merge.py -rd layout_def=$(PNR_DIR)/6_final.def -rd stream=$@ -rd platform=$(ASAP7_DIR) \
+		> $(PNR_DIR)/logs/gds.log 2>&1 || { tail -5 $(PNR_DIR)/logs/gds.log; false; }
+
+# floorplan and scan targets on the legal placement
+$(PNR_DIR)/place_check.ok: $(PNR_DIR)/3_3_place.odb scripts/check_floorplan.py constraints/pin_order.txt
+	rm -f $@
+	python3 scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/3_3_place.def \
+		--legalized --chains $(PNR_DIR)/reports/scan_chains.tsv --report $(PNR_DIR)/reports/check_placement.txt
+	touch $@
+
+# the flow through global placement, for CI
+$(PNR_DIR)/place_ci.ok: $(PNR_DIR)/place_ci.md5
+	rm -f $@
+	PLACE_GLOBAL_ONLY=1 $(PNR_RUN) -log $(PNR_DIR)/logs/place_ci.log flow/place.tcl
+	python3 scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/3_1_global.def \
+		--chains $(PNR_DIR)/reports/scan_chains.tsv --report $(PNR_DIR)/reports/check_floorplan.txt
+	touch $@
+
+# layout picture of the routed block
+doc/layout.png: scripts/picture.py scripts/check_floorplan.py $(PNR_DIR)/6_final.def
+	klayout -zz -r scripts/picture.py -rd layout_def=$(PNR_DIR)/6_final.def -rd picture=$@
