@@ -39,8 +39,15 @@ plusargs (``test=NAME``), which ``design.json`` lists.
      - A timed-out pair costs two writes in a full write slot; a 2-per-7
        source grows the queue without bound and breaks the 16-cycle latency.
      - serious
-     - The whole word replaces a queued half word that is not yet written;
-       with more than one write queued the oldest takes the next read slot.
+     - As planned, the whole word replaces a queued half word that is not
+       yet written, and the oldest of two queued writes takes the next read
+       slot. As built, with a 10-cycle row pass, an even beat waits at most
+       two cycles for its partner and is then written alone from a single
+       write register, and its partner's whole word replaces it or follows
+       it. No read slot is taken. A cycle model of the write side reached 17
+       cycles with the planned queue when an ``in_start`` cut a pair, and 16
+       with the built scheme. An even beat left without a partner by
+       ``in_start`` lies beyond ``LAST`` and is not written.
      - RTL assertion (acceptance to write at most 16 cycles) in
        ``bf_transpose``, exercised by ``test=pair_latency``
    * - R4

@@ -57,8 +57,8 @@ module bf_beat_in (
 
   wire accept = valid_q & ready_seen;
 
-  // the beat stays in the capture register for two cycles, because the row pass
-  // takes it in the cycle after capture
+  // the row pass reads the beat in the cycle after capture, so the capture
+  // register holds it for two cycles
   bf_clock_gate u_capture_gate (
     .clk       (clk),
     .enable    (rst | ~accept),
@@ -99,8 +99,7 @@ module bf_beat_in (
   wire [5:0] burst_last = cfg_burst_len[5:0] - 6'd1;
   wire [8:0] burst_ring = {2'b00, cfg_burst_len};
 
-  // position flags, registered: beats are two cycles apart, so a flag taken
-  // from the counters a cycle late is still current at the next capture
+  // beats are two cycles apart, so these flags may trail the counters by a cycle
   reg burst_end;
   reg row_last;
   reg depth_end;
@@ -134,8 +133,8 @@ module bf_beat_in (
   wire       block_open_next = start | (block_open & ~block_done) | (cont & ~block_done);
   wire [1:0] held_next       = held + {1'b0, start} - {1'b0, col_tx_done};
 
-  // ring space for the block that the next beat would start, registered; the
-  // column pass only frees space, so a cycle-old answer is safe
+  // ring space for the next block, registered because the column pass only
+  // frees space
   wire [8:0] need_now   = ring_next - col_free_ring;
   wire [8:0] need_after = ring_after - col_free_ring;
   reg        fit_now;
@@ -152,9 +151,8 @@ module bf_beat_in (
 
   wire fit_next = block_done ? fit_after : fit_now;
 
-  // in_ready is a register, so it is decided a cycle ahead. A beat that waits on
-  // the bus stays there with its in_start, which is looked at here; otherwise the
-  // next beat may be of either kind.
+  // in_ready is decided a cycle ahead. A beat left waiting stays on the bus, so
+  // its in_start selects the rules, and otherwise both kinds must be allowed
   wire start_ok = gen_setup_ready & (held_next != 2'd2) & fit_next;
   wire cont_ok  = ~open_next | block_open_next | fit_next;
   wire waiting  = in_valid & ~ready_q;
@@ -226,7 +224,7 @@ module bf_beat_in (
     end
   end
 
-  // transmit records: filled at in_start, emptied when the column pass ends them
+  // record updates
   always @(posedge clk) begin
     if (rst) begin
       held      <= 2'd0;
@@ -291,7 +289,7 @@ module bf_beat_in (
   assign tx_count   = head_slot ? count_1 : count_0;
   assign tx_written = head_slot ? written_1 : written_0;
 
-  // busy as seen by the register port
+  // busy for the register port
   reg busy_q;
 
   always @(posedge clk) begin

@@ -17,7 +17,7 @@ module bf_carry_file (
 
   genvar r;
 
-  // one clock gate per row, so an entry is clocked only when it is written
+  // one clock gate per row
   generate
     for (r = 0; r < 16; r = r + 1) begin : u_row
       reg  [383:0] data;
@@ -38,8 +38,8 @@ module bf_carry_file (
     end
   endgenerate
 
-  // a clear at in_start wins over a write in the same cycle, which belongs to
-  // the transmit that ends
+  // a clear at in_start wins over a write in the same cycle, because that write
+  // belongs to the transmit that ends
   always @(posedge clk) begin
     if (rst | clear) begin
       valid <= 16'd0;

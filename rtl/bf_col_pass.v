@@ -67,9 +67,8 @@ module bf_col_pass #(
 
   wire advance = ~req_valid | rd_take;
 
-  // the transmit record comes from the beat input at the far side of the
-  // block, so it is registered here; counts only grow, so a cycle-old record
-  // is safe, and a new head record is not used in the cycle after an end
+  // the transmit record crosses the block, so it is registered here. Counts only
+  // grow, and a new head is not started in the cycle after an end
   reg        head_valid;
   reg [7:0]  head_base;
   reg        head_closed;
@@ -89,9 +88,8 @@ module bf_col_pass #(
     head_written <= tx_written;
   end
 
-  // times left after the next output time, registered with the end of the
-  // transmit; loads are at least 16 read slots apart, so both are current at
-  // the next load
+  // times left after the next output time, registered because loads are at
+  // least 16 read slots apart
   reg [11:0] remain;
   reg        closed;
 
@@ -113,7 +111,7 @@ module bf_col_pass #(
   assign col_time_req = active & ~requested & ~delivered & (next_time < head_count);
   assign col_time     = next_time;
 
-  // reads beyond LAST give 0: delays above the limit are not read
+  // reads beyond LAST give 0
   wire [5:0] limit     = (closed & (remain < 12'd63)) ? remain[5:0] : 6'd63;
   wire       time_last = closed & (remain == 12'd0);
 
@@ -271,8 +269,7 @@ module bf_col_pass #(
     wait_weight[1] <= wait_weight[0];
   end
 
-  // weight times read, then the sum of 16 rows with the rounding constant of
-  // round12
+  // product and 16-row sum, with the rounding constant of round12
   reg prod_valid;
   reg prod_first;
   reg prod_end;

@@ -414,6 +414,7 @@ module bf_delay_gen #(
     reg [3:0]  row_last;
     reg [5:0]  row_zone;
     reg [12:0] row_boundary;
+    reg [12:0] row_boundary_last;
     reg [12:0] row_boundary_next;
     reg        row_hold_armed;
     reg        row_beat_delayed;
@@ -984,9 +985,13 @@ module bf_delay_gen #(
     // ready by the next beat, which comes two cycles or more after a change
     always @(posedge clk) begin
         row_boundary_next <= row_boundary + {1'b0, cfg_zone_len};
+        row_boundary_last <= row_boundary - 13'd1;
     end
 
-    assign gen_row_hold = row_hold_armed && !row_next_valid;
+    // in_ready is a register, so the hold must already show in the capture cycle of a zone's last beat
+    wire row_hold_now = row_beat && !row_beat_start && row_beat_row == 4'd15 && {1'b0, row_beat_time} == row_boundary_last && row_zone != 6'd63;
+
+    assign gen_row_hold = (row_hold_armed || row_hold_now) && !row_next_valid;
 
     // row pass, stage B: quarter-sample fine delays
     reg  [95:0] row_q_reg;

@@ -22,7 +22,7 @@ module bf_line_out #(
   localparam [3:0]  BEAT_SUM  = BEATS[3:0];
   localparam [3:0]  ROOM      = 4'd8 - {BEATS[2:0], 1'b0};
 
-  // line 4k+j goes to bits 16j+15:16j of beat k; lines from LINES up are 0
+  // line 4k+j in bits 16j+15:16j of beat k, lines from LINES up zero
   reg [255:0] lines;
 
   always @(*) begin
@@ -30,8 +30,8 @@ module bf_line_out #(
     lines[LINES*16-1:0] = line_data;
   end
 
-  // packer: one beat a cycle, read from the column pass result, which holds
-  // until its next output time
+  // the packer reads the column pass result, which holds until the next output
+  // time, so it is not copied
   reg [1:0] pack_index;
   reg       pack_active;
 
@@ -81,9 +81,9 @@ module bf_line_out #(
     end
   end
 
-  // out_ready arrives late, so it only clears port_valid, and the port register
-  // is refilled in the cycle after a beat is taken. A line beat every other
-  // cycle is far more than an output time needs.
+  // out_ready arrives late, so it only clears port_valid and the port register
+  // is refilled in the next cycle. A line beat every other cycle is far more
+  // than an output time needs
   wire       filled     = count != 3'd0;
   wire       port_load  = filled & ~port_valid;
   wire [2:0] read_step  = (read_ptr == 3'd6) ? 3'd0 : read_ptr + 3'd1;

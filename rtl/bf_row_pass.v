@@ -31,7 +31,7 @@ module bf_row_pass (
   output         row_busy
 );
 
-  // the beat stays in the capture register for this stage
+  // tags of the capture stage
   reg       stage_valid;
   reg       stage_first;
   reg       stage_burst_end;
@@ -56,8 +56,7 @@ module bf_row_pass (
 
   assign carry_rd_row = stage_row;
 
-  // sample history x(t), x(t-1), x(t-2); the first beat of a burst takes the
-  // two earlier samples from the carry file
+  // sample history x(t), x(t-1), x(t-2)
   reg  [191:0] x0;
   reg  [191:0] x1;
   reg  [191:0] x2;
@@ -96,12 +95,12 @@ module bf_row_pass (
     hist_tx        <= stage_tx;
   end
 
-  // last two samples of a burst go to the carry file
+  // carry write
   assign carry_wr_en   = hist_valid & hist_burst_end;
   assign carry_wr_row  = hist_row;
   assign carry_wr_data = {x1, x0};
 
-  // tags follow beam 1 down the pipeline
+  // tags of beam 1
   reg [6:0]  tag_valid;
   reg [3:0]  tag_row [0:6];
   reg [7:0]  tag_ring [0:6];
@@ -125,12 +124,12 @@ module bf_row_pass (
     end
   end
 
-  // beam 0 is interpolated in the cycle the fine delays arrive, beam 1 in the
-  // next; the generator holds row_q for both cycles
+  // the generator holds row_q for two cycles, beam 0 is interpolated in the
+  // first and beam 1 in the second
   wire        beam_1 = tag_valid[0];
   wire [47:0] q_beam = beam_1 ? row_q[95:48] : row_q[47:0];
 
-  // weights are held for the two weight cycles
+  // weights for both beams
   reg  [127:0] weight;
   wire         weight_clk;
 
@@ -145,7 +144,7 @@ module bf_row_pass (
     weight <= row_w;
   end
 
-  // per channel: interpolation and the weight product
+  // interpolation and weight
   wire [16*22-1:0] product;
 
   genvar c;
@@ -185,8 +184,7 @@ module bf_row_pass (
     end
   endgenerate
 
-  // 16-input sum in four stages; the rounding constant of round10 rides in the
-  // last one
+  // 16-input sum, with the rounding constant of round10 in the last stage
   reg [22:0] sum_2 [0:7];
   reg [23:0] sum_4 [0:3];
   reg [24:0] sum_8 [0:1];

@@ -27,7 +27,7 @@ module bf_transpose #(
   output                 tr_busy
 );
 
-  // slot schedule: slot 0 writes, slots 1 to 3 read
+  // slot 0 writes, slots 1 to 3 read
   reg [1:0] slot;
 
   always @(posedge clk) begin
@@ -40,7 +40,7 @@ module bf_transpose #(
 
   wire write_slot = slot == 2'd0;
 
-  // pair register: the even-time beat waits here for its odd partner
+  // pair register
   reg        pair_valid;
   reg        pair_issued;
   reg        pair_waited;
@@ -48,7 +48,7 @@ module bf_transpose #(
   reg [3:0]  pair_row;
   reg [6:0]  pair_addr;
 
-  // write register: one word waiting for a write slot
+  // write register
   reg        word_valid;
   reg        word_half;
   reg        word_block_end;
@@ -63,8 +63,8 @@ module bf_transpose #(
   wire half_held  = word_valid & word_half & ~write_slot;
 
   // an even beat that has waited two cycles is written alone, or it could miss
-  // the 16-cycle bound; its partner then replaces the half word while that is
-  // still held, and is written again otherwise
+  // the 16-cycle bound. Its partner replaces the half word if that is not yet
+  // written, and is written as a whole word otherwise
   wire timeout = pair_valid & ~pair_issued & pair_waited & ~pb_valid;
   wire merge   = pb_odd & pair_issued & half_held;
   wire whole   = pb_odd & ~merge;
@@ -130,7 +130,7 @@ module bf_transpose #(
   assign tr_block_tx   = word_tx;
   assign tr_busy       = pair_valid | word_valid;
 
-  // column reads: lane e reads bank (k / 2 + e) mod 8 at read slot k
+  // lane e reads bank (k / 2 + e) mod 8 at read slot k
   assign rd_take = rd_req & ~write_slot;
 
   wire [8*64-1:0] bank_rdata;
@@ -172,7 +172,7 @@ module bf_transpose #(
     end
   endgenerate
 
-  // registered 8:1 bank select and half select for each lane
+  // registered bank and half select
   reg             select_valid;
   reg [2:0]       select_bank;
   reg [LANES-1:0] select_half;
@@ -210,22 +210,30 @@ module bf_transpose #(
 
   assign rd_valid = out_valid;
 
-  // the row pass delivers a beat ten cycles after its acceptance, so the bound of
-  // 16 cycles leaves six cycles to reach the bank; an even beat followed by an
-  // even beat is the dropped one above
-  wire [10:0] write_key = {word_row, word_addr};
-  wire [10:0] beat_key  = {pb_row, pb_ring[7:1]};
+  // the row pass delivers a beat ten cycles after its acceptance, which leaves
+  // six cycles of the bound to reach the bank. An even beat followed by an even
+  // beat is the dropped one above
+  wire [43:0] beat_record  = {pb_ring[0], pb_row, pb_ring[7:1], pb_data};
+  wire [75:0] write_record = {word_write, word_row, word_addr, word_data};
+
+  function written;
+    input [43:0] beat;
+    input [75:0] write;
+    begin
+      written = write[75] && (write[74:64] == beat[42:32]) && ((beat[43] ? write[63:32] : write[31:0]) == beat[31:0]);
+    end
+  endfunction
 
   always @(posedge clk) begin
     if (!rst && !$past(rst, 1) && !$past(rst, 2) && !$past(rst, 3) && !$past(rst, 4) && !$past(rst, 5) && !$past(rst, 6)) begin
       assert (!$past(pb_valid, 6)
         || (!$past(pb_ring[0], 6) && ($past(pb_valid, 4) ? $past(pb_even, 4) : $past(pb_valid, 3) ? $past(pb_even, 3) : $past(pb_valid, 2) ? $past(pb_even, 2) : $past(pb_valid, 1) ? $past(pb_even, 1) : pb_even))
-        || (word_write && write_key == $past(beat_key, 6) && ($past(pb_ring[0], 6) ? word_data[63:32] : word_data[31:0]) == $past(pb_data, 6))
-        || ($past(word_write, 1) && $past(write_key, 1) == $past(beat_key, 6) && ($past(pb_ring[0], 6) ? $past(word_data[63:32], 1) : $past(word_data[31:0], 1)) == $past(pb_data, 6))
-        || ($past(word_write, 2) && $past(write_key, 2) == $past(beat_key, 6) && ($past(pb_ring[0], 6) ? $past(word_data[63:32], 2) : $past(word_data[31:0], 2)) == $past(pb_data, 6))
-        || ($past(word_write, 3) && $past(write_key, 3) == $past(beat_key, 6) && ($past(pb_ring[0], 6) ? $past(word_data[63:32], 3) : $past(word_data[31:0], 3)) == $past(pb_data, 6))
-        || ($past(word_write, 4) && $past(write_key, 4) == $past(beat_key, 6) && ($past(pb_ring[0], 6) ? $past(word_data[63:32], 4) : $past(word_data[31:0], 4)) == $past(pb_data, 6))
-        || ($past(word_write, 5) && $past(write_key, 5) == $past(beat_key, 6) && ($past(pb_ring[0], 6) ? $past(word_data[63:32], 5) : $past(word_data[31:0], 5)) == $past(pb_data, 6)));
+        || written($past(beat_record, 6), write_record)
+        || written($past(beat_record, 6), $past(write_record, 1))
+        || written($past(beat_record, 6), $past(write_record, 2))
+        || written($past(beat_record, 6), $past(write_record, 3))
+        || written($past(beat_record, 6), $past(write_record, 4))
+        || written($past(beat_record, 6), $past(write_record, 5)));
     end
   end
 
