@@ -28,6 +28,10 @@ if {[info exists ::env(VIEW_CORNER)]} {
 
 read_constraints
 
+# layout first, because extraction drops the router's patches from the database
+write_def $build_dir/6_final.def
+write_db $build_dir/6_final.odb
+
 # parasitics, one extraction for both corners because the kit has one set of rules
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
@@ -40,7 +44,5 @@ report_clock_skew > $build_dir/reports/6_final.skew.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/6_final.limits.txt
 
 # hand-off views
-write_def $build_dir/6_final.def
 write_verilog -remove_cells {TAPCELL_* FILLER* DECAP*} $build_dir/6_final.v
 write_abstract_lef $build_dir/6_final.lef
-write_db $build_dir/6_final.odb
