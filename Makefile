@@ -40,10 +40,33 @@ $(SYNTH_NETLIST): $(BUILD)/stamps/synth.md5
 
 synth: $(SYNTH_NETLIST)
 
-# cell checks at every checkpoint
+# own checks: cells at every checkpoint, floorplan and scan targets, chains and reset on the final netlist
 checks: $(SYNTH_NETLIST) $(PNR_DIR)/6_final.def
 	$(CHECK_CELLS) $(SYNTH_NETLIST)
+	$(CHECK_CELLS) $(PNR_DIR)/3_1_global.def
+	$(CHECK_CELLS) $(PNR_DIR)/3_3_place.def
 	$(CHECK_CELLS) $(PNR_DIR)/6_final.def
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/6_final.def \
+		--report $(PNR_DIR)/reports/check_floorplan_final.txt --chains $(PNR_DIR)/reports/scan_chains.tsv
+	$(MAKE) scan-shift SCAN_NETLIST=$(PNR_DIR)/6_final.v
+	$(MAKE) reset-xcheck RESET_NETLIST=$(PNR_DIR)/6_final.v
+
+# hand-off views
+HANDOFF := $(BUILD)/handoff
+handoff: finish
+	mkdir -p $(HANDOFF)
+	cp $(PNR_DIR)/6_final.gds $(HANDOFF)/yucca_bf.gds
+	cp $(PNR_DIR)/6_final.lef $(HANDOFF)/yucca_bf.lef
+	cp $(PNR_DIR)/6_final.v $(HANDOFF)/yucca_bf.v
+	cp $(PNR_DIR)/6_final_ss.lib $(HANDOFF)/yucca_bf_ss.lib
+	cp $(PNR_DIR)/6_final_ff.lib $(HANDOFF)/yucca_bf_ff.lib
+	cp $(PNR_DIR)/6_final_ss.spef $(HANDOFF)/yucca_bf_ss.spef
+	cp $(PNR_DIR)/6_final_ff.spef $(HANDOFF)/yucca_bf_ff.spef
+	cp $(FUNC_SDC) $(HANDOFF)/yucca_bf.func.sdc
+	cp $(SHIFT_SDC) $(HANDOFF)/yucca_bf.shift.sdc
+	cp constraints/pin_order.txt $(HANDOFF)/pin_order.txt
+	cp $(LIB_DIR)/approved.txt $(HANDOFF)/approved.txt
+	cp doc/cell_list.rst $(HANDOFF)/cell_list.rst
 
 # bench and sign-off
 bench:
@@ -52,7 +75,7 @@ bench:
 signoff-early: $(PNR_DIR)/place_ci.ok
 	signoff run signoff/yucca_bf.toml --early $(PNR_DIR)/3_1_global.def --out $(BUILD)/signoff/early
 
-signoff: finish checks
+signoff: handoff checks
 	signoff run signoff/yucca_bf.toml -j $(THREADS)
 
 # continuous integration: bench and mutants, the flow through global placement,

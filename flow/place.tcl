@@ -10,6 +10,16 @@ global_placement -timing_driven -routability_driven -density 0.60
 if {[file exists $flow_dir/scan_stitch.tcl]} {
     source $flow_dir/scan_stitch.tcl
 }
+
+# a buffer at every port
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+# scan_en and scan_in are constant in the functional mode, which buffer_ports skips
+foreach port [get_ports {scan_en scan_in[*]}] {
+    set port_name [get_name $port]
+    set net_name [get_name [get_nets -of_objects $port]]
+    regsub -all {[\[\]]} $port_name _ base_name
+    insert_buffer -net $net_name -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${base_name}buf -net_name ${base_name}net
+}
 estimate_parasitics -placement
 report_stage 3_1_global
 

@@ -1,3 +1,4 @@
 run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 rtl_first_route,2026-12-20,uncommitted,finish,32.0,0.0,3.7,0,0,12347.9,"First netlist of the RTL, 76,301 cells after layout. The row pass adder tree is the worst path, -83 ps before the tree and +32 ps routed."
 synth_lines,2026-12-20,17bed2e,synth,-37.6,-487.7,,,,16612.4,"First synthesis at LINES 8 (63,112 cells) and 4 (57,469 cells); LINES set to 4. Ideal clocks, slack estimated by the synthesis tool."
+first_full_pass,2026-12-20,06d2955,signoff,29.7,0.0,3.7,0,0,11364.9,"First GDS and whole sign-off: FAIL on lvs/drc (GDS merge misplaced cells), ir 8.4%, port buffers, crossings, sdc port entries, record."
