@@ -81,7 +81,7 @@ signoff: handoff checks
 # continuous integration: bench and mutants, the flow through global placement,
 # equivalence of its netlist with the RTL, and the early sign-off of its constraints
 ci: lib
-	signoff run signoff/yucca_bf.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_function
+	signoff run signoff/yucca_bf.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 	$(MAKE) place-ci
 	$(EQUIV_CMD) $(PNR_DIR)/3_1_global.v $(BUILD)/equiv
 	signoff run signoff/yucca_bf.toml --early $(PNR_DIR)/3_1_global.def --out $(BUILD)/signoff/ci_early

@@ -212,3 +212,14 @@ latches and clock gates. Synthesis, repair, hold fixing and ECO use only the
 approved list, and ``scripts/check_cells.py`` counts banned instances (zero
 allowed) and the SLVT share (35% at most) at every checkpoint.
 :doc:`cell_list` is the table of each rule and the cells it removes.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``1a3762e`` with ``LINES`` = 4. The first routed
+run of that RTL (``runs/first_full_pass.rst``) gave 57,979 synthesized cells,
+70,520 placed cells, a core of 228.96 x 153.36 um (35,113 um2) and a die of
+233.28 x 157.68 um (36,784 um2), 51.8% utilization at the floorplan. The
+floorplan script now holds that outline instead of sizing it from the netlist.
+From the freeze on, an RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit.

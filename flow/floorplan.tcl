@@ -38,6 +38,11 @@ foreach pass {1 2} {
     # one tap every 25 um of each row, and an endcap at both ends
     set tap_area [expr {($core_height / 0.27) * ($core_width / 25.0 + 2) * 0.108 * 0.27}]
 }
+puts [format "outline for 52%%: core %.3f x %.3f um" $core_width $core_height]
+
+# the outline is frozen with the RTL at the size that the first routed netlist gave
+set core_width 228.960
+set core_height 153.360
 set margin 2.16
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \

@@ -29,7 +29,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -off
 # M7 to M9 at half the first pitch, because at 21.6 um the zone table drew its current through 11 um of M7
 # and the length of one M6 pair (8.1% static drop)
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 4.8
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 3.6
+# the M8 offset puts one pair across the zone table at the north edge, so that its M7 straps rise at once
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 7.44
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 3.6
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -42,10 +43,20 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # SRAM grid
 # M5 straps cross each macro's M4 supply pins at every orientation. The grid's halo stays inside the
 # cut rows, so that the rails beside each macro keep their vias to the core straps.
-define_pdn_grid -name sram -macro -cells $macro_masters -halo {1.0 1.0 1.0 1.0}
+define_pdn_grid -name sram -macro -cells fakeram_256x64 -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# the zone table draws as much as a bank from an eighth of the rail length, so its grid is denser up to M7
+define_pdn_grid -name zone -macro -cells fakeram7_64x28 -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid zone -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
+add_pdn_stripe -grid zone -layer M6 -width 0.288 -spacing 0.096 -pitch 1.536 -offset 0.2
+add_pdn_stripe -grid zone -layer M7 -width 0.544 -spacing 0.128 -pitch 2.7 -offset 0.5
+add_pdn_connect -grid zone -layers {M4 M5}
+add_pdn_connect -grid zone -layers {M5 M6}
+add_pdn_connect -grid zone -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid zone -layers {M7 M8} -cut_pitch {0.08 0.08}
 
 pdngen
 

@@ -334,16 +334,17 @@ def clock_of(design, inst, drivers):
 
 
 def through_buffers(design, loads, net):
-    """Scan inputs and ports that a net reaches directly or through buffers."""
+    """Scan inputs and ports that a net reaches directly or through buffers and inverters."""
     found = []
     pending = [net]
-    for _ in range(8):
+    # repair puts buffers and inverter pairs on scan links
+    for _ in range(100):
         following = []
         for current in pending:
             for owner, pin in loads[current]:
                 if pin == "SI" or owner == "PIN":
                     found.append((owner, pin))
-                elif pin == "A" and design["components"].get(owner, ("",))[0].startswith("BUF"):
+                elif pin == "A" and design["components"].get(owner, ("",))[0].startswith(("BUF", "INV")):
                     following.append(design["pin_net"].get((owner, "Y")))
         pending = [item for item in following if item is not None]
         if not pending:
@@ -376,7 +377,7 @@ def check_chains(checks, design, table):
             reached = through_buffers(design, loads, net)
             following = [owner for owner, pin in reached if pin == "SI"]
             if len(following) != 1:
-                ports = [pin for owner, pin in reached if owner == "PIN"]
+                ports = [pin for owner, pin in reached if owner == "PIN" and pin.startswith("scan_out")]
                 ending = ports[0] if len(ports) == 1 and not following else None
                 break
             members.append(following[0])
