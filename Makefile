@@ -75,8 +75,10 @@ bench:
 signoff-early: $(PNR_DIR)/place_ci.ok
 	signoff run signoff/yucca_bf.toml --early $(PNR_DIR)/3_1_global.def --out $(BUILD)/signoff/early
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff: handoff checks
-	signoff run signoff/yucca_bf.toml -j $(THREADS)
+	signoff run signoff/yucca_bf.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # continuous integration: bench and mutants, the flow through global placement,
 # equivalence of its netlist with the RTL, and the early sign-off of its constraints
