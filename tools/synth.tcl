@@ -90,7 +90,7 @@ set_design_rules -same_polarity
 set_reset_gates -where_needed
 set_keep_hierarchy -all -across
 
-# the constraints source the sign-off helper for clock arrivals
+# the constraints source the sign-off procedures for clock arrivals
 read_sdc -read_dir [setting SYNTH_SDC_DIR /opt/signoff] $sdc_file
 
 # an always-enabled clock gate would be removed without this
