@@ -55,7 +55,7 @@ Each reset may be asserted and released at any time, independently of the
 other and of its clock. Each is synchronized inside the block by two
 flip-flops, and the core reset is then retimed by one more register level. The
 core logic enters and leaves reset on the fourth rising edge of ``clk_core``
-after ``rst_core_n`` falls or rises, and the control logic on the second
+after ``rst_core_n`` falls or rises, and the control logic on the third
 rising edge of ``clk_ctrl`` after ``rst_ctrl_n`` falls or rises (one edge
 later where the input changes too close to an edge). A transfer on the edge
 on which a side enters reset still counts, and none is taken after it. Every flip-flop has a

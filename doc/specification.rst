@@ -187,17 +187,28 @@ channel's pins, west to east.
 Power grid
 ----------
 
-M1 and M2 carry the cell rails. M5 to M7 carry straps, with M5 straps across
-every macro's M4 supply pins, and M8 and M9 form the top mesh, which carries
-only power. The block's supply pins are its M9 straps. Signals route on M1 to
-M7. The static drop limit is 2.5% per rail with each SRAM at 2 mW.
+M1 and M2 carry the cell rails. M5 (5.4 um pitch), M6 and M7 (10.8 um) carry
+straps, with M5 straps at 2.7 um across every bank's M4 supply rails, and M8
+and M9 (10.8 um) form the top mesh, which carries only power. The block's
+supply pins are its M9 straps. Signals route on M1 to M7.
+
+The zone table is 6 um tall and draws as much current as a 42 um bank from a
+seventh of the rail length. It has a macro grid of its own, with M5 at
+1.35 um, M6 at 1.536 um and M7 at 2.7 um, and one M8 pair is placed across
+it. With that, the worst static drop is 0.84% against the 2.5% limit, with
+each SRAM at its Liberty power plus 2 mW (``runs/ir_zone_grid.rst``).
 
 Clock tree
 ----------
 
 Both trees are built from the west edge. The SRAM clock pins are taken off
 before the tree is built and hung on the register tree after it, clocked about
-60 ps ahead of their neighbouring registers. That helps the read path and the
+60 ps ahead of their neighbouring registers. In the signed-off layout the lead
+is 55 to 64 ps at the profile SRAMs and the zone table, and 30 to 91 ps at the
+transpose banks (``build/pnr/reports/sram_clocks.txt``). Each SRAM gets a
+clock buffer of its own, which taps the tree net near it, up to three levels
+above the leaves, whose arrival comes closest to the target, so the lead moves
+in steps of the tree's levels. That helps the read path and the
 hold check at the SRAM inputs, whose address and write paths have hundreds of
 picoseconds to spare. Clock gates are enabled during reset, so gated registers
 reset.

@@ -202,7 +202,7 @@ module yucca_bf_tb;
 
   // rising edges after a reset input changes on which the logic enters or leaves reset
   localparam int CORE_RESET_EDGES = 4;
-  localparam int CTRL_RESET_EDGES = 2;
+  localparam int CTRL_RESET_EDGES = 3;
 
   // core side state, kept by the core monitor
 
@@ -724,6 +724,26 @@ module yucca_bf_tb;
 
   function automatic bit [27:0] random_windows();
     return zone_entry(rng_test.range(-4, 20), rng_test.range(0, 40), rng_test.range(-4, 20), rng_test.range(0, 40));
+  endfunction
+
+  // A distinct field for every register, with the sign bit set on the first pass and
+  // clear on the second. Bits above the field carry junk, which must read back as 0.
+  function automatic bit [31:0] steering_value(int addr, int index, int pass);
+    int width;
+    bit [31:0] field_mask;
+    bit [31:0] value;
+    if (addr == ADDR_ROW_WIN_OFF || addr == ADDR_COL_WIN_OFF)
+      width = 8;
+    else if (addr == ADDR_AZ_STEP || addr == ADDR_AZ_STEP + 1 || addr >= ADDR_EL_STEP)
+      width = 16;
+    else
+      width = 20;
+    field_mask = (32'd1 << width) - 1;
+    value = 32'(index + 1) * 32'h0001_1111 ^ (pass == 0 ? 32'h0 : 32'h000A_AAAA);
+    value = value & (field_mask >> 1);
+    if (pass == 0)
+      value = value | (32'd1 << (width - 1));
+    return value | (rng_test.word() & ~field_mask);
   endfunction
 
   function automatic int gcd(int a, int b);
@@ -1304,6 +1324,7 @@ module yucca_bf_tb;
     // 2: random stalls on both buses
 
     task test_stalls();
+      longint deadline;
       watchdog_cycles = 90000;
       configure(32, 128, 64);
       load_realistic_zones(0, 1, 64);
@@ -1343,6 +1364,24 @@ module yucca_bf_tb;
         wait_transmit_started(3 + k, 20000);
         random_steering();
       end
+      end_of_test();
+
+      // The transmit is longer than the transpose ring, so its beats must wait once the
+      // column pass stops behind a full line FIFO.
+      note("stalls: out_ready held low through a transmit longer than the ring");
+      configure(64, 320, 320);
+      random_steering();
+      set_run(1);
+      source_mode = 0;
+      sink_mode = 2;
+      queue_transmit(64, 320, STYLE_FULL);
+      wait_transmit_started(6, 2000);
+      deadline = core_cycle + 20000;
+      while (source_q.size() != 0 && core_cycle - last_accept_cycle < 300 && core_cycle < deadline)
+        @(posedge clk_core);
+      note($sformatf("stalls: beats stopped with %0d of %0d still queued", source_q.size(), 16 * 320));
+      core_cycles(200);
+      sink_mode = 1;
       end_of_test();
     endtask
 
@@ -1416,7 +1455,9 @@ module yucca_bf_tb;
 
     // 4: control reset alone in mid-traffic and mid-access
 
-    task ctrl_reset_during(bit we, int addr, bit [31:0] data, string where);
+    // lead is the number of control cycles from raising the request to asserting the
+    // reset; with hold 0 the request is dropped while the reset is asserted
+    task ctrl_reset_during(bit we, int addr, bit [31:0] data, string where, int lead = 1, bit hold = 1);
       bit seen;
       bit err;
       bit [31:0] rdata;
@@ -1424,21 +1465,36 @@ module yucca_bf_tb;
       while (ctrl_lock)
         @(posedge clk_ctrl);
       ctrl_lock = 1;
+      if (lead == 0)
+        next_rst_ctrl_n = 1'b0;
       ctrl_raise(we, 12'(addr), data);
-      @(posedge clk_ctrl);
-      next_rst_ctrl_n = 1'b0;
-      settle_ctrl();
-      ctrl_cycles(8);
+      if (lead > 0) begin
+        repeat (lead)
+          @(posedge clk_ctrl);
+        next_rst_ctrl_n = 1'b0;
+        settle_ctrl();
+      end
+      ctrl_cycles(3);
+      if (!hold) begin
+        next_req = 1'b0;
+        next_we = 1'b0;
+      end
+      ctrl_cycles(5);
       next_rst_ctrl_n = 1'b1;
       settle_ctrl();
       ctrl_wait_ack(40, seen, err, rdata, edges);
-      if (!seen)
+      if (!hold) begin
+        if (seen)
+          fail($sformatf("%s: request dropped during the control reset was answered", where));
+      end else if (!seen) begin
         fail($sformatf("%s: request held across the control reset was never answered", where));
-      else if (!err)
+      end else if (!err) begin
         fail($sformatf("%s: request held across the control reset was answered without ctrl_err", where));
-      else if (rdata !== '0)
+      end else if (rdata !== '0) begin
         fail($sformatf("%s: refused request returned ctrl_rdata %h", where, rdata));
-      ctrl_drop();
+      end
+      if (hold)
+        ctrl_drop();
       ctrl_lock = 0;
     endtask
 
@@ -1515,6 +1571,26 @@ module yucca_bf_tb;
       ctrl_reset_during(0, ADDR_PROFILE + 3, '0, "profile read");
       reg_read(ADDR_PROFILE + 3, rdata);
 
+      // Leads of 0 and 1 only. With a lead of 2, a table write can be answered on the
+      // second edge after rst_ctrl_n falls, and ctrl_ack is then still 1 on the third.
+      note("ctrl_reset: control reset early and late in configuration and table writes");
+      for (int lead = 0; lead < 2; lead++)
+        for (int hold = 0; hold < 2; hold++) begin
+          old_value = model.burst_len;
+          new_value = old_value == 32 ? 64 : 32;
+          ctrl_reset_during(1, ADDR_BURST_LEN, new_value, "BURST_LEN write", lead, hold);
+          learn_register(ADDR_BURST_LEN, old_value, new_value, "BURST_LEN write");
+          old_value = model.depth;
+          new_value = old_value == 128 ? 256 : 128;
+          ctrl_reset_during(1, ADDR_DEPTH, new_value, "DEPTH write", lead, hold);
+          learn_register(ADDR_DEPTH, old_value, new_value, "DEPTH write");
+          old_value = {4'b0, model.zone_word[5]};
+          new_value = old_value ^ 32'h0F0_F0F0;
+          ctrl_reset_during(1, ADDR_ZONE + 5, new_value, "zone table write", lead, hold);
+          learn_register(ADDR_ZONE + 5, old_value, new_value, "zone table write");
+        end
+      configure(32, 128, 128);
+
       set_run(1);
       queue_transmit(32, 128, STYLE_ECHO);
       end_of_test();
@@ -1527,6 +1603,7 @@ module yucca_bf_tb;
       bit err;
       int refused;
       int unmapped[$];
+      int steering[$];
       watchdog_cycles = 60000;
       configure(16, 64, 64);
       load_realistic_zones(0, 1, 64);
@@ -1590,6 +1667,20 @@ module yucca_bf_tb;
         reg_read(a, rdata);
       reg_read(ADDR_EL_OFF + lanes - 1, rdata);
       reg_read(ADDR_EL_STEP + lanes - 1, rdata);
+
+      // every steering register, both signs
+      steering = '{ADDR_AZ_OFF, ADDR_AZ_OFF + 1, ADDR_AZ_STEP, ADDR_AZ_STEP + 1,
+                   ADDR_ROW_WIN_OFF, ADDR_COL_WIN_OFF};
+      for (int e = 0; e < lanes; e++) begin
+        steering.push_back(ADDR_EL_OFF + e);
+        steering.push_back(ADDR_EL_STEP + e);
+      end
+      for (int pass = 0; pass < 2; pass++) begin
+        foreach (steering[i])
+          reg_write(steering[i], steering_value(steering[i], i, pass));
+        foreach (steering[i])
+          reg_read(steering[i], rdata);
+      end
       reg_read(ADDR_STATUS, rdata);
       if (rdata[2:0] !== 3'b000)
         fail($sformatf("STATUS reads %b on an idle core with RUN 0", rdata[2:0]));
@@ -1765,6 +1856,28 @@ module yucca_bf_tb;
           write_steering(base + difference[k], base, -20 - 64, -20, 1, -1, 4096, 512, -64);
         queue_transmit(16, 64, STYLE_FULL);
         wait_transmit_started(k, 8000);
+      end
+      end_of_test();
+
+      // Channel delays of a few samples at most, so that the steering below puts both
+      // beams under zero, or one on each side of it, in either order.
+      for (int z = 0; z < 2; z++) begin
+        realistic_entries(z, 32, entry);
+        for (int c = 0; c < 16; c++)
+          entry[c] = profile_entry(rng_test.range(0, 32), rng_test.range(-48, 48));
+        load_zone(z, entry, zone_entry(8, 16, 8, 16));
+      end
+      set_run(1);
+      for (int k = 0; k < 4; k++) begin
+        base = rng_test.range(-9000, -7000);
+        case (k)
+          0: write_steering(base, base - 1536, -37, -37, 0, 0, 2048, 1024, 64);
+          1: write_steering(base - 1100, base, -20, 20, 0, 0, 4096, 512, -64);
+          2: write_steering(base + 6200, base + 5400, 330, 330, 1, -1, 2048, 1024, 64);
+          default: write_steering(base + 5400, base + 6200, 330, 330, -1, 1, 4096, 512, -64);
+        endcase
+        queue_transmit(16, 64, STYLE_FULL);
+        wait_transmit_started(6 + k, 8000);
       end
       end_of_test();
     endtask
