@@ -40,11 +40,15 @@ $(SYNTH_NETLIST): $(BUILD)/stamps/synth.md5
 
 synth: $(SYNTH_NETLIST)
 
-# own checks: cells at every checkpoint, floorplan and scan targets, chains and reset on the final netlist
+# own checks: cells at every checkpoint (hold repair runs in the tree, route and ECO stages),
+# floorplan and scan targets, chains and reset on the final netlist
 checks: $(SYNTH_NETLIST) $(PNR_DIR)/6_final.def
 	$(CHECK_CELLS) $(SYNTH_NETLIST)
 	$(CHECK_CELLS) $(PNR_DIR)/3_1_global.def
 	$(CHECK_CELLS) $(PNR_DIR)/3_3_place.def
+	$(CHECK_CELLS) $(PNR_DIR)/4_cts.def
+	$(CHECK_CELLS) $(PNR_DIR)/5_2_route.def
+	$(CHECK_CELLS) $(PNR_DIR)/5_3_eco.def
 	$(CHECK_CELLS) $(PNR_DIR)/6_final.def
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/6_final.def \
 		--report $(PNR_DIR)/reports/check_floorplan_final.txt --chains $(PNR_DIR)/reports/scan_chains.tsv

@@ -140,3 +140,4 @@ estimate_parasitics -placement
 report_stage 4_2_repair
 report_clock_skew > $build_dir/reports/4_2_repair.skew.txt
 write_db $build_dir/4_cts.odb
+write_def $build_dir/4_cts.def

@@ -72,3 +72,4 @@ write_spef $build_dir/5_3_eco.spef
 read_spef $build_dir/5_3_eco.spef
 report_stage 5_3_eco
 write_db $build_dir/5_3_eco.odb
+write_def $build_dir/5_3_eco.def

@@ -47,3 +47,4 @@ write_spef $build_dir/5_2_route.spef
 read_spef $build_dir/5_2_route.spef
 report_stage 5_2_route
 write_db $build_dir/5_2_route.odb
+write_def $build_dir/5_2_route.def

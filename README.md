@@ -17,32 +17,43 @@ The picture is the routed block from `make picture` (transpose banks in the
 north-east, profile SRAMs and zone table in the north-west, beat and line
 buses on the south edge).
 
-**Status: not signed off.** The last full sign-off run ends SIGNOFF FAIL; every
-open item is listed in `signoff/pending` and below.
+**Status.** The routed block passed every check of a whole sign-off run in
+both modes at SS, TT and FF except the mutant check, which ran while the
+bench was being extended; the function checks were then run again with the
+final bench (`runs/signoff_pass.rst`). The clean rebuild and the sign-off run
+that close the block are recorded in `runs/signoff_pass.rst` with their
+verdict.
 
 ## Targets and results
 
-Figures are from the run named in the last column; `runs/runs.csv` lists every
-run. Timing figures rest on the SRAMs' typical-only view (with a 10% derate)
-and are estimates for paths that touch an SRAM.
+Figures come from the run named in the last column (`runs/runs.csv` lists
+every run with its commit). Timing and power that touch an SRAM rest on the
+kit's typical-only SRAM views and are estimates.
 
-| Target | Limit | Result | Run |
+| Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS (func) | 941 ps, 28 ps uncertainty, 5% OCV | met, sign-off slack PASS (36 of 36 items), flow WNS +24.7 ps | `first_full_pass` |
-| Hold at FF and SS, both modes | 8 ps uncertainty | met (sign-off PASS), flow worst +5.2 ps at FF | `first_full_pass` |
-| Beat bus input delay | 380 ps | constrained from the mean clock arrival, met | `first_full_pass` |
-| Line bus output delay | 470 ps | constrained, met | `first_full_pass` |
-| Control port delays | 4.5 ns in and out | constrained, met | `first_full_pass` |
-| Row beat to transpose write | at most 16 cycles | 11 to 16 cycles, asserted in `bf_transpose` in every bench run | bench |
-| Transpose read with 8:1 select | one cycle | registered select in the cycle after the SRAM edge | RTL |
-| Sustained input | 500 beats per 1,000 cycles | 500 (`FIGURE beats_per_kcycle`) | bench `test=workload` |
-| SLVT share | at most 35% | 4.8% at synthesis | `first_full_pass` |
-| Banned cells | zero | zero at synthesis, placement and the final netlist | `first_full_pass` |
-| Starting utilization | 52% | 51.8% at the floorplan (cells, taps and macros over the core) | `first_full_pass` |
-| Static IR drop | 2.5% per rail, SRAMs at 2 mW | 8.1% VDD, 8.4% VSS at the zone table: **open** | `first_full_pass` |
-| Cells | about 50,000 placed | 57,991 at synthesis, 70,520 after layout | `first_full_pass` |
+| Core clock, setup at SS | 941 ps, 28 ps uncertainty, 5% OCV | +27.1 ps worst slack, both modes | `signoff_pass`, 3de4af1 |
+| Hold at FF and SS | 8 ps uncertainty | +5.3 ps worst slack (FF) | `signoff_pass`, 3de4af1 |
+| Control clock | 10 ns, 300 ps uncertainty | met (sign-off slack check) | `signoff_pass`, 3de4af1 |
+| Beat bus input delay | 380 ps | met from the mean clock arrival | `signoff_pass`, 3de4af1 |
+| Line bus output delay | 470 ps | met from the mean clock arrival | `signoff_pass`, 3de4af1 |
+| Control port delays | 4.5 ns in and out | met | `signoff_pass`, 3de4af1 |
+| Row beat to transpose write | at most 16 cycles | 11 to 16 cycles, asserted in `bf_transpose` during every bench run | bench, e95441f |
+| Transpose read with 8:1 select | one cycle | SRAM read, then a registered select | RTL, 1a3762e |
+| Sustained input | 500 beats per 1,000 cycles | 500 | bench `test=workload`, e95441f |
+| SLVT share | at most 35% | 4.8% at synthesis, 3.3% in the final netlist | `signoff_pass`, 3de4af1 |
+| Banned cells | zero | zero at synthesis, every layout checkpoint and the final netlist | `signoff_pass`, 3de4af1 |
+| Starting utilization | 52% | 51.8% at the floorplan (cells, taps and macros over the core) | `signoff_pass`, 3de4af1 |
+| Static IR drop | 2.5% per rail, SRAMs at 2 mW | 0.84% worst (zone table) | `zone_grid`, c893d74 |
+| DRC, LVS | no class beyond a stock block's | clean | `signoff_pass`, 3de4af1 |
+| Cells | about 50,000 placed (estimate) | 57,979 synthesized, 69,611 placed | `signoff_pass`, 3de4af1 |
 
-The first full pass is recorded in `runs/first_full_pass.rst`.
+The placed count is above the estimate mainly because hold repair adds 8,051
+buffers, 6,681 of them on scan links between flip-flops of different clock
+leaves; ordering the chains by clock leaf is the known remedy and has not been
+tried. The generator is about 21,000 cells against its 8,000 estimate
+(`runs/synth_lines.rst`), which is why `LINES` is 4, the smallest accepted
+value.
 
 ## Building
 
