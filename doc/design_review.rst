@@ -134,7 +134,8 @@ plusargs (``test=NAME``), which ``design.json`` lists.
      - minor
      - SRAM clock pins clocked about 60 ps early; buffers counted when
        ``LINES`` is set.
-     - clock tree run record in ``runs/``
+     - ``runs/signoff_pass.rst``: 8,051 hold buffers in all, 6,681 of them
+       on scan links, far more than estimated
    * - R17
      - Within one output time rows are read at different delays and can fall
        in different zones.

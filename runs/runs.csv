@@ -4,3 +4,4 @@ synth_lines,2026-12-20,17bed2e,synth,-37.6,-487.7,,,,16612.4,"First synthesis at
 first_full_pass,2026-12-20,06d2955,signoff,29.7,0.0,3.7,0,0,11364.9,"First GDS and whole sign-off: FAIL on lvs/drc (GDS merge misplaced cells), ir 8.4%, port buffers, crossings, sdc port entries, record."
 grid_pitch,2026-12-20,16c6a17,finish,24.2,0.0,9.2,0,,11312.0,"M7 to M9 at 10.8 um pitch: ir 3.95% at the zone table; lvs passes with the GDS merge reading every LEF."
 zone_grid,2026-12-20,c893d74,finish,24.5,0.0,9.3,0,,11309.3,"Zone table macro grid and M8 pair across it: ir 0.84%. Scan shift and reset simulations pass on the final netlist."
+signoff_pass,2026-12-20,583dad7,signoff,27.1,0.0,5.3,0,0,11309.3,"Clean rebuild and whole sign-off in both modes at SS, TT and FF: SIGNOFF PASS (28 checks). IR 0.84%, mutants 96.7%."

@@ -1,6 +1,35 @@
 Sign-off of the rebuilt layout
 ==============================
 
+Clean rebuild: SIGNOFF PASS
+---------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` was run at commit ``583dad7`` from an
+empty build folder: cell list, synthesis, floorplan, grid, scan, placement,
+tree, routing, ECO, GDS, hand-off views, the project's own checks and the
+whole sign-off in both modes at SS, TT and FF. The layout took 7 minutes on 8
+threads and the sign-off run 30 minutes (``-j 8``). Every figure equals that
+of the run at ``3de4af1`` below, so the flow repeats exactly at a fixed thread
+count. The report ends::
+
+    PASS  slack        36 of 36 items passed, 484 s
+    PASS  ir           2 of 2 items passed, 1518 s
+    PASS  mutants      2 of 2 items passed, 1777 s
+    PASS  drc          3 of 3 items passed, 1683 s
+            note: the deck ran on 77 of the die's 384 windows; --seed draws others
+            note: 51591 markers lie in 13 rules that stock blocks break too, and are not judged
+    SIGNOFF PASS yucca_bf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The cell check passed at synthesis, global placement, legal placement, after
+the tree, after routing, after the ECO and on the final layout. Further
+figures of this run: mutants 96.7% of all and 95% in control logic, coverage
+100% of lines and 99.6% of branches, worst static drop 0.84% (5.9 mV), clock
+skew 54 ps, port skew 32 ps, clock slew 32 ps, and sign-off's utilization
+after layout 54.9% (cells added by the tree and repair included).
+
+Earlier run at 3de4af1
+----------------------
+
 ``make signoff SIGNOFF_FLAGS=--record`` at commit ``3de4af1`` rebuilt the
 layout with the mended GDS merge, port buffers and zone-table grid, ran the
 project's own checks on it, and ran the whole sign-off in both modes at SS,

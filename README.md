@@ -13,16 +13,14 @@ flat as `yucca_bf` on ASAP7 at 1.0625 GHz (941 ps) with `LINES` = 4.
 
 ![layout](doc/layout.png)
 
-The picture is the routed block from `make picture` (transpose banks in the
-north-east, profile SRAMs and zone table in the north-west, beat and line
-buses on the south edge).
+The picture is the routed block of commit 583dad7, drawn by `make picture`
+(transpose banks in the north-east, profile SRAMs and zone table in the
+north-west, beat and line buses on the south edge).
 
-**Status.** The routed block passed every check of a whole sign-off run in
-both modes at SS, TT and FF except the mutant check, which ran while the
-bench was being extended; the function checks were then run again with the
-final bench (`runs/signoff_pass.rst`). The clean rebuild and the sign-off run
-that close the block are recorded in `runs/signoff_pass.rst` with their
-verdict.
+**Status: signed off.** A clean rebuild at commit 583dad7 (`make signoff`)
+ends SIGNOFF PASS, with 28 checks passed in both modes (`func`, `shift`) at
+SS, TT and FF, and the project's own checks pass on the same build
+(`runs/signoff_pass.rst`). Nothing stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -32,21 +30,21 @@ kit's typical-only SRAM views and are estimates.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | 941 ps, 28 ps uncertainty, 5% OCV | +27.1 ps worst slack, both modes | `signoff_pass`, 3de4af1 |
-| Hold at FF and SS | 8 ps uncertainty | +5.3 ps worst slack (FF) | `signoff_pass`, 3de4af1 |
-| Control clock | 10 ns, 300 ps uncertainty | met (sign-off slack check) | `signoff_pass`, 3de4af1 |
-| Beat bus input delay | 380 ps | met from the mean clock arrival | `signoff_pass`, 3de4af1 |
-| Line bus output delay | 470 ps | met from the mean clock arrival | `signoff_pass`, 3de4af1 |
-| Control port delays | 4.5 ns in and out | met | `signoff_pass`, 3de4af1 |
+| Core clock, setup at SS | 941 ps, 28 ps uncertainty, 5% OCV | +27.1 ps worst slack, both modes | `signoff_pass`, 583dad7 |
+| Hold at FF and SS | 8 ps uncertainty | +5.3 ps worst slack (FF) | `signoff_pass`, 583dad7 |
+| Control clock | 10 ns, 300 ps uncertainty | met (sign-off slack check) | `signoff_pass`, 583dad7 |
+| Beat bus input delay | 380 ps | met from the mean clock arrival | `signoff_pass`, 583dad7 |
+| Line bus output delay | 470 ps | met from the mean clock arrival | `signoff_pass`, 583dad7 |
+| Control port delays | 4.5 ns in and out | met | `signoff_pass`, 583dad7 |
 | Row beat to transpose write | at most 16 cycles | 11 to 16 cycles, asserted in `bf_transpose` during every bench run | bench, e95441f |
 | Transpose read with 8:1 select | one cycle | SRAM read, then a registered select | RTL, 1a3762e |
 | Sustained input | 500 beats per 1,000 cycles | 500 | bench `test=workload`, e95441f |
-| SLVT share | at most 35% | 4.8% at synthesis, 3.3% in the final netlist | `signoff_pass`, 3de4af1 |
-| Banned cells | zero | zero at synthesis, every layout checkpoint and the final netlist | `signoff_pass`, 3de4af1 |
-| Starting utilization | 52% | 51.8% at the floorplan (cells, taps and macros over the core) | `signoff_pass`, 3de4af1 |
-| Static IR drop | 2.5% per rail, SRAMs at 2 mW | 0.84% worst (zone table) | `zone_grid`, c893d74 |
-| DRC, LVS | no class beyond a stock block's | clean | `signoff_pass`, 3de4af1 |
-| Cells | about 50,000 placed (estimate) | 57,979 synthesized, 69,611 placed | `signoff_pass`, 3de4af1 |
+| SLVT share | at most 35% | 4.8% at synthesis, 3.3% in the final netlist (the project's cell check) | `signoff_pass`, 583dad7 |
+| Banned cells | zero | zero at synthesis, after every placement and repair stage and in the final netlist (the project's cell check) | `signoff_pass`, 583dad7 |
+| Starting utilization | 52% | 51.8% at the floorplan, cells, taps and macros over the core (the project's floorplan check) | `signoff_pass`, 583dad7 |
+| Static IR drop | 2.5% per rail, SRAMs at 2 mW | 0.84% worst (zone table), each SRAM counted at its Liberty power plus 2 mW | `signoff_pass`, 583dad7 |
+| DRC, LVS | no class beyond a stock block's | clean | `signoff_pass`, 583dad7 |
+| Cells | about 50,000 placed (estimate) | 57,979 synthesized, 69,611 placed | `signoff_pass`, 583dad7 |
 
 The placed count is above the estimate mainly because hold repair adds 8,051
 buffers, 6,681 of them on scan links between flip-flops of different clock
@@ -54,6 +52,19 @@ leaves; ordering the chains by clock leaf is the known remedy and has not been
 tried. The generator is about 21,000 cells against its 8,000 estimate
 (`runs/synth_lines.rst`), which is why `LINES` is 4, the smallest accepted
 value.
+
+## Sign-off configuration
+
+`signoff/yucca_bf.toml` includes the locked limits (`signoff/yucca_bf.limits.toml`)
+unchanged. The locked limits give the functional ports budgets in the `func`
+mode only, the scan port in the `shift` mode only, and the resets none, while
+the constraints drive, load and time every port in both modes. The
+configuration therefore adds port entries that repeat the locked figures for
+the other mode and give the resets the data ports' driver and load; none is
+looser than a locked figure. It also lists the clock-domain crossings (two
+reset synchronizers, the synchronized request, acknowledge and status
+levels, and the held request and answer data) and the scan ports inserted
+after synthesis.
 
 ## Building
 
