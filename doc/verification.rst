@@ -296,6 +296,25 @@ A copy of the model with a single change (Hanning ties rounded down, reads
 beyond ``LAST`` allowed, or the fine-delay rounding off by one) failed
 ``zones`` and ``early_end`` against the RTL, each with line mismatches.
 
+Mutants
+-------
+
+In the sign-off mutant check of the clean rebuild (``runs/signoff_pass.rst``)
+the runs caught 29 of 30 mutants drawn over all modules and 19 of 20 in
+control logic. Two survive, and neither changes a port:
+
+- ``bf_ctrl_core``, ``!request_sync`` stuck at 0 in the logic of
+  ``withdrawn``. It differs only when the core's answer is ready in the cycle
+  in which it first sees a request withdrawn, and then only by an acknowledge
+  pulse of one core cycle, which the control side's synchronizer, sampling
+  every 10 ns, does not catch. ``ctrl_reset`` reaches the withdrawn path but
+  not that cycle, because the bench moves the control reset on falling edges
+  of ``clk_ctrl`` only.
+- ``bf_row_pass``, ``stage_valid | hist_valid`` stuck at 0 in ``row_busy``.
+  It drops the first two row-pass stages from the busy term, in cycles where
+  the core is always busy for another reason (the beat's transmit is held
+  until its beats have left the row pass).
+
 Not covered
 -----------
 
