@@ -53,6 +53,19 @@ tried. The generator is about 21,000 cells against its 8,000 estimate
 (`runs/synth_lines.rst`), which is why `LINES` is 4, the smallest accepted
 value.
 
+## Open points
+
+- Hold repair adds 8,051 buffers, 6,681 of them on scan links, so the block
+  places 69,611 cells against the estimate of about 50,000. Ordering the
+  chains by clock leaf was not tried.
+- The generator takes about 21,000 cells, nearly three times its estimate,
+  which set `LINES` to 4, the smallest accepted value.
+- Timing, power and drop that involve the SRAMs rest on the kit's
+  typical-only views and are estimates. The sign-off DRC ran on 77 of the
+  die's 384 windows, as the command draws them.
+- Two mutants survive the bench without changing any port
+  (`doc/verification.rst`).
+
 ## Sign-off configuration
 
 `signoff/yucca_bf.toml` includes the locked limits (`signoff/yucca_bf.limits.toml`)
