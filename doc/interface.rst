@@ -212,21 +212,48 @@ For channel ``c``, azimuth beam ``a`` and input sample time ``t``::
     f(a, c, t) = D(a, c, t) - I(c, t) * 1024                 (exact, >= 0)
     q(a, c, t) = min(7, (f + 128) >> 8)                      (quarter samples)
 
-The acquisition buffer applies the coarse delay ``I(c, t)`` to channel ``c``;
-the block applies the fine delay ``q / 4`` sample, which lies between 0 and 7/4.
-Where the two beams of a channel differ by more than 7/4 sample the fine delay
-of the later beam is clamped, which is an error of ``f / 256 - 7/4`` quarter
-samples at most.
+The acquisition buffer applies the coarse delay ``I(c, t)`` to channel ``c``:
+the beat of sample time ``t`` carries raw sample ``s(t - I(c, t))`` of that
+channel. The block applies the fine delay ``q / 4`` sample, which lies between
+0 and 7/4. Where the two beams of a channel differ by more than 7/4 sample the
+fine delay of the later beam is clamped, which is an error of
+``f / 256 - 7/4`` quarter samples at most.
 
-With ``x0 = x(t)``, ``x1 = x(t-1)`` and ``x2 = x(t-2)`` the samples of that
-channel and row (12-bit signed)::
+Where ``I(c, t)`` is one more than ``I(c, t-1)``, the beat of time ``t``
+repeats the raw sample of time ``t-1``. The block then keeps that channel's
+history as it was, so that the taps stay consecutive raw samples. The step
+flag of channel ``c`` is::
+
+    R(c, t) = 1   if t >= 1 and I(c, t) - I(c, t-1) = 1   (10-bit difference, modulo 2^10)
+    R(c, t) = 0   otherwise
+
+It is the same for every row. For each row and channel the three taps
+``x0``, ``x1`` and ``x2`` (12-bit signed) follow the row's beats in sample
+time order::
+
+    x0(t) = sample of the beat of time t
+    x1(t) = x1(t-1)   if R(c, t) = 1,   else x0(t-1)
+    x2(t) = x2(t-1)   if R(c, t) = 1,   else x1(t-1)
+
+with ``x0``, ``x1`` and ``x2`` all 0 before the first sample time of the
+transmit. History across a burst boundary comes from the same row's previous
+burst of the same transmit. The interpolated sample is::
 
     i(a, c) = 4*x0 + q*(x1 - x0)          if q < 4
     i(a, c) = 4*x1 + (q-4)*(x2 - x1)      if q >= 4
 
-``x(t-1)`` and ``x(t-2)`` of the first beats of a burst come from the same row's
-previous burst of the same transmit. A sample before the first block of the
-transmit reads 0. The partial beam of row ``r`` at time ``t`` is::
+The tables and steering must keep ``I(c, t) - I(c, t-1)`` at 0 or 1 for every
+channel and every ``t`` from 1 to ``LAST``. Focusing delays referenced to the
+latest arrival meet this, because they never fall with depth and rise by less
+than one sample per sample time, and steering adds a constant to each
+channel. The taps are then ``s(t-I)``, ``s(t-I-1)`` and ``s(t-I-2)`` (0 for a
+raw sample that no beat of the transmit carried), and the result is the
+quarter-sample interpolation of the raw samples. Where ``I``
+falls or rises by two or more, the history shifts as for a new sample, a raw
+sample is skipped or repeated, and that channel's interpolation is off by up
+to the size of the step until two further samples have arrived.
+
+The partial beam of row ``r`` at time ``t`` is::
 
     P(a, r, t) = sat16(round10(sum over c of w_row(c) * i(a, c)))
 
