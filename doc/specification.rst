@@ -64,8 +64,9 @@ Module              Function
 =================== ====================================================================
 ``bf_beat_in``      beat acceptance, row and sample-time counters, transmit bookkeeping
                     (ring base, ``LAST``, written-through time), ring flow control, flags
-``bf_carry_file``   each row's last two samples of its previous burst (16 x 2 x 192 bits),
-                    with a valid bit per row, behind one clock gate per row
+``bf_carry_file``   each row's three taps at the last beat of its previous burst
+                    (16 x 3 x 192 bits), with a valid bit per row, behind one clock gate
+                    per row
 ``bf_row_pass``     three-tap fine-delay interpolation, row window weights and the
                     16-channel sum for both azimuth beams, shared over two cycles
 ``bf_transpose``    eight bank wrappers, pair register, write queue, four-cycle slot
@@ -128,7 +129,19 @@ Beats are captured at the pins, counted into row and sample time, and passed
 to the row pass with their fine delays and weights from the generator two
 cycles later. The row pass interpolates, weighs and sums over two cycles per
 beat, one for each azimuth beam. The partial beams of a row are paired by
-sample time (even time in the low half) into one 64-bit transpose word. Every
+sample time (even time in the low half) into one 64-bit transpose word.
+
+The generator also flags each channel whose coarse delay has risen by one
+since the sample time before. For such a channel the row pass takes the same
+taps ``x1`` and ``x2`` as the row's beat before, because the acquisition
+buffer has repeated a raw sample. The flag comes from the generator's
+registers one cycle after capture, together with the fine delays, so the row
+pass keeps the taps of the row's beat before in registers and selects between
+them in the interpolation cycle. The first beat of each burst compares with
+the coarse delay of the sample time before its block, which every row shares
+and which the generator keeps from the block's first beat. The carry file
+holds all three taps of each row's last beat, since either pair may be needed
+by the next burst's first beat. Every
 fourth cycle is the write slot of every bank, and the other three are column
 read slots. Lane ``e`` reads row ``(k + 2e) mod 16`` at read slot ``k``, so the
 lanes always read distinct banks.
@@ -234,3 +247,9 @@ run of that RTL (``runs/first_full_pass.rst``) gave 57,979 synthesized cells,
 floorplan script now holds that outline instead of sizing it from the netlist.
 From the freeze on, an RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit.
+
+One change was made after the freeze. The row pass interpolated across a
+coarse-delay step between a repeated raw sample and itself (design review
+R21). The step flag, the kept tap history and the third carry sample were
+added to the generator, the row pass and the carry file, and the outline
+stayed as frozen.

@@ -5,22 +5,22 @@ module bf_carry_file (
 
   input          clear,
   input  [3:0]   rd_row,
-  output [383:0] rd_data,
+  output [575:0] rd_data,
 
   input          wr_en,
   input  [3:0]   wr_row,
-  input  [383:0] wr_data
+  input  [575:0] wr_data
 );
 
   reg  [15:0]      valid;
-  wire [16*384-1:0] rows;
+  wire [16*576-1:0] rows;
 
   genvar r;
 
   // one clock gate per row
   generate
     for (r = 0; r < 16; r = r + 1) begin : u_row
-      reg  [383:0] data;
+      reg  [575:0] data;
       wire         row_clk;
 
       bf_clock_gate u_gate (
@@ -34,7 +34,7 @@ module bf_carry_file (
         data <= wr_data;
       end
 
-      assign rows[r*384 +: 384] = data;
+      assign rows[r*576 +: 576] = data;
     end
   endgenerate
 
@@ -48,6 +48,6 @@ module bf_carry_file (
     end
   end
 
-  assign rd_data = valid[rd_row] ? rows[rd_row*384 +: 384] : 384'd0;
+  assign rd_data = valid[rd_row] ? rows[rd_row*576 +: 576] : 576'd0;
 
 endmodule

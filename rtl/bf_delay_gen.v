@@ -26,6 +26,7 @@ module bf_delay_gen #(
     input  [3:0]           row_beat_row,
     input  [11:0]          row_beat_time,
     output [95:0]          row_q,
+    output [15:0]          row_step,
     output [127:0]         row_w,
 
     // column side
@@ -87,6 +88,17 @@ module bf_delay_gen #(
             end
 
             fine_delays = {fine1, fine0};
+        end
+    endfunction
+
+    // coarse delay of a channel, the integer part of the lower beam's delay
+    function [9:0] coarse_delay;
+        input [19:0] delay0;
+        input [19:0] delay1;
+        reg       beam1_lower;
+        begin
+            beam1_lower = (delay1[19] && !delay0[19]) || ((delay1[19] == delay0[19]) && (delay1[18:0] < delay0[18:0]));
+            coarse_delay = beam1_lower ? delay1[19:10] : delay0[19:10];
         end
     endfunction
 
@@ -937,8 +949,13 @@ module bf_delay_gen #(
         .gated_clk (row_zone_clk)
     );
 
+    reg row_restart_seen;
+    reg row_block_seen;
+
     always @(posedge row_delay_clk) begin
-        row_delay <= row_delay_next;
+        row_delay        <= row_delay_next;
+        row_restart_seen <= row_restart;
+        row_block_seen   <= row_new_block;
     end
 
     always @(posedge row_snapshot_clk) begin
@@ -1010,8 +1027,42 @@ module bf_delay_gen #(
         end
     end
 
-    assign row_q = row_q_reg;
-    assign row_w = row_weight;
+    // row pass, stage B: coarse steps
+    // a burst's first beat follows the sample time before its block, which every row
+    // shares, so that coarse delay is kept from the first beat of each block
+    reg  [159:0] row_coarse_after;
+    reg  [159:0] row_coarse_block;
+    reg  [15:0]  row_step_reg;
+    wire [159:0] row_coarse;
+    wire         row_block_clk;
+
+    generate
+        for (g = 0; g < 16; g = g + 1) begin : u_coarse
+            assign row_coarse[g*10 +: 10] = coarse_delay(row_delay[g*40 +: 20], row_delay[g*40 + 20 +: 20]);
+        end
+    endgenerate
+
+    bf_clock_gate u_cg_row_block (
+        .clk       (clk),
+        .enable    (row_beat_delayed && row_block_seen),
+        .scan_en   (scan_en),
+        .gated_clk (row_block_clk)
+    );
+
+    always @(posedge row_q_clk) begin
+        for (i = 0; i < 16; i = i + 1) begin
+            row_step_reg[i] <= row_coarse[i*10 +: 10] == (row_restart_seen ? row_coarse_block[i*10 +: 10] : row_coarse_after[i*10 +: 10]);
+            row_coarse_after[i*10 +: 10] <= row_coarse[i*10 +: 10] + 10'd1;
+        end
+    end
+
+    always @(posedge row_block_clk) begin
+        row_coarse_block <= row_coarse_after;
+    end
+
+    assign row_q    = row_q_reg;
+    assign row_step = row_step_reg;
+    assign row_w    = row_weight;
 
     // column pass: zone 0 rows straight from the mirror
     wire [3:0]  init_row_index    = pass_row + 4'd1;

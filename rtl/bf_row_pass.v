@@ -13,13 +13,14 @@ module bf_row_pass (
   input          beat_tx,
 
   input  [95:0]  row_q,
+  input  [15:0]  row_step,
   input  [127:0] row_w,
 
   output [3:0]   carry_rd_row,
-  input  [383:0] carry_rd_data,
+  input  [575:0] carry_rd_data,
   output         carry_wr_en,
   output [3:0]   carry_wr_row,
-  output [383:0] carry_wr_data,
+  output [575:0] carry_wr_data,
 
   output         pb_valid,
   output [31:0]  pb_data,
@@ -56,11 +57,25 @@ module bf_row_pass (
 
   assign carry_rd_row = stage_row;
 
-  // sample history x(t), x(t-1), x(t-2)
+  // sample history: x0 is the beat, p0 to p2 the taps of the row's beat before
   reg  [191:0] x0;
-  reg  [191:0] x1;
-  reg  [191:0] x2;
+  reg  [191:0] p0;
+  reg  [191:0] p1;
+  reg  [191:0] p2;
+  wire [191:0] tap1;
+  wire [191:0] tap2;
   wire         history_clk;
+
+  genvar c;
+
+  // row_step changes at the end of a beat's capture cycle, so in that cycle the taps
+  // are still those of the row's beat before, and from the next cycle the beat's own
+  generate
+    for (c = 0; c < 16; c = c + 1) begin : u_tap
+      assign tap1[c*12 +: 12] = row_step[c] ? p1[c*12 +: 12] : p0[c*12 +: 12];
+      assign tap2[c*12 +: 12] = row_step[c] ? p2[c*12 +: 12] : p1[c*12 +: 12];
+    end
+  endgenerate
 
   bf_clock_gate u_history_gate (
     .clk       (clk),
@@ -71,8 +86,9 @@ module bf_row_pass (
 
   always @(posedge history_clk) begin
     x0 <= beat_data;
-    x1 <= stage_first ? carry_rd_data[191:0] : x0;
-    x2 <= stage_first ? carry_rd_data[383:192] : x1;
+    p0 <= stage_first ? carry_rd_data[191:0] : x0;
+    p1 <= stage_first ? carry_rd_data[383:192] : tap1;
+    p2 <= stage_first ? carry_rd_data[575:384] : tap2;
   end
 
   reg       hist_valid;
@@ -98,7 +114,7 @@ module bf_row_pass (
   // carry write
   assign carry_wr_en   = hist_valid & hist_burst_end;
   assign carry_wr_row  = hist_row;
-  assign carry_wr_data = {x1, x0};
+  assign carry_wr_data = {tap2, tap1, x0};
 
   // tags of beam 1
   reg [6:0]  tag_valid;
@@ -147,13 +163,11 @@ module bf_row_pass (
   // interpolation and weight
   wire [16*22-1:0] product;
 
-  genvar c;
-
   generate
     for (c = 0; c < 16; c = c + 1) begin : u_chan
       wire signed [11:0] s0 = x0[c*12 +: 12];
-      wire signed [11:0] s1 = x1[c*12 +: 12];
-      wire signed [11:0] s2 = x2[c*12 +: 12];
+      wire signed [11:0] s1 = tap1[c*12 +: 12];
+      wire signed [11:0] s2 = tap2[c*12 +: 12];
       wire        [2:0]  q  = q_beam[c*3 +: 3];
 
       // i = (4 - r) * near + r * far, with r = q mod 4, as a sum of three terms

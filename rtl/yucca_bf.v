@@ -153,6 +153,7 @@ module yucca_bf #(
   wire [3:0]           row_beat_row;
   wire [11:0]          row_beat_time;
   wire [95:0]          row_q;
+  wire [15:0]          row_step;
   wire [127:0]         row_w;
   wire                 col_tx_start;
   wire                 col_time_req;
@@ -182,6 +183,7 @@ module yucca_bf #(
     .row_beat_row    (row_beat_row),
     .row_beat_time   (row_beat_time),
     .row_q           (row_q),
+    .row_step        (row_step),
     .row_w           (row_w),
     .col_tx_start    (col_tx_start),
     .col_time_req    (col_time_req),
@@ -256,10 +258,10 @@ module yucca_bf #(
 
   // carry file and row pass
   wire [3:0]   carry_rd_row;
-  wire [383:0] carry_rd_data;
+  wire [575:0] carry_rd_data;
   wire         carry_wr_en;
   wire [3:0]   carry_wr_row;
-  wire [383:0] carry_wr_data;
+  wire [575:0] carry_wr_data;
   wire         pb_valid;
   wire [31:0]  pb_data;
   wire [3:0]   pb_row;
@@ -292,6 +294,7 @@ module yucca_bf #(
     .beat_block_end (beat_block_end),
     .beat_tx        (beat_tx),
     .row_q          (row_q),
+    .row_step       (row_step),
     .row_w          (row_w),
     .carry_rd_row   (carry_rd_row),
     .carry_rd_data  (carry_rd_data),
