@@ -132,16 +132,15 @@ beat, one for each azimuth beam. The partial beams of a row are paired by
 sample time (even time in the low half) into one 64-bit transpose word.
 
 The generator also flags each channel whose coarse delay has risen by one
-since the sample time before. For such a channel the row pass takes the same
-taps ``x1`` and ``x2`` as the row's beat before, because the acquisition
-buffer has repeated a raw sample. The flag comes from the generator's
-registers one cycle after capture, together with the fine delays, so the row
-pass keeps the taps of the row's beat before in registers and selects between
-them in the interpolation cycle. The first beat of each burst compares with
-the coarse delay of the sample time before its block, which every row shares
-and which the generator keeps from the block's first beat. The carry file
-holds all three taps of each row's last beat, since either pair may be needed
-by the next burst's first beat. Every
+since the sample time before. For such a channel the row pass keeps the taps
+``x1`` and ``x2`` of the row's beat before, because the acquisition buffer
+has repeated a raw sample. The flag is compared from the generator's delay
+registers in the cycle after acceptance and selects the history registers'
+inputs in that cycle, so the interpolation path is unchanged. The first beat
+of each burst compares with the coarse delay of the sample time before its
+block, which every row shares and which the generator keeps from the block's
+first beat. The carry file holds all three taps of each row's last beat,
+since either pair may be needed by the next burst's first beat. Every
 fourth cycle is the write slot of every bank, and the other three are column
 read slots. Lane ``e`` reads row ``(k + 2e) mod 16`` at read slot ``k``, so the
 lanes always read distinct banks.

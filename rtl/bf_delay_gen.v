@@ -1028,17 +1028,18 @@ module bf_delay_gen #(
     end
 
     // row pass, stage B: coarse steps
+    // the row pass takes the flag in the capture cycle, straight from the comparison
     // a burst's first beat follows the sample time before its block, which every row
     // shares, so that coarse delay is kept from the first beat of each block
     reg  [159:0] row_coarse_after;
     reg  [159:0] row_coarse_block;
-    reg  [15:0]  row_step_reg;
     wire [159:0] row_coarse;
     wire         row_block_clk;
 
     generate
         for (g = 0; g < 16; g = g + 1) begin : u_coarse
             assign row_coarse[g*10 +: 10] = coarse_delay(row_delay[g*40 +: 20], row_delay[g*40 + 20 +: 20]);
+            assign row_step[g] = row_coarse[g*10 +: 10] == (row_restart_seen ? row_coarse_block[g*10 +: 10] : row_coarse_after[g*10 +: 10]);
         end
     endgenerate
 
@@ -1051,7 +1052,6 @@ module bf_delay_gen #(
 
     always @(posedge row_q_clk) begin
         for (i = 0; i < 16; i = i + 1) begin
-            row_step_reg[i] <= row_coarse[i*10 +: 10] == (row_restart_seen ? row_coarse_block[i*10 +: 10] : row_coarse_after[i*10 +: 10]);
             row_coarse_after[i*10 +: 10] <= row_coarse[i*10 +: 10] + 10'd1;
         end
     end
@@ -1060,9 +1060,8 @@ module bf_delay_gen #(
         row_coarse_block <= row_coarse_after;
     end
 
-    assign row_q    = row_q_reg;
-    assign row_step = row_step_reg;
-    assign row_w    = row_weight;
+    assign row_q = row_q_reg;
+    assign row_w = row_weight;
 
     // column pass: zone 0 rows straight from the mirror
     wire [3:0]  init_row_index    = pass_row + 4'd1;

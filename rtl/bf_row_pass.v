@@ -57,23 +57,25 @@ module bf_row_pass (
 
   assign carry_rd_row = stage_row;
 
-  // sample history: x0 is the beat, p0 to p2 the taps of the row's beat before
+  // sample history x0, x1, x2
   reg  [191:0] x0;
-  reg  [191:0] p0;
-  reg  [191:0] p1;
-  reg  [191:0] p2;
-  wire [191:0] tap1;
-  wire [191:0] tap2;
+  reg  [191:0] x1;
+  reg  [191:0] x2;
+  wire [191:0] next_x1;
+  wire [191:0] next_x2;
   wire         history_clk;
 
   genvar c;
 
-  // row_step changes at the end of a beat's capture cycle, so in that cycle the taps
-  // are still those of the row's beat before, and from the next cycle the beat's own
+  // on a coarse step the beat repeats the raw sample before, so that channel keeps x1 and x2
   generate
-    for (c = 0; c < 16; c = c + 1) begin : u_tap
-      assign tap1[c*12 +: 12] = row_step[c] ? p1[c*12 +: 12] : p0[c*12 +: 12];
-      assign tap2[c*12 +: 12] = row_step[c] ? p2[c*12 +: 12] : p1[c*12 +: 12];
+    for (c = 0; c < 16; c = c + 1) begin : u_history
+      wire [11:0] before_x0 = stage_first ? carry_rd_data[c*12 +: 12] : x0[c*12 +: 12];
+      wire [11:0] before_x1 = stage_first ? carry_rd_data[192 + c*12 +: 12] : x1[c*12 +: 12];
+      wire [11:0] before_x2 = stage_first ? carry_rd_data[384 + c*12 +: 12] : x2[c*12 +: 12];
+
+      assign next_x1[c*12 +: 12] = row_step[c] ? before_x1 : before_x0;
+      assign next_x2[c*12 +: 12] = row_step[c] ? before_x2 : before_x1;
     end
   endgenerate
 
@@ -86,9 +88,8 @@ module bf_row_pass (
 
   always @(posedge history_clk) begin
     x0 <= beat_data;
-    p0 <= stage_first ? carry_rd_data[191:0] : x0;
-    p1 <= stage_first ? carry_rd_data[383:192] : tap1;
-    p2 <= stage_first ? carry_rd_data[575:384] : tap2;
+    x1 <= next_x1;
+    x2 <= next_x2;
   end
 
   reg       hist_valid;
@@ -114,7 +115,7 @@ module bf_row_pass (
   // carry write
   assign carry_wr_en   = hist_valid & hist_burst_end;
   assign carry_wr_row  = hist_row;
-  assign carry_wr_data = {tap2, tap1, x0};
+  assign carry_wr_data = {x2, x1, x0};
 
   // tags of beam 1
   reg [6:0]  tag_valid;
@@ -166,8 +167,8 @@ module bf_row_pass (
   generate
     for (c = 0; c < 16; c = c + 1) begin : u_chan
       wire signed [11:0] s0 = x0[c*12 +: 12];
-      wire signed [11:0] s1 = tap1[c*12 +: 12];
-      wire signed [11:0] s2 = tap2[c*12 +: 12];
+      wire signed [11:0] s1 = x1[c*12 +: 12];
+      wire signed [11:0] s2 = x2[c*12 +: 12];
       wire        [2:0]  q  = q_beam[c*3 +: 3];
 
       // i = (4 - r) * near + r * far, with r = q mod 4, as a sum of three terms
