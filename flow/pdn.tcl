@@ -18,6 +18,8 @@ foreach inst [$block getInsts] {
 }
 set zone_centre [expr {(([$zone_box yMin] + [$zone_box yMax]) / 2.0 - [[$block getCoreArea] yMin]) / $micron}]
 set m6_offset [expr {fmod($zone_centre - (2 * 0.288 + 0.096) / 2 + 10.8, 10.8)}]
+# one M8 pair is centred on the zone table too, so that its M7 straps rise at once
+set m8_offset [expr {fmod($zone_centre - (1.6 + 1.6) / 2 + 10.8, 10.8)}]
 
 # core grid
 # rails on M1 and M2, sparse straps on M5 to M7, and a power-only mesh on M8 and M9 whose straps are the block pins
@@ -29,8 +31,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -off
 # M7 to M9 at half the first pitch, because at 21.6 um the zone table drew its current through 11 um of M7
 # and the length of one M6 pair (8.1% static drop)
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 4.8
-# the M8 offset puts one pair across the zone table at the north edge, so that its M7 straps rise at once
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 7.44
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 3.6
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
