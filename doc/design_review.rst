@@ -54,8 +54,9 @@ plusargs (``test=NAME``), which ``design.json`` lists.
      - With one shared integer delay and a fine delay of 0 to 3/4, beams at
        2.75 and 3.25 samples leave an error of 0.5 sample or more.
      - serious
-     - Three taps, fine delay 0 to 7/4, two carry samples per row, coarse
-       delay defined as the integer part of the smaller azimuth delay.
+     - Three taps, fine delay 0 to 7/4, carry samples per row (three since
+       R21), coarse delay defined as the integer part of the smaller azimuth
+       delay.
      - ``test=straddle``
    * - R5
      - ZONE_LEN 48 with BURST_LEN 64: rows 1 to 15 replay times of zone 0
@@ -155,3 +156,71 @@ plusargs (``test=NAME``), which ``design.json`` lists.
      - minor
      - It marks the last line beat of a transmit.
      - every data-checking run
+
+Second review
+-------------
+
+A second review of the plan was made after the first sign-off, again by
+working concrete cases through the plan and the requirements. Each of its
+four cases held for the plan as written. The specification had already
+settled three of them before the RTL was written, and the runs named below
+show that the design keeps to it. The fourth, R21, was a fault in the
+specification, the model and the RTL alike, and was fixed in all three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R20
+     - With one shadow steering set made active at ``in_start``, BURST_LEN
+       64 and DEPTH 1024, the next ``in_start`` can come while 127 output
+       times of the transmit before are still to be formed, which would then
+       use the new transmit's column steering and window offset.
+     - serious
+     - Already in the specification. The shadow set is copied into the
+       transmit's own set at its ``in_start``, and that set serves both
+       passes of the transmit. Two sets are held, and a third ``in_start``
+       waits while two transmits are held.
+     - ``test=overlap`` (1024/64 back to back with new steering, overlap
+       asserted; short transmits back to back), ``test=steering``,
+       ``test=early_end``
+   * - R21
+     - Where a channel's coarse delay rises by one (beams at 4.75 and 5.5,
+       then 5.0 and 5.75 samples), two beats carry the same raw sample, and
+       interpolating between them is off by up to a sample. A model written
+       from the same rule makes the same error, so the bench passed.
+     - serious
+     - The generator flags each channel whose coarse delay rose by one since
+       the sample time before, the row pass keeps that channel's two older
+       taps, and the carry file holds three taps per row. The tables must
+       keep the coarse delay from falling or rising by more than one per
+       sample time, and the specification states the error otherwise.
+     - ``test=coarse_steps`` (beats built from raw samples, each partial
+       beam checked against direct interpolation of the raw samples, a
+       transmit that breaks the rule), every data-checking run
+   * - R22
+     - With ``LAST`` read as the last sample time written, an early
+       ``in_start`` after rows 0 and 1 of a block leaves output times that
+       wait for rows that never come, so the ring never frees and
+       ``in_ready`` stays low.
+     - serious
+     - Already in the specification. ``LAST`` is the end of the last block
+       that all 16 rows completed, the partial block is discarded and the
+       next transmit starts on a block boundary of the ring. A transmit with
+       no complete block sends no line beat and sets ``FLAGS.EMPTY``.
+     - ``test=partial_block``, ``test=early_end``
+   * - R23
+     - After a core-only reset the source still offers the rest of a
+       transmit without ``in_start``, and the plan gave no outcome: stored
+       as the wrong rows, or waited for with ``in_ready`` low, which
+       deadlocks.
+     - serious
+     - Already in the specification. A beat without ``in_start`` while no
+       transmit is open, after a core reset or after a transmit's last
+       beat, is accepted, discarded and counted in ``FLAGS.ORPHAN``.
+     - ``test=orphan_beats``, ``test=core_reset``, ``test=early_end``
