@@ -124,6 +124,10 @@ close $report
 global_connect
 estimate_parasitics -placement
 
+# scan chains by clock leaf
+source $flow_dir/scan_order.tcl
+estimate_parasitics -placement
+
 # port budgets from the real mean arrival of each clock
 set ::clock_tree_built 1
 read_constraints

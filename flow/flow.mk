@@ -40,7 +40,7 @@ $(PNR_DIR)/floorplan.md5: flow/floorplan.tcl constraints/pin_order.txt $(FLOW_CO
 	$(wildcard flow/scan_insert.tcl)
 $(PNR_DIR)/pdn.md5: flow/pdn.tcl $(FLOW_COMMON) $(PNR_DIR)/1_floorplan.odb
 $(PNR_DIR)/place.md5: flow/place.tcl $(FLOW_COMMON) $(PNR_DIR)/2_pdn.odb $(wildcard flow/scan_stitch.tcl)
-$(PNR_DIR)/cts.md5: flow/cts.tcl $(FLOW_COMMON) $(PNR_DIR)/3_3_place.odb
+$(PNR_DIR)/cts.md5: flow/cts.tcl flow/scan_order.tcl $(FLOW_COMMON) $(PNR_DIR)/3_3_place.odb
 $(PNR_DIR)/route.md5: flow/route.tcl $(FLOW_COMMON) $(PNR_DIR)/4_cts.odb
 $(PNR_DIR)/eco.md5: flow/eco.tcl $(FLOW_COMMON) $(PNR_DIR)/5_2_route.odb
 $(PNR_DIR)/finish.md5: flow/finish.tcl $(FLOW_COMMON) $(PNR_DIR)/5_3_eco.odb
