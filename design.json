@@ -55,16 +55,16 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
-      "+test=core_reset",
-      "+test=ctrl_reset",
-      "+test=table_access",
-      "+test=zones",
-      "+test=straddle",
+      "+test=core_reset,table_reset",
+      "+test=ctrl_reset,table_access",
+      "+test=zones,straddle",
       "+test=steering",
       "+test=early_end",
-      "+test=pair_latency",
-      "+test=table_reset",
-      "+test=carry"
+      "+test=pair_latency,carry",
+      "+test=overlap",
+      "+test=coarse_steps",
+      "+test=partial_block",
+      "+test=orphan_beats"
     ]
   },
   "spec": "doc/interface.rst",

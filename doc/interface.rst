@@ -242,8 +242,9 @@ burst of the same transmit. The interpolated sample is::
     i(a, c) = 4*x0 + q*(x1 - x0)          if q < 4
     i(a, c) = 4*x1 + (q-4)*(x2 - x1)      if q >= 4
 
-The tables and steering must keep ``I(c, t) - I(c, t-1)`` at 0 or 1 for every
-channel and every ``t`` from 1 to ``LAST``. Focusing delays referenced to the
+The tables and steering must keep ``I(c, t) - I(c, t-1)``, taken as a
+difference of signed numbers without wrap, at 0 or 1 for every channel and
+every ``t`` from 1 to ``LAST``. Focusing delays referenced to the
 latest arrival meet this, because they never fall with depth and rise by less
 than one sample per sample time, and steering adds a constant to each
 channel. The taps are then ``s(t-I)``, ``s(t-I-1)`` and ``s(t-I-2)`` (0 for a

@@ -51,7 +51,10 @@ clocks run at 10 ns. Scan is full, with mux-D scan flip-flops swapped in after
 the floorplan and stitched by location after the first global placement, in
 16 chains. Chains 0 to 14 hold core flip-flops and chain 15 control
 flip-flops, so no chain crosses a clock domain and no lock-up latch is
-needed. No chain ends on the first stage of a synchronizer. Every clock gate
+needed. No chain ends on the first stage of a synchronizer. Once the clock
+tree is built, each chain keeps its flip-flops and its two ends and is
+stitched again leaf by leaf, because a scan link between flip-flops on
+different clock leaves needs hold buffers and one within a leaf does not. Every clock gate
 is an integrated clock gate (``bf_clock_gate``) whose test enable is
 ``scan_en``, and every SRAM wrapper holds its chip enable low while ``scan_en``
 is 1.
@@ -206,8 +209,8 @@ supply pins are its M9 straps. Signals route on M1 to M7.
 
 The zone table is 6 um tall and draws as much current as a 42 um bank from a
 seventh of the rail length. It has a macro grid of its own, with M5 at
-1.35 um, M6 at 1.536 um and M7 at 2.7 um, and one M8 pair is placed across
-it. With that, the worst static drop is 0.84% against the 2.5% limit, with
+1.35 um, M6 at 1.536 um and M7 at 2.7 um, and one M6 pair and one M8 pair of
+the core grid are centred on it. With that, the worst static drop is 0.84% against the 2.5% limit, with
 each SRAM at its Liberty power plus 2 mW (``runs/ir_zone_grid.rst``).
 
 Clock tree

@@ -25,11 +25,17 @@ Beat source         offers queued beats and holds each until it is accepted;
 Line sink           ``out_ready`` always 1, random stalls, or held at 0
 Register port       four-phase requests, with the answer predicted from the
                     model and the core state
+Raw-sample source   for ``coarse_steps``, beats built from a fixed sequence of
+                    raw samples ``s(k)`` for every row and channel, with the
+                    coarse delay ``I(c, t)`` that the acquisition buffer
+                    applies
 Tables              zone and profile loads through the register port; only
                     the halves that differ from the model's copy are written
 Scoreboard          every line beat, data and ``out_last``, against the model
 Monitors            handshake and reset rules at both ports (next table)
-Watchdog            a cycle limit for each run; every wait has its own limit
+Beat waits          the longest time that an offered beat waits, leaving out
+                    the cycle after each accepted beat
+Watchdog            a cycle limit for each test; every wait has its own limit
 =================== ==========================================================
 
 Inputs are driven on the falling edge of their clock and outputs are sampled
@@ -95,6 +101,34 @@ The Hanning weights are computed with ``$sin`` in real arithmetic when the
 model is built. A transmit that uses a zone whose tables were not all loaded
 is reported as a bench error rather than checked.
 
+The row pass keeps the three taps of every row and channel from the first
+sample time of the transmit, starting at zero. At each sample time the model
+computes ``I(c, t)`` and the step flag ``R(c, t)`` from the 10-bit difference
+with ``I(c, t-1)``. On a step only ``x0`` takes the new beat, otherwise the
+taps shift. The partial beams are kept with the transmit, so that the bench
+can check them.
+
+Tap check
+~~~~~~~~~
+
+The test ``coarse_steps`` checks the model's tap history against the raw
+samples, with code of the bench's own for the delays (only the window weights
+and the table contents come from the model). For every row and sample time up
+to the first time at which a weighted channel's coarse delay falls or rises by
+two or more, it interpolates ``s(t-I)``, ``s(t-I-1)`` and ``s(t-I-2)``
+directly, with 0 for a raw sample that no beat of the transmit carried, and
+compares both partial beams with the model's. It also checks that every beat
+carries the raw sample that its coarse delay selects, so that the source and
+the transmit agree on the steering. A transmit of which no partial beam could
+be checked fails the run.
+
+A copy of the model with the step flag held at 0, which shifts the taps on
+every beat as before the Row pass rule, fails the tap check on every transmit
+of the test (3,211, 3,218 and 3,200 mismatching partial beams on the three
+transmits that keep the rule, 48 on the one that breaks it), for example::
+
+    ERROR raw taps: transmit 0 row 0 time 1 beam 1: model partial beam 1198, from the raw samples 1227
+
 Readings of the specification
 -----------------------------
 
@@ -136,6 +170,20 @@ to the reading given here.
   than 32 cycles before the last line beat of the oldest leaves. The margin
   covers the 8-beat line FIFO and its pipeline.
 - Bit 63 of a profile word is not compared on read-back.
+- A coarse delay that wraps from 511 to -512 samples has a 10-bit difference
+  of 1 and sets the step flag. The tap check counts it as a broken step,
+  because the plain difference is -1023.
+- A raw sample counts as carried if any beat of the transmit up to ``LAST``
+  carries it. Where the coarse delay steps by 0 or 1 this is the same as any
+  earlier beat.
+- The specification lists when ``in_ready`` is 0 but not how soon it must
+  return to 1. The bench fails a beat without ``in_start`` that waits more
+  than 64 cycles (``orphan_beats``) and any beat that waits more than 200
+  cycles around an early end (``partial_block``).
+- The size of the transpose ring is not specified, so the number of cycles
+  between the last beat of a transmit and the next ``in_start`` is reported,
+  not checked. ``overlap`` checks only that the next ``in_start`` is accepted
+  before the last line beat of the previous transmit leaves.
 - The 16-cycle answer time is checked only at the nominal core clock
   (``period_ns`` of 0.95 or less).
 
@@ -145,38 +193,66 @@ No input reaches either ``sat16``. In magnitude the largest partial beam is
 Runs
 ----
 
-Each run is one entry of the bench's plusargs. ``+seed=N`` (default 1)
-seeds the bench's own random generator, so a run repeats exactly in any
-simulator. ``+period_ns`` is appended by the sign-off runner.
+Each run is one entry of the bench's plusargs. ``+test`` names one test or
+several joined by commas, which then run in turn in one simulation. Between
+two tests ``RUN`` is written to 0, the core is left to go idle and ``FLAGS``
+is cleared, and each test counts its own transmits and watchdog cycles.
+``+seed=N`` (default 1) seeds the bench's own random generator, so a run
+repeats exactly in any simulator. ``+period_ns`` is appended by the sign-off
+runner.
+
+The sign-off command accepts at most twelve runs, so the sixteen tests are
+grouped into the twelve entries of ``design.json``:
+
+=================================== ==========================================
+Plusargs                            Tests
+=================================== ==========================================
+``+test=workload``                  workload
+``+test=stalls +seed=1``            stalls
+``+test=core_reset,table_reset``    core_reset, then table_reset
+``+test=ctrl_reset,table_access``   ctrl_reset, then table_access
+``+test=zones,straddle``            zones, then straddle
+``+test=steering``                  steering
+``+test=early_end``                 early_end
+``+test=pair_latency,carry``        pair_latency, then carry
+``+test=overlap``                   overlap
+``+test=coarse_steps``              coarse_steps
+``+test=partial_block``             partial_block
+``+test=orphan_beats``              orphan_beats
+=================================== ==========================================
+
+Every test also runs alone (``+test=NAME``). In the last column of the next
+table, R-numbers are findings of :doc:`design_review` and the other entries
+are sections of :doc:`interface`.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 62 16
 
-   * - Plusargs
-     - What the run covers
-     - Findings
-   * - ``+test=workload``
+   * - Test
+     - What the test covers
+     - Covers
+   * - ``workload``
      - Three back-to-back transmits, with beats offered every cycle and
        ``out_ready`` high, at each of DEPTH/BURST_LEN 1040/16 (ZONE_LEN 16,
        all 64 zones and the clamp at zone 63), 320/64 and 1088/64. Echo-like
        RF, realistic focusing profiles and windows, new steering for every
        transmit. Prints the lowest of the three figures.
      - R2, R13
-   * - ``+test=stalls +seed=1``
+   * - ``stalls``
      - Random source pauses with junk on idle cycles, random ``out_ready``
        stalls and one 700-cycle stall that fills the line FIFO and backs up
        the ring, at 128/32 and 64/16. A transmit of 320/64, longer than the
        transpose ring, with ``out_ready`` held low until beats stop being
        accepted, so that the last block must wait for the column pass.
      - none
-   * - ``+test=core_reset``
+   * - ``core_reset``
      - Core reset alone in mid-traffic, with a register read and a beat
        offered in the first cycle after it (``RUN``, configuration, steering
        and ``FLAGS`` back at reset values, ``in_ready`` 0, the beat arriving
        as an orphan once ``RUN`` is 1); core reset while ``out_ready`` is 0.
      - R14, R15, R8
-   * - ``+test=ctrl_reset``
+   * - ``ctrl_reset``
      - Control reset alone in mid-traffic: during a steering write held
        across the reset (answered with ``ctrl_err``, landing read back), an
        access in the first cycle after it, a request dropped during the
@@ -188,7 +264,7 @@ simulator. ``+period_ns`` is appended by the sign-off runner.
        return the old or the new value. Traffic and core registers are
        checked across it.
      - R8
-   * - ``+test=table_access``
+   * - ``table_access``
      - Table read-back and profile halves, configuration value rules, address
        decoding, register masks, every steering register of every lane
        written with its own value (sign bit set, then clear, with junk above
@@ -196,7 +272,7 @@ simulator. ``+period_ns`` is appended by the sign-off runner.
        during a transmit and between the last beat and the last line beat,
        ``FLAGS`` write-1-to-clear.
      - R12, R5
-   * - ``+test=zones``
+   * - ``zones``
      - Zone boundaries every block, every two blocks, every three blocks and
        every block of 32; largest ``START``, both ``SLOPE`` limits,
        ``CORR`` saturating ``d`` at 63 and at 0, a row start of 63 samples
@@ -204,7 +280,7 @@ simulator. ``+period_ns`` is appended by the sign-off runner.
        ``ZONE_LEN`` 48 refused with BURST_LEN 64, steering at the ends of its
        ranges where delay sums wrap.
      - R5, R7, R11, R17
-   * - ``+test=straddle``
+   * - ``straddle``
      - Six transmits whose two azimuth beams differ by 1/4, 3/4, 1, 5/4, 7/4
        and 5/2 samples, with steps that sweep the difference across the
        channels and slopes that sweep the fraction across each zone. Four
@@ -212,72 +288,165 @@ simulator. ``+period_ns`` is appended by the sign-off runner.
        both beams of every channel below zero (beam 1 lower, then beam 0
        lower) or one beam on each side of zero, in either order.
      - R4
-   * - ``+test=steering``
+   * - ``steering``
      - Back-to-back transmits with steering written during the previous
        transmit, steering written just before an ``in_start``, an
        ``in_start`` on an idle core, ``in_start`` right after a table load,
        and ``in_start`` in the middle of the previous transmit's second zone.
      - R6, R9
-   * - ``+test=early_end``
+   * - ``early_end``
      - A transmit followed by idle and a table write; transmits cut short in
        the last row of a block and on a block boundary, with column delays at
        63 so that reads cross ``LAST``; empty transmits of 100 beats and of
        one beat; orphan beats; ``FLAGS``; a third ``in_start`` while two
        transmits are held.
      - R1, R19
-   * - ``+test=pair_latency``
+   * - ``pair_latency``
      - Partner delays of 3 to 9 cycles in all four slot phases, a source of
        two beats every seven cycles, and one late partner followed by full
        rate.
      - R3
-   * - ``+test=table_reset``
+   * - ``table_reset``
      - Core reset during a zone table write and during a profile read, table
        and configuration accesses in the first cycle after a core reset,
        ``STATUS``, ``ID`` and an unmapped read answered while the core is held
        in reset, and a core register request that waits through the reset.
      - R8
-   * - ``+test=carry``
+   * - ``carry``
      - Back-to-back transmits with ``in_valid`` never falling, full-scale data
        in the previous transmit's last samples, a transmit cut short after
        one and a half blocks, and a core reset in mid-transmit with
        ``out_ready`` 0, each followed by a transmit whose first beats must
        interpolate against zero.
      - R10, R13, R15
+   * - ``overlap``
+     - At BURST_LEN 64 and DEPTH 1024, transmit N+1 offered back to back
+       behind N, with every steering register of every lane written to a new
+       value during N. N+1's ``in_start`` must be accepted before N's last
+       line beat leaves. The bench checks that N's last output times would
+       differ with N+1's set, and with each of its six register groups
+       alone. Then four transmits of 64/64 and six of 16/16, each with its
+       own steering (three registers changed for each 16/16 transmit),
+       ``out_ready`` held low at the start so that a third ``in_start`` has
+       to wait while two transmits are held. Channel delays stay put over
+       depth (checked), so the run does not depend on the tap history.
+     - Steering, Framing
+   * - ``coarse_steps``
+     - Beats from the raw-sample source at 16/128, ZONE_LEN 32, with channel
+       profiles whose coarse delay rises by one 1,125 times over three
+       transmits: 93 times on the first sample of a burst, 72 on a zone
+       start, 27 right after another step of the same channel, 868 with the
+       later beam 1 to 7/4 sample on, 750 with beam 0 earlier and 375 with
+       beam 1 earlier. In one transmit channel 0 goes from beams at 4.75 and
+       5.5 samples at ``t`` = 100 to 5.0 and 5.75 at ``t`` = 101, where both
+       beats carry ``s(96)`` and beam 1 needs 0.25 ``s(96)`` + 0.75 ``s(95)``.
+       A fourth transmit breaks the rule (122 falls, 24 rises by two or more
+       and one wrap from 511 to -512). Every line beat against the model,
+       and the tap check on every transmit.
+     - Row pass
+   * - ``partial_block``
+     - At 16/128, a transmit of 4 * 256 + 16 + 7 beats (every row through
+       time 63, then row 0 through 79 and row 1 through 70) ended by an
+       ``in_start``, so ``LAST`` = 63 and ``EARLY_END``; then a complete
+       transmit. A transmit of 100 beats ended inside its first block
+       (``EMPTY`` and ``EARLY_END``, no line beat), then a complete transmit.
+       Beat waits of at most 200 cycles.
+     - Framing
+   * - ``orphan_beats``
+     - At 16/64, a core reset during row 7 of the second block, with the
+       source still offering the rest of the transmit and two more blocks
+       without ``in_start``. After ``RUN`` is written to 1 again, every one of
+       these beats must be accepted as an orphan, with no line beat and beat
+       waits of at most 64 cycles; then a transmit with ``in_start``. Then
+       300 beats without ``in_start`` behind a complete transmit, and one more
+       transmit.
+     - Framing, Resets
 
 Results
 -------
 
-The runs below were made with the RTL of this checkout, in Verilator 5.046
-(``verilator --binary --timing``) and in the four-state simulator named in
-``tools/README.rst``, at ``+period_ns=0.941``, with ``LINES`` = 4 as the
-design was built (``ID`` 0x59420004). Times are wall-clock seconds
-for one run on one core, without the build. All twelve runs together take
-about 7 s in Verilator.
+The runs below were made in Verilator 5.046 (``verilator --binary --timing``)
+and in the four-state simulator named in ``tools/README.rst``, at
+``+period_ns=0.941``, with ``LINES`` = 4 as the design was built (``ID``
+0x59420004), each test alone. The column "before" is the RTL of commit
+``9bd5f6c``, which shifted the taps on every beat, run in both simulators.
+Times are from those runs, in wall-clock seconds for one run on one core,
+without the Verilator build, with four runs side by side and another job on
+the machine. The four-state simulator compiles and runs in one command, and
+its time holds both. Both simulators gave the same cycles and the same
+mismatches, line for line. A failure is given as the number of line beats
+that differ from the model. The column "current" is the RTL of this checkout,
+which keeps the tap history, run in Verilator, with the same cycles for every
+test.
 
-================== =========== ========== ========== =======================
-Run                Core cycles Verilator  Four-state Result
-================== =========== ========== ========== =======================
-workload           355,513     3.4 s      3.8 s      pass, figure 500
-stalls (seed 1)    51,517      0.5 s      0.8 s      pass
-core_reset         26,756      0.3 s      1.2 s      pass
-ctrl_reset         25,322      0.3 s      0.4 s      pass
-table_access       17,362      0.2 s      0.4 s      pass
-zones              41,602      0.4 s      1.6 s      pass
-straddle           30,752      0.3 s      0.6 s      pass
-steering           30,699      0.3 s      1.3 s      pass
-early_end          32,856      0.4 s      1.3 s      pass
-pair_latency       15,694      0.1 s      1.0 s      pass
-table_reset        7,904       0.1 s      0.8 s      pass
-carry              15,513      0.1 s      0.8 s      pass
-================== =========== ========== ========== =======================
+================== =========== ========== ========== ============================ =======
+Test               Core cycles Verilator  Four-state Before                       Current
+================== =========== ========== ========== ============================ =======
+workload           355,513     4.7 s      2.9 s      fail, 962 beats, figure 500  pass,
+                                                                                  figure
+                                                                                  500
+stalls (seed 1)    51,517      0.6 s      1.3 s      fail, 407 beats              pass
+core_reset         26,756      0.3 s      1.1 s      pass                         pass
+ctrl_reset         25,322      0.3 s      1.0 s      pass                         pass
+table_access       17,362      0.2 s      0.6 s      pass                         pass
+zones              41,602      0.3 s      0.7 s      fail, 184 beats              pass
+straddle           30,752      0.3 s      0.7 s      fail, 498 beats              pass
+steering           30,699      0.3 s      0.9 s      fail, 23 beats               pass
+early_end          32,856      0.4 s      0.8 s      pass                         pass
+pair_latency       15,694      0.2 s      0.6 s      pass                         pass
+table_reset        7,904       0.1 s      0.5 s      pass                         pass
+carry              15,513      0.2 s      0.5 s      pass                         pass
+overlap            118,871     1.9 s      1.4 s      pass                         pass
+coarse_steps       37,543      0.4 s      0.7 s      fail, 509 beats              pass
+partial_block      18,882      0.2 s      0.6 s      pass                         pass
+orphan_beats       17,681      0.2 s      0.6 s      pass                         pass
+================== =========== ========== ========== ============================ =======
 
-The rows of ``stalls``, ``ctrl_reset``, ``table_access`` and ``straddle``
-were measured again when those runs were extended, on a different machine
-load, so their times are not directly comparable with the other rows.
+On the current RTL the twelve entries of ``design.json`` were also run as
+grouped there, in Verilator, and all passed. The figures below describe the
+runs before the fix.
 
-Every line beat of every run matched the model. The workload accepted 49,920
-beats in 99,838 cycles at 1040/16, 15,360 in 30,718 at 320/64 and 52,224 in
-104,446 at 1088/64, with no stall beyond the cycle that follows each beat.
+Every mismatch comes from the tap history. The same bench with a copy of the
+model that shifts the taps on every beat (the step flag held at 0) passes all
+sixteen tests against that RTL in Verilator, except ``coarse_steps``, which
+then fails its tap check alone (see Tap check). The first mismatch of
+``coarse_steps`` is at output time 0 of its first transmit::
+
+    ERROR line mismatch: transmit 0 output time 0 beat 0 (core cycle 10166):
+      expected 007c0180007c0180 last 0 ( L0=384 L1=124 L2=384 L3=124),
+      got 008e01af008e01af last 0 ( L0=431 L1=142 L2=431 L3=142)
+
+Its four transmits differ in 128, 128, 128 and 125 of their 128 line beats,
+the last being the one that breaks the rule, where the rises by one and the
+wrap still set the step flag. The tap check passed on all four transmits
+(4,096 partial beams each on the first three, 128 on the fourth before its
+first broken step). The other failing tests use random or fitted profiles
+whose coarse delays rise by one at some sample times, and their first
+mismatches are at output times 122 (``workload``), 40 (``stalls``), 2
+(``zones``), 0 (``straddle``) and 0 of transmit 6 (``steering``).
+
+In ``overlap``, the ``in_start`` of transmit N+1 was accepted 2 cycles after
+the last beat of N, with 127 output times of N still to send, and 124 of N's
+last 127 line beats would differ with N+1's steering. In the chains of
+one-block transmits the ``in_start`` came 2 to 5,105 cycles (64/64) and 2 to
+1,654 cycles (16/16) after the previous last beat, the longer gaps while
+``out_ready`` was held low and two transmits were held. In ``partial_block``
+and ``orphan_beats`` no offered beat waited beyond the cycle after an
+accepted beat. After the core reset, 1,161 beats without ``in_start`` were
+offered and all were accepted as orphans.
+
+On the RTL before the fix, the sign-off bench check (``signoff run
+signoff/yucca_bf.toml --only lock,design,bench``) built the bench and ran the
+twelve entries of ``design.json`` in 7.5 s of simulation. It passed ``lock``
+and ``design`` and failed ``bench`` on five entries: ``workload``, ``stalls +seed=1``,
+``zones,straddle``, ``steering`` and ``coarse_steps``. The other seven passed.
+With ``workload`` failing, its figure ``bench_cycles`` was taken from
+``core_reset,table_reset`` (34,270 cycles).
+
+Before the random draws of the bench were put in a fixed order, ``workload``,
+``stalls``, ``zones``, ``straddle`` and ``steering`` ran other tables and
+steering in the four-state simulator than in Verilator, because the two
+evaluate the arguments of a call in opposite orders.
 
 The edges on which each side enters reset are the constants
 ``CORE_RESET_EDGES`` (4) and ``CTRL_RESET_EDGES`` (3) in the bench. With the
@@ -286,22 +455,25 @@ values first read from the specification (3 and 2), ``core_reset`` and
 take their reset values on the fourth edge; the specification was corrected to
 the three register levels of the core reset and the two of the control reset.
 
-The Verilator runs were repeated with ``+seed`` 2 to 7 for ``stalls`` and with
-an all-ones start (``+verilator+rand+reset+1``) for ``carry``, ``core_reset``
-and ``table_reset``, which passed. From a
-random start (``+verilator+rand+reset+2``) the design's own latency assertion
-in the transpose buffer fires at 1 ns, before the reset has acted.
-
-A copy of the model with a single change (Hanning ties rounded down, reads
-beyond ``LAST`` allowed, or the fine-delay rounding off by one) failed
-``zones`` and ``early_end`` against the RTL, each with line mismatches.
+With the model that preceded the Row pass rule, the Verilator runs were
+repeated with ``+seed`` 2 to 7 for ``stalls`` and with an all-ones start
+(``+verilator+rand+reset+1``) for ``carry``, ``core_reset`` and
+``table_reset``, which passed. From a random start
+(``+verilator+rand+reset+2``) the design's own latency assertion in the
+transpose buffer fires at 1 ns, before the reset has acted. A copy of that
+model with a single change (Hanning ties rounded down, reads beyond ``LAST``
+allowed, or the fine-delay rounding off by one) failed ``zones`` and
+``early_end`` against the RTL, each with line mismatches. These were not
+repeated with the current model.
 
 Mutants
 -------
 
 In the sign-off mutant check of the clean rebuild (``runs/signoff_pass.rst``)
 the runs caught 29 of 30 mutants drawn over all modules and 19 of 20 in
-control logic. Two survive, and neither changes a port:
+control logic. That check ran the twelve tests of the time, one in each
+entry, with the model that preceded the Row pass rule, and has not been
+repeated. Two survive, and neither changes a port:
 
 - ``bf_ctrl_core``, ``!request_sync`` stuck at 0 in the logic of
   ``withdrawn``. It differs only when the core's answer is ready in the cycle
@@ -322,7 +494,17 @@ Not covered
 - The 16-cycle bound from an accepted beat to its transpose write is asserted
   inside the RTL and cannot be seen at the ports. The bench only exercises it.
 - Gate-level runs and runs from random or all-ones starts are made by the
-  sign-off command on the netlists, not by these runs.
+  sign-off command on the netlists, not by these runs. Neither they, nor
+  coverage and the mutant check, were run with the current model and tests.
+- The tap check reaches a transmit that breaks the Row pass rule only up to
+  its first broken step (128 of 4,096 partial beams). Beyond it the design is
+  held to the model's rule by the line beats alone.
+- Coarse steps are directed at BURST_LEN 16 and ZONE_LEN 32 only. Steps
+  across bursts of 32 and 64 samples come only from the random and fitted
+  profiles of ``stalls`` and ``workload``.
+- Coarse steps in a transmit cut short by ``in_start`` or by a core reset.
+- How many cycles the next ``in_start`` may wait for the transpose ring, which
+  the specification does not give.
 - Only the ``LINES`` of the built design is run.
 - A steering write answered within a few cycles of an ``in_start`` being
   accepted. The specification orders them by the answer, and the bench never

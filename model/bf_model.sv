@@ -125,6 +125,10 @@ package bf_model_pkg;
     bit expect_last[];
     bit expect_known[];
 
+    int partial[2][];
+    bit partial_known[];
+    int partial_count;
+
     function new(int serial_number, int burst, int samples, int zone, bf_steering set);
       serial = serial_number;
       burst_len = burst;
@@ -140,6 +144,7 @@ package bf_model_pkg;
       early = 0;
       empty = 0;
       last = -1;
+      partial_count = 0;
     endfunction
 
     function int block_beats();
@@ -501,19 +506,17 @@ package bf_model_pkg;
       int count;
       int nb;
       int weight[16];
-      int x0;
-      int x1;
-      int x2;
+      int tap[ROWS][CHANNELS][3];
       int fchan;
       int d0;
       int d1;
-      int coarse;
-      int f[2];
+      int coarse[CHANNELS];
+      int coarse_before[CHANNELS];
+      bit step[CHANNELS];
+      int fine[CHANNELS][2];
       int q;
       int interp;
       longint acc[2];
-      int p_beam[2][];
-      bit p_known[];
       int line_value[];
       bit line_known;
       bit [20:0] entry;
@@ -525,15 +528,14 @@ package bf_model_pkg;
       int z;
       int last_zone;
       bit [191:0] cur;
-      bit [191:0] prev1;
-      bit [191:0] prev2;
       bit [63:0] word;
 
       count = last + 1;
       nb = beats_per_time;
-      p_beam[0] = new[ROWS * count];
-      p_beam[1] = new[ROWS * count];
-      p_known = new[ROWS * count];
+      tx.partial[0] = new[ROWS * count];
+      tx.partial[1] = new[ROWS * count];
+      tx.partial_known = new[ROWS * count];
+      tx.partial_count = count;
       line_value = new[lines];
 
       last_zone = zone_of(tx, last);
@@ -543,46 +545,55 @@ package bf_model_pkg;
                                        tx.serial, zz));
 
       // row pass
+      for (int r = 0; r < ROWS; r++)
+        for (int c = 0; c < CHANNELS; c++)
+          for (int k = 0; k < 3; k++)
+            tap[r][c][k] = 0;
       for (int t = 0; t < count; t++) begin
         z = zone_of(tx, t);
         row_window(z, tx.steer, weight);
+        for (int c = 0; c < CHANNELS; c++) begin
+          fchan = focus(slot(z, c), t, z * tx.zone_len);
+          d0 = wrap(longint'(fchan) + longint'(wrap(tx.steer.az_off[0], 20))
+                    + longint'(c) * longint'(wrap(tx.steer.az_step[0], 16)), 20);
+          d1 = wrap(longint'(fchan) + longint'(wrap(tx.steer.az_off[1], 20))
+                    + longint'(c) * longint'(wrap(tx.steer.az_step[1], 16)), 20);
+          coarse[c] = (d0 < d1 ? d0 : d1) >>> 10;
+          fine[c][0] = d0 - coarse[c] * 1024;
+          fine[c][1] = d1 - coarse[c] * 1024;
+          step[c] = t >= 1 && ((coarse[c] - coarse_before[c]) & 1023) == 1;
+          coarse_before[c] = coarse[c];
+        end
         for (int r = 0; r < ROWS; r++) begin
-          p_known[r * count + t] = tx.received[r * tx.depth + t];
-          if (!p_known[r * count + t]) begin
-            p_beam[0][r * count + t] = 0;
-            p_beam[1][r * count + t] = 0;
+          tx.partial_known[r * count + t] = tx.received[r * tx.depth + t];
+          if (!tx.partial_known[r * count + t]) begin
+            tx.partial[0][r * count + t] = 0;
+            tx.partial[1][r * count + t] = 0;
             continue;
           end
           cur = tx.sample[r * tx.depth + t];
-          prev1 = t >= 1 ? tx.sample[r * tx.depth + t - 1] : '0;
-          prev2 = t >= 2 ? tx.sample[r * tx.depth + t - 2] : '0;
           acc[0] = 0;
           acc[1] = 0;
           for (int c = 0; c < CHANNELS; c++) begin
-            fchan = focus(slot(z, c), t, z * tx.zone_len);
-            d0 = wrap(longint'(fchan) + longint'(wrap(tx.steer.az_off[0], 20))
-                      + longint'(c) * longint'(wrap(tx.steer.az_step[0], 16)), 20);
-            d1 = wrap(longint'(fchan) + longint'(wrap(tx.steer.az_off[1], 20))
-                      + longint'(c) * longint'(wrap(tx.steer.az_step[1], 16)), 20);
-            coarse = (d0 < d1 ? d0 : d1) >>> 10;
-            f[0] = d0 - coarse * 1024;
-            f[1] = d1 - coarse * 1024;
-            x0 = wrap(cur[12 * c +: 12], 12);
-            x1 = wrap(prev1[12 * c +: 12], 12);
-            x2 = wrap(prev2[12 * c +: 12], 12);
+            // on a step the beat repeats the last raw sample, so the older taps stay
+            if (!step[c]) begin
+              tap[r][c][2] = tap[r][c][1];
+              tap[r][c][1] = tap[r][c][0];
+            end
+            tap[r][c][0] = wrap(cur[12 * c +: 12], 12);
             for (int a = 0; a < 2; a++) begin
-              q = (f[a] + 128) >>> 8;
+              q = (fine[c][a] + 128) >>> 8;
               if (q > 7)
                 q = 7;
               if (q < 4)
-                interp = 4 * x0 + q * (x1 - x0);
+                interp = 4 * tap[r][c][0] + q * (tap[r][c][1] - tap[r][c][0]);
               else
-                interp = 4 * x1 + (q - 4) * (x2 - x1);
+                interp = 4 * tap[r][c][1] + (q - 4) * (tap[r][c][2] - tap[r][c][1]);
               acc[a] += longint'(weight[c]) * longint'(interp);
             end
           end
-          p_beam[0][r * count + t] = sat16(round_shift(acc[0], 10));
-          p_beam[1][r * count + t] = sat16(round_shift(acc[1], 10));
+          tx.partial[0][r * count + t] = sat16(round_shift(acc[0], 10));
+          tx.partial[1][r * count + t] = sat16(round_shift(acc[1], 10));
         end
       end
 
@@ -612,10 +623,10 @@ package bf_model_pkg;
               d = 63;
             read_time = t + d;
             if (read_time <= last) begin
-              if (!p_known[r * count + read_time])
+              if (!tx.partial_known[r * count + read_time])
                 line_known = 0;
               for (int a = 0; a < 2; a++)
-                acc[a] += longint'(weight[r]) * longint'(p_beam[a][r * count + read_time]);
+                acc[a] += longint'(weight[r]) * longint'(tx.partial[a][r * count + read_time]);
             end
           end
           for (int a = 0; a < 2; a++)

@@ -78,6 +78,43 @@ package yucca_bf_tb_pkg;
     return value;
   endfunction
 
+  function automatic longint sign_extend(longint value, int bits);
+    longint span;
+    longint low;
+    span = longint'(1) << bits;
+    low = value & (span - 1);
+    return low >= (span >> 1) ? low - span : low;
+  endfunction
+
+  function automatic int quarter_delay(int fine);
+    int q;
+    q = (fine + 128) >>> 8;
+    return q > 7 ? 7 : q;
+  endfunction
+
+  // raw sample of one channel and row of the acquisition buffer, a fixed function of
+  // its index so that any tap can be recomputed
+  function automatic int raw_sample(int salt, int row, int channel, int index);
+    bit [63:0] z;
+    z = {16'(salt), 8'(row), 8'(channel), 32'(index)} + 64'h9E37_79B9_7F4A_7C15;
+    z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+    z = z ^ (z >> 31);
+    return int'(sign_extend(longint'(z[11:0]), 12));
+  endfunction
+
+  typedef struct {
+    int rises;
+    int block_starts;
+    int zone_starts;
+    int consecutive;
+    int late_beam_far;
+    int earlier_beam[2];
+    int falls;
+    int jumps;
+    int wraps;
+  } step_count_t;
+
 endpackage
 
 module yucca_bf_tb;
@@ -235,6 +272,18 @@ module yucca_bf_tb;
 
   longint start_offered_cycle = -1;
   longint start_accepted_cycle = -1;
+
+  // beat timing of every transmit
+  longint first_beat_cycle[int];
+  longint last_beat_cycle[int];
+  bf_transmit ended[int];
+
+  // cycles that an offered beat has waited, leaving out the cycle after each accepted beat
+  longint offer_wait = 0;
+  longint offer_wait_longest = 0;
+
+  longint test_start_cycle = 0;
+  int     serial_base = 0;
 
   // scoreboard
 
@@ -481,6 +530,7 @@ module yucca_bf_tb;
   // core monitor
 
   function automatic void handle_beat(bit [191:0] data, bit start);
+    bf_transmit receiver;
     beats_accepted++;
     last_accept_cycle = core_cycle;
     if (measuring) begin
@@ -496,11 +546,21 @@ module yucca_bf_tb;
       fail("beat accepted before the bench had read ID");
       return;
     end
+    receiver = model.open_tx;
     model.accept_beat(data, start);
+    if (start)
+      receiver = model.opened_tx;
+    if (receiver != null) begin
+      if (start)
+        first_beat_cycle[receiver.serial] = core_cycle;
+      last_beat_cycle[receiver.serial] = core_cycle;
+    end
     while (model.problems.size() != 0)
       fail(model.problems.pop_front());
-    if (model.closed_tx != null)
+    if (model.closed_tx != null) begin
+      ended[model.closed_tx.serial] = model.closed_tx;
       sb_closed(model.closed_tx);
+    end
     if (model.opened_tx != null)
       sb_opened(model.opened_tx);
   endfunction
@@ -574,12 +634,20 @@ module yucca_bf_tb;
       end
     end
 
+    if (accepted || in_valid !== 1'b1) begin
+      offer_wait = 0;
+    end else if (!accepted_last_edge && core_low_edges == 0 && !core_quiet) begin
+      offer_wait++;
+      if (offer_wait > offer_wait_longest)
+        offer_wait_longest = offer_wait;
+    end
+
     accepted_last_edge = accepted;
     out_waiting = out_valid === 1'b1 && out_ready !== 1'b1;
     out_data_held = out_data;
     out_last_held = out_last;
 
-    if (core_cycle >= watchdog_cycles) begin
+    if (core_cycle - test_start_cycle >= watchdog_cycles) begin
       fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name, core_cycle));
       $finish;
     end
@@ -682,6 +750,10 @@ module yucca_bf_tb;
 
   // tables and settings
 
+  // Random values are drawn one statement at a time, because simulators evaluate the
+  // arguments of a call in different orders. Where a call once took several, they are
+  // drawn last argument first, as Verilator evaluated them, so its runs are unchanged.
+
   // Focusing profiles that look like a real aperture: a delay that grows towards the
   // edges and flattens with depth, with a start and slope fitted for each zone.
   function automatic real aperture_delay(real curvature, real element, real base, int t);
@@ -706,24 +778,49 @@ module yucca_bf_tb;
       slope = clamp(int'((d1 - d0) * 1024.0 / real'(zone_len)), -256, 255);
       entry[j] = profile_entry(start, slope);
     end
-    entry[32] = profile_entry(rng_test.range(-16, 16), rng_test.range(-256, 255));
+    slope = rng_test.range(-256, 255);
+    start = rng_test.range(-16, 16);
+    entry[32] = profile_entry(start, slope);
   endfunction
 
   function automatic bit [27:0] realistic_windows(int z);
-    return zone_entry(8 + rng_test.range(-1, 1), clamp(10 + z / 2 + rng_test.range(0, 4), 1, 22),
-                      8 + rng_test.range(-1, 1), clamp(8 + z / 3 + rng_test.range(0, 6), 1, 22));
+    int row_centre;
+    int row_width;
+    int col_centre;
+    int col_width;
+    col_width = clamp(8 + z / 3 + rng_test.range(0, 6), 1, 22);
+    col_centre = 8 + rng_test.range(-1, 1);
+    row_width = clamp(10 + z / 2 + rng_test.range(0, 4), 1, 22);
+    row_centre = 8 + rng_test.range(-1, 1);
+    return zone_entry(row_centre, row_width, col_centre, col_width);
   endfunction
 
   function automatic void random_entries(output bit [20:0] entry[33]);
-    for (int j = 0; j < 33; j++)
-      entry[j] = profile_entry(rng_test.range(0, 4095), rng_test.range(-256, 255));
-    for (int r = 16; r < 32; r++)
-      entry[r] = profile_entry(rng_test.range(0, 400), rng_test.range(-256, 255));
+    int start;
+    int slope;
+    for (int j = 0; j < 33; j++) begin
+      slope = rng_test.range(-256, 255);
+      start = rng_test.range(0, 4095);
+      entry[j] = profile_entry(start, slope);
+    end
+    for (int r = 16; r < 32; r++) begin
+      slope = rng_test.range(-256, 255);
+      start = rng_test.range(0, 400);
+      entry[r] = profile_entry(start, slope);
+    end
     entry[32] = profile_entry(rng_test.range(-64, 64), 0);
   endfunction
 
   function automatic bit [27:0] random_windows();
-    return zone_entry(rng_test.range(-4, 20), rng_test.range(0, 40), rng_test.range(-4, 20), rng_test.range(0, 40));
+    int row_centre;
+    int row_width;
+    int col_centre;
+    int col_width;
+    col_width = rng_test.range(0, 40);
+    col_centre = rng_test.range(-4, 20);
+    row_width = rng_test.range(0, 40);
+    row_centre = rng_test.range(-4, 20);
+    return zone_entry(row_centre, row_width, col_centre, col_width);
   endfunction
 
   // A distinct field for every register, with the sign bit set on the first pass and
@@ -1066,10 +1163,24 @@ module yucca_bf_tb;
 
     task random_steering();
       int az;
+      int az_other;
+      int az_step0;
+      int az_step1;
+      int row_off;
+      int col_off;
+      int el_base;
+      int el_spacing;
+      int el_step;
       az = rng_test.range(-4096, 4096);
-      write_steering(az, az + rng_test.range(-1536, 1536), rng_test.range(-90, 90), rng_test.range(-90, 90),
-                     rng_test.range(-3, 3), rng_test.range(-3, 3), rng_test.range(0, 12288),
-                     rng_test.range(0, 2048), rng_test.range(-200, 200));
+      el_step = rng_test.range(-200, 200);
+      el_spacing = rng_test.range(0, 2048);
+      el_base = rng_test.range(0, 12288);
+      col_off = rng_test.range(-3, 3);
+      row_off = rng_test.range(-3, 3);
+      az_step1 = rng_test.range(-90, 90);
+      az_step0 = rng_test.range(-90, 90);
+      az_other = az + rng_test.range(-1536, 1536);
+      write_steering(az, az_other, az_step0, az_step1, row_off, col_off, el_base, el_spacing, el_step);
     endtask
 
     // Queues the beats of one transmit, or its first count beats.
@@ -1339,10 +1450,10 @@ module yucca_bf_tb;
       sink_stall_percent = 20;
       sink_stall_max = 12;
       queue_transmit(32, 128, STYLE_ECHO);
-      wait_transmit_started(0, 2000);
+      wait_transmit_started(serial_base, 2000);
       random_steering();
       queue_transmit(32, 128, STYLE_FULL);
-      wait_transmit_started(1, 20000);
+      wait_transmit_started(serial_base + 1, 20000);
       core_cycles(1500);
       note("stalls: out_ready held low for 700 cycles");
       sink_mode = 2;
@@ -1361,7 +1472,7 @@ module yucca_bf_tb;
       sink_stall_max = 4;
       for (int k = 0; k < 3; k++) begin
         queue_transmit(16, 64, k == 1 ? STYLE_FULL : STYLE_ECHO);
-        wait_transmit_started(3 + k, 20000);
+        wait_transmit_started(serial_base + 3 + k, 20000);
         random_steering();
       end
       end_of_test();
@@ -1375,7 +1486,7 @@ module yucca_bf_tb;
       source_mode = 0;
       sink_mode = 2;
       queue_transmit(64, 320, STYLE_FULL);
-      wait_transmit_started(6, 2000);
+      wait_transmit_started(serial_base + 6, 2000);
       deadline = core_cycle + 20000;
       while (source_q.size() != 0 && core_cycle - last_accept_cycle < 300 && core_cycle < deadline)
         @(posedge clk_core);
@@ -1838,13 +1949,16 @@ module yucca_bf_tb;
       bit [20:0] entry[33];
       int difference[6];
       int base;
+      int slope;
       watchdog_cycles = 60000;
       difference = '{256, 768, 1024, 1280, 1792, 2560};
       configure(16, 64, 32);
       for (int z = 0; z < 2; z++) begin
         realistic_entries(z, 32, entry);
-        for (int c = 0; c < 16; c++)
-          entry[c] = profile_entry(rng_test.range(0, 4095), rng_test.range(-256, 255));
+        for (int c = 0; c < 16; c++) begin
+          slope = rng_test.range(-256, 255);
+          entry[c] = profile_entry(rng_test.range(0, 4095), slope);
+        end
         load_zone(z, entry, zone_entry(8, 16, 8, 16));
       end
       set_run(1);
@@ -1855,7 +1969,7 @@ module yucca_bf_tb;
         else
           write_steering(base + difference[k], base, -20 - 64, -20, 1, -1, 4096, 512, -64);
         queue_transmit(16, 64, STYLE_FULL);
-        wait_transmit_started(k, 8000);
+        wait_transmit_started(serial_base + k, 8000);
       end
       end_of_test();
 
@@ -1863,8 +1977,10 @@ module yucca_bf_tb;
       // beams under zero, or one on each side of it, in either order.
       for (int z = 0; z < 2; z++) begin
         realistic_entries(z, 32, entry);
-        for (int c = 0; c < 16; c++)
-          entry[c] = profile_entry(rng_test.range(0, 32), rng_test.range(-48, 48));
+        for (int c = 0; c < 16; c++) begin
+          slope = rng_test.range(-48, 48);
+          entry[c] = profile_entry(rng_test.range(0, 32), slope);
+        end
         load_zone(z, entry, zone_entry(8, 16, 8, 16));
       end
       set_run(1);
@@ -1877,7 +1993,7 @@ module yucca_bf_tb;
           default: write_steering(base + 5400, base + 6200, 330, 330, -1, 1, 4096, 512, -64);
         endcase
         queue_transmit(16, 64, STYLE_FULL);
-        wait_transmit_started(6 + k, 8000);
+        wait_transmit_started(serial_base + 6 + k, 8000);
       end
       end_of_test();
     endtask
@@ -1894,7 +2010,7 @@ module yucca_bf_tb;
       source_mode = 0;
       queue_transmit(16, 64, STYLE_ECHO);
       for (int k = 1; k < 4; k++) begin
-        wait_transmit_started(k - 1, 4000);
+        wait_transmit_started(serial_base + k - 1, 4000);
         core_cycles(100);
         random_steering();
         queue_transmit(16, 64, STYLE_FULL);
@@ -2173,11 +2289,731 @@ module yucca_bf_tb;
       end_of_test();
     endtask
 
+    // shared by the directed runs below
+
+    task between_tests(string name);
+      source_mode = 0;
+      source_junk = 0;
+      source_hold = 0;
+      sink_mode = 0;
+      measuring = 0;
+      gap_pattern.delete();
+      if (model.run)
+        set_run(0);
+      wait_idle(20000);
+      clear_flags();
+      note($sformatf("next test %s", name));
+    endtask
+
+    task write_steering_set(bf_steering set);
+      reg_write(ADDR_AZ_OFF, set.az_off[0]);
+      reg_write(ADDR_AZ_OFF + 1, set.az_off[1]);
+      reg_write(ADDR_AZ_STEP, set.az_step[0]);
+      reg_write(ADDR_AZ_STEP + 1, set.az_step[1]);
+      reg_write(ADDR_ROW_WIN_OFF, set.row_win_off);
+      reg_write(ADDR_COL_WIN_OFF, set.col_win_off);
+      for (int e = 0; e < lanes; e++) begin
+        reg_write(ADDR_EL_OFF + e, set.el_off[e]);
+        reg_write(ADDR_EL_STEP + e, set.el_step[e]);
+      end
+    endtask
+
+    function bf_steering steering_set(int az_off0, int az_off1, int az_step0, int az_step1,
+                                      int row_off, int col_off, int el_off, int el_step);
+      bf_steering set;
+      set = new();
+      set.az_off[0] = 20'(az_off0);
+      set.az_off[1] = 20'(az_off1);
+      set.az_step[0] = 16'(az_step0);
+      set.az_step[1] = 16'(az_step1);
+      set.row_win_off = 8'(row_off);
+      set.col_win_off = 8'(col_off);
+      for (int e = 0; e < lanes; e++) begin
+        set.el_off[e] = 20'(el_off + 700 * e);
+        set.el_step[e] = 16'(el_step - 45 * e);
+      end
+      return set;
+    endfunction
+
+    function bf_steering random_set();
+      int az;
+      int az_other;
+      int az_step0;
+      int az_step1;
+      int row_off;
+      int col_off;
+      int el_off;
+      az = rng_test.range(-4096, 4096);
+      az_other = az + rng_test.range(-1536, 1536);
+      az_step0 = rng_test.range(-90, 90);
+      az_step1 = rng_test.range(-90, 90);
+      row_off = rng_test.range(-3, 3);
+      col_off = rng_test.range(-3, 3);
+      el_off = rng_test.range(0, 12288);
+      return steering_set(az, az_other, az_step0, az_step1, row_off, col_off, el_off, rng_test.range(-200, 200));
+    endfunction
+
+    // base with one group of registers taken from other
+    function bf_steering mixed_set(bf_steering base, bf_steering other, int group);
+      bf_steering set;
+      set = base.copy();
+      case (group)
+        0: set.az_off = other.az_off;
+        1: set.az_step = other.az_step;
+        2: set.row_win_off = other.row_win_off;
+        3: set.col_win_off = other.col_win_off;
+        4: set.el_off = other.el_off;
+        default: set.el_step = other.el_step;
+      endcase
+      return set;
+    endfunction
+
+    // Line beats of an ended transmit, from output time first on, that would differ if it
+    // had been formed with the steering set other.
+    function int beats_changed_by(bf_transmit tx, bf_steering other, int first);
+      bf_transmit copy;
+      int differ;
+      copy = new(tx.serial, tx.burst_len, tx.depth, tx.zone_len, other);
+      copy.sample = tx.sample;
+      copy.received = tx.received;
+      copy.beats = tx.beats;
+      model.compute(copy, tx.last);
+      differ = 0;
+      for (int i = first * model.beats_per_time; i < tx.expected_beats(); i++)
+        if (copy.expect_data[i] != tx.expect_data[i])
+          differ++;
+      return differ;
+    endfunction
+
+    // Coarse and fine delays of channel c at sample time t, as the acquisition buffer
+    // and the row pass apply them. Written apart from the model on purpose.
+    function void channel_delays(bf_steering set, int zone_len, int c, int t,
+                                 output int coarse, output int fine0, output int fine1);
+      bit [20:0] entry;
+      int z;
+      longint focus_q10;
+      longint delay[2];
+      z = t / zone_len;
+      if (z > 63)
+        z = 63;
+      entry = model.slot(z, c);
+      focus_q10 = longint'(entry[11:0]) * 128 + longint'(t - z * zone_len) * sign_extend(longint'(entry[20:12]), 9);
+      for (int a = 0; a < 2; a++)
+        delay[a] = sign_extend(focus_q10 + sign_extend(longint'(set.az_off[a]), 20)
+                               + longint'(c) * sign_extend(longint'(set.az_step[a]), 16), 20);
+      coarse = int'((delay[0] < delay[1] ? delay[0] : delay[1]) >>> 10);
+      fine0 = int'(delay[0] - longint'(coarse) * 1024);
+      fine1 = int'(delay[1] - longint'(coarse) * 1024);
+    endfunction
+
+    // how the coarse delay of every channel moves through output times 1 to last
+    function void count_steps(bf_steering set, int burst, int zone_len, int last, output step_count_t n);
+      int coarse;
+      int coarse_before;
+      int fine0;
+      int fine1;
+      int rise_time;
+      int step;
+      n = '{default: 0};
+      for (int c = 0; c < CHANNELS; c++) begin
+        rise_time = -10;
+        for (int t = 0; t <= last; t++) begin
+          channel_delays(set, zone_len, c, t, coarse, fine0, fine1);
+          step = coarse - coarse_before;
+          if (t >= 1 && step == 1) begin
+            n.rises++;
+            if (t % burst == 0)
+              n.block_starts++;
+            if (t % zone_len == 0)
+              n.zone_starts++;
+            if (rise_time == t - 1)
+              n.consecutive++;
+            if (quarter_delay(fine0 > fine1 ? fine0 : fine1) >= 4)
+              n.late_beam_far++;
+            n.earlier_beam[fine0 <= fine1 ? 0 : 1]++;
+            rise_time = t;
+          end else if (t >= 1 && step != 0) begin
+            if (step < 0)
+              n.falls++;
+            if (step >= 2)
+              n.jumps++;
+            if ((step & 1023) == 1)
+              n.wraps++;
+          end
+          coarse_before = coarse;
+        end
+      end
+    endfunction
+
+    // a table set that keeps every coarse delay where it is
+    task check_no_steps(bf_transmit tx, string where);
+      step_count_t n;
+      count_steps(tx.steer, tx.burst_len, tx.zone_len, tx.last, n);
+      if (n.rises + n.falls + n.jumps != 0)
+        fail($sformatf("%s: transmit %0d moves a coarse delay (%0d rises, %0d falls, %0d jumps), so it depends on the tap history",
+                       where, tx.serial, n.rises, n.falls, n.jumps));
+    endtask
+
+    // Channel delays that stay put over depth, with a fraction that differs by channel,
+    // row delays of 2 to 12 samples that change by zone, and windows of 9 to 10 elements
+    // so that a window offset of one moves the weights.
+    task load_flat_zones(int first, int count, int zone_len);
+      bit [20:0] entry[33];
+      for (int z = first; z < first + count; z++) begin
+        for (int c = 0; c < 16; c++)
+          entry[c] = profile_entry(24 + 9 * c, 0);
+        for (int r = 0; r < 16; r++)
+          entry[16 + r] = profile_entry(8 * (2 + (7 * r + z) % 11), 24 * ((r + z) % 3 - 1));
+        entry[32] = profile_entry(2 * (z % 3), 0);
+        load_zone(z, entry, zone_entry(8, 9 + z % 2, 8, 10 - z % 2));
+      end
+    endtask
+
+    task wait_finished(int serial, int limit);
+      longint deadline;
+      deadline = core_cycle + limit;
+      while (!finish_cycle.exists(serial) && core_cycle < deadline)
+        @(posedge clk_core);
+      if (!finish_cycle.exists(serial))
+        abort_run($sformatf("transmit %0d did not finish within %0d cycles", serial, limit));
+    endtask
+
+    // 13: steering of a transmit taken while the previous one is still in the column pass
+
+    task test_overlap();
+      bf_steering set_a;
+      bf_steering set_b;
+      bf_transmit held;
+      string group[6];
+      int serial_n;
+      int left;
+      int from;
+      int differ;
+      watchdog_cycles = 160000;
+      group = '{"AZ_OFF", "AZ_STEP", "ROW_WIN_OFF", "COL_WIN_OFF", "EL_OFF", "EL_STEP"};
+      configure(64, 1024, 64);
+      load_flat_zones(0, 16, 64);
+      set_a = steering_set(1000, 1900, 30, -25, -1, 1, 2048, 64);
+      set_b = steering_set(1650, 700, -20, 35, 1, -1, 6144, -96);
+      write_steering_set(set_a);
+      set_run(1);
+      serial_n = model.serial;
+      queue_transmit(64, 1024, STYLE_FULL);
+      wait_transmit_started(serial_n, 2000);
+      core_cycles(2000);
+      write_steering_set(set_b);
+      queue_transmit(64, 1024, STYLE_FULL);
+      wait_transmit_started(serial_n + 1, 40000);
+      left = -1;
+      if (pending.size() != 0 && pending[0].tx.serial == serial_n)
+        left = pending[0].tx.depth - pending[0].data.size() / model.beats_per_time;
+      wait_source_empty(40000);
+      wait_outputs(20000);
+      held = ended[serial_n];
+      note($sformatf("overlap: in_start of transmit %0d accepted %0d cycles after the last beat of transmit %0d, with %0d of its output times still to send",
+                     serial_n + 1, first_beat_cycle[serial_n + 1] - last_beat_cycle[serial_n], serial_n, left));
+      if (first_beat_cycle[serial_n + 1] >= finish_cycle[serial_n] || left <= 0)
+        fail($sformatf("overlap: in_start of transmit %0d accepted at cycle %0d, but transmit %0d had sent its last line beat at cycle %0d",
+                       serial_n + 1, first_beat_cycle[serial_n + 1], serial_n, finish_cycle[serial_n]));
+
+      // the last output times must tell the two sets apart, and each register group alone
+      from = left > 0 ? held.last + 1 - left : held.last + 1 - 127;
+      differ = beats_changed_by(held, ended[serial_n + 1].steer, from);
+      note($sformatf("overlap: %0d of the last %0d line beats of transmit %0d differ with the next transmit's steering",
+                     differ, (held.last + 1 - from) * model.beats_per_time, serial_n));
+      if (differ == 0)
+        fail("overlap: the next transmit's steering would not change the last output times");
+      for (int g = 0; g < 6; g++) begin
+        differ = beats_changed_by(held, mixed_set(held.steer, ended[serial_n + 1].steer, g), from);
+        if (differ == 0)
+          fail($sformatf("overlap: the new %s alone would not change the last output times", group[g]));
+      end
+      check_no_steps(held, "overlap");
+      set_run(0);
+      wait_idle(20000);
+
+      note("overlap: back-to-back transmits of one block, new steering for each");
+      back_to_back(64, 4, 8000, 0);
+      back_to_back(16, 6, 2500, 1);
+    endtask
+
+    // Transmits of DEPTH = BURST_LEN, each queued behind the previous one once its own
+    // steering is written. out_ready is held low for the first hold cycles, so that a
+    // third in_start has to wait while two transmits are held. With few set, only three
+    // registers change for each transmit, because ten writes take longer than a
+    // transmit of 16 samples.
+    task back_to_back(int depth, int count, int hold, bit few);
+      bf_steering next_set;
+      int first;
+      int gap_low;
+      int gap_high;
+      int gap;
+      configure(depth, depth, 64);
+      load_flat_zones(0, 1, 64);
+      write_steering_set(random_set());
+      set_run(1);
+      sink_mode = 2;
+      fork
+        begin
+          core_cycles(hold);
+          sink_mode = 0;
+        end
+      join_none
+      first = model.serial;
+      queue_transmit(depth, depth, STYLE_FULL);
+      for (int k = 1; k < count; k++) begin
+        wait_transmit_started(first + k - 1, 20000);
+        next_set = random_set();
+        if (!few) begin
+          write_steering_set(next_set);
+        end else begin
+          case (k % 3)
+            0: begin
+              reg_write(ADDR_AZ_OFF, next_set.az_off[0]);
+              reg_write(ADDR_EL_OFF, next_set.el_off[0]);
+              reg_write(ADDR_COL_WIN_OFF, model.shadow.col_win_off == 8'd2 ? 8'hFE : 8'd2);
+            end
+            1: begin
+              reg_write(ADDR_AZ_STEP + 1, next_set.az_step[1]);
+              reg_write(ADDR_EL_STEP + lanes - 1, next_set.el_step[lanes - 1]);
+              reg_write(ADDR_ROW_WIN_OFF, model.shadow.row_win_off == 8'd1 ? 8'hFF : 8'd1);
+            end
+            default: begin
+              reg_write(ADDR_AZ_OFF + 1, next_set.az_off[1]);
+              reg_write(ADDR_EL_OFF + lanes - 1, next_set.el_off[lanes - 1]);
+              reg_write(ADDR_AZ_STEP, next_set.az_step[0]);
+            end
+          endcase
+        end
+        if (source_q.size() < 48)
+          fail($sformatf("back_to_back %0d/%0d: steering for transmit %0d was written with only %0d beats of the previous one left",
+                         depth, depth, first + k, source_q.size()));
+        queue_transmit(depth, depth, STYLE_FULL);
+      end
+      wait_source_empty(40000);
+      wait_outputs(20000);
+
+      gap_low = 1 << 30;
+      gap_high = 0;
+      for (int k = 1; k < count; k++) begin
+        gap = int'(first_beat_cycle[first + k] - last_beat_cycle[first + k - 1]);
+        gap_low = gap < gap_low ? gap : gap_low;
+        gap_high = gap > gap_high ? gap : gap_high;
+        if (k >= 2 && first_beat_cycle[first + k] < finish_cycle[first + k - 2] - 32)
+          fail($sformatf("back_to_back %0d/%0d: in_start of transmit %0d accepted at cycle %0d while transmits %0d and %0d were held (last line beat of %0d at cycle %0d)",
+                         depth, depth, first + k, first_beat_cycle[first + k], first + k - 2, first + k - 1,
+                         first + k - 2, finish_cycle[first + k - 2]));
+        if (beats_changed_by(ended[first + k - 1], ended[first + k].steer, 0) == 0)
+          fail($sformatf("back_to_back %0d/%0d: transmit %0d would look the same with the steering of transmit %0d",
+                         depth, depth, first + k - 1, first + k));
+        check_no_steps(ended[first + k - 1], "back_to_back");
+      end
+      note($sformatf("back_to_back %0d/%0d: %0d transmits, in_start %0d to %0d cycles after the previous last beat",
+                     depth, depth, count, gap_low, gap_high));
+      if (gap_high <= 2)
+        fail($sformatf("back_to_back %0d/%0d: no in_start had to wait, so the hold of out_ready did not back up the transmits",
+                       depth, depth));
+      set_run(0);
+      wait_idle(20000);
+    endtask
+
+    // 14: tap history across coarse-delay steps
+
+    // Beats built from raw samples with the coarse delay that the acquisition buffer
+    // applies, for the current tables and shadow steering.
+    task queue_raw_transmit(int burst, int depth, int salt);
+      beat_t beat;
+      int coarse[CHANNELS][];
+      int fine0;
+      int fine1;
+      int position;
+      int row;
+      int t;
+      for (int c = 0; c < CHANNELS; c++) begin
+        coarse[c] = new[depth];
+        for (int s = 0; s < depth; s++)
+          channel_delays(model.shadow, model.zone_len, c, s, coarse[c][s], fine0, fine1);
+      end
+      for (int n = 0; n < 16 * depth; n++) begin
+        position = n % (16 * burst);
+        row = position / burst;
+        t = (n / (16 * burst)) * burst + position % burst;
+        beat.start = n == 0;
+        for (int c = 0; c < CHANNELS; c++)
+          beat.data[12 * c +: 12] = 12'(raw_sample(salt, row, c, t - coarse[c][t]));
+        source_q.push_back(beat);
+      end
+    endtask
+
+    // Partial beams of the model against the quarter-sample interpolation of the raw
+    // samples s(t-I), s(t-I-1) and s(t-I-2), at every row and time up to which each
+    // weighted channel has kept its coarse steps at 0 or 1.
+    task check_raw_taps(bf_transmit tx, int salt, output int checked, output int skipped);
+      int count;
+      int coarse[CHANNELS][];
+      int fine[2][CHANNELS][];
+      int kept_until[CHANNELS];
+      bit carried[CHANNELS][int];
+      int weight[16];
+      int index;
+      int tap[3];
+      int q;
+      longint acc[2];
+      int direct;
+      int mismatches;
+      bit clean;
+      count = tx.last + 1;
+      checked = 0;
+      skipped = 0;
+      mismatches = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        coarse[c] = new[count];
+        fine[0][c] = new[count];
+        fine[1][c] = new[count];
+        kept_until[c] = count;
+        for (int t = 0; t < count; t++) begin
+          channel_delays(tx.steer, tx.zone_len, c, t, coarse[c][t], fine[0][c][t], fine[1][c][t]);
+          carried[c][t - coarse[c][t]] = 1'b1;
+          if (t >= 1 && kept_until[c] == count && coarse[c][t] - coarse[c][t - 1] != 0
+              && coarse[c][t] - coarse[c][t - 1] != 1)
+            kept_until[c] = t;
+        end
+      end
+      for (int t = 0; t < count; t++) begin
+        model.row_window(model.zone_of(tx, t), tx.steer, weight);
+        clean = 1;
+        for (int c = 0; c < CHANNELS; c++)
+          if (weight[c] != 0 && kept_until[c] <= t)
+            clean = 0;
+        if (!clean) begin
+          skipped += 2 * ROWS;
+          continue;
+        end
+        for (int r = 0; r < ROWS; r++) begin
+          for (int c = 0; c < CHANNELS; c++)
+            if (tx.sample[r * tx.depth + t][12 * c +: 12] != 12'(raw_sample(salt, r, c, t - coarse[c][t]))) begin
+              fail($sformatf("raw taps: beat of transmit %0d row %0d time %0d does not carry raw sample %0d of channel %0d",
+                             tx.serial, r, t, t - coarse[c][t], c));
+              checked = 0;
+              return;
+            end
+          acc[0] = 0;
+          acc[1] = 0;
+          for (int c = 0; c < CHANNELS; c++) begin
+            for (int k = 0; k < 3; k++) begin
+              index = t - coarse[c][t] - k;
+              tap[k] = carried[c].exists(index) ? raw_sample(salt, r, c, index) : 0;
+            end
+            for (int a = 0; a < 2; a++) begin
+              q = quarter_delay(fine[a][c][t]);
+              if (q < 4)
+                acc[a] += longint'(weight[c]) * longint'(4 * tap[0] + q * (tap[1] - tap[0]));
+              else
+                acc[a] += longint'(weight[c]) * longint'(4 * tap[1] + (q - 4) * (tap[2] - tap[1]));
+            end
+          end
+          for (int a = 0; a < 2; a++) begin
+            direct = int'((acc[a] + 512) >>> 10);
+            direct = clamp(direct, -32768, 32767);
+            if (tx.partial[a][r * tx.partial_count + t] != direct) begin
+              mismatches++;
+              if (mismatches <= 6)
+                fail($sformatf("raw taps: transmit %0d row %0d time %0d beam %0d: model partial beam %0d, from the raw samples %0d",
+                               tx.serial, r, t, a, tx.partial[a][r * tx.partial_count + t], direct));
+              else
+                failures++;
+            end
+          end
+          checked += 2;
+        end
+      end
+      if (mismatches > 6)
+        note($sformatf("raw taps: transmit %0d had %0d mismatching partial beams in all", tx.serial, mismatches));
+    endtask
+
+    // Profiles whose coarse delay rises by one at chosen times. Every steering set puts
+    // the earlier beam at offset (Q10) plus whole samples, so the step times do not move
+    // with the steering. Channel 0 takes two beams from 4.75 and 5.5 samples at t = 100
+    // to 5.0 and 5.75 at t = 101, where beam 1 needs 0.25 s96 + 0.75 s95. The other
+    // channels pick, from the 16 starts that keep the step at 0 or 1, one that puts a
+    // step on the zone's first sample, its last, both or neither by turns.
+    task load_step_zones(int zone_len, int offset);
+      bit [20:0] entry[33];
+      int ends[CHANNELS];
+      int slope;
+      int low;
+      int chosen;
+      int score;
+      int best;
+      int at_start;
+      int at_end;
+      int before_end;
+      bit want_start;
+      bit want_end;
+      int example_start[4];
+      int example_slope[4];
+      example_start = '{0, 8, 16, 24};
+      example_slope = '{0, 16, 24, 255};
+      for (int z = 0; z < 4; z++) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (c == 0) begin
+            entry[c] = profile_entry(example_start[z], example_slope[z]);
+            continue;
+          end
+          slope = 130 + (37 * c + 53 * z) % 126;
+          want_start = (c + z) % 2 == 0;
+          want_end = (c + z) % 3 == 0;
+          low = z == 0 ? 8 * (1 + c % 5) : ((ends[c] * 1024 - offset) >>> 7);
+          best = -1;
+          chosen = low;
+          for (int start = low; start < low + 16; start++) begin
+            at_start = (start * 128 + offset) >>> 10;
+            at_end = (start * 128 + (zone_len - 1) * slope + offset) >>> 10;
+            before_end = (start * 128 + (zone_len - 2) * slope + offset) >>> 10;
+            if (z > 0 && at_start - ends[c] != 0 && at_start - ends[c] != 1)
+              continue;
+            score = ((z > 0 && at_start == ends[c] + 1) == want_start ? 2 : 0)
+                    + ((at_end == before_end + 1) == want_end ? 1 : 0);
+            if (score > best) begin
+              best = score;
+              chosen = start;
+            end
+          end
+          entry[c] = profile_entry(chosen, slope);
+          ends[c] = (chosen * 128 + (zone_len - 1) * slope + offset) >>> 10;
+        end
+        for (int r = 0; r < 16; r++)
+          entry[16 + r] = profile_entry(8 * (r % 4) + 2 * z, 0);
+        entry[32] = profile_entry(0, 0);
+        load_zone(z, entry, zone_entry(8, 16, 8, 16));
+      end
+    endtask
+
+    // Profiles that break the rule: coarse delays that fall (channels 1 to 4), rise by
+    // two at zone boundaries (5 to 8) or wrap from 511 to -512 samples (9). The rest
+    // rise steadily within a zone and fall at its end.
+    task load_broken_zones(int zone_len, int offset);
+      bit [20:0] entry[33];
+      for (int z = 0; z < 4; z++) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (c >= 1 && c <= 4)
+            entry[c] = profile_entry(400 - 30 * z + 8 * c, -150 - 20 * c);
+          else if (c >= 5 && c <= 8)
+            entry[c] = profile_entry(40 + 16 * z + 3 * c, 0);
+          else if (c == 9)
+            entry[c] = profile_entry(z == 0 ? 4000 : 4095 - 50 * z, 255);
+          else
+            entry[c] = profile_entry(16 + 8 * c + 40 * z, 200);
+        end
+        for (int r = 0; r < 16; r++)
+          entry[16 + r] = profile_entry(8 * (r % 4) + 2 * z, 0);
+        entry[32] = profile_entry(0, 0);
+        load_zone(z, entry, zone_entry(8, 16, 8, 16));
+      end
+    endtask
+
+    task test_coarse_steps();
+      bf_steering sets[3];
+      step_count_t n;
+      step_count_t total;
+      int offset;
+      int first;
+      int coarse;
+      int fine0;
+      int fine1;
+      watchdog_cycles = 120000;
+      offset = 773;
+      configure(16, 128, 32);
+      load_step_zones(32, offset);
+
+      // beam 1 later by 1.0 to 1.6 samples
+      sets[0] = steering_set(offset, offset + 1050, 0, 40, 0, 0, 0, 0);
+      // beam 0 later by 1.7 to 1.8 samples, whole samples added per channel
+      sets[1] = steering_set(offset + 2048 + 1750, offset + 2048, 1024 + 4, 1024, 0, 0, 0, 0);
+      // beam 1 later by 0.75 sample, for channel 0 at t = 100 and 101
+      sets[2] = steering_set(offset, offset + 768, 0, 0, 0, 0, 0, 0);
+      total = '{default: 0};
+      for (int k = 0; k < 3; k++) begin
+        count_steps(sets[k], 16, 32, 127, n);
+        total.rises += n.rises;
+        total.block_starts += n.block_starts;
+        total.zone_starts += n.zone_starts;
+        total.consecutive += n.consecutive;
+        total.late_beam_far += n.late_beam_far;
+        total.earlier_beam[0] += n.earlier_beam[0];
+        total.earlier_beam[1] += n.earlier_beam[1];
+        total.falls += n.falls + n.jumps + n.wraps;
+      end
+      note($sformatf("coarse_steps: %0d rises by one, %0d on the first sample of a burst, %0d on a zone start, %0d right after another, %0d with the later beam 1 to 7/4 sample on, %0d and %0d with beam 0 and beam 1 earlier",
+                     total.rises, total.block_starts, total.zone_starts, total.consecutive, total.late_beam_far,
+                     total.earlier_beam[0], total.earlier_beam[1]));
+      if (total.falls != 0)
+        fail($sformatf("coarse_steps: the tables meant to keep the rule break it %0d times", total.falls));
+      if (total.rises == 0 || total.block_starts == 0 || total.zone_starts == 0 || total.consecutive == 0
+          || total.late_beam_far == 0 || total.earlier_beam[0] == 0 || total.earlier_beam[1] == 0)
+        fail("coarse_steps: the tables miss a kind of coarse step that the run must show");
+      channel_delays(sets[2], 32, 0, 100, coarse, fine0, fine1);
+      if (coarse != 4 || fine0 != 769 || fine1 != 1537)
+        fail($sformatf("coarse_steps: channel 0 at t = 100 has coarse %0d, fine %0d and %0d", coarse, fine0, fine1));
+      channel_delays(sets[2], 32, 0, 101, coarse, fine0, fine1);
+      if (coarse != 5 || fine0 != 0 || fine1 != 768)
+        fail($sformatf("coarse_steps: channel 0 at t = 101 has coarse %0d, fine %0d and %0d", coarse, fine0, fine1));
+
+      first = model.serial;
+      for (int k = 0; k < 3; k++) begin
+        write_steering_set(sets[k]);
+        set_run(1);
+        queue_raw_transmit(16, 128, 100 + k);
+        wait_source_empty(20000);
+        wait_outputs(20000);
+        set_run(0);
+        check_transmit_taps(first + k, 100 + k);
+      end
+
+      note("coarse_steps: tables that break the rule");
+      wait_idle(20000);
+      load_broken_zones(32, offset);
+      count_steps(sets[2], 16, 32, 127, n);
+      note($sformatf("coarse_steps: %0d rises by one, %0d falls, %0d rises by two or more, %0d wraps from 511 to -512",
+                     n.rises, n.falls, n.jumps, n.wraps));
+      if (n.falls == 0 || n.jumps == 0 || n.wraps == 0)
+        fail("coarse_steps: the broken tables miss a fall, a jump or a wrap");
+      write_steering_set(sets[2]);
+      set_run(1);
+      queue_raw_transmit(16, 128, 103);
+      wait_source_empty(20000);
+      wait_outputs(20000);
+      check_transmit_taps(first + 3, 103);
+      end_of_test();
+    endtask
+
+    // before the tables change, since the check reads them
+    task check_transmit_taps(int serial, int salt);
+      int checked;
+      int skipped;
+      check_raw_taps(ended[serial], salt, checked, skipped);
+      note($sformatf("coarse_steps: transmit %0d, %0d partial beams checked against the raw samples, %0d left out after a broken step",
+                     serial, checked, skipped));
+      if (checked == 0)
+        fail($sformatf("coarse_steps: no partial beam of transmit %0d could be checked against the raw samples", serial));
+    endtask
+
+    // 15: transmits cut short in a partial block and in the first block
+
+    task test_partial_block();
+      int first;
+      watchdog_cycles = 60000;
+      configure(16, 128, 64);
+      load_flat_zones(0, 2, 64);
+      write_steering_set(steering_set(1300, 2100, 25, -30, 1, -1, 3072, 80));
+      set_run(1);
+      first = model.serial;
+      offer_wait_longest = 0;
+      queue_transmit(16, 128, STYLE_FULL, 4 * 256 + 16 + 7);
+      queue_transmit(16, 128, STYLE_ECHO);
+      wait_source_empty(20000);
+      wait_outputs(20000);
+      if (ended[first].last != 63 || ended[first].expected_beats() != 64 * model.beats_per_time)
+        fail($sformatf("partial_block: model ends transmit %0d at %0d", first, ended[first].last));
+      check_flags(3'b001, "after an early end inside a block");
+      note($sformatf("partial_block: longest wait of an offered beat %0d cycles", offer_wait_longest));
+      if (offer_wait_longest > 200)
+        fail($sformatf("partial_block: a beat waited %0d cycles", offer_wait_longest));
+      check_no_steps(ended[first + 1], "partial_block");
+      clear_flags();
+
+      note("partial_block: early end inside the first block");
+      offer_wait_longest = 0;
+      queue_transmit(16, 128, STYLE_FULL, 100);
+      queue_transmit(16, 128, STYLE_FULL);
+      wait_source_empty(20000);
+      wait_outputs(20000);
+      if (!ended[first + 2].empty)
+        fail($sformatf("partial_block: model did not take transmit %0d as empty", first + 2));
+      check_flags(3'b101, "after an early end inside the first block");
+      note($sformatf("partial_block: longest wait of an offered beat %0d cycles", offer_wait_longest));
+      if (offer_wait_longest > 200)
+        fail($sformatf("partial_block: a beat waited %0d cycles", offer_wait_longest));
+      end_of_test();
+    endtask
+
+    // 16: beats without in_start after a core reset and after a complete transmit
+
+    task test_orphan_beats();
+      bf_steering set;
+      longint accepted_before;
+      int expected;
+      watchdog_cycles = 60000;
+      set = steering_set(900, 1700, -15, 20, 0, 1, 2048, -60);
+      configure(16, 64, 64);
+      load_flat_zones(0, 1, 64);
+      write_steering_set(set);
+      set_run(1);
+      queue_transmit(16, 64, STYLE_FULL);
+      queue_transmit(16, 64, STYLE_FULL, 2 * 256, 0);
+      while (model.open_tx == null || model.open_tx.beats < 256 + 7 * 16 + 5)
+        @(posedge clk_core);
+      note("orphan_beats: core reset during row 7 of the second block");
+      core_reset_pulse(10);
+      wait_core_reset_end();
+      configure(16, 64, 64);
+      write_steering_set(set);
+      expected = source_q.size();
+      accepted_before = beats_accepted;
+      set_run(1);
+      offer_wait_longest = 0;
+      wait_source_empty(20000);
+      note($sformatf("orphan_beats: %0d orphans accepted of %0d offered, longest wait %0d cycles",
+                     beats_accepted - accepted_before, expected, offer_wait_longest));
+      if (beats_accepted - accepted_before != expected)
+        fail("orphan_beats: not every beat offered after the core reset was accepted");
+      if (offer_wait_longest > 64)
+        fail($sformatf("orphan_beats: an orphan beat waited %0d cycles", offer_wait_longest));
+      check_flags(3'b010, "after orphans that follow a core reset");
+      clear_flags();
+      queue_transmit(16, 64, STYLE_ECHO);
+      wait_source_empty(20000);
+      wait_outputs(20000);
+
+      note("orphan_beats: extra beats after a complete transmit");
+      queue_transmit(16, 64, STYLE_FULL);
+      queue_transmit(16, 64, STYLE_FULL, 300, 0);
+      wait_beats_left(300, 20000);
+      offer_wait_longest = 0;
+      accepted_before = beats_accepted;
+      wait_source_empty(20000);
+      note($sformatf("orphan_beats: %0d extra beats accepted, longest wait %0d cycles",
+                     beats_accepted - accepted_before, offer_wait_longest));
+      if (offer_wait_longest > 64)
+        fail($sformatf("orphan_beats: an extra beat waited %0d cycles", offer_wait_longest));
+      wait_outputs(20000);
+      check_flags(3'b010, "after extra beats");
+      clear_flags();
+      queue_transmit(16, 64, STYLE_FULL);
+      wait_source_empty(20000);
+      wait_outputs(20000);
+      check_no_steps(ended[model.serial - 1], "orphan_beats");
+      end_of_test();
+    endtask
+
   endclass
 
   bench sequencer = null;
 
+  // +test takes one name or several joined by commas, which then run in turn
+  function automatic void split_tests(string text, ref string names[$]);
+    int from;
+    from = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text.getc(i) == ",") begin
+        if (i > from)
+          names.push_back(text.substr(from, i - 1));
+        from = i + 1;
+      end
+  endfunction
+
   initial begin : main
+    string names[$];
     $timeformat(-9, 3, " ns", 12);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2187,21 +3023,35 @@ module yucca_bf_tb;
     rng_data = new(seed + 3000);
     sequencer = new();
     sequencer.start_up();
-    case (test_name)
-      "workload":     sequencer.test_workload();
-      "stalls":       sequencer.test_stalls();
-      "core_reset":   sequencer.test_core_reset();
-      "ctrl_reset":   sequencer.test_ctrl_reset();
-      "table_access": sequencer.test_table_access();
-      "zones":        sequencer.test_zones();
-      "straddle":     sequencer.test_straddle();
-      "steering":     sequencer.test_steering();
-      "early_end":    sequencer.test_early_end();
-      "pair_latency": sequencer.test_pair_latency();
-      "table_reset":  sequencer.test_table_reset();
-      "carry":        sequencer.test_carry();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    split_tests(test_name, names);
+    if (names.size() == 0)
+      fail("no test named");
+    foreach (names[i]) begin
+      if (i > 0)
+        sequencer.between_tests(names[i]);
+      test_name = names[i];
+      test_start_cycle = core_cycle;
+      serial_base = model.serial;
+      case (names[i])
+        "workload":      sequencer.test_workload();
+        "stalls":        sequencer.test_stalls();
+        "core_reset":    sequencer.test_core_reset();
+        "ctrl_reset":    sequencer.test_ctrl_reset();
+        "table_access":  sequencer.test_table_access();
+        "zones":         sequencer.test_zones();
+        "straddle":      sequencer.test_straddle();
+        "steering":      sequencer.test_steering();
+        "early_end":     sequencer.test_early_end();
+        "pair_latency":  sequencer.test_pair_latency();
+        "table_reset":   sequencer.test_table_reset();
+        "carry":         sequencer.test_carry();
+        "overlap":       sequencer.test_overlap();
+        "coarse_steps":  sequencer.test_coarse_steps();
+        "partial_block": sequencer.test_partial_block();
+        "orphan_beats":  sequencer.test_orphan_beats();
+        default:         fail($sformatf("unknown test %s", names[i]));
+      endcase
+    end
     note($sformatf("%0d beats accepted, %0d line beats taken, %0d transmits checked, %0d core cycles",
                    beats_accepted, line_beats_taken, transmits_checked, core_cycle));
     if (beats_unchecked != 0)
