@@ -29,10 +29,16 @@ Each timing view is written in a session with one corner loaded, from the
 constraints without the driving cells of the ports, so the fast view carries
 fast clock-to-output delays.
 
+The tables must keep each channel's coarse delay from falling, or rising by
+more than one sample, between consecutive sample times of a transmit, and the
+acquisition buffer must apply that coarse delay to every beat (:doc:`interface`,
+Row pass).
+
 Pins and floorplan
 ------------------
 
-The beat bus and the line bus lie on the south edge in the acquisition
+The block is 244.512 x 164.160 um, with a core of 240.192 x 159.840 um and a
+margin of 2.16 um on every side. The beat bus and the line bus lie on the south edge in the acquisition
 buffer's order, from west to east: ``in_data[0]`` to ``in_data[191]``,
 ``in_valid``, ``in_start``, ``in_ready``, ``out_valid``, ``out_last``,
 ``out_ready``, ``out_data[0]`` to ``out_data[63]``. The acquisition buffer's

@@ -219,8 +219,9 @@ Clock tree
 Both trees are built from the west edge. The SRAM clock pins are taken off
 before the tree is built and hung on the register tree after it, clocked about
 60 ps ahead of their neighbouring registers. In the signed-off layout the lead
-is 55 to 64 ps at the profile SRAMs and the zone table, and 30 to 91 ps at the
-transpose banks (``build/pnr/reports/sram_clocks.txt``). Each SRAM gets a
+is 42 to 46 ps at the profile SRAMs and the zone table, 49 to 62 ps at banks
+0, 1, 4 and 5, and only 2 to 14 ps at banks 2, 3, 6 and 7, whose nearest tree
+nets all arrive late (``build/pnr/reports/sram_clocks.txt``). Each SRAM gets a
 clock buffer of its own, which taps the tree net near it, up to three levels
 above the leaves, whose arrival comes closest to the target, so the lead moves
 in steps of the tree's levels. That helps the read path and the
@@ -253,5 +254,9 @@ finding or a failing test, named in its commit.
 One change was made after the freeze. The row pass interpolated across a
 coarse-delay step between a repeated raw sample and itself (design review
 R21). The step flag, the kept tap history and the third carry sample were
-added to the generator, the row pass and the carry file, and the outline
-stayed as frozen.
+added to the generator, the row pass and the carry file (commits ``d27968d``
+and ``adcc520``), which took synthesis from 57,991 to 65,957 cells and the
+frozen outline to 56.8% at the floorplan. The RTL is frozen again at
+``adcc520``, and the outline was derived again at 52% from its netlist: a
+core of 240.192 x 159.840 um (38,392 um2) and a die of 244.512 x 164.160 um
+(40,139 um2), 51.99% at the floorplan (``runs/coarse_step_change.rst``).

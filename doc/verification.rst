@@ -403,8 +403,12 @@ orphan_beats       17,681      0.2 s      0.6 s      pass                       
 ================== =========== ========== ========== ============================ =======
 
 On the current RTL the twelve entries of ``design.json`` were also run as
-grouped there, in Verilator, and all passed. The figures below describe the
-runs before the fix.
+grouped there, in Verilator, and all passed. In the sign-off run of the clean
+rebuild at ``1d6a558`` (``runs/signoff_pass.rst``) the bench check passed all
+twelve entries on the RTL, the gate-level check passed them on the
+synthesized and the final netlists from three random starts and from all
+ones, and coverage reached 100% of lines and 99.6% of branches. The figures
+below describe the runs before the fix.
 
 Every mismatch comes from the tap history. The same bench with a copy of the
 model that shifts the taps on every beat (the step flag held at 0) passes all
@@ -469,11 +473,11 @@ repeated with the current model.
 Mutants
 -------
 
-In the sign-off mutant check of the clean rebuild (``runs/signoff_pass.rst``)
-the runs caught 29 of 30 mutants drawn over all modules and 19 of 20 in
-control logic. That check ran the twelve tests of the time, one in each
-entry, with the model that preceded the Row pass rule, and has not been
-repeated. Two survive, and neither changes a port:
+In the sign-off mutant check of the clean rebuild at ``1d6a558``
+(``runs/signoff_pass.rst``), with the sixteen tests and the current model, the
+runs caught 29 of 30 mutants drawn over all modules and 19 of 20 in control
+logic, as the earlier rebuild at ``583dad7`` did with twelve tests. Two
+survive, and neither changes a port:
 
 - ``bf_ctrl_core``, ``!request_sync`` stuck at 0 in the logic of
   ``withdrawn``. It differs only when the core's answer is ready in the cycle
@@ -494,8 +498,8 @@ Not covered
 - The 16-cycle bound from an accepted beat to its transpose write is asserted
   inside the RTL and cannot be seen at the ports. The bench only exercises it.
 - Gate-level runs and runs from random or all-ones starts are made by the
-  sign-off command on the netlists, not by these runs. Neither they, nor
-  coverage and the mutant check, were run with the current model and tests.
+  sign-off command on the netlists, not by these runs. The Verilator runs
+  with other seeds and starts were not repeated with the current model.
 - The tap check reaches a transmit that breaks the Row pass rule only up to
   its first broken step (128 of 4,096 partial beams). Beyond it the design is
   held to the model's rule by the line beats alone.

@@ -5,3 +5,8 @@ first_full_pass,2026-12-20,06d2955,signoff,29.7,0.0,3.7,0,0,11364.9,"First GDS a
 grid_pitch,2026-12-20,16c6a17,finish,24.2,0.0,9.2,0,,11312.0,"M7 to M9 at 10.8 um pitch: ir 3.95% at the zone table; lvs passes with the GDS merge reading every LEF."
 zone_grid,2026-12-20,c893d74,finish,24.5,0.0,9.3,0,,11309.3,"Zone table macro grid and M8 pair across it: ir 0.84%. Scan shift and reset simulations pass on the final netlist."
 signoff_pass,2026-12-20,583dad7,signoff,27.1,0.0,5.3,0,0,11309.3,"Clean rebuild and whole sign-off in both modes at SS, TT and FF: SIGNOFF PASS (28 checks). IR 0.84%, mutants 96.7%."
+coarse_step_synth,2026-12-20,adcc520,synth,-59.4,-895.0,,,,18171.7,"Tap-history RTL: 65,957 synthesized cells; the first form (step flag registered before the tap select) gave -114.0 ps. Ideal clocks, slack estimated by the synthesis tool."
+coarse_step_route,2026-12-20,adcc520,finish,27.3,0.0,9.3,0,28,,"Tap-history RTL in an outline derived again at 52% (core 240.192 x 159.840 um): 82,267 cells, 28 V6 cut-spacing markers between VSS grid vias at the zone table."
+m8_on_zone,2026-12-20,2d11c0f,finish,25.2,0.0,9.3,0,0,13496.0,"M8 offset follows the zone table: route clean, 82,114 cells, about 11,400 hold buffers."
+scan_leaf_order,2026-12-20,50e99e4,finish,28.8,0.0,10.3,0,0,12833.7,"Scan chains stitched again by clock leaf after the tree: links between leaves 15,158 to 2,367, hold buffers after the tree 8,860 to 1,476, 73,539 cells."
+signoff_taps,2026-12-20,1d6a558,signoff,32.7,0.0,10.2,0,0,12833.7,"Clean rebuild with the tap history, the new outline and scan ordered by leaf: SIGNOFF PASS (28 checks), 73,539 cells, 2,906 hold buffers, IR 0.86%, mutants 96.7%."

@@ -13,14 +13,17 @@ flat as `yucca_bf` on ASAP7 at 1.0625 GHz (941 ps) with `LINES` = 4.
 
 ![layout](doc/layout.png)
 
-The picture is the routed block of commit 583dad7, drawn by `make picture`
+The picture is the routed block of commit 1d6a558, drawn by `make picture`
 (transpose banks in the north-east, profile SRAMs and zone table in the
 north-west, beat and line buses on the south edge).
 
-**Status: signed off.** A clean rebuild at commit 583dad7 (`make signoff`)
+**Status: signed off.** A clean rebuild at commit 1d6a558 (`make signoff`)
 ends SIGNOFF PASS, with 28 checks passed in both modes (`func`, `shift`) at
 SS, TT and FF, and the project's own checks pass on the same build
-(`runs/signoff_pass.rst`). Nothing stands in `signoff/pending`.
+(`runs/signoff_pass.rst`). Nothing stands in `signoff/pending`. The row pass
+keeps each channel's tap history across coarse-delay steps since that build
+(`doc/design_review.rst`, R21), and the outline was derived again at 52% for
+it (`runs/coarse_step_change.rst`).
 
 ## Targets and results
 
@@ -30,39 +33,46 @@ kit's typical-only SRAM views and are estimates.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | 941 ps, 28 ps uncertainty, 5% OCV | +27.1 ps worst slack, both modes | `signoff_pass`, 583dad7 |
-| Hold at FF and SS | 8 ps uncertainty | +5.3 ps worst slack (FF) | `signoff_pass`, 583dad7 |
-| Control clock | 10 ns, 300 ps uncertainty | met (sign-off slack check) | `signoff_pass`, 583dad7 |
-| Beat bus input delay | 380 ps | met from the mean clock arrival | `signoff_pass`, 583dad7 |
-| Line bus output delay | 470 ps | met from the mean clock arrival | `signoff_pass`, 583dad7 |
-| Control port delays | 4.5 ns in and out | met | `signoff_pass`, 583dad7 |
-| Row beat to transpose write | at most 16 cycles | 11 to 16 cycles, asserted in `bf_transpose` during every bench run | bench, e95441f |
-| Transpose read with 8:1 select | one cycle | SRAM read, then a registered select | RTL, 1a3762e |
-| Sustained input | 500 beats per 1,000 cycles | 500 | bench `test=workload`, e95441f |
-| SLVT share | at most 35% | 4.8% at synthesis, 3.3% in the final netlist (the project's cell check) | `signoff_pass`, 583dad7 |
-| Banned cells | zero | zero at synthesis, after every placement and repair stage and in the final netlist (the project's cell check) | `signoff_pass`, 583dad7 |
-| Starting utilization | 52% | 51.8% at the floorplan, cells, taps and macros over the core (the project's floorplan check) | `signoff_pass`, 583dad7 |
-| Static IR drop | 2.5% per rail, SRAMs at 2 mW | 0.84% worst (zone table), each SRAM counted at its Liberty power plus 2 mW | `signoff_pass`, 583dad7 |
-| DRC, LVS | no class beyond a stock block's | clean | `signoff_pass`, 583dad7 |
-| Cells | about 50,000 placed (estimate) | 57,979 synthesized, 69,611 placed | `signoff_pass`, 583dad7 |
+| Core clock, setup at SS | 941 ps, 28 ps uncertainty, 5% OCV | +32.7 ps worst slack, both modes | `signoff_taps`, 1d6a558 |
+| Hold at FF and SS | 8 ps uncertainty | +10.2 ps worst slack (FF) | `signoff_taps`, 1d6a558 |
+| Control clock | 10 ns, 300 ps uncertainty | met (sign-off slack check) | `signoff_taps`, 1d6a558 |
+| Beat bus input delay | 380 ps | met from the mean clock arrival | `signoff_taps`, 1d6a558 |
+| Line bus output delay | 470 ps | met from the mean clock arrival | `signoff_taps`, 1d6a558 |
+| Control port delays | 4.5 ns in and out | met | `signoff_taps`, 1d6a558 |
+| Row beat to transpose write | at most 16 cycles | 11 to 16 cycles, asserted in `bf_transpose` during every bench run | bench, 1d6a558 |
+| Transpose read with 8:1 select | one cycle | SRAM read, then a registered select | RTL, adcc520 |
+| Sustained input | 500 beats per 1,000 cycles | 500 | bench `test=workload`, 1d6a558 |
+| SLVT share | at most 35% | 6.1% at synthesis, 3.1% in the final netlist (the project's cell check) | `signoff_taps`, 1d6a558 |
+| Banned cells | zero | zero at synthesis, after every placement and repair stage and in the final netlist (the project's cell check) | `signoff_taps`, 1d6a558 |
+| Starting utilization | 52% | 51.99% at the floorplan, cells, taps and macros over the core (the project's floorplan check) | `signoff_taps`, 1d6a558 |
+| Static IR drop | 2.5% per rail, SRAMs at 2 mW | 0.86% worst (VSS), each SRAM counted at its Liberty power plus 2 mW | `signoff_taps`, 1d6a558 |
+| DRC, LVS | no class beyond a stock block's | clean | `signoff_taps`, 1d6a558 |
+| Cells | about 50,000 placed (estimate) | 65,957 synthesized, 73,539 placed | `signoff_taps`, 1d6a558 |
 
-The placed count is above the estimate mainly because hold repair adds 8,051
-buffers, 6,681 of them on scan links between flip-flops of different clock
-leaves; ordering the chains by clock leaf is the known remedy and has not been
-tried. The generator is about 21,000 cells against its 8,000 estimate
-(`runs/synth_lines.rst`), which is why `LINES` is 4, the smallest accepted
-value.
+The placed count is above the estimate because the generator is about 21,000
+cells against its 8,000 estimate (`runs/synth_lines.rst`), which is why
+`LINES` is 4, the smallest accepted value, and because the tap history adds
+about 8,000 cells, the third carry sample of every row and the selects in
+front of the row pass's history registers. Hold
+repair adds 2,906 buffers since the scan chains are stitched again by clock
+leaf after the tree (`runs/scan_leaf_order.rst`); before, it added about
+11,400.
 
 ## Open points
 
-- Hold repair adds 8,051 buffers, 6,681 of them on scan links, so the block
-  places 69,611 cells against the estimate of about 50,000. Ordering the
-  chains by clock leaf was not tried.
-- The generator takes about 21,000 cells, nearly three times its estimate,
-  which set `LINES` to 4, the smallest accepted value.
+- The block places 73,539 cells against the estimate of about 50,000. The
+  generator takes about 21,000 cells, nearly three times its estimate, which
+  set `LINES` to 4, the smallest accepted value.
+- The tables must keep each channel's coarse delay from falling, or rising by
+  more than one sample, from one sample time to the next
+  (`doc/interface.rst`, Row pass). Outside that rule the interpolation is off
+  by up to the size of the step, as specified.
+- SRAM clock pins lead their neighbouring registers by only 2 to 14 ps at
+  banks 2, 3, 6 and 7, against about 60 ps planned; hold at those SRAM inputs
+  is met with buffers.
 - Timing, power and drop that involve the SRAMs rest on the kit's
-  typical-only views and are estimates. The sign-off DRC ran on 77 of the
-  die's 384 windows, as the command draws them.
+  typical-only views and are estimates. The sign-off DRC ran on 85 of the
+  die's 425 windows, as the command draws them.
 - Two mutants survive the bench without changing any port
   (`doc/verification.rst`).
 
