@@ -165,7 +165,10 @@ working concrete cases through the plan and the requirements. Each of its
 four cases held for the plan as written. The specification had already
 settled three of them before the RTL was written, and the runs named below
 show that the design keeps to it. The fourth, R21, was a fault in the
-specification, the model and the RTL alike, and was fixed in all three.
+specification, the model and the RTL alike, and was fixed in all three. The
+fix of R21 and the re-stitching of the scan chains by clock leaf were then
+reviewed in the same way, which found R24 and R25 in the specification's text
+and no fault in the RTL or the flow script.
 
 .. list-table::
    :header-rows: 1
@@ -224,3 +227,25 @@ specification, the model and the RTL alike, and was fixed in all three.
        transmit is open, after a core reset or after a transmit's last
        beat, is accepted, discarded and counted in ``FLAGS.ORPHAN``.
      - ``test=orphan_beats``, ``test=core_reset``, ``test=early_end``
+   * - R24
+     - The table rule of R21 was justified by delays "referenced to the
+       latest arrival". Referenced so, with 16 channels at 0.22 mm pitch
+       focused on axis at 32 MHz, channel 0's coarse delay falls from 50 to
+       49 samples between ``t`` = 100 and 101 and falls 46 times up to
+       ``t`` = 1023, so a raw sample is skipped at every fall.
+     - serious
+     - The specification now derives the rule from delays written as a fixed
+       latency less each element's extra path, which rise with depth and
+       never fall, says that delays referenced to the latest arrival break
+       it, and that the acquisition buffer takes its coarse delays from the
+       same tables.
+     - specification (:doc:`interface`, Row pass); ``test=coarse_steps``
+       (tables that keep the rule, and one transmit that breaks it)
+   * - R25
+     - A wrap of the coarse delay from 511 to -512 has a 10-bit difference
+       of 1, so the history is kept, while the text said that every fall
+       shifts it.
+     - minor
+     - The specification names the wrap as the exception.
+     - ``test=coarse_steps`` (its broken transmit holds one such wrap, and
+       the design matches the model there)

@@ -244,15 +244,20 @@ burst of the same transmit. The interpolated sample is::
 
 The tables and steering must keep ``I(c, t) - I(c, t-1)``, taken as a
 difference of signed numbers without wrap, at 0 or 1 for every channel and
-every ``t`` from 1 to ``LAST``. Focusing delays referenced to the
-latest arrival meet this, because they never fall with depth and rise by less
-than one sample per sample time, and steering adds a constant to each
-channel. The taps are then ``s(t-I)``, ``s(t-I-1)`` and ``s(t-I-2)`` (0 for a
-raw sample that no beat of the transmit carried), and the result is the
-quarter-sample interpolation of the raw samples. Where ``I``
-falls or rises by two or more, the history shifts as for a new sample, a raw
-sample is skipped or repeated, and that channel's interpolation is off by up
-to the size of the step until two further samples have arrived.
+every ``t`` from 1 to ``LAST``. Delays written as a fixed latency less each
+element's extra path to the focus meet this. The extra path shrinks with
+depth by less than one sample per sample time, so each delay rises by less
+than one sample per sample time and never falls, and steering adds a constant
+to each channel. Delays referenced instead to the latest arrival at each
+depth fall with depth and break the rule. The acquisition buffer takes its
+coarse delays from the same tables and steering. The taps are then
+``s(t-I)``, ``s(t-I-1)`` and ``s(t-I-2)`` (0 for a raw sample that no beat of
+the transmit carried), and the result is the quarter-sample interpolation of
+the raw samples. Where ``I`` falls or rises by two or more, the history
+shifts as for a new sample, a raw sample is skipped or repeated, and that
+channel's interpolation is off by up to the size of the step until two
+further samples have arrived. A wrap of ``I`` from 511 to -512 is the
+exception: its 10-bit difference is 1, so ``R`` is 1 and the history is kept.
 
 The partial beam of row ``r`` at time ``t`` is::
 
