@@ -30,9 +30,10 @@ constraints without the driving cells of the ports, so the fast view carries
 fast clock-to-output delays.
 
 The tables must keep each channel's coarse delay from falling, or rising by
-more than one sample, between consecutive sample times of a transmit, and the
-acquisition buffer must apply that coarse delay to every beat (:doc:`interface`,
-Row pass).
+more than one sample, between consecutive sample times of a transmit, which
+delays written as a fixed latency less each element's extra path do. The
+acquisition buffer must apply the coarse delay of the same tables and
+steering to every beat (:doc:`interface`, Row pass).
 
 Pins and floorplan
 ------------------
