@@ -70,8 +70,9 @@ leaf after the tree (`runs/scan_leaf_order.rst`); before, it added about
 - SRAM clock pins lead their neighbouring registers by only 2 to 14 ps at
   banks 2, 3, 6 and 7, against about 60 ps planned; hold at those SRAM inputs
   is met with buffers. A trial at the tree stage that searched two more tree
-  levels up for each SRAM's tap gave leads of 29 to 53 ps at every SRAM, but
-  31 more hold buffers and 1 ps less setup slack, so it was not kept.
+  levels up for each SRAM's tap gave leads of 29 to 53 ps at every SRAM, with
+  1,507 hold buffers after the tree against 1,476 and 1.1 ps less setup
+  slack, so it was not kept.
 - Timing, power and drop that involve the SRAMs rest on the kit's
   typical-only views and are estimates. The sign-off DRC ran on 85 of the
   die's 425 windows, as the command draws them.
