@@ -20,10 +20,10 @@ north-west, beat and line buses on the south edge).
 **Status: signed off.** A clean rebuild at commit 1d6a558 (`make signoff`)
 ends SIGNOFF PASS, with 28 checks passed in both modes (`func`, `shift`) at
 SS, TT and FF, and the project's own checks pass on the same build
-(`runs/signoff_pass.rst`). Nothing stands in `signoff/pending`. The row pass
-keeps each channel's tap history across coarse-delay steps since that build
-(`doc/design_review.rst`, R21), and the outline was derived again at 52% for
-it (`runs/coarse_step_change.rst`).
+(`runs/signoff_pass.rst`). Nothing stands in `signoff/pending`. That build
+is the first in which the row pass keeps each channel's tap history across
+coarse-delay steps (`doc/design_review.rst`, R21), with the outline derived
+again at 52% for the larger netlist (`runs/coarse_step_change.rst`).
 
 ## Targets and results
 
@@ -39,7 +39,7 @@ kit's typical-only SRAM views and are estimates.
 | Beat bus input delay | 380 ps | met from the mean clock arrival | `signoff_taps`, 1d6a558 |
 | Line bus output delay | 470 ps | met from the mean clock arrival | `signoff_taps`, 1d6a558 |
 | Control port delays | 4.5 ns in and out | met | `signoff_taps`, 1d6a558 |
-| Row beat to transpose write | at most 16 cycles | 11 to 16 cycles, asserted in `bf_transpose` during every bench run | bench, 1d6a558 |
+| Row beat to transpose write | at most 16 cycles | at most 16 cycles, asserted in `bf_transpose` during every bench run | bench, 1d6a558 |
 | Transpose read with 8:1 select | one cycle | SRAM read, then a registered select | RTL, adcc520 |
 | Sustained input | 500 beats per 1,000 cycles | 500 | bench `test=workload`, 1d6a558 |
 | SLVT share | at most 35% | 6.1% at synthesis, 3.1% in the final netlist (the project's cell check) | `signoff_taps`, 1d6a558 |
@@ -53,10 +53,9 @@ The placed count is above the estimate because the generator is about 21,000
 cells against its 8,000 estimate (`runs/synth_lines.rst`), which is why
 `LINES` is 4, the smallest accepted value, and because the tap history adds
 about 8,000 cells, the third carry sample of every row and the selects in
-front of the row pass's history registers. Hold
-repair adds 2,906 buffers since the scan chains are stitched again by clock
-leaf after the tree (`runs/scan_leaf_order.rst`); before, it added about
-11,400.
+front of the row pass's history registers. Hold repair adds 2,906 buffers,
+against about 11,400 before the scan chains were stitched again by clock leaf
+after the tree (`runs/scan_leaf_order.rst`).
 
 ## Open points
 
