@@ -74,3 +74,7 @@ macro_mw.fakeram7_64x28 = 2.0
 [[goal]]
 figure = "bench_beats_per_kcycle"
 min = 500
+
+[[goal]]
+figure = "die_area_um2"
+max = 40140
