@@ -18,32 +18,32 @@ per transmit. Line ``L`` is azimuth beam ``a = L mod 2`` of elevation lane
 Ports
 -----
 
-=================== ===== ========= ===================================================
-Port                Dir   Clock     Function
-=================== ===== ========= ===================================================
-``clk_core``        in              core clock, 941 ps
-``rst_core_n``      in    async     core reset, active low
-``clk_ctrl``        in              control clock, 10 ns, asynchronous to the core
-``rst_ctrl_n``      in    async     control reset, active low
-``in_data[191:0]``  in    core      beat: channel ``c`` in bits ``12c+11:12c``, two's complement
-``in_valid``        in    core      beat valid
-``in_start``        in    core      first beat of a transmit
-``in_ready``        out   core      beat accepted when ``in_valid`` and ``in_ready`` are 1
-``out_data[63:0]``  out   core      four 16-bit line samples, line ``4k+j`` in bits ``16j+15:16j``
-``out_valid``       out   core      line beat valid
-``out_last``        out   core      last line beat of a transmit
-``out_ready``       in    core      line beat taken when ``out_valid`` and ``out_ready`` are 1
-``ctrl_req``        in    ctrl      register request
-``ctrl_we``         in    ctrl      1 for a write
-``ctrl_addr[11:0]`` in    ctrl      register word address
-``ctrl_wdata[31:0]`` in   ctrl      write data
-``ctrl_ack``        out   ctrl      request answered
-``ctrl_err``        out   ctrl      request refused, valid while ``ctrl_ack`` is 1
-``ctrl_rdata[31:0]`` out  ctrl      read data, valid while ``ctrl_ack`` is 1
-``scan_en``         in    both      scan shift enable, 0 in functional mode
-``scan_in[15:0]``   in    both      scan chain inputs
-``scan_out[15:0]``  out   both      scan chain outputs
-=================== ===== ========= ===================================================
+==================== ===== ========= ===================================================
+Port                 Dir   Clock     Function
+==================== ===== ========= ===================================================
+``clk_core``         in              core clock, 941 ps
+``rst_core_n``       in    async     core reset, active low
+``clk_ctrl``         in              control clock, 10 ns, asynchronous to the core
+``rst_ctrl_n``       in    async     control reset, active low
+``in_data[191:0]``   in    core      beat: channel ``c`` in bits ``12c+11:12c``, two's complement
+``in_valid``         in    core      beat valid
+``in_start``         in    core      first beat of a transmit
+``in_ready``         out   core      beat accepted when ``in_valid`` and ``in_ready`` are 1
+``out_data[63:0]``   out   core      four 16-bit line samples, line ``4k+j`` in bits ``16j+15:16j``
+``out_valid``        out   core      line beat valid
+``out_last``         out   core      last line beat of a transmit
+``out_ready``        in    core      line beat taken when ``out_valid`` and ``out_ready`` are 1
+``ctrl_req``         in    ctrl      register request
+``ctrl_we``          in    ctrl      1 for a write
+``ctrl_addr[11:0]``  in    ctrl      register word address
+``ctrl_wdata[31:0]`` in    ctrl      write data
+``ctrl_ack``         out   ctrl      request answered
+``ctrl_err``         out   ctrl      request refused, valid while ``ctrl_ack`` is 1
+``ctrl_rdata[31:0]`` out   ctrl      read data, valid while ``ctrl_ack`` is 1
+``scan_en``          in    both      scan shift enable, 0 in functional mode
+``scan_in[15:0]``    in    both      scan chain inputs
+``scan_out[15:0]``   out   both      scan chain outputs
+==================== ===== ========= ===================================================
 
 In functional mode ``scan_en`` is 0 and ``scan_in`` is ignored. Chains 0 to 14
 hold core flip-flops and chain 15 holds control flip-flops.
@@ -92,7 +92,8 @@ next transmit's set-up. The set-up is computed again after a core reset, after
 every steering write and after every table write, and takes at most 64 core
 cycles, so an ``in_start`` beat that comes 64 cycles or more after the last of
 these never waits for it. ``in_ready`` may fall while ``in_valid`` is 1, and
-the source must hold the beat until it is accepted.
+the source must hold the beat until it is accepted. The longest waits are
+given under Hold-off.
 
 Framing
 ~~~~~~~
@@ -117,6 +118,42 @@ For a transmit that is complete, ``LAST = DEPTH - 1``.
 At most two transmits are held at once: one that is being received and one
 whose column pass has not finished. A beat with ``in_start`` waits
 (``in_ready`` 0) while two transmits are held.
+
+Hold-off
+~~~~~~~~
+
+A hold-off is a run of cycles in which a beat is waiting (``in_valid`` 1) and
+``in_ready`` is 0, not counting the cycle after an accepted beat. The bounds
+below hold while ``RUN`` is 1, neither side is in reset and ``out_ready`` stays
+1, for every ``BURST_LEN``, ``DEPTH`` and ``ZONE_LEN`` that the register port
+accepts. A source that sends one beat every two cycles or slower therefore
+needs buffering only for the last two cases.
+
+================================================ ================================================
+Case                                             Longest hold-off
+================================================ ================================================
+Beat at a burst end, block wrap or zone boundary 0 cycles
+``in_start`` after a complete transmit           0 cycles, with no steering write in progress
+``in_start`` during a steering write             64 cycles, and at most 32 cycles after
+                                                 ``ctrl_ack`` of the last such write rises
+``in_start`` after an early end                  until the transmit before the early-ended one
+                                                 has sent its last line beat, at most 1,600
+                                                 cycles after that transmit's last beat
+================================================ ================================================
+
+A steering write is in progress at the core from the cycle it takes the
+request until the request has been withdrawn after the acknowledge. This is
+what gives the rule under Steering its meaning at the ports. Writes made in
+the first part of the previous transmit never hold an ``in_start`` beat. The
+1,600 cycles after an early end are 64 output times of at most 24 cycles and
+the column pipeline, because the column pass needs at most 64 more output
+times once the last block of a transmit is written.
+
+No bound exists while ``out_ready`` is held at 0 (the line FIFO and then the
+column pass and the ring stop), while ``RUN`` is 0, or while either side is in
+reset. Table and configuration writes need ``RUN`` at 0, so they hold
+``in_ready`` at 0 until ``RUN`` is written to 1. After that write ``in_ready``
+follows the table above.
 
 Line bus
 --------

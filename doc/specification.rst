@@ -174,7 +174,7 @@ last flop to line output    941 - 470 - 28 = 443 ps, so the output FIFO's last s
 transpose read              SRAM clock to output 218 ps (typical-only view with a 10% derate),
                             two-level select and wire about 250 ps, setup and uncertainty
                             about 60 ps
-register port              10 ns - 4.5 ns - 0.3 ns both ways, flops at the pins
+register port               10 ns - 4.5 ns - 0.3 ns both ways, flops at the pins
 crossings                   ``set_max_delay -ignore_clock_latency`` of one core period,
                             with ``set_false_path -hold``
 =========================== ================================================================
