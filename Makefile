@@ -41,8 +41,15 @@ $(SYNTH_NETLIST): $(BUILD)/stamps/synth.md5
 synth: $(SYNTH_NETLIST)
 
 # own checks: cells at every checkpoint (hold repair runs in the tree, route and ECO stages),
-# floorplan and scan targets, chains and reset on the final netlist
+# floorplan and scan targets, strict constraints, chains and reset on the final netlist
+.PHONY: check-cells check-floorplan check-constraints
 checks: $(SYNTH_NETLIST) $(PNR_DIR)/6_final.def
+	$(MAKE) check-cells check-floorplan check-constraints
+	$(MAKE) scan-shift SCAN_NETLIST=$(PNR_DIR)/6_final.v
+	$(MAKE) reset-xcheck RESET_NETLIST=$(PNR_DIR)/6_final.v
+
+# these read what is built and rebuild nothing, so that a damaged copy of a result is judged as it is
+check-cells:
 	$(CHECK_CELLS) $(SYNTH_NETLIST)
 	$(CHECK_CELLS) $(PNR_DIR)/3_1_global.def
 	$(CHECK_CELLS) $(PNR_DIR)/3_3_place.def
@@ -50,10 +57,13 @@ checks: $(SYNTH_NETLIST) $(PNR_DIR)/6_final.def
 	$(CHECK_CELLS) $(PNR_DIR)/5_2_route.def
 	$(CHECK_CELLS) $(PNR_DIR)/5_3_eco.def
 	$(CHECK_CELLS) $(PNR_DIR)/6_final.def
+
+check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/6_final.def \
 		--report $(PNR_DIR)/reports/check_floorplan_final.txt --chains $(PNR_DIR)/reports/scan_chains.tsv
-	$(MAKE) scan-shift SCAN_NETLIST=$(PNR_DIR)/6_final.v
-	$(MAKE) reset-xcheck RESET_NETLIST=$(PNR_DIR)/6_final.v
+
+check-constraints:
+	$(PNR_RUN) -log $(PNR_DIR)/logs/check_constraints.log flow/check_constraints.tcl
 
 # hand-off views
 HANDOFF := $(BUILD)/handoff

@@ -102,3 +102,49 @@ reason = "request data held from before the request level rises until the acknow
 scheme = "qualified"
 from = ["u_ctrl_core.rdata_reg", "u_ctrl_core.err_reg"]
 reason = "answer data held from before the acknowledge level rises until the request falls, and taken by the control side only after the synchronized acknowledge"
+
+# the project's own checks, each shown failing on its bad input from tests/cases
+[[fault]]
+name = "banned_cell"
+build = "cp tests/cases/banned_cells.v build/synth/yucca_bf.v"
+command = "python3 scripts/check_cells.py --approved build/lib/approved.txt --design design.json build/synth/yucca_bf.v"
+needs = ["build/synth/yucca_bf.v", "build/lib/approved.txt"]
+says = "CELL CHECK FAIL"
+
+[[fault]]
+name = "dropped_reset"
+build = "mkdir -p build/tests && python3 tests/cases/drop_reset.py rtl/bf_line_out.v build/tests/bf_line_out.v && cp build/tests/bf_line_out.v rtl/bf_line_out.v"
+command = "make reset-xcheck-rtl"
+says = "RESET XCHECK FAIL"
+
+[[fault]]
+name = "swapped_pin_order"
+build = "cp tests/cases/pin_order_swapped.txt constraints/pin_order.txt"
+command = "make check-floorplan"
+needs = ["build/pnr/1_floorplan.def", "build/pnr/6_final.def", "build/pnr/reports/scan_chains.tsv"]
+says = "FAIL pins south"
+release = true
+
+[[fault]]
+name = "unmatched_constraint_name"
+build = "cp constraints/yucca_bf.func.sdc build/func_base.sdc && sed 's|constraints/yucca_bf.func.sdc|build/func_base.sdc|' tests/cases/unmatched_name.sdc > constraints/yucca_bf.func.sdc"
+command = "make check-constraints"
+needs = ["build/pnr/6_final.odb"]
+says = "in_vaild matches nothing"
+release = true
+
+[[fault]]
+name = "unconstrained_output"
+build = "cp constraints/yucca_bf.func.sdc build/func_base.sdc && sed 's|constraints/yucca_bf.func.sdc|build/func_base.sdc|' tests/cases/unconstrained_output.sdc > constraints/yucca_bf.func.sdc"
+command = "make check-constraints"
+needs = ["build/pnr/6_final.odb"]
+says = "the func constraints leave gaps"
+release = true
+
+[[fault]]
+name = "cut_scan_chain"
+build = "python3 tests/cases/cut_chain.py build/pnr/6_final.v build/tests_cut_chain.v && mv build/tests_cut_chain.v build/pnr/6_final.v"
+command = "make scan-shift SCAN_NETLIST=build/pnr/6_final.v"
+needs = ["build/pnr/6_final.v", "build/pnr/reports/scan_chains.tsv", "build/sim/cells_ss.v"]
+says = "SCAN SHIFT FAIL"
+release = true
