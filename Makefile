@@ -94,11 +94,12 @@ SIGNOFF_FLAGS ?=
 signoff: handoff checks
 	signoff run signoff/yucca_bf.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-# continuous integration: bench and mutants, the flow through global placement,
-# equivalence of its netlist with the RTL, and the early sign-off of its constraints
+# continuous integration: the flow through global placement, bench, coverage, mutants and the
+# faults that need no layout, equivalence of the placed netlist with the RTL, and the early
+# sign-off of its constraints
 ci: lib
-	signoff run signoff/yucca_bf.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 	$(MAKE) place-ci
+	signoff run signoff/yucca_bf.toml --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff/ci_function
 	$(EQUIV_CMD) $(PNR_DIR)/3_1_global.v $(BUILD)/equiv
 	signoff run signoff/yucca_bf.toml --early $(PNR_DIR)/3_1_global.def --out $(BUILD)/signoff/ci_early
 
