@@ -12,7 +12,7 @@ LIB_DIR := $(BUILD)/lib
 SYNTH_DIR := $(BUILD)/synth
 CHECK_CELLS = $(PYTHON) scripts/check_cells.py --approved $(LIB_DIR)/approved.txt --design design.json
 
-.PHONY: all lib synth checks ci bench signoff signoff-early handoff clean
+.PHONY: all lib synth checks census ci bench signoff signoff-early handoff clean
 all: finish checks
 
 # approved cell list
@@ -54,6 +54,18 @@ checks: $(SYNTH_NETLIST) $(PNR_DIR)/6_final.def
 		--report $(PNR_DIR)/reports/check_floorplan_final.txt --chains $(PNR_DIR)/reports/scan_chains.tsv
 	$(MAKE) scan-shift SCAN_NETLIST=$(PNR_DIR)/6_final.v
 	$(MAKE) reset-xcheck RESET_NETLIST=$(PNR_DIR)/6_final.v
+
+# cell census of the synthesized and the final netlist
+# the stage layouts date the cells that the layout flow inserts
+CENSUS_LEFS = $(foreach flavor,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeram7_64x28.lef
+CENSUS_STAGES = global=3_1_global place=3_3_place cts=4_cts route=5_2_route eco=5_3_eco
+census: $(PNR_DIR)/reports/census.txt
+$(PNR_DIR)/reports/census.txt: scripts/census.py design.json $(SYNTH_NETLIST) $(PNR_DIR)/6_final.def
+	rm -f $@
+	$(PYTHON) scripts/census.py --synth $(SYNTH_NETLIST) --netlist $(PNR_DIR)/6_final.v --def $(PNR_DIR)/6_final.def \
+		--stage-report $(PNR_DIR)/reports/6_final.txt --design design.json $(addprefix --lef ,$(CENSUS_LEFS)) \
+		$(foreach stage,$(CENSUS_STAGES),--stage-def $(subst =,=$(PNR_DIR)/,$(stage)).def) --out $@
 
 # hand-off views
 HANDOFF := $(BUILD)/handoff

@@ -104,6 +104,7 @@ the synthesis, layout, simulation and equivalence tools named in
 | `make place` | floorplan, power grid, scan, placement in `build/pnr/` |
 | `make finish` | clock tree, routing, ECO, GDS, netlist, SPEF, LEF and Liberty views |
 | `make handoff` | the hand-off views collected in `build/handoff/` |
+| `make census` | the cells of the synthesized and the final netlist by purpose and unit, in `build/pnr/reports/census.txt` |
 | `make signoff` | the above from a clean checkout, the project's own checks and the full sign-off run |
 | `make ci` | the test command: bench with coverage and mutants, the flow through global placement, equivalence and the early sign-off |
 
