@@ -61,7 +61,8 @@ after the tree (`runs/scan_leaf_order.rst`).
 
 - The block places 73,539 cells against the estimate of about 50,000. The
   generator takes about 21,000 cells, nearly three times its estimate, which
-  set `LINES` to 4, the smallest accepted value.
+  set `LINES` to 4, the smallest accepted value. `runs/cell_census.rst`
+  counts the placed cells by purpose and by unit.
 - The tables must keep each channel's coarse delay from falling, or rising by
   more than one sample, from one sample time to the next
   (`doc/interface.rst`, Row pass). Outside that rule the interpolation is off
