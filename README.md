@@ -61,7 +61,8 @@ after the tree (`runs/scan_leaf_order.rst`).
 
 - The block places 73,539 cells against the estimate of about 50,000. The
   generator takes about 21,000 cells, nearly three times its estimate, which
-  set `LINES` to 4, the smallest accepted value.
+  set `LINES` to 4, the smallest accepted value. `runs/cell_census.rst`
+  counts the placed cells by purpose and by unit.
 - The tables must keep each channel's coarse delay from falling, or rising by
   more than one sample, from one sample time to the next
   (`doc/interface.rst`, Row pass). Outside that rule the interpolation is off
@@ -104,6 +105,7 @@ the synthesis, layout, simulation and equivalence tools named in
 | `make place` | floorplan, power grid, scan, placement in `build/pnr/` |
 | `make finish` | clock tree, routing, ECO, GDS, netlist, SPEF, LEF and Liberty views |
 | `make handoff` | the hand-off views collected in `build/handoff/` |
+| `make census` | the cells of the synthesized and the final netlist by purpose and unit, in `build/pnr/reports/census.txt` |
 | `make signoff` | the above from a clean checkout, the project's own checks and the full sign-off run |
 | `make ci` | the test command: bench with coverage and mutants, the flow through global placement, equivalence and the early sign-off |
 
