@@ -62,12 +62,14 @@ handoff: finish
 	cp $(PNR_DIR)/6_final.gds $(HANDOFF)/yucca_bf.gds
 	cp $(PNR_DIR)/6_final.lef $(HANDOFF)/yucca_bf.lef
 	cp $(PNR_DIR)/6_final.v $(HANDOFF)/yucca_bf.v
-	cp $(PNR_DIR)/6_final_ss.lib $(HANDOFF)/yucca_bf_ss.lib
-	cp $(PNR_DIR)/6_final_ff.lib $(HANDOFF)/yucca_bf_ff.lib
+	cp $(PNR_DIR)/6_final_func_ss.lib $(HANDOFF)/yucca_bf_func_ss.lib
+	cp $(PNR_DIR)/6_final_func_ff.lib $(HANDOFF)/yucca_bf_func_ff.lib
+	cp $(PNR_DIR)/6_final_shift_ss.lib $(HANDOFF)/yucca_bf_shift_ss.lib
+	cp $(PNR_DIR)/6_final_shift_ff.lib $(HANDOFF)/yucca_bf_shift_ff.lib
 	cp $(PNR_DIR)/6_final_ss.spef $(HANDOFF)/yucca_bf_ss.spef
 	cp $(PNR_DIR)/6_final_ff.spef $(HANDOFF)/yucca_bf_ff.spef
-	cp $(FUNC_SDC) $(HANDOFF)/yucca_bf.func.sdc
-	cp $(SHIFT_SDC) $(HANDOFF)/yucca_bf.shift.sdc
+	cp $(PNR_DIR)/6_final.func.sdc $(HANDOFF)/yucca_bf.func.sdc
+	cp $(PNR_DIR)/6_final.shift.sdc $(HANDOFF)/yucca_bf.shift.sdc
 	cp constraints/pin_order.txt $(HANDOFF)/pin_order.txt
 	cp $(LIB_DIR)/approved.txt $(HANDOFF)/approved.txt
 	cp doc/cell_list.rst $(HANDOFF)/cell_list.rst

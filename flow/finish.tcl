@@ -1,30 +1,8 @@
-# the timing view of one corner is written in a session of its own, since a session that holds both
-# corners gives the fast view the slow clock-to-output
-if {[info exists ::env(VIEW_CORNER)]} {
-    set corners [list $::env(VIEW_CORNER)]
-}
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build_dir/5_3_eco.odb
 set ::clock_tree_built 1
 set_design_rules
-
-if {[info exists ::env(VIEW_CORNER)]} {
-    # the view's arcs must not carry the port drivers of the block's own constraints
-    set source [open [dict get $sdc_files func]]
-    set view_sdc [open $build_dir/6_final_view.sdc w]
-    foreach line [split [read $source] "\n"] {
-        if {![string match set_driving_cell* $line]} { puts $view_sdc $line }
-    }
-    close $source
-    close $view_sdc
-    dict set sdc_files func $build_dir/6_final_view.sdc
-    read_constraints func
-    read_spef $build_dir/6_final.spef
-    write_timing_model -scene func_$::env(VIEW_CORNER) -library_name yucca_bf_$::env(VIEW_CORNER) \
-        $build_dir/6_final_$::env(VIEW_CORNER).lib
-    exit
-}
 
 read_constraints
 

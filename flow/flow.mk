@@ -10,19 +10,22 @@ SYNTH_NETLIST ?= $(BUILD)/synth/yucca_bf.v
 DONT_USE_FILE ?= $(BUILD)/lib/dont_use.txt
 FUNC_SDC ?= constraints/yucca_bf.func.sdc
 SHIFT_SDC ?= constraints/yucca_bf.shift.sdc
+SHIFT_VIEW_SDC ?= constraints/yucca_bf.shift_view.sdc
 export PNR_DIR SYNTH_NETLIST DONT_USE_FILE FUNC_SDC SHIFT_SDC
 export REPORTS_DIR = $(PNR_DIR)/reports
 
 FLOW_COMMON = flow/setup.tcl $(FUNC_SDC) $(SHIFT_SDC) $(DONT_USE_FILE)
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+VIEWS = $(foreach mode,func shift,$(foreach corner,ss ff,$(PNR_DIR)/6_final_$(mode)_$(corner).lib))
 
-.PHONY: floorplan place cts route eco finish place-ci picture
+.PHONY: floorplan place cts route eco finish views place-ci picture
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/3_3_place.odb $(PNR_DIR)/place_check.ok
 cts: $(PNR_DIR)/4_cts.odb
 route: $(PNR_DIR)/5_2_route.odb
 eco: $(PNR_DIR)/5_3_eco.odb
-finish: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final_ss.lib $(PNR_DIR)/6_final_ff.lib
+finish: $(PNR_DIR)/6_final.gds views
+views: $(VIEWS) $(PNR_DIR)/6_final.func.sdc $(PNR_DIR)/6_final.shift.sdc
 place-ci: $(PNR_DIR)/place_ci.ok
 picture: doc/layout.png
 
@@ -45,6 +48,8 @@ $(PNR_DIR)/route.md5: flow/route.tcl $(FLOW_COMMON) $(PNR_DIR)/4_cts.odb
 $(PNR_DIR)/eco.md5: flow/eco.tcl $(FLOW_COMMON) $(PNR_DIR)/5_2_route.odb
 $(PNR_DIR)/finish.md5: flow/finish.tcl $(FLOW_COMMON) $(PNR_DIR)/5_3_eco.odb
 $(PNR_DIR)/gds.md5: flow/gds_merge.py $(PNR_DIR)/6_final.def
+$(PNR_DIR)/views.md5: flow/views.tcl $(FLOW_COMMON) $(SHIFT_VIEW_SDC) $(PNR_DIR)/6_final.odb
+$(PNR_DIR)/handoff_sdc.md5: flow/handoff_sdc.tcl $(FLOW_COMMON) $(PNR_DIR)/6_final.odb
 $(PNR_DIR)/place_ci.md5: flow/place.tcl scripts/check_floorplan.py $(FLOW_COMMON) $(PNR_DIR)/2_pdn.odb \
 	$(wildcard flow/scan_stitch.tcl)
 
@@ -67,12 +72,21 @@ $(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/route.md5
 $(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/eco.md5
 	$(PNR_RUN) -log $(PNR_DIR)/logs/eco.log flow/eco.tcl
 
-$(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.odb &: $(PNR_DIR)/finish.md5
+FINAL_FILES = 6_final.def 6_final.odb 6_final.v 6_final.lef 6_final.spef 6_final_ss.spef 6_final_ff.spef
+$(addprefix $(PNR_DIR)/,$(FINAL_FILES)) &: $(PNR_DIR)/finish.md5
 	$(PNR_RUN) -log $(PNR_DIR)/logs/finish.log flow/finish.tcl
 
-# timing views, one corner a session
-$(PNR_DIR)/6_final_%.lib: $(PNR_DIR)/6_final.odb
-	VIEW_CORNER=$* $(PNR_RUN) -log $(PNR_DIR)/logs/finish_$*.log flow/finish.tcl
+# timing views, one mode and corner a session
+$(PNR_DIR)/6_final_func_%.lib: $(PNR_DIR)/views.md5
+	VIEW_MODE=func VIEW_CORNER=$* $(PNR_RUN) -log $(PNR_DIR)/logs/view_func_$*.log flow/views.tcl
+
+$(PNR_DIR)/6_final_shift_%.lib: $(PNR_DIR)/views.md5
+	VIEW_MODE=shift VIEW_CORNER=$* VIEW_SDC=$(SHIFT_VIEW_SDC) $(PNR_RUN) -log $(PNR_DIR)/logs/view_shift_$*.log \
+		flow/views.tcl
+
+# standalone constraints of each mode, resolved against the routed block
+$(PNR_DIR)/6_final.%.sdc: $(PNR_DIR)/handoff_sdc.md5
+	SDC_MODE=$* $(PNR_RUN) -log $(PNR_DIR)/logs/handoff_sdc_$*.log flow/handoff_sdc.tcl
 
 $(PNR_DIR)/6_final.gds: $(PNR_DIR)/gds.md5
 	klayout -zz -r flow/gds_merge.py -rd layout_def=$(PNR_DIR)/6_final.def -rd stream=$@ -rd platform=$(ASAP7_DIR) \
