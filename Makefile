@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tests/scan_shift.mk
 include tests/reset_xcheck.mk
+include tests/handoff_sdc.mk
 
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 LIB_DIR := $(BUILD)/lib
@@ -57,22 +58,53 @@ checks: $(SYNTH_NETLIST) $(PNR_DIR)/6_final.def
 
 # hand-off views
 HANDOFF := $(BUILD)/handoff
-handoff: finish
-	mkdir -p $(HANDOFF)
-	cp $(PNR_DIR)/6_final.gds $(HANDOFF)/yucca_bf.gds
-	cp $(PNR_DIR)/6_final.lef $(HANDOFF)/yucca_bf.lef
-	cp $(PNR_DIR)/6_final.v $(HANDOFF)/yucca_bf.v
-	cp $(PNR_DIR)/6_final_func_ss.lib $(HANDOFF)/yucca_bf_func_ss.lib
-	cp $(PNR_DIR)/6_final_func_ff.lib $(HANDOFF)/yucca_bf_func_ff.lib
-	cp $(PNR_DIR)/6_final_shift_ss.lib $(HANDOFF)/yucca_bf_shift_ss.lib
-	cp $(PNR_DIR)/6_final_shift_ff.lib $(HANDOFF)/yucca_bf_shift_ff.lib
-	cp $(PNR_DIR)/6_final_ss.spef $(HANDOFF)/yucca_bf_ss.spef
-	cp $(PNR_DIR)/6_final_ff.spef $(HANDOFF)/yucca_bf_ff.spef
-	cp $(PNR_DIR)/6_final.func.sdc $(HANDOFF)/yucca_bf.func.sdc
-	cp $(PNR_DIR)/6_final.shift.sdc $(HANDOFF)/yucca_bf.shift.sdc
-	cp constraints/pin_order.txt $(HANDOFF)/pin_order.txt
-	cp $(LIB_DIR)/approved.txt $(HANDOFF)/approved.txt
-	cp doc/cell_list.rst $(HANDOFF)/cell_list.rst
+MACRO_LIBERTY := $(foreach macro,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))'),\
+	$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
+HANDOFF_FILES := $(addprefix $(HANDOFF)/,yucca_bf.gds yucca_bf.lef yucca_bf.v \
+	yucca_bf_func_ss.lib yucca_bf_func_ff.lib yucca_bf_shift_ss.lib yucca_bf_shift_ff.lib \
+	yucca_bf_ss.spef yucca_bf_ff.spef yucca_bf.func.sdc yucca_bf.shift.sdc \
+	pin_order.txt approved.txt cell_list.rst)
+SDC_CHECKS := $(foreach mode,func shift,$(foreach corner,ss ff,$(PNR_DIR)/reports/handoff_sdc_$(mode)_$(corner).txt))
+
+handoff: $(HANDOFF_FILES) $(SDC_CHECKS)
+	find $(HANDOFF) -maxdepth 1 -type f $(foreach file,$(HANDOFF_FILES),! -name $(notdir $(file))) -print -delete
+
+$(HANDOFF)/yucca_bf.%: $(PNR_DIR)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/yucca_bf_%: $(PNR_DIR)/6_final_%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/pin_order.txt: constraints/pin_order.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/approved.txt: $(LIB_DIR)/approved.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/cell_list.rst: doc/cell_list.rst
+	@mkdir -p $(@D)
+	cp $< $@
+
+# read-back of the hand-off constraints, each mode at each corner in a fresh session
+STA ?= sta
+check_sdc = SDC_FILE=$(1) CORNER=$(2) REPORT=$(3) NETLIST=$(HANDOFF)/yucca_bf.v SPEF=$(HANDOFF)/yucca_bf_$(2).spef \
+	LIBERTY_TABLE=$(LIB_DIR)/liberty.tsv MACRO_LIBERTY="$(MACRO_LIBERTY)" \
+	$(STA) -no_init -no_splash -exit scripts/check_sdc.tcl > $(basename $(3)).log 2>&1; \
+	status=$$?; grep -h "FAIL\|PASS" $(3) 2>/dev/null; \
+	if [ $$status -ne 0 ] || ! tail -1 $(3) | grep -q "^PASS"; then rm -f $(3); exit 1; fi
+
+define sdc_check_inputs
+$(PNR_DIR)/sdc_check_$(1)_$(2).md5: scripts/check_sdc.tcl $(HANDOFF)/yucca_bf.$(1).sdc $(HANDOFF)/yucca_bf.v \
+	$(HANDOFF)/yucca_bf_$(2).spef $(LIB_DIR)/liberty.tsv
+endef
+$(foreach mode,func shift,$(foreach corner,ss ff,$(eval $(call sdc_check_inputs,$(mode),$(corner)))))
+
+$(PNR_DIR)/reports/handoff_sdc_%.txt: $(PNR_DIR)/sdc_check_%.md5
+	$(call check_sdc,$(HANDOFF)/yucca_bf.$(firstword $(subst _, ,$*)).sdc,$(lastword $(subst _, ,$*)),$@)
 
 # bench and sign-off
 bench:
