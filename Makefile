@@ -63,10 +63,10 @@ MACRO_LIBERTY := $(foreach macro,$(shell $(PYTHON) -c 'import json; print(" ".jo
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,yucca_bf.gds yucca_bf.lef yucca_bf.v \
 	yucca_bf_func_ss.lib yucca_bf_func_ff.lib yucca_bf_shift_ss.lib yucca_bf_shift_ff.lib \
 	yucca_bf_ss.spef yucca_bf_ff.spef yucca_bf.func.sdc yucca_bf.shift.sdc \
-	pin_order.txt approved.txt cell_list.rst)
+	pin_order.txt scan_chains.tsv approved.txt cell_list.rst)
 SDC_CHECKS := $(foreach mode,func shift,$(foreach corner,ss ff,$(PNR_DIR)/reports/handoff_sdc_$(mode)_$(corner).txt))
 
-handoff: $(HANDOFF_FILES) $(SDC_CHECKS)
+handoff: $(HANDOFF_FILES) $(SDC_CHECKS) $(PNR_DIR)/reports/views.txt
 	find $(HANDOFF) -maxdepth 1 -type f $(foreach file,$(HANDOFF_FILES),! -name $(notdir $(file))) -print -delete
 
 $(HANDOFF)/yucca_bf.%: $(PNR_DIR)/6_final.%
@@ -88,6 +88,22 @@ $(HANDOFF)/approved.txt: $(LIB_DIR)/approved.txt
 $(HANDOFF)/cell_list.rst: doc/cell_list.rst
 	@mkdir -p $(@D)
 	cp $< $@
+
+# arcs of the timing views on the scan port
+$(PNR_DIR)/view_check.md5: scripts/check_views.py $(VIEWS)
+
+$(PNR_DIR)/reports/views.txt: $(PNR_DIR)/view_check.md5
+	$(PYTHON) scripts/check_views.py --func $(filter %_func_ss.lib %_func_ff.lib,$(VIEWS)) \
+		--shift $(filter %_shift_ss.lib %_shift_ff.lib,$(VIEWS)) --report $@ || { rm -f $@; exit 1; }
+
+# scan chains as the final netlist has them
+$(PNR_DIR)/scan_table.md5: scripts/scan_table.py $(PNR_DIR)/6_final.v $(PNR_DIR)/reports/scan_chains.tsv \
+	$(LIB_DIR)/liberty.tsv
+
+$(HANDOFF)/scan_chains.tsv: $(PNR_DIR)/scan_table.md5
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scan_table.py --netlist $(PNR_DIR)/6_final.v --liberty $(LIB_DIR)/liberty.tsv \
+		--macro-liberty $(MACRO_LIBERTY) --stitched $(PNR_DIR)/reports/scan_chains.tsv --out $@
 
 # read-back of the hand-off constraints, each mode at each corner in a fresh session
 STA ?= sta

@@ -76,6 +76,9 @@ FINAL_FILES = 6_final.def 6_final.odb 6_final.v 6_final.lef 6_final.spef 6_final
 $(addprefix $(PNR_DIR)/,$(FINAL_FILES)) &: $(PNR_DIR)/finish.md5
 	$(PNR_RUN) -log $(PNR_DIR)/logs/finish.log flow/finish.tcl
 
+# the stitching's chain table, which the tree stage writes again
+$(PNR_DIR)/reports/scan_chains.tsv: $(PNR_DIR)/4_cts.odb ;
+
 # timing views, one mode and corner a session
 $(PNR_DIR)/6_final_func_%.lib: $(PNR_DIR)/views.md5
 	VIEW_MODE=func VIEW_CORNER=$* $(PNR_RUN) -log $(PNR_DIR)/logs/view_func_$*.log flow/views.tcl
