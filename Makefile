@@ -68,6 +68,7 @@ SDC_CHECKS := $(foreach mode,func shift,$(foreach corner,ss ff,$(PNR_DIR)/report
 
 handoff: $(HANDOFF_FILES) $(SDC_CHECKS) $(PNR_DIR)/reports/views.txt
 	find $(HANDOFF) -maxdepth 1 -type f $(foreach file,$(HANDOFF_FILES),! -name $(notdir $(file))) -print -delete
+	$(PYTHON) scripts/check_handoff_list.py --doc doc/integration.rst --folder $(HANDOFF)
 
 $(HANDOFF)/yucca_bf.%: $(PNR_DIR)/6_final.%
 	@mkdir -p $(@D)

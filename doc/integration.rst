@@ -10,24 +10,28 @@ time the block. Ports and registers are defined in :doc:`interface`.
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff/``:
+``make handoff`` writes the views below into ``build/handoff/``, and removes
+any other file from that folder.
 
-================================ ======================================================
-View                             File
-================================ ======================================================
-layout                           ``yucca_bf.gds``
-abstract                         ``yucca_bf.lef``
-timing, slow and fast corners    ``yucca_bf_ss.lib``, ``yucca_bf_ff.lib``
-netlist                          ``yucca_bf.v`` (with the scan chains stitched)
-parasitics                       ``yucca_bf_ss.spef``, ``yucca_bf_ff.spef``
-constraints                      ``yucca_bf.func.sdc``, ``yucca_bf.shift.sdc``
-pin order                        ``pin_order.txt``
-approved cell list and its rules ``approved.txt``, ``cell_list.rst``
-================================ ======================================================
-
-Each timing view is written in a session with one corner loaded, from the
-constraints without the driving cells of the ports, so the fast view carries
-fast clock-to-output delays.
+========================== =====================================================================
+File                       Contents
+========================== =====================================================================
+``yucca_bf.gds``           The layout of the block, with the kit's cell layouts merged in.
+``yucca_bf.lef``           The abstract for placement and routing at the chip, with the pins and the blockages of each layer.
+``yucca_bf_func_ss.lib``   The timing view of the functional mode at the slow corner.
+``yucca_bf_func_ff.lib``   The timing view of the functional mode at the fast corner.
+``yucca_bf_shift_ss.lib``  The timing view of the shift mode at the slow corner, with arcs on the scan port and ``scan_en``.
+``yucca_bf_shift_ff.lib``  The timing view of the shift mode at the fast corner, with arcs on the scan port and ``scan_en``.
+``yucca_bf.v``             The routed netlist with the scan chains stitched, without tap, filler and decap cells.
+``yucca_bf_ss.spef``       The parasitics of the routed block for the slow corner.
+``yucca_bf_ff.spef``       The parasitics for the fast corner, which equal the slow ones because ASAP7 has one set of extraction rules.
+``yucca_bf.func.sdc``      The standalone constraints of the functional mode, resolved against the routed block.
+``yucca_bf.shift.sdc``     The standalone constraints of the shift mode, resolved against the routed block.
+``pin_order.txt``          The order of the pins on each edge, as the floorplan places them.
+``scan_chains.tsv``        The scan chains of the routed netlist, one line a chain.
+``approved.txt``           The approved cell list, one library cell a line, which every cell of the netlist is taken from.
+``cell_list.rst``          The rules that make the approved cell list from the kit's Liberty.
+========================== =====================================================================
 
 The tables must keep each channel's coarse delay from falling, or rising by
 more than one sample, between consecutive sample times of a transmit, which
@@ -72,15 +76,136 @@ register port           4.5 ns outside, both ways, at 10 ns
 scan port (shift mode)  4.0 ns outside, both ways, at 10 ns
 ======================= ===========================================
 
+Constraints
+-----------
+
+The hand-off constraints are written from the routed database for each
+mode, with both corners loaded and the extracted parasitics read. Each
+command of the committed constraints in ``constraints/`` is run in turn,
+and what it adds to the output of ``write_sdc`` is written below the
+comment that stands above it there, so every exception keeps its written
+reason. The files hold plain SDC, with every figure a number and no
+procedure, variable or sourced file.
+
+A port delay counts from the clock arrival at one register clock pin, given
+by ``-reference_pin``. It is the register whose arrival is nearest the mean
+of its clock's registers at both corners, as the committed constraints
+compute it once the clock tree is built. The first lines of each file give
+the mean arrival of each clock at each corner. The driving cells name no
+library, so each file reads at either corner. Sign-off keeps using the
+committed constraints, which choose the reference register for one corner
+at a time.
+
+``make handoff`` reads each file back in OpenSTA, in a fresh session for
+each mode and corner, with ``yucca_bf.v``, the corner's SPEF and the kit's
+Liberty of that corner. The check fails on any of the following:
+
+- a command that is not plain SDC, or a word that uses a variable,
+- any error or warning while the file is read, which includes every name that matches nothing,
+- any warning of ``check_setup``,
+- any unconstrained endpoint.
+
+The kit's integrated clock gates (``ICGx*``) carry the condition
+``(ENA) + (!ENA * SE)`` on their falling clock arc. OpenSTA then passes no
+rising edge through a gate whose ``SE`` or ``ENA`` is held at 1, which in the
+shift mode leaves 30,940 endpoints behind the 81 gates unclocked. The check
+reads a copy of each Liberty file with that condition removed, as sign-off
+does, and a chip that times the block flat in OpenSTA must do the same.
+
+Its reports are ``build/pnr/reports/handoff_sdc_MODE_CORNER.txt``, which
+end in a PASS or FAIL line. The results of the current layout are:
+
+===== ====== ================= ================ ======
+Mode  Corner Worst setup slack Worst hold slack Result
+===== ====== ================= ================ ======
+func  ss     28.9 ps           29.5 ps          PASS
+func  ff     332.7 ps          10.3 ps          PASS
+shift ss     580.3 ps          29.5 ps          PASS
+shift ff     730.6 ps          10.3 ps          PASS
+===== ====== ================= ================ ======
+
+``make handoff-sdc-broken`` shows the check refusing a bad input. It runs
+the check at the slow corner on a copy of ``yucca_bf.func.sdc`` that
+``tests/cases/break_sdc.py`` writes with ``in_valid`` misspelt and the
+output delays of ``out_data`` left out, and it must fail:
+
+.. code-block:: text
+
+   break_sdc: in_valid misspelt 3 times and 128 out_data output delays left out in build/tests/broken.func.sdc
+   FAIL read_sdc: Warning 366: broken.func.sdc line 49, port 'in_vaild' not found.
+   FAIL read_sdc: Warning 366: broken.func.sdc line 821, port 'in_vaild' not found.
+   FAIL read_sdc: Warning 366: broken.func.sdc line 822, port 'in_vaild' not found.
+   FAIL check_setup: 3 warnings
+   FAIL unconstrained endpoints: 65
+   FAIL: 5 problems in the read-back of build/tests/broken.func.sdc at ss
+
+Timing views
+------------
+
+Each timing view is written in a layout session with one corner loaded, so
+the fast view carries fast clock-to-output delays. It is written from the
+committed constraints of its mode without the driving cells of the ports,
+because a driver would be counted into every arc.
+
+In the functional views ``scan_en`` and ``scan_in`` have no arcs, because
+they are held at 0. ``scan_out`` keeps its clock-to-output arcs there,
+because the view writer leaves out exceptions with ``-to`` and so drops the
+false path to ``scan_out``. The chip's functional constraints must carry
+that false path, as ``yucca_bf.func.sdc`` does. The shift constraints hold
+``scan_en`` at 1, which would leave it without arcs as well. For the shift
+views ``constraints/yucca_bf.shift_view.sdc`` lifts that case analysis and
+gives ``scan_en`` the scan port's budget of 4.0 ns on both clocks, so that
+the chip can time its scan enable tree to the block. The
+arcs of the scan port in the shift views are:
+
+================== ========================== ==================================
+Port               Clock                      Arcs
+================== ========================== ==================================
+``scan_en``        ``clk_core``, ``clk_ctrl`` setup and hold, rising edge
+``scan_in[14:0]``  ``clk_core``               setup and hold, rising edge
+``scan_in[15]``    ``clk_ctrl``               setup and hold, rising edge
+``scan_out[14:0]`` ``clk_core``               clock to output, rising edge
+``scan_out[15]``   ``clk_ctrl``               clock to output, rising edge
+================== ========================== ==================================
+
+``build/pnr/reports/views.txt`` counts the arcs of every port in the four
+views, and ``make handoff`` fails if a shift view lacks arcs on a bit of
+``scan_en``, ``scan_in`` or ``scan_out``, or a functional view has arcs on
+``scan_en`` or ``scan_in``.
+
 Test
 ----
 
 In shift mode ``scan_en`` is 1 and both clocks run at 10 ns. The 16 chains
 run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are clocked by
-``clk_core`` and chain 15 by ``clk_ctrl``. The scan flip-flops have an
-inverting output, so a chain inverts an odd or even number of times as the
-chain table in ``build/pnr/reports/scan_chains.tsv`` gives. The SRAMs are not
-enabled during shift.
+``clk_core`` and chain 15 by ``clk_ctrl``. The scan flip-flops store the
+complement of their scan input, and the links between them hold buffers and
+pairs of inverters, so a chain inverts when its length is odd. The scan
+chain table gives the parity of each chain. The SRAMs are not enabled
+during shift.
+
+Scan chain table
+----------------
+
+``scan_chains.tsv`` is traced from the routed netlist through buffers and
+inverters, and checked against the chains as stitched. It is a
+tab-separated table with a header line and one line for each chain:
+
+=============== ====================================================================
+Column          Contents
+=============== ====================================================================
+``chain``       chain number, 0 to 15
+``clock``       the clock port that reaches every flip-flop of the chain
+``scan_in``     the input port of the chain
+``scan_out``    the output port of the chain
+``length``      number of flip-flops
+``inversions``  inverting cells and inverting flip-flop outputs from ``scan_in`` to ``scan_out``
+``inverted``    ``yes`` if the data at ``scan_out`` is the complement of the data shifted in, else ``no``
+``flip_flops``  instance names of the flip-flops, separated by spaces, from ``scan_in`` to ``scan_out``
+=============== ====================================================================
+
+Instance names are written as in the netlist without the escape character,
+for example ``u_col_pass.cur_w[61]$_DFF_P_``.
 
 Power
 -----

@@ -95,15 +95,17 @@ after synthesis.
 
 The project needs the installed ASAP7 platform (`$FLOW_HOME/platforms/asap7`),
 the synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`, OpenROAD and KLayout for pictures and the GDS merge, and the
-`signoff` command, which judges the result.
+`tools/README.rst`, OpenROAD and KLayout for pictures and the GDS merge, OpenSTA
+(`sta`) for the read-back of the hand-off constraints, and the `signoff`
+command, which judges the result.
 
 | Command | Result |
 |---|---|
 | `make synth` | approved cell list and the synthesized netlist in `build/synth/` |
 | `make place` | floorplan, power grid, scan, placement in `build/pnr/` |
-| `make finish` | clock tree, routing, ECO, GDS, netlist, SPEF, LEF and Liberty views |
-| `make handoff` | the hand-off views collected in `build/handoff/` |
+| `make finish` | clock tree, routing, ECO, GDS, netlist, SPEF, LEF, Liberty views of both modes and the standalone constraints |
+| `make handoff` | the hand-off views in `build/handoff/`, the scan chain table, and the read-back of the constraints at both corners |
+| `make handoff-sdc-broken` | the read-back on broken functional constraints, which must fail |
 | `make signoff` | the above from a clean checkout, the project's own checks and the full sign-off run |
 | `make ci` | the test command: bench with coverage and mutants, the flow through global placement, equivalence and the early sign-off |
 
