@@ -62,7 +62,7 @@ foreach library [concat $libraries $::env(MACRO_LIBERTY)] {
     if {[string match *.gz $library]} { set text [zlib gunzip $text] }
     set count [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
     if {$count} {
-        set library $copies/[file rootname [file tail $library]].lib
+        set library $copies/[regsub {\.gz$} [file tail $library] {}]
         set channel [open $library wb]
         puts -nonewline $channel $text
         close $channel
