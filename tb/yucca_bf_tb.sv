@@ -244,6 +244,7 @@ module yucca_bf_tb;
   // core side state, kept by the core monitor
 
   longint core_cycle = 0;
+  realtime last_core_rise = 0;
   int     core_low_edges = 0;
   int     core_high_edges = 0;
   bit     core_reset_acted = 0;
@@ -316,9 +317,15 @@ module yucca_bf_tb;
   endfunction
 
   longint finish_cycle[int];
+  // received line beats of finished transmits, kept where a test asks for them
+  typedef bit [63:0] line_queue_t[$];
+  bit          keep_lines = 0;
+  line_queue_t kept_lines[int];
 
   function automatic void finish_record(bf_line_record rec);
     finish_cycle[rec.tx.serial] = core_cycle;
+    if (keep_lines)
+      kept_lines[rec.tx.serial] = rec.data;
     if (rec.mismatches > 6)
       note($sformatf("transmit %0d had %0d mismatching line beats in all", rec.tx.serial, rec.mismatches));
     rec.finished = 1;
@@ -451,6 +458,8 @@ module yucca_bf_tb;
   bit    source_junk = 0;
   bit    source_hold = 0;
   bit    source_drop = 0;
+  // a beat with in_start is not offered before this core cycle
+  longint start_release = 0;
 
   function automatic int next_gap();
     int gap;
@@ -483,7 +492,8 @@ module yucca_bf_tb;
     if (in_valid !== 1'b1) begin
       if (source_gap > 0) begin
         source_gap--;
-      end else if (source_q.size() != 0 && !source_hold) begin
+      end else if (source_q.size() != 0 && !source_hold
+                   && !(source_q[0].start && core_cycle + 1 < start_release)) begin
         in_data = source_q[0].data;
         in_start = source_q[0].start;
         in_valid = 1'b1;
@@ -568,7 +578,12 @@ module yucca_bf_tb;
   always @(posedge clk_core) begin : core_monitor
     bit accepted;
     bit taken;
+    bit open_before;
+    int open_serial;
     core_cycle++;
+    last_core_rise = $realtime;
+    open_before = model != null && model.open_tx != null;
+    open_serial = open_before ? model.open_tx.serial : -1;
     if (rst_core_n !== 1'b1) begin
       core_low_edges++;
       core_high_edges = 0;
@@ -642,6 +657,8 @@ module yucca_bf_tb;
         offer_wait_longest = offer_wait;
     end
 
+    holdoff_step(accepted && !core_quiet && core_reset_acted, open_before, open_serial);
+
     accepted_last_edge = accepted;
     out_waiting = out_valid === 1'b1 && out_ready !== 1'b1;
     out_data_held = out_data;
@@ -705,6 +722,300 @@ module yucca_bf_tb;
     rdata_prev = ctrl_rdata;
   end
 
+  // Steering writes as seen at the register port: the core cycle on which ctrl_req rose
+  // and the one on which ctrl_ack rose. A write is in progress at the core from some
+  // cycles after the first until some cycles after the second.
+  typedef struct {
+    longint req;
+    longint ack;
+    bit     acked;
+    bit     closed;
+  } steer_window_t;
+
+  steer_window_t steer_windows[$];
+  bit      req_is_steer = 0;
+  longint  last_steer_ack_cycle = -100000;
+
+  // Steering writes take effect in the model when ctrl_ack rises, which is the event of
+  // the Steering rule. reg_access arms this with the write on offer.
+  bit        ack_take_armed = 0;
+  int        ack_take_addr = 0;
+  bit [31:0] ack_take_data = '0;
+  int        ack_take_resets = 0;
+  bit        ack_take_done = 0;
+  longint    ack_take_cycle = -1;
+
+  always @(posedge ctrl_ack) begin
+    #0;
+    if (req_is_steer && steer_windows.size() != 0 && !steer_windows[$].acked && !steer_windows[$].closed) begin
+      steer_windows[$].ack = core_cycle;
+      steer_windows[$].acked = 1;
+      last_steer_ack_cycle = core_cycle;
+    end
+    if (ack_take_armed && !ack_take_done && model != null && ctrl_req === 1'b1 && ctrl_err === 1'b0
+        && rst_ctrl_n === 1'b1 && ctrl_low_edges == 0 && core_low_edges == 0
+        && core_reset_count + ctrl_reset_count == ack_take_resets) begin
+      model.write_register(ack_take_addr, ack_take_data);
+      ack_take_done = 1;
+      ack_take_cycle = core_cycle;
+    end
+  end
+
+  // Hold-off monitor (Beat bus, Hold-off). A hold-off is a run of cycles in which a beat
+  // waits with in_ready 0, leaving out the cycle after an accepted beat. It is measured
+  // for every beat on offer, and judged only where every cycle of the wait had RUN at 1,
+  // both sides out of reset and no cycle of out_ready at 0 since the core was last empty.
+  localparam int HOLD_TRANSMIT = 0;
+  localparam int HOLD_START    = 1;
+  localparam int HOLD_STEER    = 2;
+  localparam int HOLD_EARLY    = 3;
+  localparam int HOLD_ORPHAN   = 4;
+  localparam int HOLD_CLASSES  = 5;
+
+  string  hold_name[HOLD_CLASSES] = '{"transmit", "start", "steer", "early", "orphan"};
+
+  // bounds of the Hold-off table; each can be lowered by a plusarg to show the check
+  int     hold_bound_transmit = 0;
+  int     hold_bound_start = 0;
+  int     hold_bound_steer = 64;
+  int     hold_bound_steer_ack = 32;
+  int     hold_bound_early = 1600;
+  // Cycles after ctrl_ack rises in which the core may still see a steering write in
+  // progress. The ports do not show when the withdrawal reaches the core; the table
+  // allows 32 cycles after ctrl_ack, so an in_start that arrives up to then is judged as
+  // meeting the write (bounded by ctrl_ack + 32), and one that arrives later must not wait.
+  int     hold_steer_tail = 32;
+  // cycles after the last line beat of the transmit before the early-ended one in which
+  // in_ready may still be 0
+  int     hold_early_slack = 4;
+
+  longint hold_max[HOLD_CLASSES];
+  longint hold_count[HOLD_CLASSES];
+  longint hold_nonzero[HOLD_CLASSES];
+  longint hold_section_max[HOLD_CLASSES];
+  longint hold_section_count[HOLD_CLASSES];
+  longint hold_unjudged = 0;
+  longint hold_failed[HOLD_CLASSES];
+  int     hold_verbose = 20;
+
+  // the beat on offer
+  bit     hw_active = 0;
+  longint hw_arrival = 0;
+  int     hw_cycles = 0;
+  bit     hw_ok = 0;
+  bit     hw_start = 0;
+  int     hw_prior = -1;
+  int     hw_held = 0;
+
+  // last in_start beat judged, for the tests
+  longint hold_last_start_arrival = -1;
+  longint hold_last_start_accept = -1;
+  int     hold_last_start_cycles = -1;
+  int     hold_last_start_class = -1;
+
+  longint out_stall_cycle = -1;
+  longint core_empty_cycle = 0;
+  bit     run_write_pending = 0;
+
+  initial begin
+    for (int i = 0; i < HOLD_CLASSES; i++) begin
+      hold_max[i] = 0;
+      hold_count[i] = 0;
+      hold_nonzero[i] = 0;
+      hold_section_max[i] = 0;
+      hold_section_count[i] = 0;
+      hold_failed[i] = 0;
+    end
+    void'($value$plusargs("holdoff_transmit=%d", hold_bound_transmit));
+    void'($value$plusargs("holdoff_start=%d", hold_bound_start));
+    void'($value$plusargs("holdoff_steer=%d", hold_bound_steer));
+    if ($value$plusargs("holdoff_steer_ack=%d", hold_bound_steer_ack))
+      hold_steer_tail = hold_bound_steer_ack;
+    void'($value$plusargs("holdoff_early=%d", hold_bound_early));
+  end
+
+  function automatic bit holdoff_judged_cycle();
+    return model != null && model.run && !run_write_pending && core_reset_acted && !core_quiet
+           && core_low_edges == 0 && rst_ctrl_n === 1'b1 && ctrl_low_edges == 0
+           && ctrl_high_edges >= CTRL_RESET_EDGES && out_stall_cycle <= core_empty_cycle;
+  endfunction
+
+  // judges the wait of a beat accepted on this edge; open_before tells whether a
+  // transmit was open before it
+  function automatic void holdoff_judge(bit open_before, int open_serial);
+    int     cls;
+    longint accept_at;
+    longint first;
+    longint last;
+    longint last_ack;
+    bit     steer;
+    bit     steer_unacked;
+    bit     early_held;
+    int     prior;
+    bit     ok;
+    string  why;
+    accept_at = core_cycle;
+    last = accept_at - 1;
+    first = accept_at - hw_cycles;
+    // steering writes in progress during the wait (or at the arrival of a beat that
+    // did not wait)
+    steer = 0;
+    steer_unacked = 0;
+    last_ack = -1;
+    if (hw_start) begin
+      longint span_from;
+      longint span_to;
+      span_from = hw_cycles > 0 ? first : hw_arrival;
+      span_to = hw_cycles > 0 ? last : hw_arrival;
+      foreach (steer_windows[i]) begin
+        longint span_end;
+        if (steer_windows[i].acked)
+          span_end = steer_windows[i].ack + hold_steer_tail;
+        else if (steer_windows[i].closed)
+          span_end = steer_windows[i].ack;
+        else
+          span_end = accept_at + 1;
+        if (steer_windows[i].req <= span_to && span_end >= span_from) begin
+          steer = 1;
+          if (steer_windows[i].acked && steer_windows[i].ack < accept_at) begin
+            if (steer_windows[i].ack > last_ack)
+              last_ack = steer_windows[i].ack;
+          end else begin
+            steer_unacked = 1;
+          end
+        end
+      end
+    end
+    // the transmit before the one that this in_start ends early (the one held besides
+    // it when the beat arrived; an empty transmit is never held)
+    prior = -1;
+    early_held = 0;
+    if (hw_start && open_before && hw_prior >= 0 && last_beat_cycle.exists(hw_prior)) begin
+      prior = hw_prior;
+      early_held = 1;
+    end
+
+    if (!hw_start)
+      cls = open_before ? HOLD_TRANSMIT : HOLD_ORPHAN;
+    else if (open_before && (early_held || !steer))
+      cls = HOLD_EARLY;
+    else if (steer)
+      cls = HOLD_STEER;
+    else
+      cls = HOLD_START;
+
+    // the wait is within bounds if any case that applies allows it
+    ok = 0;
+    why = "";
+    case (cls)
+      HOLD_TRANSMIT: ok = hw_cycles <= hold_bound_transmit;
+      HOLD_ORPHAN:   ok = 1;
+      default:       ok = hw_cycles <= hold_bound_start;
+    endcase
+    if (steer) begin
+      if (hw_cycles <= hold_bound_steer && (last_ack < 0 || steer_unacked || last - last_ack <= hold_bound_steer_ack))
+        ok = 1;
+      why = $sformatf("; steering write in progress, last ctrl_ack rose at cycle %0d (%0d hold-off cycles after it)",
+                      last_ack, last_ack < 0 ? 0 : last - last_ack);
+    end
+    if (early_held) begin
+      longint limit;
+      limit = last_beat_cycle[prior] + hold_bound_early;
+      if (finish_cycle.exists(prior) && finish_cycle[prior] + hold_early_slack < limit)
+        limit = finish_cycle[prior] + hold_early_slack;
+      if (last <= limit)
+        ok = 1;
+      why = {why, $sformatf("; transmit %0d held before the early-ended one: last beat at cycle %0d (%0d cycles before the last hold-off cycle), last line beat at cycle %s",
+                            prior, last_beat_cycle[prior], last - last_beat_cycle[prior],
+                            finish_cycle.exists(prior) ? $sformatf("%0d", finish_cycle[prior]) : "(not yet)")};
+    end
+
+    hold_count[cls]++;
+    hold_section_count[cls]++;
+    if (hw_cycles > 0)
+      hold_nonzero[cls]++;
+    if (hw_cycles > hold_max[cls])
+      hold_max[cls] = hw_cycles;
+    if (hw_cycles > hold_section_max[cls])
+      hold_section_max[cls] = hw_cycles;
+    if (hw_start) begin
+      hold_last_start_arrival = hw_arrival;
+      hold_last_start_accept = accept_at;
+      hold_last_start_cycles = hw_cycles;
+      hold_last_start_class = cls;
+    end
+    if (hold_verbose > 0 && hw_cycles > 0 && (cls == HOLD_STEER || cls == HOLD_EARLY || cls == HOLD_START)) begin
+      hold_verbose--;
+      note($sformatf("hold-off (%s) of %0d cycles: beat offered at cycle %0d, accepted at %0d%s",
+                     hold_name[cls], hw_cycles, hw_arrival, accept_at, why));
+    end
+    if (!ok) begin
+      hold_failed[cls]++;
+      fail($sformatf("hold-off (%s) of %0d cycles beyond the Hold-off table: %sbeat offered at cycle %0d (%0d transmits held), accepted at cycle %0d%s",
+                     hold_name[cls], hw_cycles, hw_start ? "in_start " : "", hw_arrival, hw_held, accept_at, why));
+    end
+  endfunction
+
+  // called by the core monitor on every rising edge, after the beat has been handled
+  function automatic void holdoff_step(bit accepted, bit open_before, int open_serial);
+    if (out_ready !== 1'b1 && core_reset_acted)
+      out_stall_cycle = core_cycle;
+    if (model != null && model.open_tx == null && pending.size() == 0)
+      core_empty_cycle = core_cycle;
+    while (steer_windows.size() > 64)
+      void'(steer_windows.pop_front());
+    if (in_valid !== 1'b1 || core_low_edges != 0 || core_quiet) begin
+      if (hw_active && hw_ok)
+        hold_unjudged++;
+      hw_active = 0;
+      return;
+    end
+    if (!hw_active) begin
+      hw_active = 1;
+      hw_arrival = core_cycle;
+      hw_cycles = 0;
+      hw_ok = 1;
+      hw_start = in_start === 1'b1;
+      // a transmit still held besides the open one, which an early-ending in_start waits for
+      hw_prior = -1;
+      hw_held = pending.size();
+      if (model != null && model.open_tx != null)
+        foreach (pending[i])
+          if (pending[i].tx != model.open_tx && pending[i].tx.closed) begin
+            hw_prior = pending[i].tx.serial;
+            break;
+          end
+    end
+    if (!holdoff_judged_cycle())
+      hw_ok = 0;
+    if (!accepted) begin
+      if (!accepted_last_edge)
+        hw_cycles++;
+      return;
+    end
+    if (hw_ok)
+      holdoff_judge(open_before, open_serial);
+    else
+      hold_unjudged++;
+    hw_active = 0;
+  endfunction
+
+  function automatic void holdoff_section_start();
+    for (int i = 0; i < HOLD_CLASSES; i++) begin
+      hold_section_max[i] = 0;
+      hold_section_count[i] = 0;
+    end
+  endfunction
+
+  function automatic void holdoff_section_report(string what);
+    string text;
+    text = "";
+    for (int i = 0; i < HOLD_CLASSES; i++)
+      if (hold_section_count[i] != 0)
+        text = {text, $sformatf(" %s max %0d (%0d beats)", hold_name[i], hold_section_max[i], hold_section_count[i])};
+    note($sformatf("holdoff %s:%s", what, text));
+  endfunction
+
   // The sequencer sets the next values of the register port and reset inputs, and
   // these blocks apply them on falling edges. Inputs written straight from class
   // tasks left the design's address decode stale in Verilator.
@@ -716,6 +1027,17 @@ module yucca_bf_tb;
   bit        next_rst_ctrl_n = 0;
 
   always @(negedge clk_ctrl) begin
+    if (ctrl_req !== 1'b1 && next_req) begin
+      req_is_steer = next_we && model != null && model.reg_kind(int'(next_addr)) == KIND_STEERING;
+      if (req_is_steer)
+        steer_windows.push_back('{req: core_cycle, ack: 0, acked: 0, closed: 0});
+    end else if (ctrl_req === 1'b1 && !next_req) begin
+      if (req_is_steer && steer_windows.size() != 0 && !steer_windows[$].acked) begin
+        steer_windows[$].closed = 1;
+        steer_windows[$].ack = core_cycle;
+      end
+      req_is_steer = 0;
+    end
     ctrl_req = next_req;
     ctrl_we = next_we;
     ctrl_addr = next_addr;
@@ -983,6 +1305,14 @@ module yucca_bf_tb;
       end
       quiet = flags_quiet();
       state_before = core_state();
+      // a steering write enters the model when ctrl_ack rises
+      ack_take_armed = we && kind == KIND_STEERING;
+      ack_take_addr = addr;
+      ack_take_data = wdata;
+      ack_take_resets = resets;
+      ack_take_done = 0;
+      if (we && kind == KIND_CTRL)
+        run_write_pending = 1;
       ctrl_raise(we, 12'(addr), wdata);
       ctrl_wait_ack(200, seen, err, rdata, edges);
       state_after = core_state();
@@ -992,9 +1322,12 @@ module yucca_bf_tb;
         abort_run($sformatf("%s: no ctrl_ack within 200 control cycles", what));
       end
       ctrl_drop();
+      ack_take_armed = 0;
       ctrl_lock = 0;
-      if (core_reset_count + ctrl_reset_count != resets || core_low_edges != 0)
+      if (core_reset_count + ctrl_reset_count != resets || core_low_edges != 0) begin
+        run_write_pending = 0;
         return;
+      end
 
       // answer time
       if (kind == KIND_ID || kind == KIND_STATUS || kind == KIND_UNMAPPED) begin
@@ -1034,9 +1367,18 @@ module yucca_bf_tb;
       if (!err && we) begin
         if (kind == KIND_CTRL && !wdata[0])
           run_stopped = 1;
-        if (kind != KIND_FLAGS || quiet)
+        if (kind == KIND_STEERING && ack_take_done) begin
+          // taken when ctrl_ack rose
+        end else if (kind == KIND_STEERING) begin
+          fail($sformatf("%s was answered without ctrl_err but not taken when ctrl_ack rose", what));
           model.write_register(addr, wdata);
+        end else if (kind != KIND_FLAGS || quiet) begin
+          model.write_register(addr, wdata);
+        end
       end
+      if (kind == KIND_STEERING && ack_take_done && err)
+        fail($sformatf("%s: bench took the write at ctrl_ack, but ctrl_err was 1", what));
+      run_write_pending = 0;
       if (!err && !we && kind != KIND_STATUS && (kind != KIND_FLAGS || quiet)) begin
         model.read_register(addr, value, mask, known);
         if (known && (rdata & mask) !== (value & mask))
@@ -3056,6 +3398,18 @@ module yucca_bf_tb;
                    beats_accepted, line_beats_taken, transmits_checked, core_cycle));
     if (beats_unchecked != 0)
       note($sformatf("%0d line beats sent before a core reset could not be checked", beats_unchecked));
+    note($sformatf("hold-off monitor: %0d beats judged (%0d in a transmit, %0d in_start after a complete transmit or on an idle core, %0d in_start during a steering write, %0d in_start ending a transmit early, %0d orphans), %0d not judged",
+                   hold_count[HOLD_TRANSMIT] + hold_count[HOLD_START] + hold_count[HOLD_STEER] + hold_count[HOLD_EARLY] + hold_count[HOLD_ORPHAN],
+                   hold_count[HOLD_TRANSMIT], hold_count[HOLD_START], hold_count[HOLD_STEER], hold_count[HOLD_EARLY],
+                   hold_count[HOLD_ORPHAN], hold_unjudged));
+    for (int i = 0; i < HOLD_CLASSES; i++)
+      if (hold_failed[i] != 0 || hold_nonzero[i] != 0)
+        note($sformatf("hold-off monitor, %s: %0d beats waited, %0d beyond the table, longest %0d cycles",
+                       hold_name[i], hold_nonzero[i], hold_failed[i], hold_max[i]));
+    $display("FIGURE holdoff_transmit_max %0d", hold_max[HOLD_TRANSMIT]);
+    $display("FIGURE holdoff_start_max %0d", hold_max[HOLD_START]);
+    $display("FIGURE holdoff_steer_max %0d", hold_max[HOLD_STEER]);
+    $display("FIGURE holdoff_early_max %0d", hold_max[HOLD_EARLY]);
     $display("FIGURE cycles %0d", core_cycle);
     test_done = 1;
     $finish;
