@@ -61,7 +61,7 @@
       "+test=steering",
       "+test=early_end",
       "+test=pair_latency,carry",
-      "+test=overlap",
+      "+test=overlap,holdoff",
       "+test=coarse_steps",
       "+test=partial_block",
       "+test=orphan_beats"

@@ -3338,6 +3338,310 @@ module yucca_bf_tb;
       end_of_test();
     endtask
 
+    // 17: in_ready hold-off at the bounds of the Hold-off table
+
+    function bf_steering with_register(bf_steering base, int addr, bit [31:0] value);
+      bf_steering set;
+      set = base.copy();
+      if (addr == ADDR_AZ_OFF || addr == ADDR_AZ_OFF + 1)
+        set.az_off[addr - ADDR_AZ_OFF] = value[19:0];
+      else if (addr == ADDR_AZ_STEP || addr == ADDR_AZ_STEP + 1)
+        set.az_step[addr - ADDR_AZ_STEP] = value[15:0];
+      else if (addr == ADDR_ROW_WIN_OFF)
+        set.row_win_off = value[7:0];
+      else if (addr == ADDR_COL_WIN_OFF)
+        set.col_win_off = value[7:0];
+      else if (addr >= ADDR_EL_STEP)
+        set.el_step[addr - ADDR_EL_STEP] = value[15:0];
+      else
+        set.el_off[addr - ADDR_EL_OFF] = value[19:0];
+      return set;
+    endfunction
+
+    function bit [31:0] steering_field(bf_steering set, int addr);
+      if (addr == ADDR_AZ_OFF || addr == ADDR_AZ_OFF + 1)
+        return {12'b0, set.az_off[addr - ADDR_AZ_OFF]};
+      if (addr == ADDR_AZ_STEP || addr == ADDR_AZ_STEP + 1)
+        return {16'b0, set.az_step[addr - ADDR_AZ_STEP]};
+      if (addr == ADDR_ROW_WIN_OFF)
+        return {24'b0, set.row_win_off};
+      if (addr == ADDR_COL_WIN_OFF)
+        return {24'b0, set.col_win_off};
+      if (addr >= ADDR_EL_STEP)
+        return {16'b0, set.el_step[addr - ADDR_EL_STEP]};
+      return {12'b0, set.el_off[addr - ADDR_EL_OFF]};
+    endfunction
+
+    // kept line beats of a finished transmit that differ from the model's with the set
+    // other; -1 where the beats were not kept
+    function int kept_differ(bf_transmit tx, bf_steering other);
+      bf_transmit copy;
+      int differ;
+      if (!kept_lines.exists(tx.serial))
+        return -1;
+      copy = new(tx.serial, tx.burst_len, tx.depth, tx.zone_len, other);
+      copy.sample = tx.sample;
+      copy.received = tx.received;
+      copy.beats = tx.beats;
+      model.compute(copy, tx.last);
+      differ = 0;
+      for (int i = 0; i < copy.expected_beats(); i++)
+        if (i >= kept_lines[tx.serial].size() || copy.expect_data[i] != kept_lines[tx.serial][i])
+          differ++;
+      return differ;
+    endfunction
+
+    // core cycle number (count of rising edges of clk_core) at a time shortly ahead
+    function longint cycle_at(realtime t);
+      return core_cycle + longint'($floor((t - last_core_rise) / period_ns));
+    endfunction
+
+    // Back-to-back transmits with out_ready at 1 and ZONE_LEN = BURST_LEN, so that zones
+    // change at every block. One steering write early in each transmit.
+    task holdoff_chain(int burst, int depth, int count);
+      int first;
+      int gap;
+      int gap_high;
+      configure(burst, depth, burst);
+      write_steering_set(random_set());
+      set_run(1);
+      core_cycles(100);
+      holdoff_section_start();
+      first = model.serial;
+      for (int k = 0; k < count; k++)
+        queue_transmit(burst, depth, STYLE_FULL);
+      for (int k = 0; k < count; k++) begin
+        wait_transmit_started(first + k, 40 * 16 * depth + 4000);
+        if (k < count - 1) begin
+          core_cycles(40);
+          reg_write(ADDR_AZ_OFF, 32'(rng_test.range(-3000, 3000)));
+        end
+      end
+      wait_source_empty(40 * 16 * depth);
+      wait_outputs(20000);
+      gap_high = 0;
+      for (int k = 1; k < count; k++) begin
+        gap = int'(first_beat_cycle[first + k] - last_beat_cycle[first + k - 1]);
+        gap_high = gap > gap_high ? gap : gap_high;
+      end
+      holdoff_section_report($sformatf("back to back %0d/%0d, ZONE_LEN %0d", burst, depth, burst));
+      note($sformatf("holdoff back to back %0d/%0d: %0d transmits, each in_start at most %0d cycles after the previous last beat",
+                     burst, depth, count, gap_high));
+      if (hold_section_count[HOLD_START] < count)
+        fail($sformatf("holdoff back to back %0d/%0d: only %0d of %0d in_start beats were judged",
+                       burst, depth, hold_section_count[HOLD_START], count));
+      if (hold_section_count[HOLD_TRANSMIT] < count * (16 * depth - 1))
+        fail($sformatf("holdoff back to back %0d/%0d: only %0d beats inside a transmit were judged",
+                       burst, depth, hold_section_count[HOLD_TRANSMIT]));
+      set_run(0);
+      wait_idle(20000);
+    endtask
+
+    // A chain of 16/16 transmits. For each point the next transmit is queued behind the
+    // current one with its in_start held back, and a steering write (or a run of writes)
+    // is raised so that the in_start beat arrives offset cycles after the first core edge
+    // that follows the rise of ctrl_req (negative: before it). Each write must apply to the
+    // transmit whose in_start is accepted after its ctrl_ack rises.
+    task holdoff_sweep(int points, int offset_low, int offset_step, int wrap, int writes, string what);
+      int        first;
+      int        offset;
+      int        k;
+      longint    w_pred;
+      realtime   t0;
+      int        addr[3];
+      bit [31:0] value[3];
+      bit [31:0] old_value[3];
+      bit [31:0] mask;
+      bit        known;
+      longint    req_cycle[int];
+      longint    ack_cycle[int];
+      bit [31:0] new_of[int];
+      bit [31:0] old_of[int];
+      longint    arrival[int];
+      longint    accepted_at[int];
+      int        hold[int];
+      int        seen_offsets[int];
+      int        to_next;
+      int        to_later;
+      int        differ;
+      bit        applies;
+      bf_transmit tx;
+      bf_steering other;
+      addr = '{ADDR_AZ_OFF, ADDR_AZ_OFF + 1, ADDR_AZ_STEP};
+      first = model.serial;
+      holdoff_section_start();
+      start_release = 0;
+      queue_transmit(16, 16, STYLE_FULL);
+      for (int p = 0; p < points; p++) begin
+        offset = offset_low + (p % wrap) * offset_step;
+        wait_transmit_started(first + p, 4000);
+        start_release = 64'sh3FFF_FFFF_FFFF_FFFF;
+        queue_transmit(16, 16, STYLE_FULL);
+        while (source_q.size() > 256 || in_valid === 1'b1)
+          @(posedge clk_core);
+        settle_ctrl();
+        t0 = $realtime - 0.001;
+        k = 1;
+        forever begin
+          w_pred = cycle_at(t0 + 10.0 * k) + 1;
+          if (w_pred + offset >= core_cycle + 2)
+            break;
+          k++;
+        end
+        start_release = w_pred + offset;
+        repeat (k - 1)
+          settle_ctrl();
+        for (int i = 0; i < writes; i++) begin
+          model.read_register(addr[i], old_value[i], mask, known);
+          // the two beams stay within 7/4 sample, so that no fine delay is clamped and
+          // every write changes the line beats
+          if (addr[i] == ADDR_AZ_STEP)
+            value[i] = 32'(((p * 37 + 13) % 61) - 30);
+          else if (i == 0)
+            value[i] = 32'(1000 + (p * 523) % 1401 - 700);
+          else
+            value[i] = 32'(1200 + (p * 331 + 600) % 1401 - 700);
+          value[i] = value[i] & (addr[i] == ADDR_AZ_STEP ? 32'hFFFF : 32'hF_FFFF);
+          if (value[i] == old_value[i])
+            value[i] = (value[i] + 32'd77) & (addr[i] == ADDR_AZ_STEP ? 32'hFFFF : 32'hF_FFFF);
+          reg_write(addr[i], value[i]);
+          req_cycle[3 * p + i] = steer_windows[$].req;
+          ack_cycle[3 * p + i] = steer_windows[$].acked ? steer_windows[$].ack : -1;
+          new_of[3 * p + i] = value[i];
+          old_of[3 * p + i] = old_value[i];
+        end
+        wait_transmit_started(first + p + 1, 4000);
+        arrival[p] = start_offered_cycle + 1;
+        accepted_at[p] = start_accepted_cycle;
+        hold[p] = hold_last_start_accept == accepted_at[p] ? hold_last_start_cycles : -1;
+        seen_offsets[int'(arrival[p] - (req_cycle[3 * p] + 1))] = 1;
+      end
+      start_release = 0;
+      wait_source_empty(20000);
+      wait_outputs(20000);
+      holdoff_section_report($sformatf("sweep, %s", what));
+
+      // which transmit each write applies to
+      to_next = 0;
+      to_later = 0;
+      for (int p = 0; p < points; p++) begin
+        string text;
+        tx = ended[first + p + 1];
+        text = "";
+        for (int i = 0; i < writes; i++) begin
+          applies = ack_cycle[3 * p + i] >= 0 && ack_cycle[3 * p + i] < accepted_at[p];
+          if (applies)
+            to_next++;
+          else
+            to_later++;
+          if (steering_field(tx.steer, addr[i]) != (applies ? new_of[3 * p + i] : old_of[3 * p + i]))
+            fail($sformatf("holdoff sweep: the model's set of transmit %0d does not follow write %0d (ctrl_ack at cycle %0d, in_start accepted at %0d)",
+                           tx.serial, i, ack_cycle[3 * p + i], accepted_at[p]));
+          other = with_register(tx.steer, addr[i], applies ? old_of[3 * p + i] : new_of[3 * p + i]);
+          if (beats_changed_by(tx, other, 0) == 0)
+            fail($sformatf("holdoff sweep: transmit %0d would send the same line beats whether or not write %0d applied to it",
+                           tx.serial, i));
+          differ = kept_differ(tx, tx.steer);
+          if (differ != 0 && kept_differ(tx, other) == 0)
+            fail($sformatf("holdoff sweep, %s, point %0d: the design applied write %0d of 0x%03h (ctrl_req at cycle %0d, ctrl_ack at cycle %0d) to transmit %0d %s, although its in_start beat (offered at cycle %0d) was accepted at cycle %0d",
+                           what, p, i, addr[i], req_cycle[3 * p + i], ack_cycle[3 * p + i], tx.serial,
+                           applies ? "not at all (it kept the old value)" : "already", arrival[p], accepted_at[p]));
+          text = {text, $sformatf(" write %0d: ctrl_req %0d, ctrl_ack %0d, applies to transmit %0d;", i,
+                                  req_cycle[3 * p + i], ack_cycle[3 * p + i], applies ? tx.serial : tx.serial + 1)};
+        end
+        note($sformatf("holdoff sweep, %s, offset %0d: in_start offered at cycle %0d, accepted at %0d, hold-off %0d;%s",
+                       what, int'(arrival[p] - (req_cycle[3 * p] + 1)), arrival[p], accepted_at[p], hold[p], text));
+      end
+      note($sformatf("holdoff sweep, %s: %0d points at %0d distinct offsets; %0d writes applied to the transmit behind, %0d to the one after",
+                     what, points, seen_offsets.num(), to_next, to_later));
+      if (to_next == 0 || to_later == 0)
+        fail($sformatf("holdoff sweep, %s: the writes did not fall on both sides of the in_start boundary", what));
+    endtask
+
+    // Transmit A, then B cut short by the in_start of C, which has to wait until A has
+    // sent its last line beat. Column delays at 63 keep A's column pass as long as it gets.
+    task holdoff_early(int burst, int depth, int b_beats);
+      int first;
+      configure(burst, depth, 64);
+      set_run(1);
+      core_cycles(100);
+      holdoff_section_start();
+      first = model.serial;
+      queue_transmit(burst, depth, STYLE_FULL);
+      queue_transmit(burst, depth, STYLE_FULL, b_beats);
+      queue_transmit(burst, depth, STYLE_ECHO);
+      wait_source_empty(40 * 16 * depth);
+      wait_outputs(20000);
+      holdoff_section_report($sformatf("early end %0d/%0d, %0d beats in the early-ended transmit", burst, depth, b_beats));
+      note($sformatf("holdoff early end %0d/%0d, B of %0d beats: in_start of C offered at cycle %0d, accepted at %0d (hold-off %0d); A's last beat at %0d, its last line beat at %0d; accepted %0d cycles after A's last beat and %0d after its last line beat",
+                     burst, depth, b_beats, start_offered_cycle + 1, first_beat_cycle[first + 2],
+                     hold_last_start_accept == first_beat_cycle[first + 2] ? hold_last_start_cycles : -1,
+                     last_beat_cycle[first], finish_cycle[first],
+                     first_beat_cycle[first + 2] - last_beat_cycle[first],
+                     first_beat_cycle[first + 2] - finish_cycle[first]));
+      if (hold_last_start_accept != first_beat_cycle[first + 2] || hold_last_start_class != HOLD_EARLY)
+        fail($sformatf("holdoff early end %0d/%0d: the in_start of C was not judged as an early end", burst, depth));
+      if (first_beat_cycle[first + 2] < finish_cycle[first] - 32)
+        fail($sformatf("holdoff early end %0d/%0d: in_start of C accepted at cycle %0d while A and B were held (A's last line beat at %0d)",
+                       burst, depth, first_beat_cycle[first + 2], finish_cycle[first]));
+      check_flags(b_beats < 16 * burst ? 3'b101 : 3'b001, "after the early end");
+      clear_flags();
+      set_run(0);
+      wait_idle(20000);
+    endtask
+
+    task test_holdoff();
+      bit [20:0] entry[33];
+      watchdog_cycles = 1500000;
+      keep_lines = 1;
+      hold_verbose = 400;
+      configure(16, 1024, 16);
+      load_flat_zones(0, 64, 16);
+      note("holdoff: back-to-back transmits with out_ready at 1");
+      holdoff_chain(16, 16, 8);
+      holdoff_chain(16, 1024, 3);
+      holdoff_chain(64, 64, 8);
+      holdoff_chain(64, 1024, 3);
+
+      note("holdoff: steering writes across the in_start boundary");
+      configure(16, 16, 16);
+      write_steering_set(steering_set(1000, 1200, 10, -10, 0, 0, 3072, 40));
+      set_run(1);
+      core_cycles(100);
+      holdoff_sweep(60, -12, 1, 60, 1, "one write");
+      holdoff_sweep(36, 4, 1, 12, 1, "one write near the boundary");
+      holdoff_sweep(16, -6, 10, 16, 3, "three writes");
+      set_run(0);
+      wait_idle(20000);
+
+      note("holdoff: in_start that ends a transmit early and waits for the transmit before");
+      for (int z = 0; z < 4; z++) begin
+        for (int c = 0; c < 16; c++)
+          entry[c] = profile_entry(24 + 9 * c, 0);
+        for (int r = 0; r < 16; r++)
+          entry[16 + r] = profile_entry(8 * (2 + (7 * r + z) % 11), 24 * ((r + z) % 3 - 1));
+        entry[32] = profile_entry(2047, 0);
+        load_zone(z, entry, zone_entry(8, 9 + z % 2, 8, 10 - z % 2));
+      end
+      holdoff_early(64, 256, 1);
+      holdoff_early(64, 256, 16 * 64 + 10);
+      holdoff_early(16, 256, 1);
+      holdoff_early(16, 256, 16 * 16 + 10);
+
+      note("holdoff: the same early end with column delays of 2 to 12 samples");
+      for (int z = 0; z < 4; z++) begin
+        for (int c = 0; c < 16; c++)
+          entry[c] = profile_entry(24 + 9 * c, 0);
+        for (int r = 0; r < 16; r++)
+          entry[16 + r] = profile_entry(8 * (2 + (7 * r + z) % 11), 24 * ((r + z) % 3 - 1));
+        entry[32] = profile_entry(0, 0);
+        load_zone(z, entry, zone_entry(8, 9 + z % 2, 8, 10 - z % 2));
+      end
+      holdoff_early(64, 256, 1);
+      keep_lines = 0;
+      hold_verbose = 20;
+    endtask
+
   endclass
 
   bench sequencer = null;
@@ -3391,6 +3695,7 @@ module yucca_bf_tb;
         "coarse_steps":  sequencer.test_coarse_steps();
         "partial_block": sequencer.test_partial_block();
         "orphan_beats":  sequencer.test_orphan_beats();
+        "holdoff":       sequencer.test_holdoff();
         default:         fail($sformatf("unknown test %s", names[i]));
       endcase
     end
