@@ -56,7 +56,7 @@
       "+test=workload",
       "+test=stalls +seed=1",
       "+test=core_reset,table_reset",
-      "+test=ctrl_reset,table_access",
+      "+test=ctrl_reset,table_access,ctrl_phase",
       "+test=zones,straddle",
       "+test=steering",
       "+test=early_end",

@@ -3642,6 +3642,176 @@ module yucca_bf_tb;
       hold_verbose = 20;
     endtask
 
+    // 18: control reset at a spread of phases against the core's answer
+
+    int phase_trials[4][2];
+    int phase_answered_first[4][2];
+    int phase_landed[4][2];
+
+    // kind 0: zone table read, 1: zone table write, 2: steering write, 3: DEPTH write, all
+    // with RUN 0 on an idle core. The request rises on a falling edge of clk_ctrl; rst_ctrl_n falls delta ns
+    // later (earlier where negative), at any phase of clk_ctrl.
+    task phase_trial(int kind, bit hold, real delta);
+      bit        we;
+      int        addr;
+      int        check_addr;
+      bit [31:0] data;
+      bit [31:0] old_value;
+      bit [31:0] check_value;
+      bit [31:0] mask;
+      bit        known;
+      bit        seen;
+      bit        err;
+      bit [31:0] rdata;
+      int        edges;
+      bit        answered_first;
+      longint    raise_cycle;
+      string     where;
+      where = $sformatf("ctrl_phase kind %0d %s, reset %0.3f ns after the request", kind, hold ? "held" : "dropped", delta);
+      case (kind)
+        0: begin
+          we = 0;
+          addr = ADDR_ZONE + 3;
+          data = '0;
+          check_addr = ADDR_ZONE + 4;
+        end
+        1: begin
+          we = 1;
+          addr = ADDR_ZONE + 3;
+          model.read_register(addr, old_value, mask, known);
+          data = old_value ^ 32'h00A5_A5A5;
+          check_addr = ADDR_ZONE + 4;
+        end
+        2: begin
+          we = 1;
+          addr = ADDR_AZ_OFF + 1;
+          model.read_register(addr, old_value, mask, known);
+          data = old_value ^ 32'h0005_5AA5;
+          check_addr = ADDR_EL_OFF;
+        end
+        default: begin
+          we = 1;
+          addr = ADDR_DEPTH;
+          model.read_register(addr, old_value, mask, known);
+          data = old_value == 64 ? 128 : 64;
+          check_addr = ADDR_ZONE_LEN;
+        end
+      endcase
+      while (ctrl_lock)
+        @(posedge clk_ctrl);
+      ctrl_lock = 1;
+      settle_ctrl();
+      fork
+        begin
+          #(30.0 - 0.001 + delta);
+          next_rst_ctrl_n = 1'b0;
+          rst_ctrl_n = 1'b0;
+        end
+      join_none
+      settle_ctrl();
+      settle_ctrl();
+      next_we = we;
+      next_addr = 12'(addr);
+      next_wdata = data;
+      next_req = 1'b1;
+      settle_ctrl();
+      raise_cycle = core_cycle;
+      answered_first = 0;
+      while (ctrl_low_edges < CTRL_RESET_EDGES + 4) begin
+        @(posedge clk_ctrl);
+        #0.001;
+        if (ctrl_low_edges < CTRL_RESET_EDGES && ctrl_ack === 1'b1)
+          answered_first = 1;
+      end
+      if (!hold) begin
+        next_req = 1'b0;
+        next_we = 1'b0;
+      end
+      ctrl_cycles(1);
+      next_rst_ctrl_n = 1'b1;
+      settle_ctrl();
+      while (ctrl_high_edges < CTRL_RESET_EDGES) begin
+        @(posedge clk_ctrl);
+        #0.001;
+      end
+      if (hold) begin
+        ctrl_wait_ack(20, seen, err, rdata, edges);
+        if (!seen)
+          fail($sformatf("%s: request held across the control reset was never answered", where));
+        else if (!err)
+          fail($sformatf("%s: request held across the control reset was answered without ctrl_err", where));
+        else if (rdata !== '0)
+          fail($sformatf("%s: refused request returned ctrl_rdata %h", where, rdata));
+        ctrl_drop();
+      end else begin
+        for (int i = 0; i < 24; i++) begin
+          @(posedge clk_ctrl);
+          if (ctrl_ack === 1'b1 || ctrl_err === 1'b1)
+            fail($sformatf("%s: ctrl_ack %b ctrl_err %b %0d control cycles after the reset, for a request dropped during it",
+                           where, ctrl_ack, ctrl_err, i));
+        end
+      end
+      // the next request is answered, with its own data
+      ctrl_raise(0, 12'(check_addr), '0);
+      ctrl_wait_ack(40, seen, err, rdata, edges);
+      model.read_register(check_addr, check_value, mask, known);
+      if (!seen)
+        fail($sformatf("%s: the next request was not answered", where));
+      else if (err || (rdata & mask) !== (check_value & mask))
+        fail($sformatf("%s: the next request (read of 0x%03h) was answered with ctrl_err %0d and %h, expected %h",
+                       where, check_addr, err, rdata, check_value));
+      else if (period_ns <= 0.95 && edges > 17)
+        fail($sformatf("%s: the next request was answered after %0d control cycles", where, edges - 1));
+      ctrl_drop();
+      // a write may or may not have landed
+      if (we) begin
+        ctrl_raise(0, 12'(addr), '0);
+        ctrl_wait_ack(40, seen, err, rdata, edges);
+        if (!seen || err)
+          fail($sformatf("%s: read-back of 0x%03h was not answered", where, addr));
+        else if ((rdata & mask) == (data & mask)) begin
+          model.write_register(addr, data);
+          phase_landed[kind][hold]++;
+        end else if ((rdata & mask) != (old_value & mask))
+          fail($sformatf("%s: 0x%03h reads %h, neither the old value %h nor the written %h",
+                         where, addr, rdata, old_value, data));
+        ctrl_drop();
+      end
+      ctrl_lock = 0;
+      phase_trials[kind][hold]++;
+      if (answered_first)
+        phase_answered_first[kind][hold]++;
+    endtask
+
+    task test_ctrl_phase();
+      string kind_name[4];
+      watchdog_cycles = 600000;
+      kind_name = '{"zone table read", "zone table write", "steering write", "DEPTH write"};
+      configure(16, 64, 32);
+      load_flat_zones(0, 2, 32);
+      reg_write_ok(ADDR_ZONE + 3, 32'h0123456);
+      reg_write_ok(ADDR_ZONE + 4, 32'h0654321);
+      reg_write(ADDR_EL_OFF, 32'h3_1234);
+      reg_write(ADDR_AZ_OFF + 1, 32'h0_0F0F);
+      core_cycles(100);
+      for (int kind = 0; kind < 4; kind++)
+        for (int hold = 0; hold < 2; hold++) begin
+          phase_trials[kind][hold] = 0;
+          phase_answered_first[kind][hold] = 0;
+          phase_landed[kind][hold] = 0;
+          for (int j = 0; j < 72; j++)
+            phase_trial(kind, hold[0], -24.0 + 0.941 * real'(j) + 0.013 * real'(j % 5));
+          note($sformatf("ctrl_phase: %s, request %s: %0d trials, %0d answered before the reset acted, %0d writes landed",
+                         kind_name[kind], hold ? "held across the reset" : "dropped during the reset",
+                         phase_trials[kind][hold], phase_answered_first[kind][hold], phase_landed[kind][hold]));
+        end
+      // traffic still runs after the control resets
+      configure(16, 64, 32);
+      set_run(1);
+      queue_transmit(16, 64, STYLE_ECHO);
+      end_of_test();
+    endtask
+
   endclass
 
   bench sequencer = null;
@@ -3696,6 +3866,7 @@ module yucca_bf_tb;
         "partial_block": sequencer.test_partial_block();
         "orphan_beats":  sequencer.test_orphan_beats();
         "holdoff":       sequencer.test_holdoff();
+        "ctrl_phase":    sequencer.test_ctrl_phase();
         default:         fail($sformatf("unknown test %s", names[i]));
       endcase
     end
