@@ -21,7 +21,8 @@ Clocks              ``clk_core`` at ``+period_ns`` (0.941 ns by default),
 Beat source         offers queued beats and holds each until it is accepted;
                     back to back (``in_valid`` stays 1), random pauses with
                     random data and ``in_start`` while idle, or a fixed list
-                    of gaps
+                    of gaps; a beat with ``in_start`` can be held back until
+                    a chosen core cycle
 Line sink           ``out_ready`` always 1, random stalls, or held at 0
 Register port       four-phase requests, with the answer predicted from the
                     model and the core state
@@ -33,6 +34,8 @@ Tables              zone and profile loads through the register port; only
                     the halves that differ from the model's copy are written
 Scoreboard          every line beat, data and ``out_last``, against the model
 Monitors            handshake and reset rules at both ports (next table)
+Hold-off monitor    every wait of an offered beat, judged against the
+                    Hold-off table of :doc:`interface` (see Hold-off monitor)
 Beat waits          the longest time that an offered beat waits, leaving out
                     the cycle after each accepted beat
 Watchdog            a cycle limit for each test; every wait has its own limit
@@ -44,7 +47,9 @@ on the rising edge. Each run ends with one line, ``BENCH PASS`` or
 transmit, the output time and the expected and received line samples, and are
 counted into one ``$error`` at the end of the run.
 
-The workload run also prints ``FIGURE beats_per_kcycle N``.
+The workload run also prints ``FIGURE beats_per_kcycle N``. Every run prints
+``FIGURE holdoff_transmit_max``, ``holdoff_start_max``, ``holdoff_steer_max``
+and ``holdoff_early_max``, the longest hold-off of each case in the run.
 
 Monitors
 ~~~~~~~~
@@ -76,6 +81,51 @@ Unknown values                   none on ``in_ready``, ``out_valid``,
                                  ``ctrl_ack``
 ================================ ==============================================
 
+Hold-off monitor
+~~~~~~~~~~~~~~~~
+
+The monitor runs in every test and every run. For each beat on offer it counts
+the cycles in which ``in_valid`` is 1 and ``in_ready`` is 0, leaving out the
+cycle after an accepted beat, and judges the count when the beat is accepted.
+A wait is judged only if in each of its cycles ``RUN`` was known to be 1 (a
+write of ``RUN`` = 1 answered, no write of ``CTRL`` raised since), both sides
+were out of reset (the core since ``RUN`` was written again, the control side
+from the third rising edge after ``rst_ctrl_n`` rose), and ``out_ready`` had
+not been sampled 0 since the core was last empty (no transmit open or held).
+Other waits are counted as not judged. The case is taken from the beat and the
+state when it arrived:
+
+================================= ===========================================
+Case (``FIGURE`` name)            Bound checked
+================================= ===========================================
+beat inside a transmit            0 cycles
+(``holdoff_transmit_max``)
+``in_start`` with no transmit     0 cycles
+open (``holdoff_start_max``)
+``in_start`` that meets a         at most 64 cycles, and at most 32 hold-off
+steering write                    cycles after the rise of ``ctrl_ack`` of the
+(``holdoff_steer_max``)           last such write
+``in_start`` that ends an open    while a transmit other than the open one is
+transmit (``holdoff_early_max``)  held: up to 4 cycles after that transmit's
+                                  last line beat, and at most 1,600 cycles
+                                  after its last beat; otherwise 0 cycles
+beat with no transmit open        not bounded by the specification; counted
+(orphan)                          only
+================================= ===========================================
+
+A wait passes if any case that applies to it allows it (an early end that also
+meets a steering write may use either bound). Each bound can be lowered by a
+plusarg (``+holdoff_transmit=N``, ``+holdoff_start=N``, ``+holdoff_steer=N``,
+``+holdoff_steer_ack=N``, ``+holdoff_early=N``) to show that the check acts.
+
+The ports do not show the cycle in which the core sees a steering write's
+request withdrawn. The monitor takes a steering write as in progress from the
+core cycle on which ``ctrl_req`` rose until 32 cycles after ``ctrl_ack`` rose:
+an ``in_start`` that arrives in that span is judged as meeting the write, so it
+must be accepted within 32 cycles of the acknowledge, and one that arrives
+later must not wait at all. In the runs the design accepted every such
+``in_start`` 6 cycles after the acknowledge (5 hold-off cycles after it).
+
 A configuration or table access is expected to be refused while ``RUN`` is 1,
 or when a transmit was held both when the request was raised and when it was
 answered. It is expected to succeed when the core was idle at both times,
@@ -88,7 +138,11 @@ Reference model
 The model is a SystemVerilog package (``bf_model_pkg``) that runs in any
 simulator with classes and queues. It is fed what the bench observes: every
 accepted beat with its ``in_start``, and every register write that was
-answered without ``ctrl_err``. It keeps the configuration, the shadow steering
+answered without ``ctrl_err``. A steering write is taken into the shadow set
+when ``ctrl_ack`` rises at the port, the event of the Steering rule, so that an
+``in_start`` beat accepted on a later core edge copies it and one accepted on
+the same or an earlier edge does not; other writes are taken when the
+access has ended. It keeps the configuration, the shadow steering
 set, ``RUN``, ``FLAGS`` and its own copy of both tables, and it frames beats
 into transmits exactly as the specification describes. When a transmit ends,
 complete or cut short by ``in_start``, the model computes its line beats in
@@ -176,13 +230,19 @@ to the reading given here.
 - A raw sample counts as carried if any beat of the transmit up to ``LAST``
   carries it. Where the coarse delay steps by 0 or 1 this is the same as any
   earlier beat.
-- The specification lists when ``in_ready`` is 0 but not how soon it must
-  return to 1. The bench fails a beat without ``in_start`` that waits more
-  than 64 cycles (``orphan_beats``) and any beat that waits more than 200
-  cycles around an early end (``partial_block``).
+- The bounds of the Hold-off table are checked by the hold-off monitor as
+  described there. "The transmit before the early-ended one" is read as the
+  transmit held besides the open one when the ``in_start`` arrives (an empty
+  transmit is never held). "Until it has sent its last line beat" is given 4
+  cycles after that line beat is taken; the design accepted the ``in_start``
+  4 cycles before it in every run. "``out_ready`` stays 1" is read as no cycle
+  of ``out_ready`` at 0 since the core was last empty. The older checks remain:
+  a beat without ``in_start`` that waits more than 64 cycles fails
+  ``orphan_beats``, and any beat that waits more than 200 cycles fails
+  ``partial_block``.
 - The size of the transpose ring is not specified, so the number of cycles
   between the last beat of a transmit and the next ``in_start`` is reported,
-  not checked. ``overlap`` checks only that the next ``in_start`` is accepted
+  and checked only through the Hold-off table. ``overlap`` checks only that the next ``in_start`` is accepted
   before the last line beat of the previous transmit leaves.
 - The 16-cycle answer time is checked only at the nominal core clock
   (``period_ns`` of 0.95 or less).
@@ -201,25 +261,26 @@ is cleared, and each test counts its own transmits and watchdog cycles.
 repeats exactly in any simulator. ``+period_ns`` is appended by the sign-off
 runner.
 
-The sign-off command accepts at most twelve runs, so the sixteen tests are
+The sign-off command accepts at most twelve runs, so the eighteen tests are
 grouped into the twelve entries of ``design.json``:
 
-=================================== ==========================================
-Plusargs                            Tests
-=================================== ==========================================
-``+test=workload``                  workload
-``+test=stalls +seed=1``            stalls
-``+test=core_reset,table_reset``    core_reset, then table_reset
-``+test=ctrl_reset,table_access``   ctrl_reset, then table_access
-``+test=zones,straddle``            zones, then straddle
-``+test=steering``                  steering
-``+test=early_end``                 early_end
-``+test=pair_latency,carry``        pair_latency, then carry
-``+test=overlap``                   overlap
-``+test=coarse_steps``              coarse_steps
-``+test=partial_block``             partial_block
-``+test=orphan_beats``              orphan_beats
-=================================== ==========================================
+============================================= ================================
+Plusargs                                      Tests
+============================================= ================================
+``+test=workload``                            workload
+``+test=stalls +seed=1``                      stalls
+``+test=core_reset,table_reset``              core_reset, then table_reset
+``+test=ctrl_reset,table_access,ctrl_phase``  ctrl_reset, then table_access,
+                                              then ctrl_phase
+``+test=zones,straddle``                      zones, then straddle
+``+test=steering``                            steering
+``+test=early_end``                           early_end
+``+test=pair_latency,carry``                  pair_latency, then carry
+``+test=overlap,holdoff``                     overlap, then holdoff
+``+test=coarse_steps``                        coarse_steps
+``+test=partial_block``                       partial_block
+``+test=orphan_beats``                        orphan_beats
+============================================= ================================
 
 Every test also runs alone (``+test=NAME``). In the last column of the next
 table, R-numbers are findings of :doc:`design_review` and the other entries
@@ -361,6 +422,40 @@ are sections of :doc:`interface`.
        300 beats without ``in_start`` behind a complete transmit, and one more
        transmit.
      - Framing, Resets
+   * - ``holdoff``
+     - Back-to-back transmits with ``out_ready`` at 1 and ``ZONE_LEN`` =
+       ``BURST_LEN`` (a zone change at every block), at 16/16 and 64/64
+       (eight transmits each) and 16/1024 and 64/1024 (three each), with one
+       steering write early in each transmit. A chain of 16/16 transmits in
+       which the next transmit is queued and its ``in_start`` is held back by
+       the source so that it arrives a chosen number of core cycles after the
+       first core edge that follows the rise of ``ctrl_req`` of a steering
+       write: offsets -12 to 47 once, 4 to 15 three more times, and a run of
+       three writes (``AZ_OFF[0]``, ``AZ_OFF[1]``, ``AZ_STEP[0]``) at offsets
+       -6 to 144 in steps of 10. For every write, the transmit it applies to
+       by the Steering rule, the model's set of that transmit, a check that
+       the other choice would change its line beats, and the received beats
+       against the other choice. An ``in_start`` that ends a transmit early
+       and has to wait for the transmit before: A complete at 64/256 or
+       16/256, B of one beat or of one block and 10 beats, then C, with column
+       delays at 63, and once at 64/256 with column delays of about 3 to 18
+       samples. The hold-off of every beat is judged by the monitor, and each
+       part prints its longest hold-off of each case.
+     - Hold-off, Steering
+   * - ``ctrl_phase``
+     - On an idle core with ``RUN`` 0: a zone table read, a zone table write,
+       a steering write and a ``DEPTH`` write, each 72 times with
+       ``rst_ctrl_n`` falling from 24 ns before to 43 ns after the rise of
+       ``ctrl_req``, in steps of one core period plus 0 to 52 ps, so that the
+       control side enters reset on every control edge from before the
+       request crosses until after it is answered, at many phases of both
+       clocks; each with the request held across the reset and dropped
+       during it. ``ctrl_ack`` and ``ctrl_err`` 0 in reset (monitor), a held
+       request answered with ``ctrl_err`` and no data, no answer for a dropped
+       one in 24 control cycles, the next request (a read of another register
+       with another value) answered with its own data within 16 control
+       cycles, and a write either landed or not (read back). Then a transmit.
+     - Resets, Register port
 
 Results
 -------
@@ -470,6 +565,112 @@ allowed, or the fine-delay rounding off by one) failed ``zones`` and
 ``early_end`` against the RTL, each with line mismatches. These were not
 repeated with the current model.
 
+Hold-off and register-port phases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These runs were made on the RTL of this checkout in Verilator 5.046 at
+``+period_ns=0.941`` (``LINES`` = 4), each entry of ``design.json`` as one
+run. Times are wall-clock seconds of one run with up to eight runs side by
+side.
+
+=========================================== ====== ========= ===== ===== ===== =====
+Entry                                       Result Time      Hold-off, longest (cycles)
+------------------------------------------- ------ --------- -----------------------
+\                                                            trans start steer early
+=========================================== ====== ========= ===== ===== ===== =====
+``workload``                                pass   5.8 s     0     0     none  none
+``stalls +seed=1``                          pass   0.8 s     0     0     none  none
+``core_reset,table_reset``                  pass   0.6 s     0     0     none  none
+``ctrl_reset,table_access,ctrl_phase``      pass   3.8 s     0     0     none  none
+``zones,straddle``                          pass   1.0 s     0     0     none  none
+``steering``                                pass   0.5 s     0     0     none  0
+``early_end``                               fail   0.5 s     0     0     none  1,168
+``pair_latency,carry``                      fail   0.4 s     1     0     none  614
+``overlap,holdoff``                         fail   8.3 s     0     0     32    2,724
+``coarse_steps``                            pass   0.5 s     0     0     none  none
+``partial_block``                           pass   0.3 s     0     0     none  0
+``orphan_beats``                            pass   0.3 s     0     0     none  none
+=========================================== ====== ========= ===== ===== ===== =====
+
+"none" means that no beat of the case was judged. In ``workload`` the
+monitor judged all 117,504 beats (9 ``in_start``), none of which waited.
+``stalls``, ``core_reset,table_reset`` and ``ctrl_reset,...`` judge few beats,
+because most of their traffic has ``out_ready`` stalls or resets.
+
+The three failures are hold-offs beyond the Hold-off table. No line beat
+mismatched in any run, and no other check failed.
+
+- Early end, 1,600 cycles. In every early end where the ``in_start`` had to
+  wait for the transmit before (A), it was accepted 4 cycles before A's last
+  line beat, as the table says, but that line beat came later than 1,600
+  cycles after A's last beat: 1,702 cycles in ``early_end`` (16/128, column
+  delays up to 63, ``in_start`` offered at core cycle 25,689, accepted at
+  26,858, A's last beat at 25,156), and in ``holdoff`` 2,728, 2,727 and 2,726
+  cycles at 64/256 (B of one beat or of one block and 10 beats, column delays
+  of 63 or of about 3 to 18 samples) and 1,704 cycles twice at 16/256. The
+  time from A's last beat to its last line beat is about ``BURST_LEN`` + 63
+  output times of about 21.5 cycles whatever the column delays, where the
+  specification counts 64 output times of at most 24 cycles. The early end in
+  ``carry`` (16/64) and the one in ``steering`` stayed within the bound (1,383
+  cycles, and no wait). With ``+holdoff_early=2800`` the ``holdoff`` test
+  passes, so these are its only failures.
+- Beat inside a transmit, 0 cycles. In ``pair_latency``, whose source leaves
+  gaps of 1 to 8 cycles between beats, 752 beats waited one cycle, each
+  offered on the cycle after an idle cycle of the bus while two transmits were
+  held (the previous transmit still in its column pass), for example a beat
+  offered at core cycle 7,713, two cycles after the accepted beat before it,
+  and accepted at 7,714. ``in_ready`` is then 0 although none of the reasons of
+  the Beat bus applies to a beat without ``in_start``. Sources that keep
+  ``in_valid`` at 1 (every other run) never met it.
+
+Back to back with ``out_ready`` at 1 (``holdoff``), every beat inside a
+transmit and every ``in_start`` was accepted without a hold-off beyond the
+cycle after the previous beat, at 16/16 (2,040 and 8 beats judged), 16/1024
+(49,149 and 3), 64/64 (8,184 and 8) and 64/1024 (49,149 and 3); each
+``in_start`` came 2 cycles after the previous transmit's last beat. This
+agrees with the earlier probe.
+
+In the steering sweep the write's ``ctrl_ack`` rose 37 or 38 core cycles after
+``ctrl_req``. An ``in_start`` that arrived up to 9 cycles after the first core
+edge following the rise of ``ctrl_req`` (and in one of four runs at 10) was
+accepted at once, 27 to 48 cycles before the acknowledge, and the write went
+to the next transmit. One that arrived from 10 or 11 to 41 cycles after it
+was held until 6 cycles after the acknowledge, a hold-off of 32 down to 1
+cycles (5 of them after the acknowledge), and the write went to that
+transmit. From 42 cycles on it was accepted at once, 6 to 10 cycles after the
+acknowledge, with the write. In the runs of three writes the ``in_start`` was
+held by the write in progress in 6 of the 16 runs (2 to 28 cycles) and took the writes
+acknowledged before it. Every one of the 96 single writes and 48 writes of the
+runs of three followed the Steering rule, and the received line beats matched
+the model, which takes a steering write when ``ctrl_ack`` rises; for each
+write the other choice would have changed the transmit's line beats. The
+longest hold-off of an ``in_start`` meeting a write was 32 cycles (the earlier
+probe found 8 to 32; the sweep also places ``in_start`` beats late in the
+write, which wait less).
+
+In ``ctrl_phase``, 576 control resets gave no failure. Of each set of 72 the
+answer reached the port before the reset acted 30 times (19 for ``DEPTH``);
+writes landed 62 times of 72, the other 10 being resets that acted before the
+request could cross.
+
+The monitor was shown to fail on bad inputs, by lowering a bound below what a
+run reaches:
+
+========================================== =============================================
+Run                                        Result
+========================================== =============================================
+``+test=holdoff +holdoff_steer=16``        fail: 36 of 55 steering hold-offs beyond 16
+                                           cycles (longest 32)
+``+test=holdoff +holdoff_steer_ack=4``     fail: 54 steering hold-offs with 5 cycles
+                                           after ``ctrl_ack``, and one ``in_start``
+                                           arriving 5 cycles after it, now judged as
+                                           not meeting a write
+``+test=holdoff +holdoff_steer_ack=5``     no steering failure (only the early ends)
+``+test=workload +holdoff_transmit=-1``    fail: all 117,495 judged beats inside a
+                                           transmit, which waited 0 cycles
+``+test=holdoff +holdoff_early=2800``      pass
+========================================== =============================================
+
 Mutants
 -------
 
@@ -482,14 +683,55 @@ survive, and neither changes a port:
 - ``bf_ctrl_core``, ``!request_sync`` stuck at 0 in the logic of
   ``withdrawn``. It differs only when the core's answer is ready in the cycle
   in which it first sees a request withdrawn, and then only by an acknowledge
-  pulse of one core cycle, which the control side's synchronizer, sampling
-  every 10 ns, does not catch. ``ctrl_reset`` reaches the withdrawn path but
-  not that cycle, because the bench moves the control reset on falling edges
-  of ``clk_ctrl`` only.
+  pulse of one core cycle. See the argument below; ``ctrl_phase`` does not
+  catch it either.
 - ``bf_row_pass``, ``stage_valid | hist_valid`` stuck at 0 in ``row_busy``.
   It drops the first two row-pass stages from the busy term, in cycles where
   the core is always busy for another reason (the beat's transmit is held
   until its beats have left the row pass).
+
+The withdrawn mutant and ``ctrl_phase``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A copy of the RTL with this mutant applied by hand (in the build folder, not
+in ``rtl/``) ran ``+test=ctrl_reset,table_access,ctrl_phase``, with a probe in
+that copy only, which printed for every register access the core cycles from
+taking the request to the answer being ready, for every withdrawn access the
+cycle in which the core first saw the withdrawal, and for every acknowledge
+pulse of one core cycle its distance to the ``clk_ctrl`` rising edges. The
+run passed: the mutant survives. The probe gave these figures:
+
+- Answers are ready 1 core cycle after the take for ``CTRL``, ``FLAGS``, reads
+  of configuration and refusals, 3 for steering registers, 5 or 6 for the
+  tables, 13 for ``DEPTH`` and ``ZONE_LEN`` writes and 25 for ``BURST_LEN``
+  writes.
+- A request is withdrawn before its answer only by a control reset, which
+  clears the control side's crossing request on a rising edge of ``clk_ctrl``
+  (the third after ``rst_ctrl_n`` falls, whatever the phase of the fall). The
+  request itself was raised on an earlier rising edge, so it was high for a
+  whole number of control cycles, 10.63 core cycles each. The core saw the
+  withdrawal 10 or 11 core cycles after the take (22 accesses, all ``DEPTH``
+  writes) or 21 or 22 (2 ``BURST_LEN`` writes); no table or steering access
+  was ever withdrawn before its answer, because they answer within 6 cycles.
+  None of these met its answer cycle (13 and 25), so at the nominal clocks
+  the pulse never arose.
+- With the core clock made faster in two scratch runs, so that the counts
+  meet, it did: at ``+period_ns=0.80`` 19 pulses (17 ``DEPTH``, 2
+  ``BURST_LEN``), at 0.75 22 pulses. Each began 1.7 to 2.3 ns after a
+  ``clk_ctrl`` rising edge and ended 6.9 to 7.6 ns before the next one. Both
+  runs passed.
+
+The argument: the pulse, when it exists, starts two or three core cycles after
+the ``clk_ctrl`` rising edge that withdrew the request (the core's request
+synchronizer) and lasts one core cycle, so it ends at most about 3.8 ns after
+that edge at 0.941 ns. The control side's acknowledge synchronizer samples
+only on rising edges of ``clk_ctrl``, 10 ns apart, so the next sample comes at
+least 6 ns after the pulse has ended, and the control side never sees it. This
+holds for every phase of ``rst_ctrl_n`` and of the two clocks, because the
+withdrawal is itself tied to a ``clk_ctrl`` edge. No port can show this mutant
+while ``clk_ctrl`` runs at 10 ns in a zero-delay simulation. The state that
+the core reaches is the same as without the mutant (idle, armed) one core
+cycle later.
 
 Not covered
 -----------
@@ -507,17 +749,20 @@ Not covered
   across bursts of 32 and 64 samples come only from the random and fitted
   profiles of ``stalls`` and ``workload``.
 - Coarse steps in a transmit cut short by ``in_start`` or by a core reset.
-- How many cycles the next ``in_start`` may wait for the transpose ring, which
-  the specification does not give.
+- How many cycles the next ``in_start`` may wait for the transpose ring while
+  ``out_ready`` has been 0, which the specification does not bound.
 - Only the ``LINES`` of the built design is run.
-- A steering write answered within a few cycles of an ``in_start`` being
-  accepted. The specification orders them by the answer, and the bench never
-  lets the two race.
+- Steering writes against an ``in_start`` at BURST_LEN 16 only, and with one
+  register per write; the sweep is not repeated at other sizes.
 - A request or a reset input that changes close to a clock edge, where the
-  specification allows one more edge.
-- A control reset asserted two or more control cycles after a request that
-  the core answers quickly. The runs assert the control reset at most one
-  cycle after the request.
+  specification allows one more edge. ``ctrl_phase`` moves ``rst_ctrl_n`` in
+  steps of about 1 ns against ``clk_ctrl``, but a zero-delay simulation has no
+  setup window.
+- The Hold-off bounds at ``LINES`` other than 4, and the early-end bound with
+  out_ready stalls before the early end (not judged by the specification).
+- Control resets against table reads and writes, steering writes and
+  ``DEPTH`` writes only (``ctrl_phase``), with ``RUN`` 0 and an idle core, and
+  released on a falling edge of ``clk_ctrl``.
 - ``FLAGS`` write-1-to-clear in the same cycle as a new flag event.
 - ``STATUS`` is compared only on an idle core, during a transmit and during a
   core reset, because its bits cross clock domains.
