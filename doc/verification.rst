@@ -653,6 +653,24 @@ answer reached the port before the reset acted 30 times (19 for ``DEPTH``);
 writes landed 62 times of 72, the other 10 being resets that acted before the
 request could cross.
 
+The sign-off command on this checkout (``signoff run signoff/yucca_bf.toml
+--only lock,design,bench,coverage,mutants``) gave ``SIGNOFF FAIL``: ``lock``
+and ``design`` passed, ``bench`` passed 9 of the 12 runs and failed
+``early_end``, ``pair_latency,carry`` and ``overlap,holdoff`` as above, and
+``coverage`` and ``mutants`` did not run, because they need every run to pass
+first.
+
+To obtain the coverage and mutant figures of this bench, the same command was
+run once more with a copy of ``design.json`` that was not committed, in which
+the three failing entries carried ``+holdoff_early=2800`` (``early_end`` and
+``overlap,holdoff``) and ``+holdoff_transmit=1`` (``pair_latency,carry``); no
+other change. That run passed ``bench`` (12 of 12 runs), ``coverage`` (100%
+of lines, 1,011 of 1,011, and 99.6% of branches, 496 of 498) and
+``mutants``: 29 of 30 mutants drawn over all modules and 19 of 20 in control
+logic caught, three set aside by rule and redrawn. The two survivors are the
+ones described under Mutants. These figures describe the bench with those
+three bounds raised; the committed bench fails as stated.
+
 The monitor was shown to fail on bad inputs, by lowering a bound below what a
 run reaches:
 
@@ -677,8 +695,10 @@ Mutants
 In the sign-off mutant check of the clean rebuild at ``1d6a558``
 (``runs/signoff_pass.rst``), with the sixteen tests and the current model, the
 runs caught 29 of 30 mutants drawn over all modules and 19 of 20 in control
-logic, as the earlier rebuild at ``583dad7`` did with twelve tests. Two
-survive, and neither changes a port:
+logic, as the earlier rebuild at ``583dad7`` did with twelve tests. With the
+eighteen tests of this checkout, and the three failing hold-off bounds raised
+(see Hold-off and register-port phases), the same two survive, with the same
+counts. Neither changes a port:
 
 - ``bf_ctrl_core``, ``!request_sync`` stuck at 0 in the logic of
   ``withdrawn``. It differs only when the core's answer is ready in the cycle
