@@ -56,12 +56,12 @@
       "+test=workload",
       "+test=stalls +seed=1",
       "+test=core_reset,table_reset",
-      "+test=ctrl_reset,table_access",
+      "+test=ctrl_reset,table_access,ctrl_phase",
       "+test=zones,straddle",
       "+test=steering",
       "+test=early_end",
       "+test=pair_latency,carry",
-      "+test=overlap",
+      "+test=overlap,holdoff",
       "+test=coarse_steps",
       "+test=partial_block",
       "+test=orphan_beats"

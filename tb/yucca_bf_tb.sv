@@ -244,6 +244,7 @@ module yucca_bf_tb;
   // core side state, kept by the core monitor
 
   longint core_cycle = 0;
+  realtime last_core_rise = 0;
   int     core_low_edges = 0;
   int     core_high_edges = 0;
   bit     core_reset_acted = 0;
@@ -316,9 +317,15 @@ module yucca_bf_tb;
   endfunction
 
   longint finish_cycle[int];
+  // received line beats of finished transmits, kept where a test asks for them
+  typedef bit [63:0] line_queue_t[$];
+  bit          keep_lines = 0;
+  line_queue_t kept_lines[int];
 
   function automatic void finish_record(bf_line_record rec);
     finish_cycle[rec.tx.serial] = core_cycle;
+    if (keep_lines)
+      kept_lines[rec.tx.serial] = rec.data;
     if (rec.mismatches > 6)
       note($sformatf("transmit %0d had %0d mismatching line beats in all", rec.tx.serial, rec.mismatches));
     rec.finished = 1;
@@ -451,6 +458,8 @@ module yucca_bf_tb;
   bit    source_junk = 0;
   bit    source_hold = 0;
   bit    source_drop = 0;
+  // a beat with in_start is not offered before this core cycle
+  longint start_release = 0;
 
   function automatic int next_gap();
     int gap;
@@ -483,7 +492,8 @@ module yucca_bf_tb;
     if (in_valid !== 1'b1) begin
       if (source_gap > 0) begin
         source_gap--;
-      end else if (source_q.size() != 0 && !source_hold) begin
+      end else if (source_q.size() != 0 && !source_hold
+                   && !(source_q[0].start && core_cycle + 1 < start_release)) begin
         in_data = source_q[0].data;
         in_start = source_q[0].start;
         in_valid = 1'b1;
@@ -568,7 +578,12 @@ module yucca_bf_tb;
   always @(posedge clk_core) begin : core_monitor
     bit accepted;
     bit taken;
+    bit open_before;
+    int open_serial;
     core_cycle++;
+    last_core_rise = $realtime;
+    open_before = model != null && model.open_tx != null;
+    open_serial = open_before ? model.open_tx.serial : -1;
     if (rst_core_n !== 1'b1) begin
       core_low_edges++;
       core_high_edges = 0;
@@ -642,6 +657,8 @@ module yucca_bf_tb;
         offer_wait_longest = offer_wait;
     end
 
+    holdoff_step(accepted && !core_quiet && core_reset_acted, open_before, open_serial);
+
     accepted_last_edge = accepted;
     out_waiting = out_valid === 1'b1 && out_ready !== 1'b1;
     out_data_held = out_data;
@@ -705,6 +722,300 @@ module yucca_bf_tb;
     rdata_prev = ctrl_rdata;
   end
 
+  // Steering writes as seen at the register port: the core cycle on which ctrl_req rose
+  // and the one on which ctrl_ack rose. A write is in progress at the core from some
+  // cycles after the first until some cycles after the second.
+  typedef struct {
+    longint req;
+    longint ack;
+    bit     acked;
+    bit     closed;
+  } steer_window_t;
+
+  steer_window_t steer_windows[$];
+  bit      req_is_steer = 0;
+  longint  last_steer_ack_cycle = -100000;
+
+  // Steering writes take effect in the model when ctrl_ack rises, which is the event of
+  // the Steering rule. reg_access arms this with the write on offer.
+  bit        ack_take_armed = 0;
+  int        ack_take_addr = 0;
+  bit [31:0] ack_take_data = '0;
+  int        ack_take_resets = 0;
+  bit        ack_take_done = 0;
+  longint    ack_take_cycle = -1;
+
+  always @(posedge ctrl_ack) begin
+    #0;
+    if (req_is_steer && steer_windows.size() != 0 && !steer_windows[$].acked && !steer_windows[$].closed) begin
+      steer_windows[$].ack = core_cycle;
+      steer_windows[$].acked = 1;
+      last_steer_ack_cycle = core_cycle;
+    end
+    if (ack_take_armed && !ack_take_done && model != null && ctrl_req === 1'b1 && ctrl_err === 1'b0
+        && rst_ctrl_n === 1'b1 && ctrl_low_edges == 0 && core_low_edges == 0
+        && core_reset_count + ctrl_reset_count == ack_take_resets) begin
+      model.write_register(ack_take_addr, ack_take_data);
+      ack_take_done = 1;
+      ack_take_cycle = core_cycle;
+    end
+  end
+
+  // Hold-off monitor (Beat bus, Hold-off). A hold-off is a run of cycles in which a beat
+  // waits with in_ready 0, leaving out the cycle after an accepted beat. It is measured
+  // for every beat on offer, and judged only where every cycle of the wait had RUN at 1,
+  // both sides out of reset and no cycle of out_ready at 0 since the core was last empty.
+  localparam int HOLD_TRANSMIT = 0;
+  localparam int HOLD_START    = 1;
+  localparam int HOLD_STEER    = 2;
+  localparam int HOLD_EARLY    = 3;
+  localparam int HOLD_ORPHAN   = 4;
+  localparam int HOLD_CLASSES  = 5;
+
+  string  hold_name[HOLD_CLASSES] = '{"transmit", "start", "steer", "early", "orphan"};
+
+  // bounds of the Hold-off table; each can be lowered by a plusarg to show the check
+  int     hold_bound_transmit = 0;
+  int     hold_bound_start = 0;
+  int     hold_bound_steer = 64;
+  int     hold_bound_steer_ack = 32;
+  int     hold_bound_early = 1600;
+  // Cycles after ctrl_ack rises in which the core may still see a steering write in
+  // progress. The ports do not show when the withdrawal reaches the core; the table
+  // allows 32 cycles after ctrl_ack, so an in_start that arrives up to then is judged as
+  // meeting the write (bounded by ctrl_ack + 32), and one that arrives later must not wait.
+  int     hold_steer_tail = 32;
+  // cycles after the last line beat of the transmit before the early-ended one in which
+  // in_ready may still be 0
+  int     hold_early_slack = 4;
+
+  longint hold_max[HOLD_CLASSES];
+  longint hold_count[HOLD_CLASSES];
+  longint hold_nonzero[HOLD_CLASSES];
+  longint hold_section_max[HOLD_CLASSES];
+  longint hold_section_count[HOLD_CLASSES];
+  longint hold_unjudged = 0;
+  longint hold_failed[HOLD_CLASSES];
+  int     hold_verbose = 20;
+
+  // the beat on offer
+  bit     hw_active = 0;
+  longint hw_arrival = 0;
+  int     hw_cycles = 0;
+  bit     hw_ok = 0;
+  bit     hw_start = 0;
+  int     hw_prior = -1;
+  int     hw_held = 0;
+
+  // last in_start beat judged, for the tests
+  longint hold_last_start_arrival = -1;
+  longint hold_last_start_accept = -1;
+  int     hold_last_start_cycles = -1;
+  int     hold_last_start_class = -1;
+
+  longint out_stall_cycle = -1;
+  longint core_empty_cycle = 0;
+  bit     run_write_pending = 0;
+
+  initial begin
+    for (int i = 0; i < HOLD_CLASSES; i++) begin
+      hold_max[i] = 0;
+      hold_count[i] = 0;
+      hold_nonzero[i] = 0;
+      hold_section_max[i] = 0;
+      hold_section_count[i] = 0;
+      hold_failed[i] = 0;
+    end
+    void'($value$plusargs("holdoff_transmit=%d", hold_bound_transmit));
+    void'($value$plusargs("holdoff_start=%d", hold_bound_start));
+    void'($value$plusargs("holdoff_steer=%d", hold_bound_steer));
+    if ($value$plusargs("holdoff_steer_ack=%d", hold_bound_steer_ack))
+      hold_steer_tail = hold_bound_steer_ack;
+    void'($value$plusargs("holdoff_early=%d", hold_bound_early));
+  end
+
+  function automatic bit holdoff_judged_cycle();
+    return model != null && model.run && !run_write_pending && core_reset_acted && !core_quiet
+           && core_low_edges == 0 && rst_ctrl_n === 1'b1 && ctrl_low_edges == 0
+           && ctrl_high_edges >= CTRL_RESET_EDGES && out_stall_cycle <= core_empty_cycle;
+  endfunction
+
+  // judges the wait of a beat accepted on this edge; open_before tells whether a
+  // transmit was open before it
+  function automatic void holdoff_judge(bit open_before, int open_serial);
+    int     cls;
+    longint accept_at;
+    longint first;
+    longint last;
+    longint last_ack;
+    bit     steer;
+    bit     steer_unacked;
+    bit     early_held;
+    int     prior;
+    bit     ok;
+    string  why;
+    accept_at = core_cycle;
+    last = accept_at - 1;
+    first = accept_at - hw_cycles;
+    // steering writes in progress during the wait (or at the arrival of a beat that
+    // did not wait)
+    steer = 0;
+    steer_unacked = 0;
+    last_ack = -1;
+    if (hw_start) begin
+      longint span_from;
+      longint span_to;
+      span_from = hw_cycles > 0 ? first : hw_arrival;
+      span_to = hw_cycles > 0 ? last : hw_arrival;
+      foreach (steer_windows[i]) begin
+        longint span_end;
+        if (steer_windows[i].acked)
+          span_end = steer_windows[i].ack + hold_steer_tail;
+        else if (steer_windows[i].closed)
+          span_end = steer_windows[i].ack;
+        else
+          span_end = accept_at + 1;
+        if (steer_windows[i].req <= span_to && span_end >= span_from) begin
+          steer = 1;
+          if (steer_windows[i].acked && steer_windows[i].ack < accept_at) begin
+            if (steer_windows[i].ack > last_ack)
+              last_ack = steer_windows[i].ack;
+          end else begin
+            steer_unacked = 1;
+          end
+        end
+      end
+    end
+    // the transmit before the one that this in_start ends early (the one held besides
+    // it when the beat arrived; an empty transmit is never held)
+    prior = -1;
+    early_held = 0;
+    if (hw_start && open_before && hw_prior >= 0 && last_beat_cycle.exists(hw_prior)) begin
+      prior = hw_prior;
+      early_held = 1;
+    end
+
+    if (!hw_start)
+      cls = open_before ? HOLD_TRANSMIT : HOLD_ORPHAN;
+    else if (open_before && (early_held || !steer))
+      cls = HOLD_EARLY;
+    else if (steer)
+      cls = HOLD_STEER;
+    else
+      cls = HOLD_START;
+
+    // the wait is within bounds if any case that applies allows it
+    ok = 0;
+    why = "";
+    case (cls)
+      HOLD_TRANSMIT: ok = hw_cycles <= hold_bound_transmit;
+      HOLD_ORPHAN:   ok = 1;
+      default:       ok = hw_cycles <= hold_bound_start;
+    endcase
+    if (steer) begin
+      if (hw_cycles <= hold_bound_steer && (last_ack < 0 || steer_unacked || last - last_ack <= hold_bound_steer_ack))
+        ok = 1;
+      why = $sformatf("; steering write in progress, last ctrl_ack rose at cycle %0d (%0d hold-off cycles after it)",
+                      last_ack, last_ack < 0 ? 0 : last - last_ack);
+    end
+    if (early_held) begin
+      longint limit;
+      limit = last_beat_cycle[prior] + hold_bound_early;
+      if (finish_cycle.exists(prior) && finish_cycle[prior] + hold_early_slack < limit)
+        limit = finish_cycle[prior] + hold_early_slack;
+      if (last <= limit)
+        ok = 1;
+      why = {why, $sformatf("; transmit %0d held before the early-ended one: last beat at cycle %0d (%0d cycles before the last hold-off cycle), last line beat at cycle %s",
+                            prior, last_beat_cycle[prior], last - last_beat_cycle[prior],
+                            finish_cycle.exists(prior) ? $sformatf("%0d", finish_cycle[prior]) : "(not yet)")};
+    end
+
+    hold_count[cls]++;
+    hold_section_count[cls]++;
+    if (hw_cycles > 0)
+      hold_nonzero[cls]++;
+    if (hw_cycles > hold_max[cls])
+      hold_max[cls] = hw_cycles;
+    if (hw_cycles > hold_section_max[cls])
+      hold_section_max[cls] = hw_cycles;
+    if (hw_start) begin
+      hold_last_start_arrival = hw_arrival;
+      hold_last_start_accept = accept_at;
+      hold_last_start_cycles = hw_cycles;
+      hold_last_start_class = cls;
+    end
+    if (hold_verbose > 0 && hw_cycles > 0 && (cls == HOLD_STEER || cls == HOLD_EARLY || cls == HOLD_START)) begin
+      hold_verbose--;
+      note($sformatf("hold-off (%s) of %0d cycles: beat offered at cycle %0d, accepted at %0d%s",
+                     hold_name[cls], hw_cycles, hw_arrival, accept_at, why));
+    end
+    if (!ok) begin
+      hold_failed[cls]++;
+      fail($sformatf("hold-off (%s) of %0d cycles beyond the Hold-off table: %sbeat offered at cycle %0d (%0d transmits held), accepted at cycle %0d%s",
+                     hold_name[cls], hw_cycles, hw_start ? "in_start " : "", hw_arrival, hw_held, accept_at, why));
+    end
+  endfunction
+
+  // called by the core monitor on every rising edge, after the beat has been handled
+  function automatic void holdoff_step(bit accepted, bit open_before, int open_serial);
+    if (out_ready !== 1'b1 && core_reset_acted)
+      out_stall_cycle = core_cycle;
+    if (model != null && model.open_tx == null && pending.size() == 0)
+      core_empty_cycle = core_cycle;
+    while (steer_windows.size() > 64)
+      void'(steer_windows.pop_front());
+    if (in_valid !== 1'b1 || core_low_edges != 0 || core_quiet) begin
+      if (hw_active && hw_ok)
+        hold_unjudged++;
+      hw_active = 0;
+      return;
+    end
+    if (!hw_active) begin
+      hw_active = 1;
+      hw_arrival = core_cycle;
+      hw_cycles = 0;
+      hw_ok = 1;
+      hw_start = in_start === 1'b1;
+      // a transmit still held besides the open one, which an early-ending in_start waits for
+      hw_prior = -1;
+      hw_held = pending.size();
+      if (model != null && model.open_tx != null)
+        foreach (pending[i])
+          if (pending[i].tx != model.open_tx && pending[i].tx.closed) begin
+            hw_prior = pending[i].tx.serial;
+            break;
+          end
+    end
+    if (!holdoff_judged_cycle())
+      hw_ok = 0;
+    if (!accepted) begin
+      if (!accepted_last_edge)
+        hw_cycles++;
+      return;
+    end
+    if (hw_ok)
+      holdoff_judge(open_before, open_serial);
+    else
+      hold_unjudged++;
+    hw_active = 0;
+  endfunction
+
+  function automatic void holdoff_section_start();
+    for (int i = 0; i < HOLD_CLASSES; i++) begin
+      hold_section_max[i] = 0;
+      hold_section_count[i] = 0;
+    end
+  endfunction
+
+  function automatic void holdoff_section_report(string what);
+    string text;
+    text = "";
+    for (int i = 0; i < HOLD_CLASSES; i++)
+      if (hold_section_count[i] != 0)
+        text = {text, $sformatf(" %s max %0d (%0d beats)", hold_name[i], hold_section_max[i], hold_section_count[i])};
+    note($sformatf("holdoff %s:%s", what, text));
+  endfunction
+
   // The sequencer sets the next values of the register port and reset inputs, and
   // these blocks apply them on falling edges. Inputs written straight from class
   // tasks left the design's address decode stale in Verilator.
@@ -716,6 +1027,17 @@ module yucca_bf_tb;
   bit        next_rst_ctrl_n = 0;
 
   always @(negedge clk_ctrl) begin
+    if (ctrl_req !== 1'b1 && next_req) begin
+      req_is_steer = next_we && model != null && model.reg_kind(int'(next_addr)) == KIND_STEERING;
+      if (req_is_steer)
+        steer_windows.push_back('{req: core_cycle, ack: 0, acked: 0, closed: 0});
+    end else if (ctrl_req === 1'b1 && !next_req) begin
+      if (req_is_steer && steer_windows.size() != 0 && !steer_windows[$].acked) begin
+        steer_windows[$].closed = 1;
+        steer_windows[$].ack = core_cycle;
+      end
+      req_is_steer = 0;
+    end
     ctrl_req = next_req;
     ctrl_we = next_we;
     ctrl_addr = next_addr;
@@ -983,6 +1305,14 @@ module yucca_bf_tb;
       end
       quiet = flags_quiet();
       state_before = core_state();
+      // a steering write enters the model when ctrl_ack rises
+      ack_take_armed = we && kind == KIND_STEERING;
+      ack_take_addr = addr;
+      ack_take_data = wdata;
+      ack_take_resets = resets;
+      ack_take_done = 0;
+      if (we && kind == KIND_CTRL)
+        run_write_pending = 1;
       ctrl_raise(we, 12'(addr), wdata);
       ctrl_wait_ack(200, seen, err, rdata, edges);
       state_after = core_state();
@@ -992,9 +1322,12 @@ module yucca_bf_tb;
         abort_run($sformatf("%s: no ctrl_ack within 200 control cycles", what));
       end
       ctrl_drop();
+      ack_take_armed = 0;
       ctrl_lock = 0;
-      if (core_reset_count + ctrl_reset_count != resets || core_low_edges != 0)
+      if (core_reset_count + ctrl_reset_count != resets || core_low_edges != 0) begin
+        run_write_pending = 0;
         return;
+      end
 
       // answer time
       if (kind == KIND_ID || kind == KIND_STATUS || kind == KIND_UNMAPPED) begin
@@ -1034,9 +1367,18 @@ module yucca_bf_tb;
       if (!err && we) begin
         if (kind == KIND_CTRL && !wdata[0])
           run_stopped = 1;
-        if (kind != KIND_FLAGS || quiet)
+        if (kind == KIND_STEERING && ack_take_done) begin
+          // taken when ctrl_ack rose
+        end else if (kind == KIND_STEERING) begin
+          fail($sformatf("%s was answered without ctrl_err but not taken when ctrl_ack rose", what));
           model.write_register(addr, wdata);
+        end else if (kind != KIND_FLAGS || quiet) begin
+          model.write_register(addr, wdata);
+        end
       end
+      if (kind == KIND_STEERING && ack_take_done && err)
+        fail($sformatf("%s: bench took the write at ctrl_ack, but ctrl_err was 1", what));
+      run_write_pending = 0;
       if (!err && !we && kind != KIND_STATUS && (kind != KIND_FLAGS || quiet)) begin
         model.read_register(addr, value, mask, known);
         if (known && (rdata & mask) !== (value & mask))
@@ -2996,6 +3338,480 @@ module yucca_bf_tb;
       end_of_test();
     endtask
 
+    // 17: in_ready hold-off at the bounds of the Hold-off table
+
+    function bf_steering with_register(bf_steering base, int addr, bit [31:0] value);
+      bf_steering set;
+      set = base.copy();
+      if (addr == ADDR_AZ_OFF || addr == ADDR_AZ_OFF + 1)
+        set.az_off[addr - ADDR_AZ_OFF] = value[19:0];
+      else if (addr == ADDR_AZ_STEP || addr == ADDR_AZ_STEP + 1)
+        set.az_step[addr - ADDR_AZ_STEP] = value[15:0];
+      else if (addr == ADDR_ROW_WIN_OFF)
+        set.row_win_off = value[7:0];
+      else if (addr == ADDR_COL_WIN_OFF)
+        set.col_win_off = value[7:0];
+      else if (addr >= ADDR_EL_STEP)
+        set.el_step[addr - ADDR_EL_STEP] = value[15:0];
+      else
+        set.el_off[addr - ADDR_EL_OFF] = value[19:0];
+      return set;
+    endfunction
+
+    function bit [31:0] steering_field(bf_steering set, int addr);
+      if (addr == ADDR_AZ_OFF || addr == ADDR_AZ_OFF + 1)
+        return {12'b0, set.az_off[addr - ADDR_AZ_OFF]};
+      if (addr == ADDR_AZ_STEP || addr == ADDR_AZ_STEP + 1)
+        return {16'b0, set.az_step[addr - ADDR_AZ_STEP]};
+      if (addr == ADDR_ROW_WIN_OFF)
+        return {24'b0, set.row_win_off};
+      if (addr == ADDR_COL_WIN_OFF)
+        return {24'b0, set.col_win_off};
+      if (addr >= ADDR_EL_STEP)
+        return {16'b0, set.el_step[addr - ADDR_EL_STEP]};
+      return {12'b0, set.el_off[addr - ADDR_EL_OFF]};
+    endfunction
+
+    // kept line beats of a finished transmit that differ from the model's with the set
+    // other; -1 where the beats were not kept
+    function int kept_differ(bf_transmit tx, bf_steering other);
+      bf_transmit copy;
+      int differ;
+      if (!kept_lines.exists(tx.serial))
+        return -1;
+      copy = new(tx.serial, tx.burst_len, tx.depth, tx.zone_len, other);
+      copy.sample = tx.sample;
+      copy.received = tx.received;
+      copy.beats = tx.beats;
+      model.compute(copy, tx.last);
+      differ = 0;
+      for (int i = 0; i < copy.expected_beats(); i++)
+        if (i >= kept_lines[tx.serial].size() || copy.expect_data[i] != kept_lines[tx.serial][i])
+          differ++;
+      return differ;
+    endfunction
+
+    // core cycle number (count of rising edges of clk_core) at a time shortly ahead
+    function longint cycle_at(realtime t);
+      return core_cycle + longint'($floor((t - last_core_rise) / period_ns));
+    endfunction
+
+    // Back-to-back transmits with out_ready at 1 and ZONE_LEN = BURST_LEN, so that zones
+    // change at every block. One steering write early in each transmit.
+    task holdoff_chain(int burst, int depth, int count);
+      int first;
+      int gap;
+      int gap_high;
+      configure(burst, depth, burst);
+      write_steering_set(random_set());
+      set_run(1);
+      core_cycles(100);
+      holdoff_section_start();
+      first = model.serial;
+      for (int k = 0; k < count; k++)
+        queue_transmit(burst, depth, STYLE_FULL);
+      for (int k = 0; k < count; k++) begin
+        wait_transmit_started(first + k, 40 * 16 * depth + 4000);
+        if (k < count - 1) begin
+          core_cycles(40);
+          reg_write(ADDR_AZ_OFF, 32'(rng_test.range(-3000, 3000)));
+        end
+      end
+      wait_source_empty(40 * 16 * depth);
+      wait_outputs(20000);
+      gap_high = 0;
+      for (int k = 1; k < count; k++) begin
+        gap = int'(first_beat_cycle[first + k] - last_beat_cycle[first + k - 1]);
+        gap_high = gap > gap_high ? gap : gap_high;
+      end
+      holdoff_section_report($sformatf("back to back %0d/%0d, ZONE_LEN %0d", burst, depth, burst));
+      note($sformatf("holdoff back to back %0d/%0d: %0d transmits, each in_start at most %0d cycles after the previous last beat",
+                     burst, depth, count, gap_high));
+      if (hold_section_count[HOLD_START] < count)
+        fail($sformatf("holdoff back to back %0d/%0d: only %0d of %0d in_start beats were judged",
+                       burst, depth, hold_section_count[HOLD_START], count));
+      if (hold_section_count[HOLD_TRANSMIT] < count * (16 * depth - 1))
+        fail($sformatf("holdoff back to back %0d/%0d: only %0d beats inside a transmit were judged",
+                       burst, depth, hold_section_count[HOLD_TRANSMIT]));
+      set_run(0);
+      wait_idle(20000);
+    endtask
+
+    // A chain of 16/16 transmits. For each point the next transmit is queued behind the
+    // current one with its in_start held back, and a steering write (or a run of writes)
+    // is raised so that the in_start beat arrives offset cycles after the first core edge
+    // that follows the rise of ctrl_req (negative: before it). Each write must apply to the
+    // transmit whose in_start is accepted after its ctrl_ack rises.
+    task holdoff_sweep(int points, int offset_low, int offset_step, int wrap, int writes, string what);
+      int        first;
+      int        offset;
+      int        k;
+      longint    w_pred;
+      realtime   t0;
+      int        addr[3];
+      bit [31:0] value[3];
+      bit [31:0] old_value[3];
+      bit [31:0] mask;
+      bit        known;
+      longint    req_cycle[int];
+      longint    ack_cycle[int];
+      bit [31:0] new_of[int];
+      bit [31:0] old_of[int];
+      longint    arrival[int];
+      longint    accepted_at[int];
+      int        hold[int];
+      int        seen_offsets[int];
+      int        to_next;
+      int        to_later;
+      int        differ;
+      bit        applies;
+      bf_transmit tx;
+      bf_steering other;
+      addr = '{ADDR_AZ_OFF, ADDR_AZ_OFF + 1, ADDR_AZ_STEP};
+      first = model.serial;
+      holdoff_section_start();
+      start_release = 0;
+      queue_transmit(16, 16, STYLE_FULL);
+      for (int p = 0; p < points; p++) begin
+        offset = offset_low + (p % wrap) * offset_step;
+        wait_transmit_started(first + p, 4000);
+        start_release = 64'sh3FFF_FFFF_FFFF_FFFF;
+        queue_transmit(16, 16, STYLE_FULL);
+        while (source_q.size() > 256 || in_valid === 1'b1)
+          @(posedge clk_core);
+        settle_ctrl();
+        t0 = $realtime - 0.001;
+        k = 1;
+        forever begin
+          w_pred = cycle_at(t0 + 10.0 * k) + 1;
+          if (w_pred + offset >= core_cycle + 2)
+            break;
+          k++;
+        end
+        start_release = w_pred + offset;
+        repeat (k - 1)
+          settle_ctrl();
+        for (int i = 0; i < writes; i++) begin
+          model.read_register(addr[i], old_value[i], mask, known);
+          // the two beams stay within 7/4 sample, so that no fine delay is clamped and
+          // every write changes the line beats
+          if (addr[i] == ADDR_AZ_STEP)
+            value[i] = 32'(((p * 37 + 13) % 61) - 30);
+          else if (i == 0)
+            value[i] = 32'(1000 + (p * 523) % 1401 - 700);
+          else
+            value[i] = 32'(1200 + (p * 331 + 600) % 1401 - 700);
+          value[i] = value[i] & (addr[i] == ADDR_AZ_STEP ? 32'hFFFF : 32'hF_FFFF);
+          if (value[i] == old_value[i])
+            value[i] = (value[i] + 32'd77) & (addr[i] == ADDR_AZ_STEP ? 32'hFFFF : 32'hF_FFFF);
+          reg_write(addr[i], value[i]);
+          req_cycle[3 * p + i] = steer_windows[$].req;
+          ack_cycle[3 * p + i] = steer_windows[$].acked ? steer_windows[$].ack : -1;
+          new_of[3 * p + i] = value[i];
+          old_of[3 * p + i] = old_value[i];
+        end
+        wait_transmit_started(first + p + 1, 4000);
+        arrival[p] = start_offered_cycle + 1;
+        accepted_at[p] = start_accepted_cycle;
+        hold[p] = hold_last_start_accept == accepted_at[p] ? hold_last_start_cycles : -1;
+        seen_offsets[int'(arrival[p] - (req_cycle[3 * p] + 1))] = 1;
+      end
+      start_release = 0;
+      wait_source_empty(20000);
+      wait_outputs(20000);
+      holdoff_section_report($sformatf("sweep, %s", what));
+
+      // which transmit each write applies to
+      to_next = 0;
+      to_later = 0;
+      for (int p = 0; p < points; p++) begin
+        string text;
+        tx = ended[first + p + 1];
+        text = "";
+        for (int i = 0; i < writes; i++) begin
+          applies = ack_cycle[3 * p + i] >= 0 && ack_cycle[3 * p + i] < accepted_at[p];
+          if (applies)
+            to_next++;
+          else
+            to_later++;
+          if (steering_field(tx.steer, addr[i]) != (applies ? new_of[3 * p + i] : old_of[3 * p + i]))
+            fail($sformatf("holdoff sweep: the model's set of transmit %0d does not follow write %0d (ctrl_ack at cycle %0d, in_start accepted at %0d)",
+                           tx.serial, i, ack_cycle[3 * p + i], accepted_at[p]));
+          other = with_register(tx.steer, addr[i], applies ? old_of[3 * p + i] : new_of[3 * p + i]);
+          if (beats_changed_by(tx, other, 0) == 0)
+            fail($sformatf("holdoff sweep: transmit %0d would send the same line beats whether or not write %0d applied to it",
+                           tx.serial, i));
+          differ = kept_differ(tx, tx.steer);
+          if (differ != 0 && kept_differ(tx, other) == 0)
+            fail($sformatf("holdoff sweep, %s, point %0d: the design applied write %0d of 0x%03h (ctrl_req at cycle %0d, ctrl_ack at cycle %0d) to transmit %0d %s, although its in_start beat (offered at cycle %0d) was accepted at cycle %0d",
+                           what, p, i, addr[i], req_cycle[3 * p + i], ack_cycle[3 * p + i], tx.serial,
+                           applies ? "not at all (it kept the old value)" : "already", arrival[p], accepted_at[p]));
+          text = {text, $sformatf(" write %0d: ctrl_req %0d, ctrl_ack %0d, applies to transmit %0d;", i,
+                                  req_cycle[3 * p + i], ack_cycle[3 * p + i], applies ? tx.serial : tx.serial + 1)};
+        end
+        note($sformatf("holdoff sweep, %s, offset %0d: in_start offered at cycle %0d, accepted at %0d, hold-off %0d;%s",
+                       what, int'(arrival[p] - (req_cycle[3 * p] + 1)), arrival[p], accepted_at[p], hold[p], text));
+      end
+      note($sformatf("holdoff sweep, %s: %0d points at %0d distinct offsets; %0d writes applied to the transmit behind, %0d to the one after",
+                     what, points, seen_offsets.num(), to_next, to_later));
+      if (to_next == 0 || to_later == 0)
+        fail($sformatf("holdoff sweep, %s: the writes did not fall on both sides of the in_start boundary", what));
+    endtask
+
+    // Transmit A, then B cut short by the in_start of C, which has to wait until A has
+    // sent its last line beat. Column delays at 63 keep A's column pass as long as it gets.
+    task holdoff_early(int burst, int depth, int b_beats);
+      int first;
+      configure(burst, depth, 64);
+      set_run(1);
+      core_cycles(100);
+      holdoff_section_start();
+      first = model.serial;
+      queue_transmit(burst, depth, STYLE_FULL);
+      queue_transmit(burst, depth, STYLE_FULL, b_beats);
+      queue_transmit(burst, depth, STYLE_ECHO);
+      wait_source_empty(40 * 16 * depth);
+      wait_outputs(20000);
+      holdoff_section_report($sformatf("early end %0d/%0d, %0d beats in the early-ended transmit", burst, depth, b_beats));
+      note($sformatf("holdoff early end %0d/%0d, B of %0d beats: in_start of C offered at cycle %0d, accepted at %0d (hold-off %0d); A's last beat at %0d, its last line beat at %0d; accepted %0d cycles after A's last beat and %0d after its last line beat",
+                     burst, depth, b_beats, start_offered_cycle + 1, first_beat_cycle[first + 2],
+                     hold_last_start_accept == first_beat_cycle[first + 2] ? hold_last_start_cycles : -1,
+                     last_beat_cycle[first], finish_cycle[first],
+                     first_beat_cycle[first + 2] - last_beat_cycle[first],
+                     first_beat_cycle[first + 2] - finish_cycle[first]));
+      if (hold_last_start_accept != first_beat_cycle[first + 2] || hold_last_start_class != HOLD_EARLY)
+        fail($sformatf("holdoff early end %0d/%0d: the in_start of C was not judged as an early end", burst, depth));
+      if (first_beat_cycle[first + 2] < finish_cycle[first] - 32)
+        fail($sformatf("holdoff early end %0d/%0d: in_start of C accepted at cycle %0d while A and B were held (A's last line beat at %0d)",
+                       burst, depth, first_beat_cycle[first + 2], finish_cycle[first]));
+      check_flags(b_beats < 16 * burst ? 3'b101 : 3'b001, "after the early end");
+      clear_flags();
+      set_run(0);
+      wait_idle(20000);
+    endtask
+
+    task test_holdoff();
+      bit [20:0] entry[33];
+      watchdog_cycles = 1500000;
+      keep_lines = 1;
+      hold_verbose = 400;
+      configure(16, 1024, 16);
+      load_flat_zones(0, 64, 16);
+      note("holdoff: back-to-back transmits with out_ready at 1");
+      holdoff_chain(16, 16, 8);
+      holdoff_chain(16, 1024, 3);
+      holdoff_chain(64, 64, 8);
+      holdoff_chain(64, 1024, 3);
+
+      note("holdoff: steering writes across the in_start boundary");
+      configure(16, 16, 16);
+      write_steering_set(steering_set(1000, 1200, 10, -10, 0, 0, 3072, 40));
+      set_run(1);
+      core_cycles(100);
+      holdoff_sweep(60, -12, 1, 60, 1, "one write");
+      holdoff_sweep(36, 4, 1, 12, 1, "one write near the boundary");
+      holdoff_sweep(16, -6, 10, 16, 3, "three writes");
+      set_run(0);
+      wait_idle(20000);
+
+      note("holdoff: in_start that ends a transmit early and waits for the transmit before");
+      for (int z = 0; z < 4; z++) begin
+        for (int c = 0; c < 16; c++)
+          entry[c] = profile_entry(24 + 9 * c, 0);
+        for (int r = 0; r < 16; r++)
+          entry[16 + r] = profile_entry(8 * (2 + (7 * r + z) % 11), 24 * ((r + z) % 3 - 1));
+        entry[32] = profile_entry(2047, 0);
+        load_zone(z, entry, zone_entry(8, 9 + z % 2, 8, 10 - z % 2));
+      end
+      holdoff_early(64, 256, 1);
+      holdoff_early(64, 256, 16 * 64 + 10);
+      holdoff_early(16, 256, 1);
+      holdoff_early(16, 256, 16 * 16 + 10);
+
+      note("holdoff: the same early end with column delays of 2 to 12 samples");
+      for (int z = 0; z < 4; z++) begin
+        for (int c = 0; c < 16; c++)
+          entry[c] = profile_entry(24 + 9 * c, 0);
+        for (int r = 0; r < 16; r++)
+          entry[16 + r] = profile_entry(8 * (2 + (7 * r + z) % 11), 24 * ((r + z) % 3 - 1));
+        entry[32] = profile_entry(0, 0);
+        load_zone(z, entry, zone_entry(8, 9 + z % 2, 8, 10 - z % 2));
+      end
+      holdoff_early(64, 256, 1);
+      keep_lines = 0;
+      hold_verbose = 20;
+    endtask
+
+    // 18: control reset at a spread of phases against the core's answer
+
+    int phase_trials[4][2];
+    int phase_answered_first[4][2];
+    int phase_landed[4][2];
+
+    // kind 0: zone table read, 1: zone table write, 2: steering write, 3: DEPTH write, all
+    // with RUN 0 on an idle core. The request rises on a falling edge of clk_ctrl; rst_ctrl_n falls delta ns
+    // later (earlier where negative), at any phase of clk_ctrl.
+    task phase_trial(int kind, bit hold, real delta);
+      bit        we;
+      int        addr;
+      int        check_addr;
+      bit [31:0] data;
+      bit [31:0] old_value;
+      bit [31:0] check_value;
+      bit [31:0] mask;
+      bit        known;
+      bit        seen;
+      bit        err;
+      bit [31:0] rdata;
+      int        edges;
+      bit        answered_first;
+      longint    raise_cycle;
+      string     where;
+      where = $sformatf("ctrl_phase kind %0d %s, reset %0.3f ns after the request", kind, hold ? "held" : "dropped", delta);
+      case (kind)
+        0: begin
+          we = 0;
+          addr = ADDR_ZONE + 3;
+          data = '0;
+          check_addr = ADDR_ZONE + 4;
+        end
+        1: begin
+          we = 1;
+          addr = ADDR_ZONE + 3;
+          model.read_register(addr, old_value, mask, known);
+          data = old_value ^ 32'h00A5_A5A5;
+          check_addr = ADDR_ZONE + 4;
+        end
+        2: begin
+          we = 1;
+          addr = ADDR_AZ_OFF + 1;
+          model.read_register(addr, old_value, mask, known);
+          data = old_value ^ 32'h0005_5AA5;
+          check_addr = ADDR_EL_OFF;
+        end
+        default: begin
+          we = 1;
+          addr = ADDR_DEPTH;
+          model.read_register(addr, old_value, mask, known);
+          data = old_value == 64 ? 128 : 64;
+          check_addr = ADDR_ZONE_LEN;
+        end
+      endcase
+      while (ctrl_lock)
+        @(posedge clk_ctrl);
+      ctrl_lock = 1;
+      settle_ctrl();
+      fork
+        begin
+          #(30.0 - 0.001 + delta);
+          next_rst_ctrl_n = 1'b0;
+          rst_ctrl_n = 1'b0;
+        end
+      join_none
+      settle_ctrl();
+      settle_ctrl();
+      next_we = we;
+      next_addr = 12'(addr);
+      next_wdata = data;
+      next_req = 1'b1;
+      settle_ctrl();
+      raise_cycle = core_cycle;
+      answered_first = 0;
+      while (ctrl_low_edges < CTRL_RESET_EDGES + 4) begin
+        @(posedge clk_ctrl);
+        #0.001;
+        if (ctrl_low_edges < CTRL_RESET_EDGES && ctrl_ack === 1'b1)
+          answered_first = 1;
+      end
+      if (!hold) begin
+        next_req = 1'b0;
+        next_we = 1'b0;
+      end
+      ctrl_cycles(1);
+      next_rst_ctrl_n = 1'b1;
+      settle_ctrl();
+      while (ctrl_high_edges < CTRL_RESET_EDGES) begin
+        @(posedge clk_ctrl);
+        #0.001;
+      end
+      if (hold) begin
+        ctrl_wait_ack(20, seen, err, rdata, edges);
+        if (!seen)
+          fail($sformatf("%s: request held across the control reset was never answered", where));
+        else if (!err)
+          fail($sformatf("%s: request held across the control reset was answered without ctrl_err", where));
+        else if (rdata !== '0)
+          fail($sformatf("%s: refused request returned ctrl_rdata %h", where, rdata));
+        ctrl_drop();
+      end else begin
+        for (int i = 0; i < 24; i++) begin
+          @(posedge clk_ctrl);
+          if (ctrl_ack === 1'b1 || ctrl_err === 1'b1)
+            fail($sformatf("%s: ctrl_ack %b ctrl_err %b %0d control cycles after the reset, for a request dropped during it",
+                           where, ctrl_ack, ctrl_err, i));
+        end
+      end
+      // the next request is answered, with its own data
+      ctrl_raise(0, 12'(check_addr), '0);
+      ctrl_wait_ack(40, seen, err, rdata, edges);
+      model.read_register(check_addr, check_value, mask, known);
+      if (!seen)
+        fail($sformatf("%s: the next request was not answered", where));
+      else if (err || (rdata & mask) !== (check_value & mask))
+        fail($sformatf("%s: the next request (read of 0x%03h) was answered with ctrl_err %0d and %h, expected %h",
+                       where, check_addr, err, rdata, check_value));
+      else if (period_ns <= 0.95 && edges > 17)
+        fail($sformatf("%s: the next request was answered after %0d control cycles", where, edges - 1));
+      ctrl_drop();
+      // a write may or may not have landed
+      if (we) begin
+        ctrl_raise(0, 12'(addr), '0);
+        ctrl_wait_ack(40, seen, err, rdata, edges);
+        if (!seen || err)
+          fail($sformatf("%s: read-back of 0x%03h was not answered", where, addr));
+        else if ((rdata & mask) == (data & mask)) begin
+          model.write_register(addr, data);
+          phase_landed[kind][hold]++;
+        end else if ((rdata & mask) != (old_value & mask))
+          fail($sformatf("%s: 0x%03h reads %h, neither the old value %h nor the written %h",
+                         where, addr, rdata, old_value, data));
+        ctrl_drop();
+      end
+      ctrl_lock = 0;
+      phase_trials[kind][hold]++;
+      if (answered_first)
+        phase_answered_first[kind][hold]++;
+    endtask
+
+    task test_ctrl_phase();
+      string kind_name[4];
+      watchdog_cycles = 600000;
+      kind_name = '{"zone table read", "zone table write", "steering write", "DEPTH write"};
+      configure(16, 64, 32);
+      load_flat_zones(0, 2, 32);
+      reg_write_ok(ADDR_ZONE + 3, 32'h0123456);
+      reg_write_ok(ADDR_ZONE + 4, 32'h0654321);
+      reg_write(ADDR_EL_OFF, 32'h3_1234);
+      reg_write(ADDR_AZ_OFF + 1, 32'h0_0F0F);
+      core_cycles(100);
+      for (int kind = 0; kind < 4; kind++)
+        for (int hold = 0; hold < 2; hold++) begin
+          phase_trials[kind][hold] = 0;
+          phase_answered_first[kind][hold] = 0;
+          phase_landed[kind][hold] = 0;
+          for (int j = 0; j < 72; j++)
+            phase_trial(kind, hold[0], -24.0 + 0.941 * real'(j) + 0.013 * real'(j % 5));
+          note($sformatf("ctrl_phase: %s, request %s: %0d trials, %0d answered before the reset acted, %0d writes landed",
+                         kind_name[kind], hold ? "held across the reset" : "dropped during the reset",
+                         phase_trials[kind][hold], phase_answered_first[kind][hold], phase_landed[kind][hold]));
+        end
+      // traffic still runs after the control resets
+      configure(16, 64, 32);
+      set_run(1);
+      queue_transmit(16, 64, STYLE_ECHO);
+      end_of_test();
+    endtask
+
   endclass
 
   bench sequencer = null;
@@ -3049,6 +3865,8 @@ module yucca_bf_tb;
         "coarse_steps":  sequencer.test_coarse_steps();
         "partial_block": sequencer.test_partial_block();
         "orphan_beats":  sequencer.test_orphan_beats();
+        "holdoff":       sequencer.test_holdoff();
+        "ctrl_phase":    sequencer.test_ctrl_phase();
         default:         fail($sformatf("unknown test %s", names[i]));
       endcase
     end
@@ -3056,6 +3874,18 @@ module yucca_bf_tb;
                    beats_accepted, line_beats_taken, transmits_checked, core_cycle));
     if (beats_unchecked != 0)
       note($sformatf("%0d line beats sent before a core reset could not be checked", beats_unchecked));
+    note($sformatf("hold-off monitor: %0d beats judged (%0d in a transmit, %0d in_start after a complete transmit or on an idle core, %0d in_start during a steering write, %0d in_start ending a transmit early, %0d orphans), %0d not judged",
+                   hold_count[HOLD_TRANSMIT] + hold_count[HOLD_START] + hold_count[HOLD_STEER] + hold_count[HOLD_EARLY] + hold_count[HOLD_ORPHAN],
+                   hold_count[HOLD_TRANSMIT], hold_count[HOLD_START], hold_count[HOLD_STEER], hold_count[HOLD_EARLY],
+                   hold_count[HOLD_ORPHAN], hold_unjudged));
+    for (int i = 0; i < HOLD_CLASSES; i++)
+      if (hold_failed[i] != 0 || hold_nonzero[i] != 0)
+        note($sformatf("hold-off monitor, %s: %0d beats waited, %0d beyond the table, longest %0d cycles",
+                       hold_name[i], hold_nonzero[i], hold_failed[i], hold_max[i]));
+    $display("FIGURE holdoff_transmit_max %0d", hold_max[HOLD_TRANSMIT]);
+    $display("FIGURE holdoff_start_max %0d", hold_max[HOLD_START]);
+    $display("FIGURE holdoff_steer_max %0d", hold_max[HOLD_STEER]);
+    $display("FIGURE holdoff_early_max %0d", hold_max[HOLD_EARLY]);
     $display("FIGURE cycles %0d", core_cycle);
     test_done = 1;
     $finish;
