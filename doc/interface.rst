@@ -126,28 +126,40 @@ A hold-off is a run of cycles in which a beat is waiting (``in_valid`` 1) and
 ``in_ready`` is 0, not counting the cycle after an accepted beat. The bounds
 below hold while ``RUN`` is 1, neither side is in reset and ``out_ready`` stays
 1, for every ``BURST_LEN``, ``DEPTH`` and ``ZONE_LEN`` that the register port
-accepts. A source that sends one beat every two cycles or slower therefore
-needs buffering only for the last two cases.
+accepts.
 
 ================================================ ================================================
 Case                                             Longest hold-off
 ================================================ ================================================
-Beat at a burst end, block wrap or zone boundary 0 cycles
+Beat at a burst end, block wrap or zone boundary 0 cycles, or 1 cycle for a beat that follows
+                                                 a cycle with ``in_valid`` at 0
 ``in_start`` after a complete transmit           0 cycles, with no steering write in progress
 ``in_start`` during a steering write             64 cycles, and at most 32 cycles after
                                                  ``ctrl_ack`` of the last such write rises
 ``in_start`` after an early end                  until the transmit before the early-ended one
-                                                 has sent its last line beat, at most 1,600
-                                                 cycles after that transmit's last beat
+                                                 has sent its last line beat, at most
+                                                 ``24 * (BURST_LEN + 64)`` cycles after that
+                                                 transmit's last beat
 ================================================ ================================================
+
+``in_ready`` is decided one cycle ahead. While the bus is idle the next beat
+may carry ``in_start``, so ``in_ready`` also waits for the ``in_start`` rules,
+and a beat that follows an idle cycle can wait one cycle while two transmits
+are held or a steering write is in progress. A source that sends on a fixed
+schedule loses at most that cycle at each pause of its own, never more, so it
+needs one beat of buffering for it.
 
 A steering write is in progress at the core from the cycle it takes the
 request until the request has been withdrawn after the acknowledge. This is
 what gives the rule under Steering its meaning at the ports. Writes made in
-the first part of the previous transmit never hold an ``in_start`` beat. The
-1,600 cycles after an early end are 64 output times of at most 24 cycles and
-the column pipeline, because the column pass needs at most 64 more output
-times once the last block of a transmit is written.
+the first part of the previous transmit never hold an ``in_start`` beat.
+
+The column pass can start output time ``t`` once every row is written through
+``t + 63``, so when the last block of a transmit is written it has at most
+``BURST_LEN + 63`` output times left, at about 21.3 cycles each (16 reads per
+lane in three read slots of four cycles). The bound after an early end allows
+24 cycles for each and the column pipeline: 1,920 cycles at ``BURST_LEN`` 16
+and 3,072 at 64.
 
 No bound exists while ``out_ready`` is held at 0 (the line FIFO and then the
 column pass and the ring stop), while ``RUN`` is 0, or while either side is in
