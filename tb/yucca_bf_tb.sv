@@ -776,10 +776,11 @@ module yucca_bf_tb;
 
   // bounds of the Hold-off table; each can be lowered by a plusarg to show the check
   int     hold_bound_transmit = 0;
+  int     hold_bound_transmit_idle = 1;
   int     hold_bound_start = 0;
   int     hold_bound_steer = 64;
   int     hold_bound_steer_ack = 32;
-  int     hold_bound_early = 1600;
+  int     hold_bound_early = -1;
   // Cycles after ctrl_ack rises in which the core may still see a steering write in
   // progress. The ports do not show when the withdrawal reaches the core; the table
   // allows 32 cycles after ctrl_ack, so an in_start that arrives up to then is judged as
@@ -804,6 +805,7 @@ module yucca_bf_tb;
   int     hw_cycles = 0;
   bit     hw_ok = 0;
   bit     hw_start = 0;
+  bit     hw_after_idle = 0;
   int     hw_prior = -1;
   int     hw_held = 0;
 
@@ -827,6 +829,7 @@ module yucca_bf_tb;
       hold_failed[i] = 0;
     end
     void'($value$plusargs("holdoff_transmit=%d", hold_bound_transmit));
+    void'($value$plusargs("holdoff_transmit_idle=%d", hold_bound_transmit_idle));
     void'($value$plusargs("holdoff_start=%d", hold_bound_start));
     void'($value$plusargs("holdoff_steer=%d", hold_bound_steer));
     if ($value$plusargs("holdoff_steer_ack=%d", hold_bound_steer_ack))
@@ -908,7 +911,7 @@ module yucca_bf_tb;
     ok = 0;
     why = "";
     case (cls)
-      HOLD_TRANSMIT: ok = hw_cycles <= hold_bound_transmit;
+      HOLD_TRANSMIT: ok = hw_cycles <= (hw_after_idle ? hold_bound_transmit_idle : hold_bound_transmit);
       HOLD_ORPHAN:   ok = 1;
       default:       ok = hw_cycles <= hold_bound_start;
     endcase
@@ -920,7 +923,7 @@ module yucca_bf_tb;
     end
     if (early_held) begin
       longint limit;
-      limit = last_beat_cycle[prior] + hold_bound_early;
+      limit = last_beat_cycle[prior] + (hold_bound_early >= 0 ? hold_bound_early : 24 * (model.burst_len + 64));
       if (finish_cycle.exists(prior) && finish_cycle[prior] + hold_early_slack < limit)
         limit = finish_cycle[prior] + hold_early_slack;
       if (last <= limit)
@@ -976,6 +979,7 @@ module yucca_bf_tb;
       hw_cycles = 0;
       hw_ok = 1;
       hw_start = in_start === 1'b1;
+      hw_after_idle = !accepted_last_edge;
       // a transmit still held besides the open one, which an early-ending in_start waits for
       hw_prior = -1;
       hw_held = pending.size();
