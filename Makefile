@@ -86,9 +86,10 @@ HANDOFF_FILES := $(addprefix $(HANDOFF)/,yucca_bf.gds yucca_bf.lef yucca_bf.v \
 	yucca_bf_func_ss.lib yucca_bf_func_ff.lib yucca_bf_shift_ss.lib yucca_bf_shift_ff.lib \
 	yucca_bf_ss.spef yucca_bf_ff.spef yucca_bf.func.sdc yucca_bf.shift.sdc \
 	pin_order.txt scan_chains.tsv approved.txt cell_list.rst)
+CLOCK_REPORTS := $(foreach corner,ss ff,$(PNR_DIR)/reports/clock_latency_$(corner).txt)
 SDC_CHECKS := $(foreach mode,func shift,$(foreach corner,ss ff,$(PNR_DIR)/reports/handoff_sdc_$(mode)_$(corner).txt))
 
-handoff: $(HANDOFF_FILES) $(SDC_CHECKS) $(PNR_DIR)/reports/views.txt
+handoff: $(HANDOFF_FILES) $(SDC_CHECKS) $(PNR_DIR)/reports/views.txt $(CLOCK_REPORTS)
 	find $(HANDOFF) -maxdepth 1 -type f $(foreach file,$(HANDOFF_FILES),! -name $(notdir $(file))) -print -delete
 	$(PYTHON) scripts/check_handoff_list.py --doc doc/integration.rst --folder $(HANDOFF)
 
@@ -111,6 +112,12 @@ $(HANDOFF)/approved.txt: $(LIB_DIR)/approved.txt
 $(HANDOFF)/cell_list.rst: doc/cell_list.rst
 	@mkdir -p $(@D)
 	cp $< $@
+
+# clock insertion at each corner, for the integration notes
+$(PNR_DIR)/clock_report.md5: flow/report_clocks.tcl $(FLOW_COMMON) $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.spef
+
+$(PNR_DIR)/reports/clock_latency_%.txt: $(PNR_DIR)/clock_report.md5
+	VIEW_CORNER=$* $(PNR_RUN) -log $(PNR_DIR)/logs/clock_report_$*.log flow/report_clocks.tcl
 
 # arcs of the timing views on the scan port
 $(PNR_DIR)/view_check.md5: scripts/check_views.py $(VIEWS)
