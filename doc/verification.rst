@@ -749,6 +749,45 @@ while ``clk_ctrl`` runs at 10 ns in a zero-delay simulation. The state that
 the core reaches is the same as without the mutant (idle, armed) one core
 cycle later.
 
+Project checks
+--------------
+
+The project's own checks run on the built design in ``make checks`` and
+``make handoff``. Each is shown failing on a bad input from ``tests/cases/``,
+planted by the sign-off command's ``faults`` check in a copy of the project
+and its build (``[[fault]]`` entries of ``signoff/yucca_bf.toml``). Those that
+need a layout run only with ``--release``.
+
+==================================== ========================================= ===================================== =======
+Check (make target)                  Bad input                                 Must print                            Layout
+==================================== ========================================= ===================================== =======
+cell check (``check-cells``)         ``banned_cells.v`` as the synthesized     ``CELL CHECK FAIL``                   no
+                                     netlist
+four-state reset (``reset-xcheck``)  ``bf_line_out`` with its reset taken out  ``RESET XCHECK FAIL``                 no
+                                     by ``drop_reset.py``
+floorplan and scan                   ``pin_order_swapped.txt`` as the pin      ``FAIL pins south``                   yes
+(``check-floorplan``)                order
+strict constraints                   ``unmatched_name.sdc`` as the functional  ``in_vaild matches nothing``          yes
+(``check-constraints``)              constraints
+strict constraints                   ``unconstrained_output.sdc`` as the       ``the func constraints leave gaps``   yes
+(``check-constraints``)              functional constraints
+scan shift (``scan-shift``)          the final netlist with one chain cut by   ``SCAN SHIFT FAIL``                   yes
+                                     ``cut_chain.py``
+==================================== ========================================= ===================================== =======
+
+The check targets read what is built and rebuild nothing, so a damaged copy
+of a result is judged as it is. The strict constraint check reads both
+modes' constraints against the final database with the flow's reader, which
+stops on a name that matches nothing, and fails on any finding of
+``check_setup``. The two faults without a layout pass in the sign-off run on
+``2b984d3``, and all six passed in a run of the same entries without the
+release flag on a complete build. With ``bf_beat_in`` or ``bf_ctrl_regs`` as
+the unit whose reset is taken out, the four-state check still passes,
+because their control registers settle from other reset state (``RUN`` at 0,
+the control side's state machine falling to its default branch) before the
+first sample. The read-back of the hand-off constraints has its own bad
+input (:doc:`integration`, Constraints).
+
 Not covered
 -----------
 
