@@ -1,6 +1,10 @@
 name,figure,value
 yucca_bf,bench_beats_per_kcycle,500
 yucca_bf,bench_cycles,355513
+yucca_bf,bench_holdoff_early_max,0
+yucca_bf,bench_holdoff_start_max,0
+yucca_bf,bench_holdoff_steer_max,0
+yucca_bf,bench_holdoff_transmit_max,0
 yucca_bf,cell_area_um2,12833.7
 yucca_bf,core_area_um2,38392.3
 yucca_bf,die_area_um2,40139.1
