@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build_dir/6_final.odb
 set ::clock_tree_built 1
 set_design_rules
-read_spef $build_dir/6_final.spef
 
 # both corners are loaded before the constraints are read, so that each port delay refers to the
 # register whose clock arrives nearest the mean at both corners
@@ -12,6 +11,10 @@ set_mode $mode
 foreach corner $corners {
     define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libraries $corner]
 }
+
+# read after the scenes exist, because a file read before them reaches the first scene only and
+# leaves the fast corner without wire delays
+read_spef $build_dir/6_final.spef
 
 # commands of the committed constraints, each with the comment that stands above it
 # a comment holds for the commands below it up to the next comment or blank line
