@@ -76,6 +76,47 @@ register port           4.5 ns outside, both ways, at 10 ns
 scan port (shift mode)  4.0 ns outside, both ways, at 10 ns
 ======================= ===========================================
 
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The insertion delay from each clock port to the clock pins inside the block
+is given below for the routed layout of release 1.0 (``make handoff``,
+``build/pnr/reports/clock_latency_CORNER.txt`` and the first lines of the
+hand-off constraints, clean build of ``ce040f1``). The earliest ``clk_core``
+pin is an SRAM clock pin, which the tree drives ahead of the registers on
+purpose.
+
+========== ====== ============== ============== =====================
+Clock      Corner Earliest pin   Latest pin     Mean at the registers
+========== ====== ============== ============== =====================
+clk_core   SS     184.9 ps       303.1 ps       254.8 ps
+clk_core   FF     113.0 ps       186.1 ps       155.9 ps
+clk_ctrl   SS     72.6 ps        87.6 ps        80.0 ps
+clk_ctrl   FF     42.9 ps        51.9 ps        47.3 ps
+========== ====== ============== ============== =====================
+
+The Liberty views carry no separate latency attribute. The insertion is part
+of every arc: the clock-to-output arcs of the outputs and the setup and hold
+arcs of the inputs count from the clock port through the tree as built (for
+example ``out_valid`` at SS has a clock-to-output of 414 ps with a sharp clock edge and the smallest
+load, of which about 255 ps is the tree). A chip that times the block from
+its views balances its own tree to the clock port, and one that times it
+flat uses the SPEF and the netlist.
+
+Hold margin
+~~~~~~~~~~~
+
+Hold is repaired inside the block with a margin of 10 ps after the clock
+tree and 5 ps after routing. The release layout keeps a worst hold slack of
++10.2 ps at FF and +26.3 ps at SS in the release sign-off run
+(``runs/release_1_0.rst``), so the block leaves at least 10 ps of hold margin
+to flat timing at the top. Flat timing of a
+block inside a chip can read a block's hold a few picoseconds worse than
+the block alone, because the chip's clock arrives with its own slew and the
+coupling to the chip's wires is added. The margin is for that. A chip that
+finds a block-internal hold miss in flat timing must report it, since the
+block's views cannot show it.
+
 Constraints
 -----------
 
@@ -113,15 +154,16 @@ reads a copy of each Liberty file with that condition removed, as sign-off
 does, and a chip that times the block flat in OpenSTA must do the same.
 
 Its reports are ``build/pnr/reports/handoff_sdc_MODE_CORNER.txt``, which
-end in a PASS or FAIL line. The results of the current layout are:
+end in a PASS or FAIL line. The results of the release layout (clean build
+of ``ce040f1``) are:
 
 ===== ====== ================= ================ ======
 Mode  Corner Worst setup slack Worst hold slack Result
 ===== ====== ================= ================ ======
 func  ss     28.9 ps           29.5 ps          PASS
-func  ff     332.7 ps          10.3 ps          PASS
+func  ff     329.6 ps          10.3 ps          PASS
 shift ss     580.3 ps          29.5 ps          PASS
-shift ff     730.6 ps          10.3 ps          PASS
+shift ff     733.7 ps          10.3 ps          PASS
 ===== ====== ================= ================ ======
 
 ``make handoff-sdc-broken`` shows the check refusing a bad input. It runs
@@ -212,4 +254,20 @@ Power
 
 The static drop limit is 2.5% per rail with each SRAM taken at 2 mW. In a
 hierarchy the chip's own drop to the block's M9 straps adds to the block's,
-so the chip grid must leave the block its share.
+so the chip grid must leave the block its share. The release sign-off run
+(``runs/release_1_0.rst``) gives these figures, with ideal supplies on the
+block's 22 M9 pin shapes of each rail and each SRAM counted at its Liberty
+power plus 2 mW:
+
+=================================== ==================== ====================
+Figure                              VDD                  VSS
+=================================== ==================== ====================
+worst static drop in the block      0.76% (5.3 mV)       0.86% (6.05 mV)
+left to the chip grid, of 2.5%      1.74%                1.64%
+=================================== ==================== ====================
+
+The worst point of both rails is an SRAM clock buffer beside bank 5. The
+block's power at the workload (``test=workload``, TT, 0.941 ns) is 73.96 mW,
+of which 59.94 mW are the twelve SRAMs. It is an estimate, because the SRAM
+views are typical only and the activity comes from a run without cell
+delays.
