@@ -13,71 +13,99 @@ flat as `yucca_bf` on ASAP7 at 1.0625 GHz (941 ps) with `LINES` = 4.
 
 ![layout](doc/layout.png)
 
-The picture is the routed block of commit 1d6a558, drawn by `make picture`
+The picture is the routed block of release 1.0, drawn by `make picture`
 (transpose banks in the north-east, profile SRAMs and zone table in the
 north-west, beat and line buses on the south edge).
 
-**Status: signed off.** A clean rebuild at commit 1d6a558 (`make signoff`)
-ends SIGNOFF PASS, with 28 checks passed in both modes (`func`, `shift`) at
-SS, TT and FF, and the project's own checks pass on the same build
-(`runs/signoff_pass.rst`). Nothing stands in `signoff/pending`. That build
-is the first in which the row pass keeps each channel's tap history across
-coarse-delay steps (`doc/design_review.rst`, R21), with the outline derived
-again at 52% for the larger netlist (`runs/coarse_step_change.rst`).
+**Release 1.0: commit ce040f1, SIGNOFF PASS.** A fresh clone of that commit
+with an empty build folder ran `make signoff SIGNOFF_FLAGS=--release` once:
+30 checks passed with the release bars, in both modes (`func`, `shift`) at
+SS, TT and FF, including the locked die-area goal and the six faults that
+show the project's own checks failing on bad inputs. The project's own
+checks passed on the same build, and nothing stands in `signoff/pending`
+(`runs/release_1_0.rst`). Commits after ce040f1 change only documents and
+records.
 
 ## Targets and results
 
-Figures come from the run named in the last column (`runs/runs.csv` lists
-every run with its commit). Timing and power that touch an SRAM rest on the
-kit's typical-only SRAM views and are estimates.
+Figures come from the release run (`release_1_0` in `runs/runs.csv`, commit
+ce040f1) unless the last column names another. Timing, power and drop that
+touch an SRAM rest on the kit's typical-only SRAM views and are estimates.
 
-| Target | Limit | Result | Run, commit |
+| Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 941 ps, 28 ps uncertainty, 5% OCV | +32.7 ps worst slack, both modes | `signoff_taps`, 1d6a558 |
-| Hold at FF and SS | 8 ps uncertainty | +10.2 ps worst slack (FF) | `signoff_taps`, 1d6a558 |
-| Control clock | 10 ns, 300 ps uncertainty | met (sign-off slack check) | `signoff_taps`, 1d6a558 |
-| Beat bus input delay | 380 ps | met from the mean clock arrival | `signoff_taps`, 1d6a558 |
-| Line bus output delay | 470 ps | met from the mean clock arrival | `signoff_taps`, 1d6a558 |
-| Control port delays | 4.5 ns in and out | met | `signoff_taps`, 1d6a558 |
-| Row beat to transpose write | at most 16 cycles | at most 16 cycles, asserted in `bf_transpose` during every bench run | bench, 1d6a558 |
+| Core clock, setup at SS | 941 ps, 28 ps uncertainty, 5% OCV | +32.7 ps worst slack, both modes | release |
+| Hold at FF and SS | 8 ps uncertainty | +10.2 ps worst slack (FF), +26.3 ps (SS) | release |
+| Control clock | 10 ns, 300 ps uncertainty | met (sign-off slack check) | release |
+| Beat bus input delay | 380 ps | met from the mean clock arrival | release |
+| Line bus output delay | 470 ps | met from the mean clock arrival | release |
+| Control port delays | 4.5 ns in and out | met | release |
+| Row beat to transpose write | at most 16 cycles | at most 16 cycles, asserted in `bf_transpose` during every bench run | release (bench) |
 | Transpose read with 8:1 select | one cycle | SRAM read, then a registered select | RTL, adcc520 |
-| Sustained input | 500 beats per 1,000 cycles | 500 | bench `test=workload`, 1d6a558 |
-| SLVT share | at most 35% | 6.1% at synthesis, 3.1% in the final netlist (the project's cell check) | `signoff_taps`, 1d6a558 |
-| Banned cells | zero | zero at synthesis, after every placement and repair stage and in the final netlist (the project's cell check) | `signoff_taps`, 1d6a558 |
-| Starting utilization | 52% | 51.99% at the floorplan, cells, taps and macros over the core (the project's floorplan check) | `signoff_taps`, 1d6a558 |
-| Static IR drop | 2.5% per rail, SRAMs at 2 mW | 0.86% worst (VSS), each SRAM counted at its Liberty power plus 2 mW | `signoff_taps`, 1d6a558 |
-| DRC, LVS | no class beyond a stock block's | clean | `signoff_taps`, 1d6a558 |
-| Cells | about 50,000 placed (estimate) | 65,957 synthesized, 73,539 placed | `signoff_taps`, 1d6a558 |
+| Sustained input | 500 beats per 1,000 cycles | 500 (locked goal) | release (bench `test=workload`) |
+| `in_ready` hold-off with `out_ready` at 1 | the Hold-off table of `doc/interface.rst` | 0 cycles back to back, 1 after an idle bus cycle, 32 during a steering write, 2,724 after an early end | release (bench) |
+| SLVT share | at most 35% | 6.1% at synthesis, 3.1% in the final netlist (the project's cell check) | release |
+| Banned cells | zero | zero at synthesis, after every placement and repair stage and in the final netlist (the project's cell check) | release |
+| Starting utilization | 52% | 51.99% at the floorplan, cells, taps and macros over the core (the project's floorplan check) | release |
+| Die area | at most 40,140 um2 (locked goal) | 40,139 um2 (244.512 x 164.160 um) | release |
+| Static IR drop | 2.5% per rail, SRAMs at 2 mW | 0.76% (VDD), 0.86% (VSS), each SRAM at its Liberty power plus 2 mW | release |
+| DRC, LVS | no class beyond a stock block's | clean; DRC on 234 of the die's 425 windows over five draws | release and four `--seed` runs |
+| Power | (estimate) | 74.0 mW at the workload, TT | release |
+| Cells | about 50,000 placed (estimate) | 65,957 synthesized, 73,539 placed | release |
 
 The placed count is above the estimate because the generator is about 21,000
 cells against its 8,000 estimate (`runs/synth_lines.rst`), which is why
 `LINES` is 4, the smallest accepted value, and because the tap history adds
 about 8,000 cells, the third carry sample of every row and the selects in
-front of the row pass's history registers. Hold repair adds 2,906 buffers,
-against about 11,400 before the scan chains were stitched again by clock leaf
-after the tree (`runs/scan_leaf_order.rst`).
+front of the row pass's history registers. `runs/cell_census.rst` counts
+every placed cell by purpose and unit: 19,925 flip-flops, 7,405 inverters at
+register outputs, 2,906 hold buffers and 1,105 clock-tree buffers among
+them.
 
 ## Open points
 
-- The block places 73,539 cells against the estimate of about 50,000. The
-  generator takes about 21,000 cells, nearly three times its estimate, which
-  set `LINES` to 4, the smallest accepted value. `runs/cell_census.rst`
-  counts the placed cells by purpose and by unit.
-- The tables must keep each channel's coarse delay from falling, or rising by
-  more than one sample, from one sample time to the next
-  (`doc/interface.rst`, Row pass). Outside that rule the interpolation is off
-  by up to the size of the step, as specified.
+- The block places 73,539 cells against the estimate of about 50,000, for
+  the reasons above.
+- Timing, power and drop that involve the SRAMs rest on the kit's
+  typical-only views and are estimates. The SRAMs are black boxes in DRC and
+  LVS.
+- The sign-off DRC samples windows. The release run and four more seeds
+  covered 234 of the die's 425 windows; 191 have not been checked by the
+  deck (`runs/release_1_0.rst`).
+- Two mutants survive the bench without changing any port
+  (`doc/verification.rst`, Mutants): `!request_sync` stuck at 0 in
+  `bf_ctrl_core` and `stage_valid | hist_valid` stuck at 0 in `row_busy`.
 - SRAM clock pins lead their neighbouring registers by only 2 to 14 ps at
   banks 2, 3, 6 and 7, against about 60 ps planned; hold at those SRAM inputs
   is met with buffers. A trial at the tree stage that searched two more tree
   levels up for each SRAM's tap gave leads of 29 to 53 ps at every SRAM, with
   1,507 hold buffers after the tree against 1,476 and 1.1 ps less setup
   slack, so it was not kept.
-- Timing, power and drop that involve the SRAMs rest on the kit's
-  typical-only views and are estimates. The sign-off DRC ran on 85 of the
-  die's 425 windows, as the command draws them.
-- Two mutants survive the bench without changing any port
-  (`doc/verification.rst`).
+- The tables must keep each channel's coarse delay from falling, or rising by
+  more than one sample, from one sample time to the next
+  (`doc/interface.rst`, Row pass). Outside that rule the interpolation is off
+  by up to the size of the step, as specified.
+- `scan_en` is held constant in both sign-off modes, so its arcs in the shift
+  views (a 4.0 ns budget that the project sets) are not signed off.
+
+## Hand-off
+
+`make handoff` writes the views of release 1.0 into `build/handoff/`, and
+`doc/integration.rst` describes each file and the figures that chip
+integration budgets with (clock insertion, hold margin, static drop by rail,
+power). `make handoff` fails if the folder differs from that list.
+
+| View | Files |
+|---|---|
+| layout | `yucca_bf.gds` |
+| abstract | `yucca_bf.lef` |
+| timing, by mode and corner | `yucca_bf_func_ss.lib`, `yucca_bf_func_ff.lib`, `yucca_bf_shift_ss.lib`, `yucca_bf_shift_ff.lib` |
+| netlist | `yucca_bf.v` |
+| parasitics | `yucca_bf_ss.spef`, `yucca_bf_ff.spef` |
+| constraints by mode, standalone | `yucca_bf.func.sdc`, `yucca_bf.shift.sdc` |
+| pin order | `pin_order.txt` |
+| scan chains | `scan_chains.tsv` |
+| approved cell list and its rules | `approved.txt`, `cell_list.rst` |
 
 ## Sign-off configuration
 
@@ -89,8 +117,10 @@ configuration therefore adds port entries that repeat the locked figures for
 the other mode and give the resets the data ports' driver and load; none is
 looser than a locked figure. It also lists the clock-domain crossings (two
 reset synchronizers, the synchronized request, acknowledge and status
-levels, and the held request and answer data) and the scan ports inserted
-after synthesis.
+levels, and the held request and answer data), the scan ports inserted
+after synthesis, and six faults, each planting a bad input from
+`tests/cases/` under one of the project's own checks, which must then fail
+(four of them need a layout and run only with `--release`).
 
 ## Building
 
@@ -108,8 +138,9 @@ command, which judges the result.
 | `make handoff` | the hand-off views in `build/handoff/`, the scan chain table, and the read-back of the constraints at both corners |
 | `make handoff-sdc-broken` | the read-back on broken functional constraints, which must fail |
 | `make census` | the cells of the synthesized and the final netlist by purpose and unit, in `build/pnr/reports/census.txt` |
-| `make signoff` | the above from a clean checkout, the project's own checks and the full sign-off run |
-| `make ci` | the test command: bench with coverage and mutants, the flow through global placement, equivalence and the early sign-off |
+| `make checks` | the project's own checks on the built layout: cells at every checkpoint, floorplan and scan targets, strict constraints, scan shift, four-state reset |
+| `make signoff` | the above from a clean checkout, the project's own checks and the full sign-off run (`SIGNOFF_FLAGS=--release` for a release) |
+| `make ci` | the test command: the flow through global placement, bench with coverage, mutants and the faults that need no layout, equivalence and the early sign-off |
 
 `.ci/run` installs what the build needs and runs `make ci`. `build/` is
 expected to be a link to a scratch folder; nothing under it is committed.
