@@ -13,6 +13,8 @@ LIB_DIR := $(BUILD)/lib
 SYNTH_DIR := $(BUILD)/synth
 CHECK_CELLS = $(PYTHON) scripts/check_cells.py --approved $(LIB_DIR)/approved.txt --design design.json
 
+include eco/eco.mk
+
 .PHONY: all lib synth checks census ci bench signoff signoff-early handoff clean
 all: finish checks
 

@@ -370,7 +370,7 @@ ignored on write.
 ============ ============== ====== ====== ==========================================================
 Address      Name           Access Reset  Contents
 ============ ============== ====== ====== ==========================================================
-0x000        ID             R      note 1 ``0x59420000 + LINES``
+0x000        ID             R      note 1 ``0x59420000 + 256 * REVISION + LINES`` (note 2)
 0x001        STATUS         R      0      bit 0 core in reset, bit 1 core busy, bit 2 ``RUN``
                                           (each as synchronized into the control domain)
 0x010        CTRL           RW     0      bit 0 ``RUN``
@@ -378,6 +378,7 @@ Address      Name           Access Reset  Contents
 0x012        DEPTH          RW     1024   bits 11:0, config; a multiple of ``BURST_LEN``, 16 or more
 0x013        ZONE_LEN       RW     64     bits 11:0, config; a multiple of ``BURST_LEN``
 0x014        FLAGS          R/W1C  0      bit 0 ``EARLY_END``, bit 1 ``ORPHAN``, bit 2 ``EMPTY``
+0x015        TX_COUNT       R      0      bits 15:0, transmits sent, modulo 2^16 (note 2)
 0x020, 0x021 AZ_OFF[0..1]   RW     0      bits 19:0, Q10 signed
 0x022, 0x023 AZ_STEP[0..1]  RW     0      bits 15:0, Q10 signed, per channel
 0x024        ROW_WIN_OFF    RW     0      bits 7:0, signed, channels
@@ -391,6 +392,10 @@ Address      Name           Access Reset  Contents
 
 Note 1: ID is a constant.
 
+Note 2: new in revision 1. ``REVISION`` is 0 in release 1.0 and 1 in release
+1.1, so ID reads ``0x59420104`` at ``LINES = 4``. In revision 0, address 0x015
+is unmapped and answered with ``ctrl_err``.
+
 Configuration registers are ``BURST_LEN``, ``DEPTH`` and ``ZONE_LEN``. A write
 of ``BURST_LEN`` must leave ``DEPTH`` and ``ZONE_LEN`` multiples of the new
 value; a write of ``DEPTH`` or ``ZONE_LEN`` must be a nonzero multiple of
@@ -401,6 +406,30 @@ what it holds drains.
 
 A write of one half of a profile word leaves the other half unchanged. Table
 contents are undefined after power-up and are not reset.
+
+Transmit count
+~~~~~~~~~~~~~~
+
+``TX_COUNT`` counts the transmits whose last line beat has been taken, that is
+the cycles of ``clk_core`` in which ``out_valid``, ``out_ready`` and
+``out_last`` are all 1. It wraps from 0xFFFF to 0. A transmit ended early by
+``in_start`` sends ``out_last`` on the line beat of its own ``LAST`` and is
+counted. A transmit that sends no line beat (``FLAGS.EMPTY``) is not counted.
+A core reset clears the count, and a control reset alone leaves it as it is.
+
+``TX_COUNT`` may be read at any time, like ``CTRL`` and ``FLAGS``, and is
+never refused because the core is busy or ``RUN`` is 1. A write to it is
+refused with ``ctrl_err`` and has no effect.
+
+The count lags the line bus by two cycles. A read includes every last line
+beat taken at least two ``clk_core`` cycles before the cycle in which the core
+decodes the request, and none taken later. The core decodes a request in the
+third cycle after the request level reaches its synchronizer. In terms of the
+ports, let ``E`` be the first rising edge of ``clk_core`` after the rising edge
+of ``clk_ctrl`` at which ``ctrl_req`` is first sampled at 1. The read includes
+every last line beat taken on edge ``E + 1`` or earlier and none taken on edge
+``E + 2`` or later. ``E`` can be one edge later when the two clock edges fall
+within the synchronizer's resolution window.
 
 Ordering
 --------
@@ -415,4 +444,6 @@ Ordering
 - Steering write and ``in_start``: as stated under Steering.
 - ``FLAGS`` write-1-to-clear in the same core cycle as a new flag event:
   the flag stays set.
+- ``TX_COUNT`` read and a last line beat taken near the decode: as stated
+  under Transmit count.
 - Register port against a reset: as stated under Resets.

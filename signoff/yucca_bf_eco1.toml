@@ -1,0 +1,116 @@
+include = "signoff/yucca_bf.limits.toml"
+name = "yucca_bf-eco1"
+design = "build/eco1/src/design.json"
+patience = 3
+
+[files]
+synth = "build/eco1/synth/yucca_bf.v"
+def = "build/eco1/pnr/6_final.def"
+gds = "build/eco1/pnr/6_final.gds"
+
+[frozen]
+start = "build/pnr/6_final.def"
+keep = ["ports", "placement", "pins", "pin_order", "outline"]
+reason = "release 1.1 is an ECO on release 1.0's routed layout, which adds cells in free sites and moves none"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 250
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ctrl_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/yucca_bf.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/yucca_bf.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched after the floorplan"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_rst_core_sync.stage1"]
+modes = ["func"]
+reason = "the core reset is an asynchronous pin into a two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ctrl_n"]
+to = ["u_rst_ctrl_sync.stage1"]
+modes = ["func"]
+reason = "the control reset is an asynchronous pin into a two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl_regs.cross_req_reg", "u_ctrl_core.ack_reg", "u_ctrl_core.busy", "u_ctrl_core.run", "rst_gen"]
+reason = "request and acknowledge levels of the register crossing, and the core's reset, busy and run status, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl_regs.cross_we_reg", "u_ctrl_regs.cross_addr_reg", "u_ctrl_regs.cross_wdata_reg"]
+reason = "request data held from before the request level rises until the acknowledge is seen, and read by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl_core.rdata_reg", "u_ctrl_core.err_reg"]
+reason = "answer data held from before the acknowledge level rises until the request falls, and taken by the control side only after the synchronized acknowledge"
+
