@@ -42,7 +42,8 @@ MACRO_LIBERTY_FILES = $(foreach macro,fakeram_256x64 fakeram7_64x28,$(ASAP7_DIR)
 ECO_POINTS = $(PYTHON) scripts/eco_points.py $(ECO_SYNTH_NETLIST) --liberty $(LIB_DIR)/liberty.tsv \
 	$(addprefix --macro-liberty ,$(MACRO_LIBERTY_FILES))
 
-# layout stages of the ECO, each from the database of the one before
+# layout stages of the ECO, each from the database of the one before; the stamps' recipe, the GDS and
+# the views of the final layout are with the hand-off rules
 ECO_RUN = PNR_DIR=$(ECO_PNR_DIR) REPORTS_DIR=$(ECO_PNR_DIR)/reports ECO_BASE=$(PNR_DIR)/6_final.odb \
 	ECO_BASE_CHAINS=$(PNR_DIR)/reports/scan_chains.tsv $(PNR_RUN)
 
@@ -53,19 +54,12 @@ eco-route: $(ECO_PNR_DIR)/7_2_route.odb
 eco-repair: $(ECO_PNR_DIR)/7_3_repair.odb
 eco-final: $(ECO_PNR_DIR)/6_final.gds
 
-$(ECO_PNR_DIR)/%.md5: FORCE
-	@mkdir -p $(@D)/logs $(@D)/reports
-	@md5sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-.PRECIOUS: $(ECO_PNR_DIR)/%.md5
-
 $(ECO_PNR_DIR)/points.md5: scripts/eco_points.py $(ECO_SYNTH_NETLIST) $(PNR_DIR)/6_final.v
 $(ECO_PNR_DIR)/edit.md5: eco/eco1_edit.tcl scripts/eco_points.py $(FLOW_COMMON) $(ECO_SYNTH_NETLIST) \
 	$(PNR_DIR)/6_final.odb $(PNR_DIR)/reports/scan_chains.tsv
 $(ECO_PNR_DIR)/route.md5: eco/eco1_route.tcl $(FLOW_COMMON) $(ECO_PNR_DIR)/7_1_edit.odb
 $(ECO_PNR_DIR)/repair.md5: eco/eco1_repair.tcl $(FLOW_COMMON) $(ECO_PNR_DIR)/7_2_route.odb
 $(ECO_PNR_DIR)/finish.md5: eco/eco1_finish.tcl $(FLOW_COMMON) $(ECO_PNR_DIR)/7_3_repair.odb
-$(ECO_PNR_DIR)/gds.md5: flow/gds_merge.py $(ECO_PNR_DIR)/6_final.def
 
 $(ECO_PNR_DIR)/reports/eco_points_base.txt: $(ECO_PNR_DIR)/points.md5
 	$(ECO_POINTS) $(PNR_DIR)/6_final.v --rounds 32 --report $@
@@ -85,7 +79,3 @@ $(ECO_PNR_DIR)/7_3_repair.odb: $(ECO_PNR_DIR)/repair.md5
 ECO_FINAL_FILES = 6_final.def 6_final.odb 6_final.v 6_final.lef 6_final.spef 6_final_ss.spef 6_final_ff.spef
 $(addprefix $(ECO_PNR_DIR)/,$(ECO_FINAL_FILES)) &: $(ECO_PNR_DIR)/finish.md5
 	$(ECO_RUN) -log $(ECO_PNR_DIR)/logs/finish.log eco/eco1_finish.tcl
-
-$(ECO_PNR_DIR)/6_final.gds: $(ECO_PNR_DIR)/gds.md5
-	klayout -zz -r flow/gds_merge.py -rd layout_def=$(ECO_PNR_DIR)/6_final.def -rd stream=$@ -rd platform=$(ASAP7_DIR) \
-		> $(ECO_PNR_DIR)/logs/gds.log 2>&1 || { tail -5 $(ECO_PNR_DIR)/logs/gds.log; false; }
