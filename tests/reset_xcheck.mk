@@ -1,23 +1,25 @@
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RESET_DESIGN ?= design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RESET_DESIGN)"))["files"]))')
 SYNTH_NETLIST ?= build/synth/yucca_bf.v
 RESET_NETLIST ?= $(SYNTH_NETLIST)
 MACRO_MODELS ?= tb/models/fakeram_256x64.v tb/models/fakeram7_64x28.v
 
 # RESET_DROP=UNIT runs the RTL test with that unit's reset taken out, which must fail
 ifdef RESET_DROP
-RESET_RTL_FILES := $(patsubst rtl/$(RESET_DROP).v,build/tests/no_reset/$(RESET_DROP).v,$(RTL_FILES))
+RESET_RTL_FILES := $(foreach file,$(RTL_FILES),$(if $(filter %/$(RESET_DROP).v,$(file)),build/tests/no_reset/$(file),$(file)))
 else
 RESET_RTL_FILES := $(RTL_FILES)
 endif
 
-build/tests/no_reset/%.v: rtl/%.v
+build/tests/no_reset/%.v: %.v
 	mkdir -p $(@D)
 	python3 tests/cases/drop_reset.py $< $@
 
 .PHONY: reset-xcheck reset-xcheck-rtl reset-xcheck-netlist
 reset-xcheck: reset-xcheck-rtl reset-xcheck-netlist
 
-reset-xcheck-rtl: $(RESET_RTL_FILES)
+reset-xcheck-rtl: $(RESET_DESIGN) $(RESET_RTL_FILES)
+	@test -n "$(RESET_RTL_FILES)" || { echo "RESET XCHECK FAIL: no RTL files read from $(RESET_DESIGN)"; exit 1; }
 	$(SIM_CMD) $(SIM_TOP_FLAG) reset_xcheck tests/reset_xcheck.sv tests/gate_models.v $(MACRO_MODELS) $(RESET_RTL_FILES)
 
 reset-xcheck-netlist: $(SIM_CELL_MODELS) $(RESET_NETLIST)
