@@ -15,6 +15,11 @@ CHECK_CELLS = $(PYTHON) scripts/check_cells.py --approved $(LIB_DIR)/approved.tx
 
 include eco/eco.mk
 
+# a PNR_DIR given to make would point release 1.0's stages at the ECO folder, so it is refused
+ifneq ($(filter $(abspath $(ECO_PNR_DIR)) $(realpath $(ECO_PNR_DIR)),$(abspath $(PNR_DIR)) $(realpath $(PNR_DIR))),)
+$(error PNR_DIR is the ECO folder $(ECO_PNR_DIR), where release 1.0's layout stages must not run)
+endif
+
 .PHONY: all lib synth checks census ci bench signoff signoff-early handoff clean
 all: finish checks
 
@@ -81,78 +86,126 @@ $(PNR_DIR)/reports/census.txt: scripts/census.py design.json $(SYNTH_NETLIST) $(
 		$(foreach stage,$(CENSUS_STAGES),--stage-def $(subst =,=$(PNR_DIR)/,$(stage)).def) --out $@
 
 # hand-off views
+# release 1.1 is handed off from the ECO folder into build/handoff, release 1.0 from build/pnr into
+# build/handoff_1_0, by the same rules
 HANDOFF := $(BUILD)/handoff
+HANDOFF_1_0 := $(BUILD)/handoff_1_0
 MACRO_LIBERTY := $(foreach macro,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))'),\
 	$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
-HANDOFF_FILES := $(addprefix $(HANDOFF)/,yucca_bf.gds yucca_bf.lef yucca_bf.v \
+HANDOFF_NAMES := yucca_bf.gds yucca_bf.lef yucca_bf.v \
 	yucca_bf_func_ss.lib yucca_bf_func_ff.lib yucca_bf_shift_ss.lib yucca_bf_shift_ff.lib \
 	yucca_bf_ss.spef yucca_bf_ff.spef yucca_bf.func.sdc yucca_bf.shift.sdc \
-	pin_order.txt scan_chains.tsv approved.txt cell_list.rst)
-CLOCK_REPORTS := $(foreach corner,ss ff,$(PNR_DIR)/reports/clock_latency_$(corner).txt)
-SDC_CHECKS := $(foreach mode,func shift,$(foreach corner,ss ff,$(PNR_DIR)/reports/handoff_sdc_$(mode)_$(corner).txt))
-
-handoff: $(HANDOFF_FILES) $(SDC_CHECKS) $(PNR_DIR)/reports/views.txt $(CLOCK_REPORTS)
-	find $(HANDOFF) -maxdepth 1 -type f $(foreach file,$(HANDOFF_FILES),! -name $(notdir $(file))) -print -delete
-	$(PYTHON) scripts/check_handoff_list.py --doc doc/integration.rst --folder $(HANDOFF)
-
-$(HANDOFF)/yucca_bf.%: $(PNR_DIR)/6_final.%
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/yucca_bf_%: $(PNR_DIR)/6_final_%
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/pin_order.txt: constraints/pin_order.txt
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/approved.txt: $(LIB_DIR)/approved.txt
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/cell_list.rst: doc/cell_list.rst
-	@mkdir -p $(@D)
-	cp $< $@
-
-# clock insertion at each corner, for the integration notes
-$(PNR_DIR)/clock_report.md5: flow/report_clocks.tcl $(FLOW_COMMON) $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.spef
-
-$(PNR_DIR)/reports/clock_latency_%.txt: $(PNR_DIR)/clock_report.md5
-	VIEW_CORNER=$* $(PNR_RUN) -log $(PNR_DIR)/logs/clock_report_$*.log flow/report_clocks.tcl
-
-# arcs of the timing views on the scan port
-$(PNR_DIR)/view_check.md5: scripts/check_views.py $(VIEWS)
-
-$(PNR_DIR)/reports/views.txt: $(PNR_DIR)/view_check.md5
-	$(PYTHON) scripts/check_views.py --func $(filter %_func_ss.lib %_func_ff.lib,$(VIEWS)) \
-		--shift $(filter %_shift_ss.lib %_shift_ff.lib,$(VIEWS)) --report $@ || { rm -f $@; exit 1; }
-
-# scan chains as the final netlist has them
-$(PNR_DIR)/scan_table.md5: scripts/scan_table.py $(PNR_DIR)/6_final.v $(PNR_DIR)/reports/scan_chains.tsv \
-	$(LIB_DIR)/liberty.tsv
-
-$(HANDOFF)/scan_chains.tsv: $(PNR_DIR)/scan_table.md5
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/scan_table.py --netlist $(PNR_DIR)/6_final.v --liberty $(LIB_DIR)/liberty.tsv \
-		--macro-liberty $(MACRO_LIBERTY) --stitched $(PNR_DIR)/reports/scan_chains.tsv --out $@
+	pin_order.txt scan_chains.tsv approved.txt cell_list.rst
+STA ?= sta
 
 # read-back of the hand-off constraints, each mode at each corner in a fresh session
-STA ?= sta
-check_sdc = SDC_FILE=$(1) CORNER=$(2) REPORT=$(3) NETLIST=$(HANDOFF)/yucca_bf.v SPEF=$(HANDOFF)/yucca_bf_$(2).spef \
-	LIBERTY_TABLE=$(LIB_DIR)/liberty.tsv MACRO_LIBERTY="$(MACRO_LIBERTY)" \
+# $(call check_sdc,SDC,CORNER,REPORT[,HANDOFF_FOLDER])
+check_sdc = SDC_FILE=$(1) CORNER=$(2) REPORT=$(3) NETLIST=$(or $(4),$(HANDOFF))/yucca_bf.v \
+	SPEF=$(or $(4),$(HANDOFF))/yucca_bf_$(2).spef LIBERTY_TABLE=$(LIB_DIR)/liberty.tsv MACRO_LIBERTY="$(MACRO_LIBERTY)" \
 	$(STA) -no_init -no_splash -exit scripts/check_sdc.tcl > $(basename $(3)).log 2>&1; \
 	status=$$?; grep -h "FAIL\|PASS" $(3) 2>/dev/null; \
 	if [ $$status -ne 0 ] || ! tail -1 $(3) | grep -q "^PASS"; then rm -f $(3); exit 1; fi
 
-define sdc_check_inputs
-$(PNR_DIR)/sdc_check_$(1)_$(2).md5: scripts/check_sdc.tcl $(HANDOFF)/yucca_bf.$(1).sdc $(HANDOFF)/yucca_bf.v \
-	$(HANDOFF)/yucca_bf_$(2).spef $(LIB_DIR)/liberty.tsv
-endef
-$(foreach mode,func shift,$(foreach corner,ss ff,$(eval $(call sdc_check_inputs,$(mode),$(corner)))))
+# $(call handoff_rules,TARGET,LAYOUT_FOLDER,HANDOFF_FOLDER)
+# the copies follow their source's content, not its date, because a release 1.0 file left in the
+# folder can be newer than release 1.1's and would otherwise pass for it
+define handoff_rules
+.PHONY: $(1)
+$(1): $(addprefix $(3)/,$(HANDOFF_NAMES)) \
+	$(foreach mode,func shift,$(foreach corner,ss ff,$(2)/reports/handoff_sdc_$(mode)_$(corner).txt)) \
+	$(2)/reports/views.txt $(foreach corner,ss ff,$(2)/reports/clock_latency_$(corner).txt)
+	find $(3) -maxdepth 1 -type f $(foreach name,$(HANDOFF_NAMES),! -name $(name)) -print -delete
+	$(PYTHON) scripts/check_handoff_list.py --doc doc/integration.rst --folder $(3)
 
-$(PNR_DIR)/reports/handoff_sdc_%.txt: $(PNR_DIR)/sdc_check_%.md5
-	$(call check_sdc,$(HANDOFF)/yucca_bf.$(firstword $(subst _, ,$*)).sdc,$(lastword $(subst _, ,$*)),$@)
+$(3)/yucca_bf.%: $(2)/6_final.% FORCE
+	@mkdir -p $$(@D)
+	cmp -s $$< $$@ || cp $$< $$@
+
+$(3)/yucca_bf_%: $(2)/6_final_% FORCE
+	@mkdir -p $$(@D)
+	cmp -s $$< $$@ || cp $$< $$@
+
+$(3)/pin_order.txt: constraints/pin_order.txt FORCE
+	@mkdir -p $$(@D)
+	cmp -s $$< $$@ || cp $$< $$@
+
+$(3)/approved.txt: $(LIB_DIR)/approved.txt FORCE
+	@mkdir -p $$(@D)
+	cmp -s $$< $$@ || cp $$< $$@
+
+$(3)/cell_list.rst: doc/cell_list.rst FORCE
+	@mkdir -p $$(@D)
+	cmp -s $$< $$@ || cp $$< $$@
+
+# clock insertion at each corner, for the integration notes
+$(2)/clock_report.md5: flow/report_clocks.tcl $(FLOW_COMMON) $(2)/6_final.odb $(2)/6_final.spef
+
+$(2)/reports/clock_latency_%.txt: $(2)/clock_report.md5
+	PNR_DIR=$(2) REPORTS_DIR=$(2)/reports VIEW_CORNER=$$* $(PNR_RUN) -log $(2)/logs/clock_report_$$*.log \
+		flow/report_clocks.tcl
+
+# arcs of the timing views on the scan port
+$(2)/view_check.md5: scripts/check_views.py $(foreach mode,func shift,$(foreach corner,ss ff,$(2)/6_final_$(mode)_$(corner).lib))
+
+$(2)/reports/views.txt: $(2)/view_check.md5
+	$(PYTHON) scripts/check_views.py --func $(2)/6_final_func_ss.lib $(2)/6_final_func_ff.lib \
+		--shift $(2)/6_final_shift_ss.lib $(2)/6_final_shift_ff.lib --report $$@ || { rm -f $$@; exit 1; }
+
+# scan chains as the final netlist has them
+$(2)/scan_table.md5: scripts/scan_table.py $(2)/6_final.v $(2)/reports/scan_chains.tsv $(LIB_DIR)/liberty.tsv
+
+$(3)/scan_chains.tsv: $(2)/scan_table.md5
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/scan_table.py --netlist $(2)/6_final.v --liberty $(LIB_DIR)/liberty.tsv \
+		--macro-liberty $(MACRO_LIBERTY) --stitched $(2)/reports/scan_chains.tsv --out $$@
+
+$(2)/reports/handoff_sdc_%.txt: $(2)/sdc_check_%.md5
+	$$(call check_sdc,$(3)/yucca_bf.$$(firstword $$(subst _, ,$$*)).sdc,$$(lastword $$(subst _, ,$$*)),$$@,$(3))
+endef
+
+# $(call sdc_check_inputs,LAYOUT_FOLDER,HANDOFF_FOLDER,MODE,CORNER)
+define sdc_check_inputs
+$(1)/sdc_check_$(3)_$(4).md5: scripts/check_sdc.tcl $(2)/yucca_bf.$(3).sdc $(2)/yucca_bf.v \
+	$(2)/yucca_bf_$(4).spef $(LIB_DIR)/liberty.tsv
+endef
+
+$(eval $(call handoff_rules,handoff-1.0,$(PNR_DIR),$(HANDOFF_1_0)))
+$(eval $(call handoff_rules,handoff,$(ECO_PNR_DIR),$(HANDOFF)))
+$(foreach mode,func shift,$(foreach corner,ss ff,\
+	$(eval $(call sdc_check_inputs,$(PNR_DIR),$(HANDOFF_1_0),$(mode),$(corner)))\
+	$(eval $(call sdc_check_inputs,$(ECO_PNR_DIR),$(HANDOFF),$(mode),$(corner)))))
+
+# release 1.1's GDS, timing views and standalone constraints, from the ECO's final database by
+# release 1.0's scripts
+ECO_PNR_RUN = PNR_DIR=$(ECO_PNR_DIR) REPORTS_DIR=$(ECO_PNR_DIR)/reports $(PNR_RUN)
+ECO_VIEWS = $(foreach mode,func shift,$(foreach corner,ss ff,$(ECO_PNR_DIR)/6_final_$(mode)_$(corner).lib))
+
+.PHONY: eco-views
+eco-views: $(ECO_PNR_DIR)/6_final.gds $(ECO_VIEWS) $(ECO_PNR_DIR)/6_final.func.sdc $(ECO_PNR_DIR)/6_final.shift.sdc
+
+$(ECO_PNR_DIR)/%.md5: FORCE
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+.PRECIOUS: $(ECO_PNR_DIR)/%.md5
+
+$(ECO_PNR_DIR)/gds.md5: flow/gds_merge.py $(ECO_PNR_DIR)/6_final.def
+$(ECO_PNR_DIR)/views.md5: flow/views.tcl $(FLOW_COMMON) $(SHIFT_VIEW_SDC) $(ECO_PNR_DIR)/6_final.odb
+$(ECO_PNR_DIR)/handoff_sdc.md5: flow/handoff_sdc.tcl $(FLOW_COMMON) $(ECO_PNR_DIR)/6_final.odb
+
+$(ECO_PNR_DIR)/6_final.gds: $(ECO_PNR_DIR)/gds.md5
+	klayout -zz -r flow/gds_merge.py -rd layout_def=$(ECO_PNR_DIR)/6_final.def -rd stream=$@ -rd platform=$(ASAP7_DIR) \
+		> $(ECO_PNR_DIR)/logs/gds.log 2>&1 || { tail -5 $(ECO_PNR_DIR)/logs/gds.log; false; }
+
+$(ECO_PNR_DIR)/6_final_func_%.lib: $(ECO_PNR_DIR)/views.md5
+	VIEW_MODE=func VIEW_CORNER=$* $(ECO_PNR_RUN) -log $(ECO_PNR_DIR)/logs/view_func_$*.log flow/views.tcl
+
+$(ECO_PNR_DIR)/6_final_shift_%.lib: $(ECO_PNR_DIR)/views.md5
+	VIEW_MODE=shift VIEW_CORNER=$* VIEW_SDC=$(SHIFT_VIEW_SDC) $(ECO_PNR_RUN) \
+		-log $(ECO_PNR_DIR)/logs/view_shift_$*.log flow/views.tcl
+
+$(ECO_PNR_DIR)/6_final.%.sdc: $(ECO_PNR_DIR)/handoff_sdc.md5
+	SDC_MODE=$* $(ECO_PNR_RUN) -log $(ECO_PNR_DIR)/logs/handoff_sdc_$*.log flow/handoff_sdc.tcl
 
 # bench and sign-off
 bench:
@@ -163,7 +216,7 @@ signoff-early: $(PNR_DIR)/place_ci.ok
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
-signoff: handoff checks
+signoff: handoff-1.0 checks
 	signoff run signoff/yucca_bf.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # continuous integration: the flow through global placement, bench, coverage, mutants and the

@@ -10,8 +10,12 @@ time the block. Ports and registers are defined in :doc:`interface`.
 Hand-off views
 --------------
 
-``make handoff`` writes the views below into ``build/handoff/``, and removes
-any other file from that folder.
+``make handoff`` writes the views below for release 1.1 into
+``build/handoff/``, and ``make handoff-1.0`` writes them for release 1.0 into
+``build/handoff_1_0/``. Each removes any other file from its folder. The
+reports of each release's read-back, view and clock checks are kept in its
+layout folder, ``build/pnr/reports/`` for release 1.0 and
+``build/eco1/pnr/reports/`` for release 1.1.
 
 ========================== =====================================================================
 File                       Contents

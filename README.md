@@ -90,10 +90,12 @@ them.
 
 ## Hand-off
 
-`make handoff` writes the views of release 1.0 into `build/handoff/`, and
+`make handoff` writes the views of release 1.1 into `build/handoff/`, from
+the ECO's final layout in `build/eco1/pnr/`, and `make handoff-1.0` writes
+those of release 1.0 into `build/handoff_1_0/`, from `build/pnr/`.
 `doc/integration.rst` describes each file and the figures that chip
 integration budgets with (clock insertion, hold margin, static drop by rail,
-power). `make handoff` fails if the folder differs from that list.
+power). Either target fails if its folder differs from that list.
 
 | View | Files |
 |---|---|
@@ -135,7 +137,9 @@ command, which judges the result.
 | `make synth` | approved cell list and the synthesized netlist in `build/synth/` |
 | `make place` | floorplan, power grid, scan, placement in `build/pnr/` |
 | `make finish` | clock tree, routing, ECO, GDS, netlist, SPEF, LEF, Liberty views of both modes and the standalone constraints |
-| `make handoff` | the hand-off views in `build/handoff/`, the scan chain table, and the read-back of the constraints at both corners |
+| `make handoff` | release 1.1's hand-off views in `build/handoff/`, the scan chain table, and the read-back of the constraints at both corners |
+| `make handoff-1.0` | the same for release 1.0, in `build/handoff_1_0/` |
+| `make eco-views` | release 1.1's GDS, Liberty views of both modes and standalone constraints, from the ECO's final database |
 | `make handoff-sdc-broken` | the read-back on broken functional constraints, which must fail |
 | `make census` | the cells of the synthesized and the final netlist by purpose and unit, in `build/pnr/reports/census.txt` |
 | `make checks` | the project's own checks on the built layout: cells at every checkpoint, floorplan and scan targets, strict constraints, scan shift, four-state reset |
