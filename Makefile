@@ -207,6 +207,30 @@ $(ECO_PNR_DIR)/6_final_shift_%.lib: $(ECO_PNR_DIR)/views.md5
 $(ECO_PNR_DIR)/6_final.%.sdc: $(ECO_PNR_DIR)/handoff_sdc.md5
 	SDC_MODE=$* $(ECO_PNR_RUN) -log $(ECO_PNR_DIR)/logs/handoff_sdc_$*.log flow/handoff_sdc.tcl
 
+# own checks on release 1.1: cells of the patched netlist and of each ECO checkpoint, floorplan with
+# each chain bounded by its release 1.0 length, strict constraints, chains and reset on the final netlist
+ECO_CHECK_CELLS = $(PYTHON) scripts/check_cells.py --approved $(LIB_DIR)/approved.txt --design $(ECO_SRC)/design.json
+.PHONY: eco-checks eco-check-cells eco-check-floorplan eco-check-constraints
+eco-checks: $(ECO_SYNTH_NETLIST) $(ECO_PNR_DIR)/6_final.def $(HANDOFF_1_0)/scan_chains.tsv
+	$(MAKE) eco-check-cells eco-check-floorplan eco-check-constraints
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_PNR_DIR)/6_final.v SCAN_CHAINS=$(ECO_PNR_DIR)/reports/scan_chains.tsv
+	$(MAKE) reset-xcheck RESET_NETLIST=$(ECO_PNR_DIR)/6_final.v RESET_DESIGN=$(ECO_SRC)/design.json
+
+# these read what is built and rebuild nothing, as the release 1.0 checks do
+eco-check-cells:
+	$(ECO_CHECK_CELLS) $(ECO_SYNTH_NETLIST)
+	$(ECO_CHECK_CELLS) $(ECO_PNR_DIR)/7_1_edit.def
+	$(ECO_CHECK_CELLS) $(ECO_PNR_DIR)/7_2_route.def
+	$(ECO_CHECK_CELLS) $(ECO_PNR_DIR)/6_final.def
+
+eco-check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(ECO_PNR_DIR)/6_final.def \
+		--report $(ECO_PNR_DIR)/reports/check_floorplan_final.txt --chains $(ECO_PNR_DIR)/reports/scan_chains.tsv \
+		--base-chains $(HANDOFF_1_0)/scan_chains.tsv
+
+eco-check-constraints:
+	$(ECO_PNR_RUN) -log $(ECO_PNR_DIR)/logs/check_constraints.log flow/check_constraints.tcl
+
 # bench and sign-off
 bench:
 	signoff run signoff/yucca_bf.toml --only lock,design,bench --out $(BUILD)/signoff/bench

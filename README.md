@@ -143,6 +143,7 @@ command, which judges the result.
 | `make handoff-sdc-broken` | the read-back on broken functional constraints, which must fail |
 | `make census` | the cells of the synthesized and the final netlist by purpose and unit, in `build/pnr/reports/census.txt` |
 | `make checks` | the project's own checks on the built layout: cells at every checkpoint, floorplan and scan targets, strict constraints, scan shift, four-state reset |
+| `make eco-checks` | the same checks on release 1.1: cells of the patched netlist and of the ECO's edit, route and final layouts, floorplan with each scan chain at most its release 1.0 length plus its new flip-flops, strict constraints, scan shift, four-state reset on the patched RTL and the final netlist |
 | `make signoff` | the above from a clean checkout, the project's own checks and the full sign-off run (`SIGNOFF_FLAGS=--release` for a release) |
 | `make ci` | the test command: the flow through global placement, bench with coverage, mutants and the faults that need no layout, equivalence and the early sign-off |
 
