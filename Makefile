@@ -239,9 +239,17 @@ signoff-early: $(PNR_DIR)/place_ci.ok
 	signoff run signoff/yucca_bf.toml --early $(PNR_DIR)/3_1_global.def --out $(BUILD)/signoff/early
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# release 1.1 is judged even when release 1.0 fails, and the target fails if either does
 SIGNOFF_FLAGS ?=
-signoff: handoff-1.0 checks
+.PHONY: signoff-1.0 signoff-1.1
+signoff:
+	status=0; $(MAKE) signoff-1.0 || status=1; $(MAKE) signoff-1.1 || status=1; exit $$status
+
+signoff-1.0: handoff-1.0 checks
 	signoff run signoff/yucca_bf.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-1.1: $(ECO_SRC)/design.json $(ECO_SYNTH_NETLIST) handoff eco-checks
+	signoff run signoff/yucca_bf_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # continuous integration: the flow through global placement, bench, coverage, mutants and the
 # faults that need no layout, equivalence of the placed netlist with the RTL, and the early
