@@ -252,13 +252,15 @@ signoff-1.1: $(ECO_SRC)/design.json $(ECO_SYNTH_NETLIST) handoff eco-checks
 	signoff run signoff/yucca_bf_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # continuous integration: the flow through global placement, bench, coverage, mutants and the
-# faults that need no layout, equivalence of the placed netlist with the RTL, and the early
-# sign-off of its constraints
+# faults that need no layout, equivalence of the placed netlist with the RTL, the early sign-off
+# of its constraints, and the bench on release 1.1's patched RTL
 ci: lib
 	$(MAKE) place-ci
 	signoff run signoff/yucca_bf.toml --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff/ci_function
 	$(EQUIV_CMD) $(PNR_DIR)/3_1_global.v $(BUILD)/equiv
 	signoff run signoff/yucca_bf.toml --early $(PNR_DIR)/3_1_global.def --out $(BUILD)/signoff/ci_early
+	$(MAKE) eco-src
+	signoff run signoff/yucca_bf_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/ci_eco1
 
 clean:
 	rm -rf $(BUILD)/*

@@ -145,7 +145,7 @@ command, which judges the result.
 | `make checks` | the project's own checks on the built layout: cells at every checkpoint, floorplan and scan targets, strict constraints, scan shift, four-state reset |
 | `make eco-checks` | the same checks on release 1.1: cells of the patched netlist and of the ECO's edit, route and final layouts, floorplan with each scan chain at most its release 1.0 length plus its new flip-flops, strict constraints, scan shift, four-state reset on the patched RTL and the final netlist |
 | `make signoff` | the above from a clean checkout, the project's own checks of both releases and the full sign-off run of each (`signoff/yucca_bf.toml`, then `signoff/yucca_bf_eco1.toml`; `SIGNOFF_FLAGS=--release` for a release); it fails if either fails |
-| `make ci` | the test command: the flow through global placement, bench with coverage, mutants and the faults that need no layout, equivalence and the early sign-off |
+| `make ci` | the test command: the flow through global placement, bench with coverage, mutants and the faults that need no layout, equivalence, the early sign-off, and the bench on release 1.1's patched RTL |
 
 `.ci/run` installs what the build needs and runs `make ci`. `build/` is
 expected to be a link to a scratch folder; nothing under it is committed.
