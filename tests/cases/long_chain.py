@@ -5,7 +5,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
-from check_floorplan import Checks, check_chains, read_def  # noqa: E402
+from check_floorplan import Checks, check_chains, read_def
 
 source, target = sys.argv[1], sys.argv[2]
 design = read_def(source)
@@ -62,4 +62,5 @@ with open(source) as reader, open(target, "w") as writer:
         writer.write(line)
 if done != set(edits):
     sys.exit(f"long_chain: {len(done)} of 3 links rewired in {target}")
-print(f"long_chain: {flop.replace(chr(92), '')} moved from chain 3 to chain 4 in {target}")
+moved_name = flop.replace("\\", "")
+print(f"long_chain: {moved_name} moved from chain 3 to chain 4 in {target}")
