@@ -211,7 +211,7 @@ $(ECO_PNR_DIR)/6_final.%.sdc: $(ECO_PNR_DIR)/handoff_sdc.md5
 # each chain bounded by its release 1.0 length, strict constraints, chains and reset on the final netlist
 ECO_CHECK_CELLS = $(PYTHON) scripts/check_cells.py --approved $(LIB_DIR)/approved.txt --design $(ECO_SRC)/design.json
 .PHONY: eco-checks eco-check-cells eco-check-floorplan eco-check-constraints
-eco-checks: $(ECO_SYNTH_NETLIST) $(ECO_PNR_DIR)/6_final.def $(HANDOFF_1_0)/scan_chains.tsv
+eco-checks: $(ECO_SYNTH_NETLIST) $(ECO_PNR_DIR)/6_final.def $(ECO_PNR_DIR)/7_3_repair.def $(HANDOFF_1_0)/scan_chains.tsv
 	$(MAKE) eco-check-cells eco-check-floorplan eco-check-constraints
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_PNR_DIR)/6_final.v SCAN_CHAINS=$(ECO_PNR_DIR)/reports/scan_chains.tsv
 	$(MAKE) reset-xcheck RESET_NETLIST=$(ECO_PNR_DIR)/6_final.v RESET_DESIGN=$(ECO_SRC)/design.json
@@ -221,6 +221,7 @@ eco-check-cells:
 	$(ECO_CHECK_CELLS) $(ECO_SYNTH_NETLIST)
 	$(ECO_CHECK_CELLS) $(ECO_PNR_DIR)/7_1_edit.def
 	$(ECO_CHECK_CELLS) $(ECO_PNR_DIR)/7_2_route.def
+	$(ECO_CHECK_CELLS) $(ECO_PNR_DIR)/7_3_repair.def
 	$(ECO_CHECK_CELLS) $(ECO_PNR_DIR)/6_final.def
 
 eco-check-floorplan:

@@ -79,3 +79,8 @@ $(ECO_PNR_DIR)/7_3_repair.odb: $(ECO_PNR_DIR)/repair.md5
 ECO_FINAL_FILES = 6_final.def 6_final.odb 6_final.v 6_final.lef 6_final.spef 6_final_ss.spef 6_final_ff.spef
 $(addprefix $(ECO_PNR_DIR)/,$(ECO_FINAL_FILES)) &: $(ECO_PNR_DIR)/finish.md5
 	$(ECO_RUN) -log $(ECO_PNR_DIR)/logs/finish.log eco/eco1_finish.tcl
+
+# files that the stages write beside their databases
+$(ECO_PNR_DIR)/7_1_edit.def $(ECO_PNR_DIR)/7_1_edit.v $(ECO_PNR_DIR)/reports/scan_chains.tsv: $(ECO_PNR_DIR)/7_1_edit.odb ;
+$(ECO_PNR_DIR)/7_2_route.def: $(ECO_PNR_DIR)/7_2_route.odb ;
+$(ECO_PNR_DIR)/7_3_repair.def: $(ECO_PNR_DIR)/7_3_repair.odb ;

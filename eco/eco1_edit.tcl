@@ -176,7 +176,8 @@ next_state steer_open\$_SDFFE_PP0P_ steer_next AO22x1_ASAP7_75t_R [list $take $s
 
 set flop_master SDFHx1_ASAP7_75t_R
 
-# scan flip-flops on the ungated clock leaf and scan enable of the register they sit beside
+# scan flip-flops on the ungated clock leaf and scan enable of the register they sit beside; their
+# names carry escaped brackets, as the names that the netlist reader gave release 1.0's registers
 proc add_flop {name anchor d} {
     set clock [pin_net $anchor CLK]
     if {![string match clknet_leaf_*_clk_core [$clock getName]]} {
@@ -212,7 +213,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
     set anchor $core.rdata_reg\[$bit\]\$_SDFFE_PP0P_
     set d [new_net core_count_d$bit]
     lappend count_d $d
-    lappend count_n [add_flop $core.tx_count\[$bit\]\$_SDFFE_PP0P_ $anchor $d]
+    lappend count_n [add_flop $core.tx_count\\\[$bit\\\]\$_SDFFE_PP0P_ $anchor $d]
 }
 
 # a block's carry in is 0 (complement 1) unless the event is set and every lower bit is 1
@@ -351,7 +352,7 @@ set chain_heads {}
 stitch [list [find_inst $line.last_taken\$_SDFF_PP0_]]
 set count_flops {}
 for {set bit 0} {$bit < 16} {incr bit} {
-    lappend count_flops [find_inst $core.tx_count\[$bit\]\$_SDFFE_PP0P_]
+    lappend count_flops [find_inst $core.tx_count\\\[$bit\\\]\$_SDFFE_PP0P_]
 }
 stitch $count_flops
 
