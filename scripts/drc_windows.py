@@ -4,6 +4,7 @@
 import argparse
 import glob
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -41,12 +42,56 @@ def window_cells(folder, width, height):
     return cells
 
 
+def read_def(path):
+    """Placed cells and the routing text of each net of a DEF."""
+    text = open(path).read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units:
+        raise RuntimeError(f"{path}: no UNITS line")
+    scale = int(units.group(1))
+    components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if not components or not nets:
+        raise RuntimeError(f"{path}: no COMPONENTS or NETS section")
+    cells = {}
+    for name, master, x, y in re.findall(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)",
+                                         components.group(1), re.M):
+        if not re.match(r"(FILLER|DECAP|TAPCELL)", master):
+            cells[name] = (int(x) / scale, int(y) / scale)
+    routes = {}
+    for block in re.split(r"^\s*- ", nets.group(1), flags=re.M)[1:]:
+        name = block.split(None, 1)[0]
+        routes[name] = block[block.find("+ ROUTED"):] if "+ ROUTED" in block else ""
+    return scale, cells, routes
+
+
+def route_cells(route, scale, width, height):
+    """Grid cells that the straight segments of a net's routing pass through."""
+    cells = set()
+    step_x, step_y = width / COLUMNS, height / ROWS
+    for segment in re.split(r"\bNEW\b|\+ ROUTED", route):
+        points = []
+        for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)", segment):
+            last_x, last_y = points[-1] if points else (None, None)
+            points.append((last_x if x == "*" else int(x) / scale, last_y if y == "*" else int(y) / scale))
+        for (x0, y0), (x1, y1) in zip(points, points[1:] or points):
+            for fraction in (0.0, 0.25, 0.5, 0.75, 1.0):
+                x = x0 + (x1 - x0) * fraction
+                y = y0 + (y1 - y0) * fraction
+                cells.add((int(x // step_x), int(y // step_y)))
+    return cells
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--width", type=float, required=True, help="die width in um")
     parser.add_argument("--height", type=float, required=True, help="die height in um")
+    parser.add_argument("--base-def", help="final DEF of the layout that an ECO started from")
+    parser.add_argument("--def", dest="layout_def", help="final DEF of the ECO")
     parser.add_argument("runs", nargs="+", help="output folders of sign-off runs that ran drc")
     arguments = parser.parse_args()
+    if bool(arguments.base_def) != bool(arguments.layout_def):
+        raise RuntimeError("--base-def and --def go together")
 
     union = set()
     for folder in arguments.runs:
@@ -55,6 +100,27 @@ def main():
         union |= cells
         print(f"{folder}: {len(cells)} windows, {new} not covered before, {len(union)} of {COLUMNS * ROWS} so far")
     print(f"covered: {len(union)} of {COLUMNS * ROWS} windows ({100 * len(union) / (COLUMNS * ROWS):.0f}%)")
+    if not arguments.layout_def:
+        return
+
+    # windows that hold a cell that the ECO added or a net whose wires it changed
+    scale, base_cells, base_routes = read_def(arguments.base_def)
+    _, cells, routes = read_def(arguments.layout_def)
+    added = [name for name in cells if name not in base_cells]
+    rerouted = [name for name, route in routes.items() if base_routes.get(name) != route]
+    if not added and not rerouted:
+        raise RuntimeError("the two layouts do not differ")
+    touched = set()
+    for name in added:
+        x, y = cells[name]
+        touched.add((int(x // (arguments.width / COLUMNS)), int(y // (arguments.height / ROWS))))
+    for name in rerouted:
+        touched |= route_cells(routes[name], scale, arguments.width, arguments.height)
+    missed = sorted(touched - union)
+    print(f"changed: {len(added)} cells added, {len(rerouted)} nets with new wires, in {len(touched)} windows, "
+          f"{len(touched) - len(missed)} of them checked")
+    for column, row in missed:
+        print(f"  not checked: window column {column}, row {row}")
 
 
 if __name__ == "__main__":
