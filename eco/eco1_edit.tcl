@@ -178,12 +178,12 @@ set flop_master SDFHx1_ASAP7_75t_R
 
 # scan flip-flops on the ungated clock leaf and scan enable of the register they sit beside; their
 # names carry escaped brackets, as the names that the netlist reader gave release 1.0's registers
-proc add_flop {name anchor d} {
+proc add_flop {name net_name anchor d} {
     set clock [pin_net $anchor CLK]
     if {![string match clknet_leaf_*_clk_core [$clock getName]]} {
         error "eco: $anchor is clocked by [$clock getName], not by an ungated leaf of clk_core"
     }
-    set q [new_net [string map {. _ [ _ ] _ $ _} $name]_qn]
+    set q [new_net $net_name]
     add_cell $name $::flop_master $anchor [list CLK $clock D $d SE [pin_net $anchor SE] QN $q]
     return $q
 }
@@ -200,7 +200,7 @@ set taken [gate line_taken AND3x1_ASAP7_75t_R $anchor [list $valid_last [port_ne
 # keeps at the fast corner
 set taken [gate line_taken_hold BUFx2_ASAP7_75t_R $anchor [list $taken]]
 set flop_master SDFHx2_ASAP7_75t_R
-set done_n [add_flop $line.last_taken\$_SDFF_PP0_ $anchor $taken]
+set done_n [add_flop $line.last_taken\$_SDFF_PP0_ line_taken_n $anchor $taken]
 
 set flop_master SDFHx1_ASAP7_75t_R
 
@@ -213,7 +213,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
     set anchor $core.rdata_reg\[$bit\]\$_SDFFE_PP0P_
     set d [new_net core_count_d$bit]
     lappend count_d $d
-    lappend count_n [add_flop $core.tx_count\\\[$bit\\\]\$_SDFFE_PP0P_ $anchor $d]
+    lappend count_n [add_flop $core.tx_count\\\[$bit\\\]\$_SDFFE_PP0P_ core_count_n$bit $anchor $d]
 }
 
 # a block's carry in is 0 (complement 1) unless the event is set and every lower bit is 1
