@@ -249,3 +249,80 @@ and no fault in the RTL or the flow script.
      - The specification names the wrap as the exception.
      - ``test=coarse_steps`` (its broken transmit holds one such wrap, and
        the design matches the model there)
+
+Release 1.1
+-----------
+
+The change for release 1.1, a transmit count and a revision field made as an
+ECO on release 1.0's routed layout, was reviewed in the same way against the
+requirements and release 1.0's RTL, specification and scripts before it was
+made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With the taken last beat registered beside the line output, a read
+       decoded one cycle after the beat answers the old count, while the
+       first wording said that every beat taken before the decode counts.
+     - serious
+     - The specification states a fixed lag of two ``clk_core`` cycles from
+       a taken last beat to the count that a decoded read sees, and gives it
+       in terms of the port clocks.
+     - :doc:`interface` (Transmit count); ``test=tx_count_lag`` (last line
+       beats held and taken at every edge from five before to six after the
+       read's first edge), and every ``TX_COUNT`` read of the bench
+   * - E2
+     - Release 1.0's control side answers 0x015 itself (its core decode
+       covers 0x010 to 0x014). Reconnecting only the core's answer leaves
+       ``cross_req_reg`` low, so ``ctrl_ack`` never rises; reconnecting it
+       without the held request registers sends the previous write again.
+       In the core, ``go_gen`` passes 0x015 to the generator.
+     - serious
+     - The changed points are taken from the next-state differences of the
+       two syntheses, which include the control side's core decode, the
+       held request registers and ``go_gen``. The control side is changed
+       at its one core-decode net, the core at the inputs of the registers
+       whose next state changes.
+     - ``test=tx_count`` (a read right after a ``FLAGS`` write, reads while
+       busy with ``RUN`` at 1); equivalence of the ECO netlist with the
+       patched synthesis (sign-off ``equiv``)
+   * - E3
+     - The core chains hold exactly 1,322 flip-flops and the scan check
+       allows a spread of one, so 16 counter flip-flops in one chain fail
+       it; stitching also reconnects an existing scan input.
+     - serious
+     - The ECO has its own scan target: each chain at most its release 1.0
+       length plus the new flip-flops that it takes. The chain table is
+       written again.
+     - ``make eco-checks`` (scan check and scan shift simulation of the ECO
+       netlist)
+   * - E4
+     - Drawing DRC seeds until every window is checked never ends: the draws
+       of release 1.0 added 85, 60, 37, 34 and 18 windows and level off near
+       280 of 425.
+     - serious
+     - Eight seeds besides the release run; the record gives the union and
+       whether every window that holds a new cell or a rerouted net was
+       checked.
+     - ``runs/release_1_1.rst`` (DRC seeds 1 to 8)
+   * - E5
+     - ``bf_ctrl_core`` has no line bus input, so a patch of the control
+       units alone leaves the count at 0.
+     - minor
+     - The patch covers ``yucca_bf``, which carries the event from
+       ``bf_line_out`` to ``bf_ctrl_core``.
+     - ``test=tx_count`` (counts after back-to-back transmits)
+   * - E6
+     - The ``op_*`` registers' clock leaf is gated by ``op_take``, so a
+       counter placed on it counts only in cycles that take a request.
+     - minor
+     - The new flip-flops take the ungated clock leaf of the register that
+       they sit beside, and the ECO stops on any other.
+     - gate-level bench on the ECO netlist (sign-off ``gatesim``)

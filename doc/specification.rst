@@ -260,3 +260,51 @@ frozen outline to 56.8% at the floorplan. The RTL is frozen again at
 ``adcc520``, and the outline was derived again at 52% from its netlist: a
 core of 240.192 x 159.840 um (38,392 um2) and a die of 244.512 x 164.160 um
 (40,139 um2), 51.99% at the floorplan (``runs/coarse_step_change.rst``).
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``TX_COUNT`` and the ``REVISION`` field of ``ID``
+(:doc:`interface`, Register map and Transmit count) as an ECO on release 1.0's
+routed layout. Release 1.0's RTL, bench, model, constraints, layout scripts
+and sign-off configuration stay as they are, and its database is rebuilt
+exactly. ``eco/`` holds the change: patches of the RTL (``yucca_bf``,
+``bf_ctrl_regs``, ``bf_ctrl_core`` and ``bf_line_out``), of ``design.json``
+and of the model and bench, and the layout scripts of the ECO. make applies
+the patches to a copy in ``build/eco1/src``, synthesizes the copy with the
+release's synthesis script as the reference for equivalence, and runs the ECO
+on release 1.0's ``6_final.odb``.
+
+=================== ===========================================================
+Part                Implementation
+=================== ===========================================================
+Event register      ``u_line_out.last_taken``, set in the cycle after a line
+                    beat with ``out_valid``, ``out_ready`` and ``out_last``
+                    at 1, placed beside the line bus registers
+Counter             ``u_ctrl_core.tx_count[15:0]``, beside ``bf_ctrl_core``'s
+                    answer registers, with carries formed by blocks of four bits
+Core decode         0x015 is answered in the decode cycle with the count, is
+                    refused for a write and no longer reaches the generator
+Control decode      the core-address decode covers 0x010 to 0x015
+``ID``              bit 8 set for ``REVISION`` 1
+=================== ===========================================================
+
+The ECO changes no existing cell. A function changes by a gate inserted on an
+existing net. On the control side the inserted gate sits on the one net that
+decodes a core address, which feeds the request level, the held request
+registers and the local answer. In the core, whose address decode synthesis
+merged into the registers' input logic, the inserted gates sit at the inputs
+of the registers whose next state changes. Both lists come from comparing the
+next states of release 1.0's layout netlist and the patched synthesis
+(``scripts/eco_points.py``), and the edited netlist must show no difference
+before the layout goes on. New cells take the free sites nearest to the cell
+they serve, and every release 1.0 cell is locked while they are legalized.
+
+The 17 new flip-flops are scan flip-flops on the ungated ``clk_core`` leaf and
+the scan enable net of the register they sit beside. The counter joins chain 2
+as one run of 16 ahead of the nearest core flip-flop and the event register
+joins chain 11 with an inverter on its outgoing link, so that no chain changes
+its inversion parity. Each chain is bounded by its release 1.0 length plus the
+flip-flops that it takes. Only the nets of new cells and the nets that gained
+or lost a pin are routed again, and repair adds buffers only on nets, with
+every release 1.0 cell kept as it is.

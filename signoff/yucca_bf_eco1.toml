@@ -114,3 +114,49 @@ scheme = "qualified"
 from = ["u_ctrl_core.rdata_reg", "u_ctrl_core.err_reg"]
 reason = "answer data held from before the acknowledge level rises until the request falls, and taken by the control side only after the synchronized acknowledge"
 
+
+# the project's own checks on release 1.1, each shown failing on a bad input planted in the ECO's outputs
+[[fault]]
+name = "eco_banned_cell"
+build = "cp tests/cases/banned_cells.v build/eco1/synth/yucca_bf.v"
+command = "python3 scripts/check_cells.py --approved build/lib/approved.txt --design build/eco1/src/design.json build/eco1/synth/yucca_bf.v"
+needs = ["build/eco1/synth/yucca_bf.v", "build/lib/approved.txt", "build/eco1/src/design.json"]
+says = "CELL CHECK FAIL"
+
+[[fault]]
+name = "eco_dropped_reset"
+build = "make eco-src && python3 tests/cases/drop_reset.py build/eco1/src/rtl/bf_ctrl_core.v build/tests_ctrl_core.v && mv build/tests_ctrl_core.v build/eco1/src/rtl/bf_ctrl_core.v"
+command = "make reset-xcheck-rtl RESET_DESIGN=build/eco1/src/design.json"
+says = "RESET XCHECK FAIL"
+
+[[fault]]
+name = "eco_banned_cell_placed"
+build = "sed -i '0,/ INVx1_ASAP7_75t_R + /s// INVxp33_ASAP7_75t_R + /' build/eco1/pnr/7_1_edit.def"
+command = "make eco-check-cells"
+needs = ["build/eco1/synth/yucca_bf.v", "build/lib/approved.txt", "build/eco1/src/design.json", "build/eco1/pnr/7_1_edit.def", "build/eco1/pnr/7_2_route.def", "build/eco1/pnr/7_3_repair.def", "build/eco1/pnr/6_final.def"]
+says = "CELL CHECK FAIL: banned instances"
+release = true
+
+[[fault]]
+name = "eco_long_scan_chain"
+build = "python3 tests/cases/long_chain.py build/eco1/pnr/6_final.def build/tests_long_chain.def && mv build/tests_long_chain.def build/eco1/pnr/6_final.def"
+command = "make eco-check-floorplan"
+needs = ["build/pnr/1_floorplan.def", "build/eco1/pnr/6_final.def", "build/eco1/pnr/reports/scan_chains.tsv", "build/handoff_1_0/scan_chains.tsv"]
+says = "FAIL scan bound"
+release = true
+
+[[fault]]
+name = "eco_cut_scan_chain"
+build = "python3 tests/cases/cut_chain.py build/eco1/pnr/6_final.v build/tests_cut_chain.v && mv build/tests_cut_chain.v build/eco1/pnr/6_final.v"
+command = "make scan-shift SCAN_NETLIST=build/eco1/pnr/6_final.v SCAN_CHAINS=build/eco1/pnr/reports/scan_chains.tsv"
+needs = ["build/eco1/pnr/6_final.v", "build/eco1/pnr/reports/scan_chains.tsv", "build/sim/cells_ss.v"]
+says = "SCAN SHIFT FAIL"
+release = true
+
+[[fault]]
+name = "eco_unmatched_constraint_name"
+build = "cp constraints/yucca_bf.func.sdc build/func_base.sdc && sed 's|constraints/yucca_bf.func.sdc|build/func_base.sdc|' tests/cases/unmatched_name.sdc > constraints/yucca_bf.func.sdc"
+command = "make eco-check-constraints"
+needs = ["build/eco1/pnr/6_final.odb"]
+says = "in_vaild matches nothing"
+release = true
