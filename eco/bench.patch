@@ -473,7 +473,7 @@
          fail("ID was not answered correctly during a core reset");
        raw_access(0, 'h3FF, '0, 5, seen, err, rdata, ack_time);
        if (!seen || !err)
-@@ -3816,6 +3911,263 @@
+@@ -3816,6 +3911,268 @@
        end_of_test();
      endtask
  
@@ -699,6 +699,8 @@
 +      core_reset_pulse(12);
 +      wait_core_reset_end();
 +      reg_read(ADDR_TX_COUNT, rdata);
++      note($sformatf("tx_count_reset: TX_COUNT %0d before the core reset, %0d in the first cycle after it",
++                     count_before[15:0], rdata[15:0]));
 +      if (rdata !== 32'h0)
 +        fail($sformatf("tx_count_reset: TX_COUNT reads %h in the first cycle after a core reset, expected 0", rdata));
 +      reg_write_err(ADDR_TX_COUNT, 32'h0000_0005, err);
@@ -723,6 +725,8 @@
 +      while (ctrl_high_edges < CTRL_RESET_EDGES)
 +        @(posedge clk_ctrl);
 +      reg_read(ADDR_TX_COUNT, rdata);
++      note($sformatf("tx_count_reset: TX_COUNT %0d before the control reset, %0d in the first cycle after it",
++                     count_before[15:0], rdata[15:0]));
 +      if (rdata[15:0] < count_before[15:0] || rdata[31:16] != '0)
 +        fail($sformatf("tx_count_reset: TX_COUNT reads %h in the first cycle after a control reset, %0d before it",
 +                       rdata, count_before[15:0]));
@@ -730,6 +734,7 @@
 +      reg_read(ADDR_TX_COUNT, rdata);
 +      end_of_test();
 +      reg_read(ADDR_TX_COUNT, rdata);
++      note($sformatf("tx_count_reset: TX_COUNT %0d after the four transmits since the core reset", rdata[15:0]));
 +      if (rdata !== 32'd4)
 +        fail($sformatf("tx_count_reset: TX_COUNT reads %h after four transmits since the core reset", rdata));
 +    endtask
@@ -737,7 +742,7 @@
    endclass
  
    bench sequencer = null;
-@@ -3841,6 +4193,8 @@
+@@ -3841,6 +4198,8 @@
      rng_source = new(seed + 1000);
      rng_sink = new(seed + 2000);
      rng_data = new(seed + 3000);
@@ -746,7 +751,7 @@
      sequencer = new();
      sequencer.start_up();
      split_tests(test_name, names);
-@@ -3871,6 +4225,9 @@
+@@ -3871,6 +4230,9 @@
          "orphan_beats":  sequencer.test_orphan_beats();
          "holdoff":       sequencer.test_holdoff();
          "ctrl_phase":    sequencer.test_ctrl_phase();
@@ -756,7 +761,7 @@
          default:         fail($sformatf("unknown test %s", names[i]));
        endcase
      end
-@@ -3890,6 +4247,9 @@
+@@ -3890,6 +4252,9 @@
      $display("FIGURE holdoff_start_max %0d", hold_max[HOLD_START]);
      $display("FIGURE holdoff_steer_max %0d", hold_max[HOLD_STEER]);
      $display("FIGURE holdoff_early_max %0d", hold_max[HOLD_EARLY]);
