@@ -473,7 +473,7 @@
          fail("ID was not answered correctly during a core reset");
        raw_access(0, 'h3FF, '0, 5, seen, err, rdata, ack_time);
        if (!seen || !err)
-@@ -3816,6 +3911,268 @@
+@@ -3816,6 +3911,317 @@
        end_of_test();
      endtask
  
@@ -569,8 +569,30 @@
 +      clear_flags();
 +    endtask
 +
++    // The requester may change ctrl_we, ctrl_addr and ctrl_wdata once ctrl_ack is 1. The
++    // answer must stay as it was (control monitor) and the new values must not be executed.
++    task change_after_ack(bit we, int addr, bit [31:0] data, bit other_we, int other_addr,
++                          bit [31:0] other_data, output bit err, output bit [31:0] rdata);
++      bit seen;
++      int edges;
++      while (ctrl_lock)
++        @(posedge clk_ctrl);
++      ctrl_lock = 1;
++      ctrl_raise(we, 12'(addr), data);
++      ctrl_wait_ack(40, seen, err, rdata, edges);
++      if (!seen)
++        abort_run($sformatf("read or write of 0x%03h was not answered", addr));
++      next_we = other_we;
++      next_addr = 12'(other_addr);
++      next_wdata = other_data;
++      ctrl_cycles(8);
++      ctrl_drop();
++      ctrl_lock = 0;
++    endtask
++
 +    task test_tx_count();
 +      bit [31:0] rdata;
++      bit        err;
 +      longint    reads_before;
 +      watchdog_cycles = 200000;
 +      reads_before = tx_count_reads;
@@ -603,6 +625,33 @@
 +      end
 +      wait_outputs(20000);
 +      stop_tx_count_reader();
++      reg_read(ADDR_TX_COUNT, rdata);
++
++      note("tx_count: request inputs changed while ctrl_ack is 1");
++      queue_orphans(1);
++      wait_source_empty(2000);
++      core_cycles(80);
++      change_after_ack(0, ADDR_TX_COUNT, '0, 1, ADDR_FLAGS, 32'h7, err, rdata);
++      if (err)
++        fail("TX_COUNT read refused before its inputs changed");
++      else
++        check_tx_count(rdata, "read of 0x015 whose inputs changed after ctrl_ack");
++      change_after_ack(0, ADDR_ID, '0, 1, ADDR_CTRL, 32'h0, err, rdata);
++      if (err || rdata !== model.id_value())
++        fail($sformatf("ID read whose inputs changed after ctrl_ack: ctrl_err %0d, %h", err, rdata));
++      change_after_ack(0, ADDR_STATUS, '0, 1, ADDR_FLAGS, 32'h7, err, rdata);
++      if (err || rdata[2:0] !== 3'b100)
++        fail($sformatf("STATUS read whose inputs changed after ctrl_ack: ctrl_err %0d, %b", err, rdata[2:0]));
++      change_after_ack(1, ADDR_TX_COUNT, 32'h0, 0, ADDR_ID, '0, err, rdata);
++      if (!err || rdata !== '0)
++        fail($sformatf("TX_COUNT write whose inputs changed after ctrl_ack: ctrl_err %0d, %h", err, rdata));
++      change_after_ack(0, 'h3FF, '0, 0, ADDR_TX_COUNT, '0, err, rdata);
++      if (!err || rdata !== '0)
++        fail($sformatf("unmapped read whose inputs changed after ctrl_ack: ctrl_err %0d, %h", err, rdata));
++      check_flags(3'b010, "after requests whose inputs changed after ctrl_ack");
++      reg_read(ADDR_CTRL, rdata);
++      if (rdata[0] !== 1'b1)
++        fail("RUN changed after a request whose inputs changed after ctrl_ack");
 +      reg_read(ADDR_TX_COUNT, rdata);
 +      end_of_test();
 +      $display("FIGURE tx_count_reads %0d", tx_count_reads - reads_before);
@@ -742,7 +791,7 @@
    endclass
  
    bench sequencer = null;
-@@ -3841,6 +4198,8 @@
+@@ -3841,6 +4247,8 @@
      rng_source = new(seed + 1000);
      rng_sink = new(seed + 2000);
      rng_data = new(seed + 3000);
@@ -751,7 +800,7 @@
      sequencer = new();
      sequencer.start_up();
      split_tests(test_name, names);
-@@ -3871,6 +4230,9 @@
+@@ -3871,6 +4279,9 @@
          "orphan_beats":  sequencer.test_orphan_beats();
          "holdoff":       sequencer.test_holdoff();
          "ctrl_phase":    sequencer.test_ctrl_phase();
@@ -761,7 +810,7 @@
          default:         fail($sformatf("unknown test %s", names[i]));
        endcase
      end
-@@ -3890,6 +4252,9 @@
+@@ -3890,6 +4301,9 @@
      $display("FIGURE holdoff_start_max %0d", hold_max[HOLD_START]);
      $display("FIGURE holdoff_steer_max %0d", hold_max[HOLD_STEER]);
      $display("FIGURE holdoff_early_max %0d", hold_max[HOLD_EARLY]);
