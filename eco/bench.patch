@@ -473,7 +473,7 @@
          fail("ID was not answered correctly during a core reset");
        raw_access(0, 'h3FF, '0, 5, seen, err, rdata, ack_time);
        if (!seen || !err)
-@@ -3816,6 +3911,317 @@
+@@ -3816,6 +3911,327 @@
        end_of_test();
      endtask
  
@@ -728,6 +728,8 @@
 +      bit [31:0] rdata;
 +      bit [31:0] count_before;
 +      bit        err;
++      bit        seen;
++      realtime   ack_time;
 +      int        first;
 +      watchdog_cycles = 80000;
 +      configure(16, 64, 64);
@@ -745,7 +747,15 @@
 +
 +      note("tx_count_reset: core reset in mid-traffic");
 +      drop_queued_beats();
-+      core_reset_pulse(12);
++      next_rst_core_n = 1'b0;
++      settle_core();
++      ctrl_cycles(4);
++      raw_access(0, ADDR_STATUS, '0, 5, seen, err, rdata, ack_time);
++      if (!seen || err || rdata[2:0] !== 3'b001)
++        fail($sformatf("tx_count_reset: STATUS during a core reset in mid-traffic: answered %0d, ctrl_err %0d, %b, expected in reset, not busy and RUN 0",
++                       seen, err, rdata[2:0]));
++      next_rst_core_n = 1'b1;
++      settle_core();
 +      wait_core_reset_end();
 +      reg_read(ADDR_TX_COUNT, rdata);
 +      note($sformatf("tx_count_reset: TX_COUNT %0d before the core reset, %0d in the first cycle after it",
@@ -791,7 +801,7 @@
    endclass
  
    bench sequencer = null;
-@@ -3841,6 +4247,8 @@
+@@ -3841,6 +4257,8 @@
      rng_source = new(seed + 1000);
      rng_sink = new(seed + 2000);
      rng_data = new(seed + 3000);
@@ -800,7 +810,7 @@
      sequencer = new();
      sequencer.start_up();
      split_tests(test_name, names);
-@@ -3871,6 +4279,9 @@
+@@ -3871,6 +4289,9 @@
          "orphan_beats":  sequencer.test_orphan_beats();
          "holdoff":       sequencer.test_holdoff();
          "ctrl_phase":    sequencer.test_ctrl_phase();
@@ -810,7 +820,7 @@
          default:         fail($sformatf("unknown test %s", names[i]));
        endcase
      end
-@@ -3890,6 +4301,9 @@
+@@ -3890,6 +4311,9 @@
      $display("FIGURE holdoff_start_max %0d", hold_max[HOLD_START]);
      $display("FIGURE holdoff_steer_max %0d", hold_max[HOLD_STEER]);
      $display("FIGURE holdoff_early_max %0d", hold_max[HOLD_EARLY]);
