@@ -78,8 +78,9 @@ bench still has twelve runs.
    * - ``tx_count_reset``
      - ``+test=orphan_beats,tx_count_reset``
      - At 16/64, a core reset during the third of four back-to-back
-       transmits, then a ``TX_COUNT`` read in the first cycle after it, which
-       must read 0, a refused write and another read. With four new
+       transmits, with a ``STATUS`` read while it is held (in reset, not
+       busy, ``RUN`` 0), then a ``TX_COUNT`` read in the first cycle after
+       it, which must read 0, a refused write and another read. With four new
        transmits under way, a control reset and a read in the first cycle
        after it, which must keep the count, and a read held across a control
        reset, which must be answered with ``ctrl_err``. The count must be 4
@@ -159,7 +160,7 @@ Results
 
 The sign-off bench (``signoff run signoff/yucca_bf_eco1.toml --only
 lock,design,bench --out build/signoff/eco_bench``) passed all 16 items on
-``fd86555``, and every one of the twelve runs ended with ``BENCH PASS``. The
+``38feb62``, and every one of the twelve runs ended with ``BENCH PASS``. The
 runs took 22.1 s of simulation together in Verilator, one core each on an
 otherwise idle machine, of which the three new tests take about 2 s.
 
@@ -177,12 +178,12 @@ Entry                                       Time    Core cycles
 ``overlap,holdoff``                         7.6 s   605,311
 ``coarse_steps``                            0.6 s   37,543
 ``partial_block,tx_count_lag``              0.9 s   66,172
-``orphan_beats,tx_count_reset``             0.5 s   35,332
+``orphan_beats,tx_count_reset``             0.5 s   35,407
 =========================================== ======= ===========
 
 The run of coverage and mutants (``signoff run signoff/yucca_bf_eco1.toml
 --only lock,design,bench,coverage,mutants --out build/signoff/eco_function``)
-passed every check on ``fd86555``.
+passed every check on ``38feb62``.
 
 ========== ============================================================
 Check      Result
@@ -200,28 +201,27 @@ while ``pack_active``). The two survivors are the two of release 1.0, the
 ``bf_row_pass`` (see Mutants). The draw put one mutant into the decode of
 0x015 (a constant bit of ``sel_tx_count``), which ``tx_count_reset`` caught.
 
-A second draw with ``--seed 2`` (``--out build/signoff/eco_mutants_seed2``,
-same commit) also passed the bars, with 28 of 30 and 17 of 20 caught and five
-survivors:
+A second draw with ``--seed 2`` (``--out build/signoff/eco_mutants_seed2``)
+first left five survivors. Two of them lie in files that the RTL patch
+changes, and whether their lines are new was not looked at:
 
-======= ================= ===================================================
-Mutant  Module            Change
-======= ================= ===================================================
-15      ``bf_hann_rom``   one bit of the weight table inverted
-24      ``bf_ctrl_core``  reset value of ``busy`` inverted
-90      ``bf_ctrl_regs``  address capture of the request crossing enabled in
-                          every cycle, not only when a request starts
-98      ``bf_delay_gen``  ``row_beat`` stuck at 1 in ``row_hold_armed``
-103     ``bf_delay_gen``  ``col_start_valid`` set on every last job step
-======= ================= ===================================================
+- ``bf_ctrl_core``, the reset value of ``busy`` inverted. ``tx_count_reset``
+  now reads ``STATUS`` while the core is held in reset and expects it not
+  busy, and catches it.
+- ``bf_ctrl_regs``, the address capture of the request crossing enabled in
+  every cycle instead of only when a request starts. The address register
+  then follows ``ctrl_addr``. This can only matter while a request waits for
+  its answer, when the register port requires ``ctrl_addr`` to be stable, so
+  no test within the port's rules is expected to catch it. The part of
+  ``tx_count`` that changes the request inputs once ``ctrl_ack`` is 1 was
+  added for it and does not catch it.
 
-Mutant 90 is the only one in a file that the RTL patch changes, and whether
-its line is new was not looked at. With it, the address register follows
-``ctrl_addr`` in every cycle. That can only differ from the design while a
-request is waiting for its answer, when the register port requires
-``ctrl_addr`` to be stable. The part of ``tx_count`` that changes the request
-inputs once ``ctrl_ack`` is 1 was added for it and does not catch it either.
-The other four lie in logic that release 1.1 does not change.
+On ``38feb62`` the second draw catches 29 of 30 over all modules and 17 of 20
+in control logic. The four survivors are the capture of the request address
+above, one bit of the weight table of ``bf_hann_rom``, ``row_beat`` stuck at 1
+in ``row_hold_armed`` of ``bf_delay_gen`` and ``col_start_valid`` set on
+every last job step of ``bf_delay_gen``. The last three are in logic that
+release 1.1 does not change.
 
 Not covered
 -----------
