@@ -84,3 +84,6 @@ $(addprefix $(ECO_PNR_DIR)/,$(ECO_FINAL_FILES)) &: $(ECO_PNR_DIR)/finish.md5
 $(ECO_PNR_DIR)/7_1_edit.def $(ECO_PNR_DIR)/7_1_edit.v $(ECO_PNR_DIR)/reports/scan_chains.tsv: $(ECO_PNR_DIR)/7_1_edit.odb ;
 $(ECO_PNR_DIR)/7_2_route.def: $(ECO_PNR_DIR)/7_2_route.odb ;
 $(ECO_PNR_DIR)/7_3_repair.def: $(ECO_PNR_DIR)/7_3_repair.odb ;
+
+# the wrap proof of TX_COUNT, which needs the names above
+include eco/bench.mk
