@@ -208,12 +208,14 @@ $(ECO_PNR_DIR)/6_final.%.sdc: $(ECO_PNR_DIR)/handoff_sdc.md5
 	SDC_MODE=$* $(ECO_PNR_RUN) -log $(ECO_PNR_DIR)/logs/handoff_sdc_$*.log flow/handoff_sdc.tcl
 
 # own checks on release 1.1: cells of the patched netlist and of each ECO checkpoint, floorplan with
-# each chain bounded by its release 1.0 length, strict constraints, chains and reset on the final netlist
+# each chain bounded by its release 1.0 length, strict constraints, chains and reset on the final netlist;
+# the ECO keeps every chain's inversion parity, so the shift is judged by release 1.0's traced parity
 ECO_CHECK_CELLS = $(PYTHON) scripts/check_cells.py --approved $(LIB_DIR)/approved.txt --design $(ECO_SRC)/design.json
 .PHONY: eco-checks eco-check-cells eco-check-floorplan eco-check-constraints
 eco-checks: $(ECO_SYNTH_NETLIST) $(ECO_PNR_DIR)/6_final.def $(ECO_PNR_DIR)/7_3_repair.def $(HANDOFF_1_0)/scan_chains.tsv
 	$(MAKE) eco-check-cells eco-check-floorplan eco-check-constraints
-	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_PNR_DIR)/6_final.v SCAN_CHAINS=$(ECO_PNR_DIR)/reports/scan_chains.tsv
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_PNR_DIR)/6_final.v SCAN_CHAINS=$(ECO_PNR_DIR)/reports/scan_chains.tsv \
+		SCAN_PARITY=$(HANDOFF_1_0)/scan_chains.tsv
 	$(MAKE) reset-xcheck RESET_NETLIST=$(ECO_PNR_DIR)/6_final.v RESET_DESIGN=$(ECO_SRC)/design.json
 
 # these read what is built and rebuild nothing, as the release 1.0 checks do

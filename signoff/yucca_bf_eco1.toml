@@ -148,8 +148,8 @@ release = true
 [[fault]]
 name = "eco_cut_scan_chain"
 build = "python3 tests/cases/cut_chain.py build/eco1/pnr/6_final.v build/tests_cut_chain.v && mv build/tests_cut_chain.v build/eco1/pnr/6_final.v"
-command = "make scan-shift SCAN_NETLIST=build/eco1/pnr/6_final.v SCAN_CHAINS=build/eco1/pnr/reports/scan_chains.tsv"
-needs = ["build/eco1/pnr/6_final.v", "build/eco1/pnr/reports/scan_chains.tsv", "build/sim/cells_ss.v"]
+command = "make scan-shift SCAN_NETLIST=build/eco1/pnr/6_final.v SCAN_CHAINS=build/eco1/pnr/reports/scan_chains.tsv SCAN_PARITY=build/handoff_1_0/scan_chains.tsv"
+needs = ["build/eco1/pnr/6_final.v", "build/eco1/pnr/reports/scan_chains.tsv", "build/sim/cells_ss.v", "build/handoff_1_0/scan_chains.tsv"]
 says = "SCAN SHIFT FAIL"
 release = true
 

@@ -29,6 +29,7 @@ module scan_shift;
     .scan_en(1'b1), .scan_in(scan_in), .scan_out(scan_out));
 
   int length [CHAINS];
+  int inverted [CHAINS];
   logic pattern [CHAINS][PATTERN];
   logic observed [CHAINS][MAX_LENGTH + PATTERN + 1];
   int longest = 0;
@@ -45,6 +46,10 @@ module scan_shift;
         $fatal(1, "chain %0d length %0d out of range", chain, length[chain]);
       if (length[chain] > longest)
         longest = length[chain];
+      // each stage stores the complement of its scan input, so without a stated parity a chain
+      // inverts when its length is odd
+      if (!$value$plusargs($sformatf("inverted%0d=%%d", chain), inverted[chain]))
+        inverted[chain] = length[chain] % 2;
       for (int bit_index = 0; bit_index < PATTERN; bit_index++)
         pattern[chain][bit_index] = $urandom_range(1, 0);
     end
@@ -58,14 +63,13 @@ module scan_shift;
       end
     end
 
-    // every stage stores the complement of its scan input
     for (int chain = 0; chain < CHAINS; chain++) begin
       automatic int errors = 0;
       automatic int first_error = -1;
       for (int bit_index = 0; bit_index < PATTERN; bit_index++) begin
         logic expected;
         logic seen;
-        expected = pattern[chain][bit_index] ^ (length[chain] % 2 == 1);
+        expected = pattern[chain][bit_index] ^ (inverted[chain] != 0);
         seen = observed[chain][bit_index + length[chain]];
         if (seen !== expected) begin
           errors++;
