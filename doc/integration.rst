@@ -7,6 +7,41 @@ element coordinates, and a neighbouring block adds the four instances' line
 outputs. This page lists what the chip needs to know to place, connect and
 time the block. Ports and registers are defined in :doc:`interface`.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the ``TX_COUNT`` register and the ``REVISION`` field of
+``ID`` (:doc:`interface`). It is an ECO on release 1.0's layout, so ports,
+pins, pin order, outline, supply pins and every release 1.0 cell and its
+place are unchanged. A chip that integrated release 1.0 replaces the views
+and checks the figures below. Unless a section says otherwise, the figures in
+the other sections are release 1.0's, which release 1.1 matches within the
+differences given here.
+
+=================================== ===================== =====================
+Figure                              Release 1.0           Release 1.1
+=================================== ===================== =====================
+``ID``                              ``0x59420004``        ``0x59420104``
+placed cells                        73,539                73,673
+``clk_core`` insertion, SS          184.9 to 303.1 ps     185.0 to 303.2 ps
+``clk_core`` insertion, FF          113.0 to 186.1 ps     113.1 to 186.2 ps
+``clk_core`` mean at registers      254.8 / 155.9 ps      254.9 / 156.0 ps
+(SS / FF)
+``clk_ctrl`` insertion, SS          72.6 to 87.6 ps       72.6 to 87.8 ps
+worst hold slack, FF                +10.2 ps              +10.2 ps
+worst setup slack, SS               +32.7 ps              +32.7 ps
+static drop, VDD / VSS              0.76% / 0.86%         0.76% / 0.86%
+power at the workload, TT           73.96 mW              73.99 mW
+scan chain 2 / chain 11 length      1,322 / 1,322         1,338 / 1,323
+=================================== ===================== =====================
+
+The release 1.1 figures come from the ECO's layout (``runs/eco1.rst``): the
+clock reports and hand-off constraints of ``make handoff``, and the sign-off
+runs that recorded release 1.1's figures. The other chains keep their
+lengths, and every chain keeps its inversion parity, so no chain inverts in
+either release. The new flip-flops are ``u_ctrl_core.tx_count[15:0]`` in
+chain 2 and ``u_line_out.last_taken`` in chain 11 (``scan_chains.tsv``).
+
 Hand-off views
 --------------
 
