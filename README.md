@@ -15,52 +15,59 @@ flat as `yucca_bf` on ASAP7 at 1.0625 GHz (941 ps) with `LINES` = 4.
 
 The picture is the routed block of release 1.0, drawn by `make picture`
 (transpose banks in the north-east, profile SRAMs and zone table in the
-north-west, beat and line buses on the south edge).
+north-west, beat and line buses on the south edge). Release 1.1 adds 134
+cells beside the register port's control units and the line output.
 
-**Release 1.0: commit ce040f1, SIGNOFF PASS.** A fresh clone of that commit
-with an empty build folder ran `make signoff SIGNOFF_FLAGS=--release` once:
-30 checks passed with the release bars, in both modes (`func`, `shift`) at
-SS, TT and FF, including the locked die-area goal and the six faults that
-show the project's own checks failing on bad inputs. The project's own
-checks passed on the same build, and nothing stands in `signoff/pending`
-(`runs/release_1_0.rst`). Commits after ce040f1 change only documents and
-records.
+**Release 1.1: commit 30129d9, RELEASE_VERDICT.** Release 1.1 adds the
+transmit count register `TX_COUNT` and the revision field of `ID`
+(`doc/interface.rst`, Transmit count) as an ECO on release 1.0's routed
+layout (`eco/`, `runs/eco1.rst`). A fresh clone of 30129d9 with an empty
+build folder ran `make signoff SIGNOFF_FLAGS=--release` once, which rebuilt
+release 1.0, made the ECO and judged both configurations
+(`runs/release_1_1.rst`).
+
+**Release 1.0 (the base): commit ce040f1, SIGNOFF PASS** with the release
+bars (`runs/release_1_0.rst`). Its RTL, bench, model, constraints, layout
+scripts and sign-off configuration are unchanged in release 1.1, and the
+release 1.1 run rebuilt its final layout identical to ce040f1's.
 
 ## Targets and results
 
-Figures come from the release run (`release_1_0` in `runs/runs.csv`, commit
-ce040f1) unless the last column names another. Timing, power and drop that
-touch an SRAM rest on the kit's typical-only SRAM views and are estimates.
+Figures of release 1.1 come from its release run (`release_1_1` in
+`runs/runs.csv`) and the runs that recorded its figures (`eco1`), as the
+last column says; release 1.0's are in `runs/release_1_0.rst`. Timing, power
+and drop that touch an SRAM rest on the kit's typical-only SRAM views and
+are estimates.
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Core clock, setup at SS | 941 ps, 28 ps uncertainty, 5% OCV | +32.7 ps worst slack, both modes | release |
-| Hold at FF and SS | 8 ps uncertainty | +10.2 ps worst slack (FF), +26.3 ps (SS) | release |
-| Control clock | 10 ns, 300 ps uncertainty | met (sign-off slack check) | release |
-| Beat bus input delay | 380 ps | met from the mean clock arrival | release |
-| Line bus output delay | 470 ps | met from the mean clock arrival | release |
-| Control port delays | 4.5 ns in and out | met | release |
-| Row beat to transpose write | at most 16 cycles | at most 16 cycles, asserted in `bf_transpose` during every bench run | release (bench) |
-| Transpose read with 8:1 select | one cycle | SRAM read, then a registered select | RTL, adcc520 |
-| Sustained input | 500 beats per 1,000 cycles | 500 (locked goal) | release (bench `test=workload`) |
-| `in_ready` hold-off with `out_ready` at 1 | the Hold-off table of `doc/interface.rst` | 0 cycles back to back, 1 after an idle bus cycle, 32 during a steering write, 2,724 after an early end | release (bench) |
-| SLVT share | at most 35% | 6.1% at synthesis, 3.1% in the final netlist (the project's cell check) | release |
-| Banned cells | zero | zero at synthesis, after every placement and repair stage and in the final netlist (the project's cell check) | release |
-| Starting utilization | 52% | 51.99% at the floorplan, cells, taps and macros over the core (the project's floorplan check) | release |
-| Die area | at most 40,140 um2 (locked goal) | 40,139 um2 (244.512 x 164.160 um) | release |
-| Static IR drop | 2.5% per rail, SRAMs at 2 mW | 0.76% (VDD), 0.86% (VSS), each SRAM at its Liberty power plus 2 mW | release |
-| DRC, LVS | no class beyond a stock block's | clean; DRC on 234 of the die's 425 windows over five draws | release and four `--seed` runs |
-| Power | (estimate) | 74.0 mW at the workload, TT | release |
-| Cells | about 50,000 placed (estimate) | 65,957 synthesized, 73,539 placed | release |
+| Target | Limit | Release 1.1 | Release 1.0 | Run |
+|---|---|---|---|---|
+| Core clock, setup at SS | 941 ps, 28 ps uncertainty, 5% OCV | +32.7 ps worst slack, both modes | +32.7 ps | release 1.1 |
+| Hold at FF and SS | 8 ps uncertainty | +10.2 ps (FF), +26.3 ps (SS) | the same | release 1.1 |
+| Control clock | 10 ns, 300 ps uncertainty | met | met | release 1.1 |
+| Beat bus input delay | 380 ps | met from the mean clock arrival | met | release 1.1 |
+| Line bus output delay | 470 ps | met from the mean clock arrival | met | release 1.1 |
+| Control port delays | 4.5 ns in and out | met | met | release 1.1 |
+| Row beat to transpose write | at most 16 cycles | at most 16, asserted in `bf_transpose` in every bench run | the same | release 1.1 (bench) |
+| Transpose read with 8:1 select | one cycle | SRAM read, then a registered select | the same | RTL, adcc520 |
+| Sustained input | 500 beats per 1,000 cycles | 500 (locked goal) | 500 | release 1.1 (bench `test=workload`) |
+| `in_ready` hold-off with `out_ready` at 1 | the Hold-off table of `doc/interface.rst` | as release 1.0 | 0 back to back, 1 after an idle cycle, 32 in a steering write, 2,724 after an early end | release 1.1 (bench) |
+| `TX_COUNT` lag | two `clk_core` cycles (`doc/interface.rst`) | every read judged; beats taken on E+1 or earlier counted, E+2 or later not | (no register) | release 1.1 (bench `test=tx_count_lag`) |
+| SLVT share | at most 35% | 5.5% at synthesis, 3.1% in the final netlist | 6.1%, 3.1% | `make eco-checks` |
+| Banned cells | zero | zero in the patched synthesis and at every ECO checkpoint | zero | `make eco-checks` |
+| Starting utilization | 52% | 51.99% at release 1.0's floorplan, which the ECO keeps | 51.99% | release 1.0 |
+| Die area | at most 40,140 um2 (locked goal) | 40,139 um2, outline frozen | 40,139 um2 | release 1.1 |
+| ECO goals | 0 cells moved, 0 removed, at most 250 added | 0, 0, 134 | (no ECO) | release 1.1 |
+| Static IR drop | 2.5% per rail, SRAMs at 2 mW | 0.76% (VDD), 0.86% (VSS) | 0.76%, 0.86% | release 1.1 |
+| DRC, LVS | no class beyond a stock block's | DRC_RESULT | clean; DRC on 234 of 425 windows | release 1.1 and eight `--seed` runs |
+| Power | (estimate) | 74.0 mW at the workload, TT | 74.0 mW | release 1.1 |
+| Cells | about 50,000 placed (estimate) | 65,832 synthesized, 73,673 placed | 65,957, 73,539 | release 1.1 |
 
 The placed count is above the estimate because the generator is about 21,000
 cells against its 8,000 estimate (`runs/synth_lines.rst`), which is why
 `LINES` is 4, the smallest accepted value, and because the tap history adds
 about 8,000 cells, the third carry sample of every row and the selects in
 front of the row pass's history registers. `runs/cell_census.rst` counts
-every placed cell by purpose and unit: 19,925 flip-flops, 7,405 inverters at
-register outputs, 2,906 hold buffers and 1,105 clock-tree buffers among
-them.
+every placed cell of release 1.0 by purpose and unit.
 
 ## Open points
 
@@ -69,12 +76,21 @@ them.
 - Timing, power and drop that involve the SRAMs rest on the kit's
   typical-only views and are estimates. The SRAMs are black boxes in DRC and
   LVS.
-- The sign-off DRC samples windows. The release run and four more seeds
-  covered 234 of the die's 425 windows; 191 have not been checked by the
-  deck (`runs/release_1_0.rst`).
+- The sign-off DRC samples windows. For release 1.1 the release run and
+  eight more seeds covered DRC_UNION of the die's 425 windows, and
+  DRC_CHANGED of the windows that hold a new cell or a net with new wires
+  (`runs/release_1_1.rst`).
 - Two mutants survive the bench without changing any port
   (`doc/verification.rst`, Mutants): `!request_sync` stuck at 0 in
   `bf_ctrl_core` and `stage_valid | hist_valid` stuck at 0 in `row_busy`.
+  A second draw on release 1.1's RTL leaves four more, among them the held
+  request address of `bf_ctrl_regs` loaded in every cycle, which the register
+  port's rules leave unseen (`doc/verification.rst`, Release 1.1).
+- The wrap of `TX_COUNT` from 0xFFFF to 0 is shown by a bounded proof of 80
+  steps at one clock ratio, not by a run (`make eco-proof`).
+- The changed points of the ECO come from random and biased vectors; their
+  completeness rests on the equivalence proof of the ECO netlist against the
+  patched synthesis, which passes.
 - SRAM clock pins lead their neighbouring registers by only 2 to 14 ps at
   banks 2, 3, 6 and 7, against about 60 ps planned; hold at those SRAM inputs
   is met with buffers. A trial at the tree stage that searched two more tree
@@ -124,6 +140,14 @@ after synthesis, and six faults, each planting a bad input from
 `tests/cases/` under one of the project's own checks, which must then fail
 (four of them need a layout and run only with `--release`).
 
+`signoff/yucca_bf_eco1.toml` (`name = "yucca_bf-eco1"`) judges release 1.1.
+It includes the same locked limits unchanged and repeats the other entries
+of `signoff/yucca_bf.toml`, with the patched sources of `build/eco1/src` as
+its design, the patched synthesis as the reference for equivalence, a
+`[frozen]` table that keeps release 1.0's ports, placement, pins, pin order
+and outline, the goals `cells_moved` 0, `cells_removed` 0 and `cells_added`
+at most 250, and six faults planted in the ECO's outputs.
+
 ## Building
 
 The project needs the installed ASAP7 platform (`$FLOW_HOME/platforms/asap7`),
@@ -139,6 +163,10 @@ command, which judges the result.
 | `make finish` | clock tree, routing, ECO, GDS, netlist, SPEF, LEF, Liberty views of both modes and the standalone constraints |
 | `make handoff` | release 1.1's hand-off views in `build/handoff/`, the scan chain table, and the read-back of the constraints at both corners |
 | `make handoff-1.0` | the same for release 1.0, in `build/handoff_1_0/` |
+| `make eco-src`, `make eco-synth` | the patched copy of the sources in `build/eco1/src` and its synthesis |
+| `make eco-edit`, `eco-route`, `eco-repair`, `eco-final` | the ECO's stages on release 1.0's `6_final.odb`, each saving its database in `build/eco1/pnr/` |
+| `make eco-points` | the next-state points where release 1.0's layout netlist and the patched synthesis differ |
+| `make eco-proof` | the bounded proof that `TX_COUNT` wraps from 0xFFFF to 0 |
 | `make eco-views` | release 1.1's GDS, Liberty views of both modes and standalone constraints, from the ECO's final database |
 | `make handoff-sdc-broken` | the read-back on broken functional constraints, which must fail |
 | `make census` | the cells of the synthesized and the final netlist by purpose and unit, in `build/pnr/reports/census.txt` |
