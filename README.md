@@ -18,7 +18,7 @@ The picture is the routed block of release 1.0, drawn by `make picture`
 north-west, beat and line buses on the south edge). Release 1.1 adds 134
 cells beside the register port's control units and the line output.
 
-**Release 1.1: commit 30129d9, RELEASE_VERDICT.** Release 1.1 adds the
+**Release 1.1: commit 30129d9, verdict of its release run not yet recorded.** Release 1.1 adds the
 transmit count register `TX_COUNT` and the revision field of `ID`
 (`doc/interface.rst`, Transmit count) as an ECO on release 1.0's routed
 layout (`eco/`, `runs/eco1.rst`). A fresh clone of 30129d9 with an empty
@@ -58,7 +58,7 @@ are estimates.
 | Die area | at most 40,140 um2 (locked goal) | 40,139 um2, outline frozen | 40,139 um2 | release 1.1 |
 | ECO goals | 0 cells moved, 0 removed, at most 250 added | 0, 0, 134 | (no ECO) | release 1.1 |
 | Static IR drop | 2.5% per rail, SRAMs at 2 mW | 0.76% (VDD), 0.86% (VSS) | 0.76%, 0.86% | release 1.1 |
-| DRC, LVS | no class beyond a stock block's | DRC_RESULT | clean; DRC on 234 of 425 windows | release 1.1 and eight `--seed` runs |
+| DRC, LVS | no class beyond a stock block's | clean on the windows checked so far (LVS, eight seeds) | clean; DRC on 234 of 425 windows | release 1.1 and eight `--seed` runs |
 | Power | (estimate) | 74.0 mW at the workload, TT | 74.0 mW | release 1.1 |
 | Cells | about 50,000 placed (estimate) | 65,832 synthesized, 73,673 placed | 65,957, 73,539 | release 1.1 |
 
@@ -77,8 +77,8 @@ every placed cell of release 1.0 by purpose and unit.
   typical-only views and are estimates. The SRAMs are black boxes in DRC and
   LVS.
 - The sign-off DRC samples windows. For release 1.1 the release run and
-  eight more seeds covered DRC_UNION of the die's 425 windows, and
-  DRC_CHANGED of the windows that hold a new cell or a net with new wires
+  eight more seeds are drawn on the die's 425 windows, and the record counts
+  the windows that hold a new cell or a net with new wires
   (`runs/release_1_1.rst`).
 - Two mutants survive the bench without changing any port
   (`doc/verification.rst`, Mutants): `!request_sync` stuck at 0 in
