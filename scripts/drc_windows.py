@@ -23,19 +23,23 @@ def window_cells(folder, width, height):
         layout.read(path)
         top = layout.top_cell()
 
-        # the clip keeps whole cells, so the centre of its first metal marks the window
-        region = db.Region()
-        for layer, datatype in ((21, 0), (19, 0)):
-            index = layout.find_layer(layer, datatype)
-            if index is not None:
-                region = db.Region(top.begin_shapes_rec(index))
-                if not region.is_empty():
-                    break
-        if region.is_empty():
-            raise RuntimeError(f"{path} holds no metal")
-        box = region.bbox().to_dtype(layout.dbu)
-        column = int((box.left + box.right) / 2 // (width / COLUMNS))
-        row = int((box.bottom + box.top) / 2 // (height / ROWS))
+        # the clip keeps whole cells and straps run across the die, so the window is the largest
+        # layer extent that fits one window and a half; first metal alone misplaces a window over a
+        # macro, where only a cell at its edge has any
+        best = None
+        for index in layout.layer_indexes():
+            region = db.Region(top.begin_shapes_rec(index))
+            if region.is_empty():
+                continue
+            extent = region.bbox().to_dtype(layout.dbu)
+            if extent.width() > 1.5 * width / COLUMNS or extent.height() > 1.5 * height / ROWS:
+                continue
+            if best is None or extent.area() > best.area():
+                best = extent
+        if best is None:
+            raise RuntimeError(f"{path} holds no layer that fits a window")
+        column = int(best.center().x // (width / COLUMNS))
+        row = int(best.center().y // (height / ROWS))
         cells.add((column, row))
     if len(cells) != len(layouts):
         raise RuntimeError(f"{folder}: {len(layouts)} windows map to {len(cells)} grid cells")
