@@ -74,6 +74,8 @@ def route_cells(route, scale, width, height):
     cells = set()
     step_x, step_y = width / COLUMNS, height / ROWS
     for segment in re.split(r"\bNEW\b|\+ ROUTED", route):
+        # a patch's rectangle is given relative to the point before it
+        segment = re.sub(r"RECT \( [^)]*\)", "", segment)
         points = []
         for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)", segment):
             last_x, last_y = points[-1] if points else (None, None)
