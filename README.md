@@ -58,7 +58,7 @@ are estimates.
 | Die area | at most 40,140 um2 (locked goal) | 40,139 um2, outline frozen | 40,139 um2 | release 1.1 |
 | ECO goals | 0 cells moved, 0 removed, at most 250 added | 0, 0, 134 | (no ECO) | release 1.1 |
 | Static IR drop | 2.5% per rail, SRAMs at 2 mW | 0.76% (VDD), 0.86% (VSS) | 0.76%, 0.86% | release 1.1 |
-| DRC, LVS | no class beyond a stock block's | clean on the windows checked so far (LVS, eight seeds) | clean; DRC on 234 of 425 windows | release 1.1 and eight `--seed` runs |
+| DRC, LVS | no class beyond a stock block's | clean; DRC on 280 of 425 windows over nine draws, 51 of the 62 windows that the ECO changed | clean; DRC on 236 of 425 windows | release 1.1 and eight `--seed` runs |
 | Power | (estimate) | 74.0 mW at the workload, TT | 74.0 mW | release 1.1 |
 | Cells | about 50,000 placed (estimate) | 65,832 synthesized, 73,673 placed | 65,957, 73,539 | release 1.1 |
 
@@ -77,8 +77,9 @@ every placed cell of release 1.0 by purpose and unit.
   typical-only views and are estimates. The SRAMs are black boxes in DRC and
   LVS.
 - The sign-off DRC samples windows. For release 1.1 the release run and
-  eight more seeds are drawn on the die's 425 windows, and the record counts
-  the windows that hold a new cell or a net with new wires
+  eight more seeds checked 280 of the die's 425 windows, and 51 of the 62
+  windows that hold a new cell or a net with new wires; 11 of those, at the
+  west edge and beside the line output, were not checked
   (`runs/release_1_1.rst`).
 - Two mutants survive the bench without changing any port
   (`doc/verification.rst`, Mutants): `!request_sync` stuck at 0 in
