@@ -65,7 +65,9 @@ copy of the project, which lacks the large layout files of release 1.0, found
 the ECO's inputs missing, rebuilt the whole flow and the ECO over the cut
 netlist, and shifted an uncut chain, which passed. The entry now cuts a copy
 of the netlist that no build rule makes (``296c548``), and the cut copy fails
-the scan shift by hand (chain 2, 68 of 128 bits wrong). RELEASE_FIX
+the scan shift by hand (chain 2, 68 of 128 bits wrong). A sign-off run with
+the release bars on the release build, after the fix, was started on
+``296c548``.
 
 ========================================= =============== ===============
 Item (release run)                        release 1.0     release 1.1
@@ -130,7 +132,7 @@ Not checked
 - 145 of the die's 425 windows, among them 11 that hold a new cell or a net
   with new wires, were not checked by the DRC deck.
 - The faults check of release 1.1 with the release bars, after the fix of its
-  entry, RELEASE_FIX_SHORT
+  entry, until the run started on ``296c548`` ends.
 - The SRAMs are black boxes in DRC and LVS, as in release 1.0.
 - Timing, power and drop through the SRAMs rest on typical-only views and are
   estimates.
