@@ -13,3 +13,4 @@ signoff_taps,2026-12-20,1d6a558,signoff,32.7,0.0,10.2,0,0,12833.7,"Clean rebuild
 sram_lead_trial,2026-12-20,uncommitted,cts,28.0,0.0,10.0,,,12709.4,"Tap search for each SRAM clock buffer four tree levels up instead of two: SRAM leads 29 to 53 ps (2 to 14 ps before at banks 2, 3, 6, 7), 1,507 hold buffers after the tree against 1,476, setup 1.1 ps lower. Not kept."
 release_1_0,2026-12-20,ce040f1,signoff,32.7,0.0,10.2,0,0,12833.7,"Release 1.0 from an empty build with the release bars: SIGNOFF PASS (30 checks, 2 goals, 6 faults), layout equal to 1d6a558, IR 0.86%, power 74.0 mW; DRC on 234 of 425 windows with four more seeds."
 eco1,2026-12-20,dede7f4,eco,32.7,0.0,10.2,0,,12851.8,"Release 1.1 as an ECO on release 1.0's routed layout: 134 cells added, none moved or removed, 231 nets routed again, setup and hold as release 1.0 (sign-off timing, logic and layout checks, runs/eco1.rst)."
+release_1_1,2026-12-20,30129d9,signoff,32.7,0.0,10.2,0,0,12851.8,"Release 1.1 from an empty build with the release bars, 131 min: release 1.0 rebuilt exactly and SIGNOFF PASS (30 checks); release 1.1 SIGNOFF FAIL on one fault entry of the project's own (cut scan chain rebuilt in signoff's copy), 30 checks passed; DRC on 280 of 425 windows with eight seeds."
