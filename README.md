@@ -18,12 +18,16 @@ The picture is the routed block of release 1.0, drawn by `make picture`
 north-west, beat and line buses on the south edge). Release 1.1 adds 134
 cells beside the register port's control units and the line output.
 
-**Release 1.1: commit 30129d9, verdict of its release run not yet recorded.** Release 1.1 adds the
-transmit count register `TX_COUNT` and the revision field of `ID`
-(`doc/interface.rst`, Transmit count) as an ECO on release 1.0's routed
+**Release 1.1: commit 30129d9, not signed off by its release run.** Release
+1.1 adds the transmit count register `TX_COUNT` and the revision field of
+`ID` (`doc/interface.rst`, Transmit count) as an ECO on release 1.0's routed
 layout (`eco/`, `runs/eco1.rst`). A fresh clone of 30129d9 with an empty
-build folder ran `make signoff SIGNOFF_FLAGS=--release` once, which rebuilt
-release 1.0, made the ECO and judged both configurations
+build folder ran `make signoff SIGNOFF_FLAGS=--release` once, in 131
+minutes. It rebuilt release 1.0 exactly, which ended SIGNOFF PASS, made the
+ECO and judged it: SIGNOFF FAIL, with 30 checks passed and one of the six
+faults failed. The failed fault was the project's own entry for the scan
+shift check, whose command let make rebuild the ECO over the cut netlist in
+signoff's copy of the project; the entry is fixed in 296c548
 (`runs/release_1_1.rst`).
 
 **Release 1.0 (the base): commit ce040f1, SIGNOFF PASS** with the release
