@@ -116,8 +116,8 @@ reason = "answer data held from before the acknowledge level rises until the req
 
 
 # the project's own checks on release 1.1, each shown failing on a bad input planted in the ECO's outputs;
-# the cut netlist and its chain table are copies that no build rule makes, because signoff's copy of the
-# project lacks the large layout files and make would otherwise rebuild the ECO over the cut
+# the scan shift reads copies of the netlist and chain table that no build rule makes, because signoff's
+# copy of the project lacks the large layout files and make would otherwise rebuild the ECO over the cut
 [[fault]]
 name = "eco_banned_cell"
 build = "cp tests/cases/banned_cells.v build/eco1/synth/yucca_bf.v"
@@ -149,8 +149,8 @@ release = true
 
 [[fault]]
 name = "eco_cut_scan_chain"
-build = "mkdir -p build/tests && python3 tests/cases/cut_chain.py build/eco1/pnr/6_final.v build/tests/eco_cut_chain.v && cp build/eco1/pnr/reports/scan_chains.tsv build/tests/eco_scan_chains.tsv"
-command = "make scan-shift SCAN_NETLIST=build/tests/eco_cut_chain.v SCAN_CHAINS=build/tests/eco_scan_chains.tsv SCAN_PARITY=build/handoff_1_0/scan_chains.tsv"
+build = "python3 tests/cases/cut_chain.py build/eco1/pnr/6_final.v build/tests_cut_chain.v && mv build/tests_cut_chain.v build/eco1/pnr/6_final.v"
+command = "mkdir -p build/tests && cp build/eco1/pnr/6_final.v build/tests/eco_shift.v && cp build/eco1/pnr/reports/scan_chains.tsv build/tests/eco_chains.tsv && make scan-shift SCAN_NETLIST=build/tests/eco_shift.v SCAN_CHAINS=build/tests/eco_chains.tsv SCAN_PARITY=build/handoff_1_0/scan_chains.tsv"
 needs = ["build/eco1/pnr/6_final.v", "build/eco1/pnr/reports/scan_chains.tsv", "build/sim/cells_ss.v", "build/handoff_1_0/scan_chains.tsv"]
 says = "SCAN SHIFT FAIL"
 release = true

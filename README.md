@@ -27,8 +27,11 @@ minutes. It rebuilt release 1.0 exactly, which ended SIGNOFF PASS, made the
 ECO and judged it: SIGNOFF FAIL, with 30 checks passed and one of the six
 faults failed. The failed fault was the project's own entry for the scan
 shift check, whose command let make rebuild the ECO over the cut netlist in
-signoff's copy of the project; the entry is fixed in 296c548
-(`runs/release_1_1.rst`).
+signoff's copy of the project. A second run with the release bars on the
+same build after a first fix passed the same 30 checks and refused that fix;
+the entry as it stands fails as it must in a run of the faults alone, but no
+release run has judged it, so it stands in `signoff/pending` and release 1.1
+is not signed off (`runs/release_1_1.rst`).
 
 **Release 1.0 (the base): commit ce040f1, SIGNOFF PASS** with the release
 bars (`runs/release_1_0.rst`). Its RTL, bench, model, constraints, layout
@@ -74,6 +77,10 @@ front of the row pass's history registers. `runs/cell_census.rst` counts
 every placed cell of release 1.0 by purpose and unit.
 
 ## Open points
+
+- Release 1.1 is not signed off: the fault entry `eco_cut_scan_chain` stands
+  in `signoff/pending` until a run with the release bars judges its
+  corrected form.
 
 - The block places 73,539 cells against the estimate of about 50,000, for
   the reasons above.
