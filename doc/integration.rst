@@ -261,8 +261,10 @@ In shift mode ``scan_en`` is 1 and both clocks run at 10 ns. The 16 chains
 run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are clocked by
 ``clk_core`` and chain 15 by ``clk_ctrl``. The scan flip-flops store the
 complement of their scan input, and the links between them hold buffers and
-pairs of inverters, so a chain inverts when its length is odd. The scan
-chain table gives the parity of each chain. The SRAMs are not enabled
+pairs of inverters, so a chain inverts when its length is odd. In release 1.1
+chain 11 holds 1,323 flip-flops and one inverter on a link, so no chain
+inverts in either release. The scan chain table gives the parity of each
+chain. The SRAMs are not enabled
 during shift.
 
 Scan chain table
