@@ -15,3 +15,4 @@ release_1_0,2026-12-20,ce040f1,signoff,32.7,0.0,10.2,0,0,12833.7,"Release 1.0 fr
 eco1,2026-12-20,dede7f4,eco,32.7,0.0,10.2,0,,12851.8,"Release 1.1 as an ECO on release 1.0's routed layout: 134 cells added, none moved or removed, 231 nets routed again, setup and hold as release 1.0 (sign-off timing, logic and layout checks, runs/eco1.rst)."
 release_1_1,2026-12-20,30129d9,signoff,32.7,0.0,10.2,0,0,12851.8,"Release 1.1 from an empty build with the release bars, 131 min: release 1.0 rebuilt exactly and SIGNOFF PASS (30 checks); release 1.1 SIGNOFF FAIL on one fault entry of the project's own (cut scan chain rebuilt in signoff's copy), 30 checks passed; DRC on 280 of 425 windows with eight seeds."
 eco1_release_fix,2026-12-20,296c548,signoff,32.7,0.0,10.2,0,0,12851.8,"Second run of the release 1.1 configuration with the release bars on the release build, after a first fix of the scan shift fault: 30 checks passed with the same figures; the faults check refused the fix (no netlist without the fault). The entry was corrected in 0d3af9f and passes in a run of the faults alone; it stands in signoff/pending."
+release_1_1_pass,2026-12-20,01286f3,signoff,32.7,0.0,10.2,0,0,12851.8,"Release 1.1 from an empty build with the release bars, 130 min: release 1.0 rebuilt exactly and SIGNOFF PASS (30 checks); release 1.1 SIGNOFF PASS (31 checks, faults 6 of 6, goals 5 of 5), ECO layout equal to that of 30129d9; DRC on 305 of 425 windows with sixteen seeds, 52 of the 62 windows that the ECO changed."

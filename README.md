@@ -18,20 +18,16 @@ The picture is the routed block of release 1.0, drawn by `make picture`
 north-west, beat and line buses on the south edge). Release 1.1 adds 134
 cells beside the register port's control units and the line output.
 
-**Release 1.1: commit 30129d9, not signed off by its release run.** Release
-1.1 adds the transmit count register `TX_COUNT` and the revision field of
-`ID` (`doc/interface.rst`, Transmit count) as an ECO on release 1.0's routed
-layout (`eco/`, `runs/eco1.rst`). A fresh clone of 30129d9 with an empty
-build folder ran `make signoff SIGNOFF_FLAGS=--release` once, in 131
+**Release 1.1: commit 01286f3, SIGNOFF PASS** with the release bars.
+Release 1.1 adds the transmit count register `TX_COUNT` and the revision
+field of `ID` (`doc/interface.rst`, Transmit count) as an ECO on release
+1.0's routed layout (`eco/`, `runs/eco1.rst`). A fresh clone of 01286f3 with
+an empty build folder ran `make signoff SIGNOFF_FLAGS=--release` once, in 130
 minutes. It rebuilt release 1.0 exactly, which ended SIGNOFF PASS, made the
-ECO and judged it: SIGNOFF FAIL, with 30 checks passed and one of the six
-faults failed. The failed fault was the project's own entry for the scan
-shift check, whose command let make rebuild the ECO over the cut netlist in
-signoff's copy of the project. A second run with the release bars on the
-same build after a first fix passed the same 30 checks and refused that fix;
-the entry as it stands fails as it must in a run of the faults alone, but no
-release run has judged it, so it stands in `signoff/pending` and release 1.1
-is not signed off (`runs/release_1_1.rst`).
+ECO and judged it: SIGNOFF PASS, 31 checks, with every fault and goal met
+(`runs/release_1_1.rst`). An earlier release run of 30129d9, whose design
+and layout are the same, failed one fault entry of the project's own, which
+was corrected before this run.
 
 **Release 1.0 (the base): commit ce040f1, SIGNOFF PASS** with the release
 bars (`runs/release_1_0.rst`). Its RTL, bench, model, constraints, layout
@@ -40,7 +36,7 @@ release 1.1 run rebuilt its final layout identical to ce040f1's.
 
 ## Targets and results
 
-Figures of release 1.1 come from its release run (`release_1_1` in
+Figures of release 1.1 come from its release run (`release_1_1_pass` in
 `runs/runs.csv`) and the runs that recorded its figures (`eco1`), as the
 last column says; release 1.0's are in `runs/release_1_0.rst`. Timing, power
 and drop that touch an SRAM rest on the kit's typical-only SRAM views and
@@ -65,7 +61,7 @@ are estimates.
 | Die area | at most 40,140 um2 (locked goal) | 40,139 um2, outline frozen | 40,139 um2 | release 1.1 |
 | ECO goals | 0 cells moved, 0 removed, at most 250 added | 0, 0, 134 | (no ECO) | release 1.1 |
 | Static IR drop | 2.5% per rail, SRAMs at 2 mW | 0.76% (VDD), 0.86% (VSS) | 0.76%, 0.86% | release 1.1 |
-| DRC, LVS | no class beyond a stock block's | clean; DRC on 280 of 425 windows over nine draws, 51 of the 62 windows that the ECO changed | clean; DRC on 236 of 425 windows | release 1.1 and eight `--seed` runs |
+| DRC, LVS | no class beyond a stock block's | clean; DRC on 305 of 425 windows over 17 draws, 52 of the 62 windows that the ECO changed | clean; DRC on 236 of 425 windows | release 1.1 and sixteen `--seed` runs |
 | Power | (estimate) | 74.0 mW at the workload, TT | 74.0 mW | release 1.1 |
 | Cells | about 50,000 placed (estimate) | 65,832 synthesized, 73,673 placed | 65,957, 73,539 | release 1.1 |
 
@@ -78,18 +74,14 @@ every placed cell of release 1.0 by purpose and unit.
 
 ## Open points
 
-- Release 1.1 is not signed off: the fault entry `eco_cut_scan_chain` stands
-  in `signoff/pending` until a run with the release bars judges its
-  corrected form.
-
 - The block places 73,539 cells against the estimate of about 50,000, for
   the reasons above.
 - Timing, power and drop that involve the SRAMs rest on the kit's
   typical-only views and are estimates. The SRAMs are black boxes in DRC and
   LVS.
-- The sign-off DRC samples windows. For release 1.1 the release run and
-  eight more seeds checked 280 of the die's 425 windows, and 51 of the 62
-  windows that hold a new cell or a net with new wires; 11 of those, at the
+- The sign-off DRC samples windows. For release 1.1 the release runs and
+  sixteen more seeds checked 305 of the die's 425 windows, and 52 of the 62
+  windows that hold a new cell or a net with new wires; 10 of those, at the
   west edge and beside the line output, were not checked
   (`runs/release_1_1.rst`).
 - Two mutants survive the bench without changing any port
