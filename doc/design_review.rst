@@ -311,7 +311,8 @@ made.
      - Eight seeds besides the release run; the record gives the union and
        whether every window that holds a new cell or a rerouted net was
        checked.
-     - ``runs/release_1_1.rst`` (DRC seeds 1 to 8)
+     - ``runs/release_1_1.rst`` (DRC seeds 1 to 16: 305 of 425 windows,
+       52 of the 62 windows that the ECO changed)
    * - E5
      - ``bf_ctrl_core`` has no line bus input, so a patch of the control
        units alone leaves the count at 0.
