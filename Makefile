@@ -13,13 +13,6 @@ LIB_DIR := $(BUILD)/lib
 SYNTH_DIR := $(BUILD)/synth
 CHECK_CELLS = $(PYTHON) scripts/check_cells.py --approved $(LIB_DIR)/approved.txt --design design.json
 
-include eco/eco.mk
-
-# a PNR_DIR given to make would point release 1.0's stages at the ECO folder, so it is refused
-ifneq ($(filter $(abspath $(ECO_PNR_DIR)) $(realpath $(ECO_PNR_DIR)),$(abspath $(PNR_DIR)) $(realpath $(PNR_DIR))),)
-$(error PNR_DIR is the ECO folder $(ECO_PNR_DIR), where release 1.0's layout stages must not run)
-endif
-
 .PHONY: all lib synth checks census ci bench signoff signoff-early handoff clean
 all: finish checks
 
@@ -86,10 +79,7 @@ $(PNR_DIR)/reports/census.txt: scripts/census.py design.json $(SYNTH_NETLIST) $(
 		$(foreach stage,$(CENSUS_STAGES),--stage-def $(subst =,=$(PNR_DIR)/,$(stage)).def) --out $@
 
 # hand-off views
-# release 1.1 is handed off from the ECO folder into build/handoff, release 1.0 from build/pnr into
-# build/handoff_1_0, by the same rules
 HANDOFF := $(BUILD)/handoff
-HANDOFF_1_0 := $(BUILD)/handoff_1_0
 MACRO_LIBERTY := $(foreach macro,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))'),\
 	$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
 HANDOFF_NAMES := yucca_bf.gds yucca_bf.lef yucca_bf.v \
@@ -107,8 +97,8 @@ check_sdc = SDC_FILE=$(1) CORNER=$(2) REPORT=$(3) NETLIST=$(or $(4),$(HANDOFF))/
 	if [ $$status -ne 0 ] || ! tail -1 $(3) | grep -q "^PASS"; then rm -f $(3); exit 1; fi
 
 # $(call handoff_rules,TARGET,LAYOUT_FOLDER,HANDOFF_FOLDER)
-# the copies follow their source's content, not its date, because a release 1.0 file left in the
-# folder can be newer than release 1.1's and would otherwise pass for it
+# the copies follow their source's content, not its date, so that a file left from an older layout
+# never passes for the current one
 define handoff_rules
 .PHONY: $(1)
 $(1): $(addprefix $(3)/,$(HANDOFF_NAMES)) \
@@ -169,70 +159,20 @@ $(1)/sdc_check_$(3)_$(4).md5: scripts/check_sdc.tcl $(2)/yucca_bf.$(3).sdc $(2)/
 	$(2)/yucca_bf_$(4).spef $(LIB_DIR)/liberty.tsv
 endef
 
-$(eval $(call handoff_rules,handoff-1.0,$(PNR_DIR),$(HANDOFF_1_0)))
-$(eval $(call handoff_rules,handoff,$(ECO_PNR_DIR),$(HANDOFF)))
+$(eval $(call handoff_rules,handoff,$(PNR_DIR),$(HANDOFF)))
 $(foreach mode,func shift,$(foreach corner,ss ff,\
-	$(eval $(call sdc_check_inputs,$(PNR_DIR),$(HANDOFF_1_0),$(mode),$(corner)))\
-	$(eval $(call sdc_check_inputs,$(ECO_PNR_DIR),$(HANDOFF),$(mode),$(corner)))))
+	$(eval $(call sdc_check_inputs,$(PNR_DIR),$(HANDOFF),$(mode),$(corner)))))
 
-# release 1.1's GDS, timing views and standalone constraints, from the ECO's final database by
-# release 1.0's scripts
-ECO_PNR_RUN = PNR_DIR=$(ECO_PNR_DIR) REPORTS_DIR=$(ECO_PNR_DIR)/reports $(PNR_RUN)
-ECO_VIEWS = $(foreach mode,func shift,$(foreach corner,ss ff,$(ECO_PNR_DIR)/6_final_$(mode)_$(corner).lib))
+# bounded proof that TX_COUNT counts modulo 2^16 and wraps from 0xFFFF to 0
+PROOF_DIR = $(BUILD)/proof
 
-.PHONY: eco-views
-eco-views: $(ECO_PNR_DIR)/6_final.gds $(ECO_VIEWS) $(ECO_PNR_DIR)/6_final.func.sdc $(ECO_PNR_DIR)/6_final.shift.sdc
-
-$(ECO_PNR_DIR)/%.md5: FORCE
-	@mkdir -p $(@D)/logs $(@D)/reports
-	@md5sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-.PRECIOUS: $(ECO_PNR_DIR)/%.md5
-
-$(ECO_PNR_DIR)/gds.md5: flow/gds_merge.py $(ECO_PNR_DIR)/6_final.def
-$(ECO_PNR_DIR)/views.md5: flow/views.tcl $(FLOW_COMMON) $(SHIFT_VIEW_SDC) $(ECO_PNR_DIR)/6_final.odb
-$(ECO_PNR_DIR)/handoff_sdc.md5: flow/handoff_sdc.tcl $(FLOW_COMMON) $(ECO_PNR_DIR)/6_final.odb
-
-$(ECO_PNR_DIR)/6_final.gds: $(ECO_PNR_DIR)/gds.md5
-	klayout -zz -r flow/gds_merge.py -rd layout_def=$(ECO_PNR_DIR)/6_final.def -rd stream=$@ -rd platform=$(ASAP7_DIR) \
-		> $(ECO_PNR_DIR)/logs/gds.log 2>&1 || { tail -5 $(ECO_PNR_DIR)/logs/gds.log; false; }
-
-$(ECO_PNR_DIR)/6_final_func_%.lib: $(ECO_PNR_DIR)/views.md5
-	VIEW_MODE=func VIEW_CORNER=$* $(ECO_PNR_RUN) -log $(ECO_PNR_DIR)/logs/view_func_$*.log flow/views.tcl
-
-$(ECO_PNR_DIR)/6_final_shift_%.lib: $(ECO_PNR_DIR)/views.md5
-	VIEW_MODE=shift VIEW_CORNER=$* VIEW_SDC=$(SHIFT_VIEW_SDC) $(ECO_PNR_RUN) \
-		-log $(ECO_PNR_DIR)/logs/view_shift_$*.log flow/views.tcl
-
-$(ECO_PNR_DIR)/6_final.%.sdc: $(ECO_PNR_DIR)/handoff_sdc.md5
-	SDC_MODE=$* $(ECO_PNR_RUN) -log $(ECO_PNR_DIR)/logs/handoff_sdc_$*.log flow/handoff_sdc.tcl
-
-# own checks on release 1.1: cells of the patched netlist and of each ECO checkpoint, floorplan with
-# each chain bounded by its release 1.0 length, strict constraints, chains and reset on the final netlist;
-# the ECO keeps every chain's inversion parity, so the shift is judged by release 1.0's traced parity
-ECO_CHECK_CELLS = $(PYTHON) scripts/check_cells.py --approved $(LIB_DIR)/approved.txt --design $(ECO_SRC)/design.json
-.PHONY: eco-checks eco-check-cells eco-check-floorplan eco-check-constraints
-eco-checks: $(ECO_SYNTH_NETLIST) $(ECO_PNR_DIR)/6_final.def $(ECO_PNR_DIR)/7_3_repair.def $(HANDOFF_1_0)/scan_chains.tsv
-	$(MAKE) eco-check-cells eco-check-floorplan eco-check-constraints
-	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_PNR_DIR)/6_final.v SCAN_CHAINS=$(ECO_PNR_DIR)/reports/scan_chains.tsv \
-		SCAN_PARITY=$(HANDOFF_1_0)/scan_chains.tsv
-	$(MAKE) reset-xcheck RESET_NETLIST=$(ECO_PNR_DIR)/6_final.v RESET_DESIGN=$(ECO_SRC)/design.json
-
-# these read what is built and rebuild nothing, as the release 1.0 checks do
-eco-check-cells:
-	$(ECO_CHECK_CELLS) $(ECO_SYNTH_NETLIST)
-	$(ECO_CHECK_CELLS) $(ECO_PNR_DIR)/7_1_edit.def
-	$(ECO_CHECK_CELLS) $(ECO_PNR_DIR)/7_2_route.def
-	$(ECO_CHECK_CELLS) $(ECO_PNR_DIR)/7_3_repair.def
-	$(ECO_CHECK_CELLS) $(ECO_PNR_DIR)/6_final.def
-
-eco-check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(ECO_PNR_DIR)/6_final.def \
-		--report $(ECO_PNR_DIR)/reports/check_floorplan_final.txt --chains $(ECO_PNR_DIR)/reports/scan_chains.tsv \
-		--base-chains $(HANDOFF_1_0)/scan_chains.tsv
-
-eco-check-constraints:
-	$(ECO_PNR_RUN) -log $(ECO_PNR_DIR)/logs/check_constraints.log flow/check_constraints.tcl
+.PHONY: proof
+proof:
+	rm -rf $(PROOF_DIR)
+	mkdir -p $(PROOF_DIR)
+	cp tb/tx_count_wrap.sv tb/tx_count_wrap.sby tests/gate_models.v tb/models/fakeram_256x64.v \
+		tb/models/fakeram7_64x28.v $(RTL) $(PROOF_DIR)/
+	cd $(PROOF_DIR) && sby -f tx_count_wrap.sby prove cover
 
 # bench and sign-off
 bench:
@@ -242,28 +182,18 @@ signoff-early: $(PNR_DIR)/place_ci.ok
 	signoff run signoff/yucca_bf.toml --early $(PNR_DIR)/3_1_global.def --out $(BUILD)/signoff/early
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
-# release 1.1 is judged even when release 1.0 fails, and the target fails if either does
 SIGNOFF_FLAGS ?=
-.PHONY: signoff-1.0 signoff-1.1
-signoff:
-	status=0; $(MAKE) signoff-1.0 || status=1; $(MAKE) signoff-1.1 || status=1; exit $$status
-
-signoff-1.0: handoff-1.0 checks
+signoff: handoff checks
 	signoff run signoff/yucca_bf.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-signoff-1.1: $(ECO_SRC)/design.json $(ECO_SYNTH_NETLIST) handoff eco-checks
-	signoff run signoff/yucca_bf_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-
-# continuous integration: the flow through global placement, bench, coverage, mutants and the
-# faults that need no layout, equivalence of the placed netlist with the RTL, the early sign-off
-# of its constraints, and the bench on release 1.1's patched RTL
+# continuous integration: the flow through global placement with the SRAM clock gates checked,
+# bench, coverage, mutants and the faults that need no layout, equivalence of the placed netlist
+# with the RTL, and the early sign-off of its constraints
 ci: lib
 	$(MAKE) place-ci
 	signoff run signoff/yucca_bf.toml --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff/ci_function
 	$(EQUIV_CMD) $(PNR_DIR)/3_1_global.v $(BUILD)/equiv
 	signoff run signoff/yucca_bf.toml --early $(PNR_DIR)/3_1_global.def --out $(BUILD)/signoff/ci_early
-	$(MAKE) eco-src
-	signoff run signoff/yucca_bf_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/ci_eco1
 
 clean:
 	rm -rf $(BUILD)/*

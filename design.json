@@ -59,12 +59,12 @@
       "+test=ctrl_reset,table_access,ctrl_phase",
       "+test=zones,straddle",
       "+test=steering",
-      "+test=early_end",
+      "+test=early_end,tx_count",
       "+test=pair_latency,carry",
       "+test=overlap,holdoff",
       "+test=coarse_steps",
-      "+test=partial_block",
-      "+test=orphan_beats"
+      "+test=partial_block,tx_count_lag",
+      "+test=orphan_beats,tx_count_reset"
     ]
   },
   "spec": "doc/interface.rst",

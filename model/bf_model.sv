@@ -10,6 +10,7 @@ package bf_model_pkg;
   localparam int ADDR_DEPTH       = 'h012;
   localparam int ADDR_ZONE_LEN    = 'h013;
   localparam int ADDR_FLAGS       = 'h014;
+  localparam int ADDR_TX_COUNT    = 'h015;
   localparam int ADDR_AZ_OFF      = 'h020;
   localparam int ADDR_AZ_STEP     = 'h022;
   localparam int ADDR_ROW_WIN_OFF = 'h024;
@@ -25,11 +26,14 @@ package bf_model_pkg;
     KIND_CTRL,
     KIND_CONFIG,
     KIND_FLAGS,
+    KIND_TX_COUNT,
     KIND_STEERING,
     KIND_ZONE,
     KIND_PROFILE,
     KIND_UNMAPPED
   } reg_kind_t;
+
+  localparam int REVISION = 1;
 
   localparam int FLAG_EARLY_END = 0;
   localparam int FLAG_ORPHAN    = 1;
@@ -199,6 +203,9 @@ package bf_model_pkg;
     int serial;
     string problems[$];
 
+    // core cycles on which the last line beat of a transmit was taken, since the core reset
+    longint sent_cycle[$];
+
     function new(int line_count);
       lines = line_count;
       lanes = line_count / 2;
@@ -246,6 +253,27 @@ package bf_model_pkg;
       open_tx = null;
       closed_tx = null;
       opened_tx = null;
+      sent_cycle.delete();
+    endfunction
+
+    function bit [31:0] id_value();
+      return 32'h5942_0000 + 256 * REVISION + lines;
+    endfunction
+
+    // transmit count
+
+    function void transmit_sent(longint cycle);
+      sent_cycle.push_back(cycle);
+    endfunction
+
+    // TX_COUNT with every last line beat taken on that core cycle or earlier
+    function bit [15:0] tx_count_at(longint cycle);
+      int count;
+      count = 0;
+      foreach (sent_cycle[i])
+        if (sent_cycle[i] <= cycle)
+          count++;
+      return 16'(count);
     endfunction
 
     // register map
@@ -261,6 +289,8 @@ package bf_model_pkg;
         return KIND_CONFIG;
       if (addr == ADDR_FLAGS)
         return KIND_FLAGS;
+      if (addr == ADDR_TX_COUNT)
+        return KIND_TX_COUNT;
       if (addr >= ADDR_AZ_OFF && addr <= ADDR_COL_WIN_OFF)
         return KIND_STEERING;
       if (addr >= ADDR_EL_OFF && addr < ADDR_EL_OFF + lanes)
@@ -351,7 +381,7 @@ package bf_model_pkg;
       known = 1;
       case (reg_kind(addr))
         KIND_ID:
-          value = 32'h5942_0000 + lines;
+          value = id_value();
         KIND_CTRL:
           value = {31'b0, run};
         KIND_CONFIG: begin
@@ -364,6 +394,11 @@ package bf_model_pkg;
         end
         KIND_FLAGS:
           value = {29'b0, flags};
+        // depends on the core cycle that decodes the read, see tx_count_at
+        KIND_TX_COUNT: begin
+          value = {16'b0, tx_count_at(64'sh7FFF_FFFF_FFFF_FFFF)};
+          known = 0;
+        end
         KIND_STEERING: begin
           if (addr == ADDR_AZ_OFF || addr == ADDR_AZ_OFF + 1)
             value = {12'b0, shadow.az_off[addr - ADDR_AZ_OFF]};

@@ -26,6 +26,7 @@ module bf_ctrl_core (
     input         flag_early_end,
     input         flag_orphan,
     input         flag_empty,
+    input         tx_done,
 
     // steering and table access to bf_delay_gen
     output        gen_req,
@@ -99,6 +100,7 @@ module bf_ctrl_core (
     wire sel_depth     = op_addr == 12'h012;
     wire sel_zone_len  = op_addr == 12'h013;
     wire sel_flags     = op_addr == 12'h014;
+    wire sel_tx_count  = op_addr == 12'h015;
     wire sel_config    = sel_burst_len || sel_depth || sel_zone_len;
     wire sel_table     = op_addr[11] || op_addr[10];
     wire blocked       = busy || run;
@@ -147,10 +149,21 @@ module bf_ctrl_core (
         end
     end
 
+    // transmits whose last line beat was taken
+    reg [15:0] tx_count;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            tx_count <= 16'd0;
+        end else if (tx_done) begin
+            tx_count <= tx_count + 16'd1;
+        end
+    end
+
     // answer sequencing
-    wire refused    = (sel_config || sel_table) && blocked;
+    wire refused    = ((sel_config || sel_table) && blocked) || (sel_tx_count && op_we);
     wire go_check   = !refused && sel_config && op_we;
-    wire go_gen     = !refused && !sel_ctrl && !sel_flags && !sel_config;
+    wire go_gen     = !refused && !sel_ctrl && !sel_flags && !sel_config && !sel_tx_count;
     wire finish     = (state == STATE_DECODE && !go_check && !go_gen)
                       || (state == STATE_CHECK && check_finish)
                       || (state == STATE_GEN && gen_ack);
@@ -202,7 +215,8 @@ module bf_ctrl_core (
                             run <= op_wdata[0];
                         end
                         if (!op_we) begin
-                            rdata_reg <= sel_ctrl ? {31'd0, run} : sel_flags ? {29'd0, flags} : config_rdata;
+                            rdata_reg <= sel_ctrl ? {31'd0, run} : sel_flags ? {29'd0, flags}
+                                       : sel_tx_count ? {16'd0, tx_count} : config_rdata;
                         end
                     end
                 end

@@ -1,6 +1,7 @@
 module bf_ctrl_regs #(
-    parameter LINES = 8,
-    parameter LANES = LINES / 2
+    parameter LINES    = 8,
+    parameter REVISION = 0,
+    parameter LANES    = LINES / 2
 ) (
     // control clock domain
     input         clk,
@@ -34,7 +35,7 @@ module bf_ctrl_regs #(
     localparam [1:0] STATE_CROSS = 2'd1;
     localparam [1:0] STATE_DONE  = 2'd2;
 
-    localparam [31:0] ID_VALUE = 32'h59420000 + LINES;
+    localparam [31:0] ID_VALUE = 32'h59420000 + 256 * REVISION + LINES;
 
     // status and acknowledge into the control domain; the acknowledge synchronizer is not
     // reset, so that a crossing still open from before a control reset is seen
@@ -61,7 +62,7 @@ module bf_ctrl_regs #(
     wire addr_local  = addr_id || addr_status;
     wire addr_lane   = ctrl_addr[3:0] < LANES;
 
-    wire addr_core = (ctrl_addr >= 12'h010 && ctrl_addr <= 12'h014)
+    wire addr_core = (ctrl_addr >= 12'h010 && ctrl_addr <= 12'h015)
                      || (ctrl_addr >= 12'h020 && ctrl_addr <= 12'h025)
                      || (ctrl_addr[11:4] == 8'h03 && addr_lane)
                      || (ctrl_addr[11:4] == 8'h04 && addr_lane)

@@ -14,7 +14,8 @@ module bf_line_out #(
   output                 out_last,
   input                  out_ready,
 
-  output                 line_busy
+  output                 line_busy,
+  output                 tx_done
 );
 
   localparam [31:0] BEATS     = (LINES + 3) / 4;
@@ -129,5 +130,18 @@ module bf_line_out #(
 
   assign line_room = occupancy <= ROOM;
   assign line_busy = push | (occupancy != 4'd0);
+
+  // last line beat of a transmit taken
+  reg last_taken;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      last_taken <= 1'b0;
+    end else begin
+      last_taken <= port_valid & port_last & out_ready;
+    end
+  end
+
+  assign tx_done = last_taken;
 
 endmodule

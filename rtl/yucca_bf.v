@@ -1,5 +1,6 @@
 module yucca_bf #(
-  parameter LINES = 4
+  parameter LINES    = 4,
+  parameter REVISION = 1
 ) (
   input          clk_core,
   input          rst_core_n,
@@ -73,6 +74,7 @@ module yucca_bf #(
   wire        flag_early_end;
   wire        flag_orphan;
   wire        flag_empty;
+  wire        tx_done;
 
   // register port crossing
   wire        cross_req;
@@ -93,7 +95,8 @@ module yucca_bf #(
   wire        gen_steer_open;
 
   bf_ctrl_regs #(
-    .LINES (LINES)
+    .LINES    (LINES),
+    .REVISION (REVISION)
   ) u_ctrl_regs (
     .clk         (clk_ctrl),
     .rst         (rst_ctrl),
@@ -136,6 +139,7 @@ module yucca_bf #(
     .flag_early_end (flag_early_end),
     .flag_orphan    (flag_orphan),
     .flag_empty     (flag_empty),
+    .tx_done        (tx_done),
     .gen_req        (gen_req),
     .gen_we         (gen_we),
     .gen_addr       (gen_addr),
@@ -398,7 +402,8 @@ module yucca_bf #(
     .out_valid  (out_valid),
     .out_last   (out_last),
     .out_ready  (out_ready),
-    .line_busy  (line_busy)
+    .line_busy  (line_busy),
+    .tx_done    (tx_done)
   );
 
 endmodule

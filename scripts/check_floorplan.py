@@ -352,26 +352,7 @@ def through_buffers(design, loads, net):
     return found
 
 
-def read_base_chains(path):
-    """Flip-flops of each chain in a traced chain table, by chain number."""
-    with open(path) as handle:
-        header = handle.readline().rstrip("\n").split("\t")
-        column = {name: index for index, name in enumerate(header)}
-        chains = {}
-        for line in handle:
-            fields = line.rstrip("\n").split("\t")
-            chain = int(fields[column["chain"]])
-            members = fields[column["flip_flops"]].split()
-            if len(members) != int(fields[column["length"]]):
-                raise ValueError(f"{path} lists {len(members)} flip-flops in chain {chain} of length "
-                                 f"{fields[column['length']]}")
-            chains[chain] = members
-    if sorted(chains) != list(range(CORE_CHAINS + 1)):
-        raise ValueError(f"{path} holds chains {sorted(chains)}, not 0 to {CORE_CHAINS}")
-    return chains
-
-
-def check_chains(checks, design, table, base=None):
+def check_chains(checks, design, table):
     pin_net = {}
     loads = defaultdict(list)
     drivers = {}
@@ -410,18 +391,8 @@ def check_chains(checks, design, table, base=None):
         checks.record(f"scan chain {chain}", passed,
                       f"{len(members)} flip-flops on {sorted(c or 'no clock' for c in clocks)}, ends at {ending}")
     core = [lengths[chain] for chain in range(CORE_CHAINS)]
-    if base is None:
-        checks.record("scan balance", max(core) - min(core) <= 1 and min(core) > 0,
-                      f"core chains {min(core)} to {max(core)} flip-flops")
-    else:
-        # an ECO keeps the base chains and may lengthen one only by flip-flops that no base chain holds
-        known = {name for members in base.values() for name in members}
-        added = {chain: sum(name not in known for name in traced[chain]) for chain in traced}
-        over = [f"chain {chain} has {lengths[chain]}, bound {len(base[chain])} + {added[chain]} new"
-                for chain in traced if lengths[chain] > len(base[chain]) + added[chain]]
-        checks.record("scan bound", not over and min(core) > 0,
-                      f"each chain at most its base length plus its new flip-flops, {sum(added.values())} new in all"
-                      if not over else "; ".join(over[:4]))
+    checks.record("scan balance", max(core) - min(core) <= 1 and min(core) > 0,
+                  f"core chains {min(core)} to {max(core)} flip-flops")
     if table:
         with open(table) as handle:
             rows = [line.rstrip("\n").split("\t") for line in handle][1:]
@@ -441,8 +412,6 @@ def main():
     parser.add_argument("--flow", default=os.path.join(root, "flow"))
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "asap7", "lef"))
-    parser.add_argument("--base-chains", help="traced chain table of the base release, whose lengths bound an ECO's "
-                        "chains in place of the balance rule")
     parser.add_argument("--legalized", action="store_true", help="the placed DEF is legalized, so no cell may stand in a halo")
     parser.add_argument("--report", help="file that gets a copy of the results")
     args = parser.parse_args()
@@ -461,8 +430,7 @@ def main():
         check_halos(checks, floorplan, placed, boxes, sizes, classes, args.legalized)
         check_pins(checks, placed, order)
         check_layers(checks, placed, args.flow)
-        base = read_base_chains(args.base_chains) if args.base_chains else None
-        check_chains(checks, placed, args.chains, base)
+        check_chains(checks, placed, args.chains)
     except (OSError, ValueError, KeyError, IndexError) as error:
         checks.record("inputs", False, f"{type(error).__name__}: {error}")
 

@@ -78,3 +78,7 @@ min = 500
 [[goal]]
 figure = "die_area_um2"
 max = 40140
+
+[[goal]]
+figure = "power_mw"
+max = 48
