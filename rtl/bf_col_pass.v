@@ -22,10 +22,13 @@ module bf_col_pass #(
   input  [127:0]          col_w,
 
   output                  rd_req,
+  output                  rd_req_next,
   output [2:0]            rd_bank,
+  output [2:0]            rd_bank_next,
   output [LANES*8-1:0]    rd_addr,
   output [LANES-1:0]      rd_half,
   output [LANES-1:0]      rd_zero,
+  output [LANES-1:0]      rd_zero_next,
   input                   rd_take,
   input                   rd_valid,
   input  [LANES*32-1:0]   rd_data,
@@ -234,6 +237,11 @@ module bf_col_pass #(
   assign rd_addr = req_addr;
   assign rd_half = req_half;
   assign rd_zero = req_zero;
+
+  // request of the next cycle, for the transpose's SRAM clock gates
+  assign rd_req_next  = ~rst & (advance ? cur_valid : req_valid);
+  assign rd_bank_next = (rst | advance) ? cur_slot[3:1] : req_slot[3:1];
+  assign rd_zero_next = (rst | advance) ? next_zero : req_zero;
 
   // ring times below the output time being read are free
   always @(posedge clk) begin

@@ -363,12 +363,14 @@ module bf_delay_gen #(
 
     // profile and zone SRAMs
     wire [2:0]     profile_ce;
+    wire [2:0]     profile_ce_next;
     wire [2:0]     profile_we;
     wire [7:0]     profile_addr;
     wire [63:0]    profile_wdata;
     wire [3*64-1:0] profile_rdata;
 
     wire           zone_ce;
+    wire           zone_ce_next;
     wire           zone_we;
     wire [5:0]     zone_addr;
     wire [27:0]    zone_rdata;
@@ -379,6 +381,7 @@ module bf_delay_gen #(
                 .clk     (clk),
                 .scan_en (scan_en),
                 .ce      (profile_ce[g]),
+                .ce_next (profile_ce_next[g]),
                 .we      (profile_we[g]),
                 .addr    (profile_addr),
                 .wdata   (profile_wdata),
@@ -391,6 +394,7 @@ module bf_delay_gen #(
         .clk     (clk),
         .scan_en (scan_en),
         .ce      (zone_ce),
+        .ce_next (zone_ce_next),
         .we      (zone_we),
         .addr    (zone_addr),
         .wdata   (gen_wdata[27:0]),
@@ -542,6 +546,29 @@ module bf_delay_gen #(
     assign profile_wdata = table_merged;
 
     assign zone_ce   = (job_table && !access_profile && job_step == 5'd0) || (job_profile && job_step == 5'd0);
+
+    // job state of the next cycle, for the SRAM clock gates. The table request's address
+    // and write flag stay fixed from the request until the job ends
+    wire       job_busy_next     = !rst && (job_pick || (job_busy && !job_last));
+    wire [2:0] job_kind_next     = rst ? JOB_TABLE : job_pick ? pick_kind : job_kind;
+    wire [4:0] job_step_next     = (rst || job_pick) ? 5'd0 : (job_busy && !job_last) ? job_step + 5'd1 : job_step;
+    wire       job_table_next    = job_busy_next && job_kind_next == JOB_TABLE;
+    wire       job_profile_next  = job_busy_next && (job_kind_next == JOB_ROW || job_kind_next == JOB_COL);
+    wire       item_sram_wraps   = item_advance && item_field == 2'd2;
+    wire [1:0] item_sram_next    = job_pick ? ((pick_kind == JOB_COL) ? 2'd2 : 2'd0)
+                                 : item_sram_wraps ? ((item_sram == 2'd2) ? 2'd0 : item_sram + 2'd1)
+                                 : item_sram;
+    wire [1:0] issue_sram_next   = (job_step_next == 5'd0) ? 2'd1 : item_sram_next;
+    wire       issue_active_next = job_profile_next && job_step_next <= 5'd16 && (job_step_next != 5'd0 || job_kind_next == JOB_COL);
+
+    generate
+        for (g = 0; g < 3; g = g + 1) begin : u_profile_gate
+            assign profile_ce_next[g] = (job_table_next && access_profile && profile_sram == g && (job_step_next == 5'd0 || gen_we))
+                                        || (issue_active_next && issue_sram_next == g);
+        end
+    endgenerate
+
+    assign zone_ce_next = (job_table_next && !access_profile && job_step_next == 5'd0) || (job_profile_next && job_step_next == 5'd0);
     assign zone_we   = job_table && !access_profile && gen_we;
     assign zone_addr = job_table ? zone_index : job_zone;
 

@@ -2,19 +2,46 @@ module bf_sram_256x64 (
     input         clk,
     input         scan_en,
     input         ce,
+    input         ce_next,
     input         we,
     input  [7:0]  addr,
     input  [63:0] wdata,
     output [63:0] rdata
 );
 
+    // the clock runs only in cycles with the chip enable high. The enable of the gate
+    // is registered from the next cycle's chip enable, so that its path is one flop
+    reg  gate_open;
+    wire sram_clk;
+
+    always @(posedge clk) begin
+        gate_open <= ce_next;
+    end
+
+    bf_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (gate_open),
+        .scan_en   (scan_en),
+        .gated_clk (sram_clk)
+    );
+
     fakeram_256x64 u_sram (
-        .clk     (clk),
+        .clk     (sram_clk),
         .ce_in   (ce & ~scan_en),
         .we_in   (we),
         .addr_in (addr),
         .wd_in   (wdata),
         .rd_out  (rdata)
     );
+
+    // gate open exactly in the cycles of an access
+    always @(posedge clk) begin
+        if (!scan_en && ce) begin
+            assert (gate_open);
+        end
+        if (!scan_en && gate_open) begin
+            assert (ce);
+        end
+    end
 
 endmodule

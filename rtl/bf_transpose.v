@@ -16,10 +16,13 @@ module bf_transpose #(
   output                 tr_block_tx,
 
   input                  rd_req,
+  input                  rd_req_next,
   input  [2:0]           rd_bank,
+  input  [2:0]           rd_bank_next,
   input  [LANES*8-1:0]   rd_addr,
   input  [LANES-1:0]     rd_half,
   input  [LANES-1:0]     rd_zero,
+  input  [LANES-1:0]     rd_zero_next,
   output                 rd_take,
   output                 rd_valid,
   output [LANES*32-1:0]  rd_data,
@@ -136,17 +139,27 @@ module bf_transpose #(
   wire [8*64-1:0] bank_rdata;
   reg  [63:0]     lane_addr_all;
   reg  [7:0]      lane_zero_all;
+  reg  [7:0]      lane_zero_next_all;
   integer         i;
 
   // lanes beyond LANES never read
   always @(*) begin
-    lane_addr_all = 64'd0;
-    lane_zero_all = 8'hff;
+    lane_addr_all      = 64'd0;
+    lane_zero_all      = 8'hff;
+    lane_zero_next_all = 8'hff;
     for (i = 0; i < LANES; i = i + 1) begin
       lane_addr_all[i*8 +: 8] = rd_addr[i*8 +: 8];
       lane_zero_all[i]        = rd_zero[i];
+      lane_zero_next_all[i]   = rd_zero_next[i];
     end
   end
+
+  // chip enables of the next cycle, for the SRAM clock gates
+  wire [1:0] slot_next       = rst ? 2'd0 : slot + 2'd1;
+  wire       write_slot_next = slot_next == 2'd0;
+  wire       word_valid_next = ~rst & ((whole | timeout | merge) | (word_valid & ~(drop | word_write)));
+  wire [3:0] word_row_next   = (whole | timeout) ? pair_row : word_row;
+  wire       rd_take_next    = rd_req_next & ~write_slot_next;
 
   genvar b;
   genvar e;
@@ -160,10 +173,15 @@ module bf_transpose #(
       wire       read_ce   = rd_take & ~lane_zero_all[lane];
       wire       write_ce  = word_write & (word_row[3:1] == BANK);
 
+      wire [2:0] lane_next     = BANK - rd_bank_next;
+      wire       read_ce_next  = rd_take_next & ~lane_zero_next_all[lane_next];
+      wire       write_ce_next = word_valid_next & (word_row_next[3:1] == BANK);
+
       bf_sram_256x64 u_sram (
         .clk     (clk),
         .scan_en (scan_en),
         .ce      (write_slot ? write_ce : read_ce),
+        .ce_next (write_slot_next ? write_ce_next : read_ce_next),
         .we      (write_slot),
         .addr    (write_slot ? {word_row[0], word_addr} : lane_addr),
         .wdata   (word_data),

@@ -316,10 +316,13 @@ module yucca_bf #(
 
   // transpose buffer
   wire                 rd_req;
+  wire                 rd_req_next;
   wire [2:0]           rd_bank;
+  wire [2:0]           rd_bank_next;
   wire [LANES*8-1:0]   rd_addr;
   wire [LANES-1:0]     rd_half;
   wire [LANES-1:0]     rd_zero;
+  wire [LANES-1:0]     rd_zero_next;
   wire                 rd_take;
   wire                 rd_valid;
   wire [LANES*32-1:0]  rd_data;
@@ -339,10 +342,13 @@ module yucca_bf #(
     .tr_block_done (tr_block_done),
     .tr_block_tx   (tr_block_tx),
     .rd_req        (rd_req),
+    .rd_req_next   (rd_req_next),
     .rd_bank       (rd_bank),
+    .rd_bank_next  (rd_bank_next),
     .rd_addr       (rd_addr),
     .rd_half       (rd_half),
     .rd_zero       (rd_zero),
+    .rd_zero_next  (rd_zero_next),
     .rd_take       (rd_take),
     .rd_valid      (rd_valid),
     .rd_data       (rd_data),
@@ -375,10 +381,13 @@ module yucca_bf #(
     .col_d         (col_d),
     .col_w         (col_w),
     .rd_req        (rd_req),
+    .rd_req_next   (rd_req_next),
     .rd_bank       (rd_bank),
+    .rd_bank_next  (rd_bank_next),
     .rd_addr       (rd_addr),
     .rd_half       (rd_half),
     .rd_zero       (rd_zero),
+    .rd_zero_next  (rd_zero_next),
     .rd_take       (rd_take),
     .rd_valid      (rd_valid),
     .rd_data       (rd_data),
