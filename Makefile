@@ -42,10 +42,10 @@ $(SYNTH_NETLIST): $(BUILD)/stamps/synth.md5
 synth: $(SYNTH_NETLIST)
 
 # own checks: cells at every checkpoint (hold repair runs in the tree, route and ECO stages),
-# floorplan and scan targets, strict constraints, chains and reset on the final netlist
-.PHONY: check-cells check-floorplan check-constraints
+# floorplan and scan targets, strict constraints, SRAM clock gates, chains and reset on the final netlist
+.PHONY: check-cells check-floorplan check-constraints check-sram-clocks
 checks: $(SYNTH_NETLIST) $(PNR_DIR)/6_final.def
-	$(MAKE) check-cells check-floorplan check-constraints
+	$(MAKE) check-cells check-floorplan check-constraints check-sram-clocks
 	$(MAKE) scan-shift SCAN_NETLIST=$(PNR_DIR)/6_final.v
 	$(MAKE) reset-xcheck RESET_NETLIST=$(PNR_DIR)/6_final.v
 
@@ -65,6 +65,10 @@ check-floorplan:
 
 check-constraints:
 	$(PNR_RUN) -log $(PNR_DIR)/logs/check_constraints.log flow/check_constraints.tcl
+
+check-sram-clocks:
+	$(PYTHON) scripts/check_sram_clocks.py --netlist $(PNR_DIR)/6_final.v --stage tree \
+		--report $(PNR_DIR)/reports/check_sram_clocks_final.txt
 
 # cell census of the synthesized and the final netlist
 # the stage layouts date the cells that the layout flow inserts

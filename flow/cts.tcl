@@ -7,14 +7,41 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-# SRAM clock pins off the net, so that the tree is built for the registers alone
-set sram_clocks {}
+# SRAM clock gates off the net, so that the tree is built for the registers alone
+# every SRAM clock pin must come from a clock gate of its own, which gets a BUFx8 of its own beside the pin
+set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set sram_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set sram_gates {}
+set index 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
     set pin [$inst findITerm clk]
-    dict set sram_clocks [$inst getName] [[$pin getNet] getName]
+    set gated [$pin getNet]
+    set driver [expr {$gated eq "NULL" ? "NULL" : [$gated getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]] \
+        || [llength [$gated getITerms]] != 2} {
+        error "SRAM $name: clock pin is not driven by a clock gate of its own"
+    }
+    set gate [$driver getInst]
+    $gate swapMaster $sram_gate
+    set gate_clock [$gate findITerm CLK]
+    dict set sram_gates $name [list [$gate getName] [[$gate_clock getNet] getName]]
+    $gate_clock disconnect
+
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_buffer_$index"]
+    set leaf [odb::dbNet_create $block "sram_clock_$index"]
     $pin disconnect
+    $pin connect $leaf
+    [$buffer findITerm Y] connect $leaf
+    [$buffer findITerm A] connect $gated
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    $gate setLocation $pin_x $pin_y
+    incr index
 }
+detailed_placement
 
 # register tree from the west-edge clock pins, estimated on M5
 set_wire_rc -clock -layer M5
@@ -24,10 +51,11 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# SRAMs on the register tree
-# each SRAM clock pin gets a buffer of its own, fed from the tree net that brings its clock nearest to
-# 60 ps before the mean of the registers around it, which helps the read path and the hold checks at
-# the SRAM inputs. The nets near the SRAM, and up to two levels above them, are tried in turn.
+# SRAM gates on the register tree
+# each SRAM clock pin, through its gate and buffer, should arrive 60 ps before the mean of the registers
+# around it, which helps the read path and the hold checks at the SRAM inputs. The gate is fed from the
+# latest tree net near it, or above it up to the root, that is not later than that, and delay buffers
+# between the tap and the gate then trim the lead while each brings the pin nearer its target.
 set lead 60.0
 set neighbours 24
 set reach 40.0
@@ -40,7 +68,8 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     lappend registers [list [get_full_name $pin] $clocks [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
 }
 set targets {}
-dict for {name root} $sram_clocks {
+dict for {name gate} $sram_gates {
+    lassign $gate gate_name root
     lassign [[[$block findInst $name] findITerm clk] getAvgXY] found pin_x pin_y
     set pin_x [expr {$pin_x / double($micron)}]
     set pin_y [expr {$pin_y / double($micron)}]
@@ -50,21 +79,24 @@ dict for {name root} $sram_clocks {
         if {$clocks ne $root} continue
         lappend nearby [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $register_pin]
     }
+    if {[llength $nearby] < $neighbours} {
+        error "SRAM $name: [llength $nearby] registers on $root, $neighbours needed for its target"
+    }
     set arrivals [lmap item [lrange [lsort -real -index 0 $nearby] 0 $neighbours-1] {
         get_property [get_pins [lindex $item 1]] arrival_max_rise
     }]
     dict set targets $name [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $lead}]
 }
 
-set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set report [open $build_dir/reports/sram_clocks.txt w]
-puts $report [format "%-36s %-26s %10s %10s %10s" sram tree_net target_ps arrival_ps lead_ps]
+puts $report [format "%-40s %-26s %6s %10s %10s %10s %10s" sram tree_net delays target_ps arrival_ps lead_ps gate_ps]
 set index 0
-dict for {name root} $sram_clocks {
-    set pin [[$block findInst $name] findITerm clk]
-    lassign [$pin getAvgXY] found pin_x pin_y
-    set pin_x [expr {$pin_x / double($micron)}]
-    set pin_y [expr {$pin_y / double($micron)}]
+dict for {name gate} $sram_gates {
+    lassign $gate gate_name root
+    set gate_inst [$block findInst $gate_name]
+    set gate_clock [$gate_inst findITerm CLK]
+    lassign [$gate_clock getAvgXY] found gate_x gate_y
     set target [dict get $targets $name]
 
     set drivers {}
@@ -79,9 +111,12 @@ dict for {name root} $sram_clocks {
             set output [$buffer findITerm Y]
             lappend nets [$output getNet]
             lassign [$output getAvgXY] found x y
-            set distance [expr {abs($x / double($micron) - $pin_x) + abs($y / double($micron) - $pin_y)}]
+            set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($micron)}]
             lappend drivers [list $distance $buffer]
         }
+    }
+    if {![llength $drivers]} {
+        error "SRAM $name: the tree of $root has no buffer"
     }
     set drivers [lsort -real -index 0 $drivers]
     set limit [expr {[lindex $drivers 0 0] + $reach}]
@@ -90,37 +125,64 @@ dict for {name root} $sram_clocks {
         lassign $driver distance buffer
         if {$distance > $limit} break
         set net [[$buffer findITerm Y] getNet]
-        foreach level {0 1 2} {
-            if {$net ni $tries} { lappend tries $net }
+        while {$net ni $tries} {
+            lappend tries $net
             set upstream [[[[$net getFirstOutput] getInst] findITerm A] getNet]
             if {[$upstream getFirstOutput] eq "NULL"} break
             set net $upstream
         }
     }
 
-    set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_buffer_$index"]
-    set leaf [odb::dbNet_create $block "sram_clock_$index"]
-    [$buffer findITerm Y] connect $leaf
-    $pin connect $leaf
-    $buffer setLocation [expr {round($pin_x * $micron)}] [expr {round($pin_y * $micron)}]
-    $buffer setPlacementStatus PLACED
-    detailed_placement
     set best ""
+    set earliest ""
     foreach net $tries {
-        [$buffer findITerm A] connect $net
+        $gate_clock connect $net
         estimate_parasitics -placement
         set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-        if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+        if {$arrival <= $target && ($best eq "" || $arrival > [lindex $best 1])} {
             set best [list $net $arrival]
         }
+        if {$earliest eq "" || $arrival < [lindex $earliest 1]} {
+            set earliest [list $net $arrival]
+        }
     }
-    lassign $best net arrival
-    [$buffer findITerm A] connect $net
+    if {$best eq ""} {
+        set best $earliest
+    }
+    lassign $best tap arrival
+    $gate_clock connect $tap
+
+    # delay trim
+    set delays 0
+    while {$arrival < $target && $delays < 12} {
+        set delay [odb::dbInst_create $block $delay_buffer "sram_clock_delay_${index}_$delays"]
+        set delay_net [odb::dbNet_create $block "sram_clock_delay_${index}_$delays"]
+        set feed [$gate_clock getNet]
+        [$delay findITerm A] connect $feed
+        [$delay findITerm Y] connect $delay_net
+        $gate_clock connect $delay_net
+        $delay setLocation $gate_x $gate_y
+        $delay setPlacementStatus PLACED
+        estimate_parasitics -placement
+        set next [get_property [get_pins $name/clk] arrival_max_rise]
+        if {abs($next - $target) >= abs($arrival - $target)} {
+            $gate_clock connect $feed
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $delay_net
+            break
+        }
+        set arrival $next
+        incr delays
+    }
+
+    estimate_parasitics -placement
+    set gate_delay [expr {$arrival - [get_property [get_pins $gate_name/CLK] arrival_max_rise]}]
+    puts $report [format "%-40s %-26s %6d %10.1f %10.1f %10.1f %10.1f" $name [$tap getName] $delays $target \
+        $arrival [expr {$target + $lead - $arrival}] $gate_delay]
     incr index
-    puts $report [format "%-36s %-26s %10.1f %10.1f %10.1f" $name [$net getName] $target $arrival \
-        [expr {$target + $lead - $arrival}]]
 }
 close $report
+detailed_placement
 global_connect
 estimate_parasitics -placement
 
@@ -145,3 +207,4 @@ report_stage 4_2_repair
 report_clock_skew > $build_dir/reports/4_2_repair.skew.txt
 write_db $build_dir/4_cts.odb
 write_def $build_dir/4_cts.def
+write_verilog $build_dir/4_cts.v

@@ -43,14 +43,15 @@ $(PNR_DIR)/floorplan.md5: flow/floorplan.tcl constraints/pin_order.txt $(FLOW_CO
 	$(wildcard flow/scan_insert.tcl)
 $(PNR_DIR)/pdn.md5: flow/pdn.tcl $(FLOW_COMMON) $(PNR_DIR)/1_floorplan.odb
 $(PNR_DIR)/place.md5: flow/place.tcl $(FLOW_COMMON) $(PNR_DIR)/2_pdn.odb $(wildcard flow/scan_stitch.tcl)
-$(PNR_DIR)/cts.md5: flow/cts.tcl flow/scan_order.tcl $(FLOW_COMMON) $(PNR_DIR)/3_3_place.odb
+$(PNR_DIR)/cts.md5: flow/cts.tcl flow/scan_order.tcl scripts/check_sram_clocks.py $(FLOW_COMMON) $(PNR_DIR)/3_3_place.odb
 $(PNR_DIR)/route.md5: flow/route.tcl $(FLOW_COMMON) $(PNR_DIR)/4_cts.odb
 $(PNR_DIR)/eco.md5: flow/eco.tcl $(FLOW_COMMON) $(PNR_DIR)/5_2_route.odb
 $(PNR_DIR)/finish.md5: flow/finish.tcl $(FLOW_COMMON) $(PNR_DIR)/5_3_eco.odb
 $(PNR_DIR)/gds.md5: flow/gds_merge.py $(PNR_DIR)/6_final.def
 $(PNR_DIR)/views.md5: flow/views.tcl $(FLOW_COMMON) $(SHIFT_VIEW_SDC) $(PNR_DIR)/6_final.odb
 $(PNR_DIR)/handoff_sdc.md5: flow/handoff_sdc.tcl $(FLOW_COMMON) $(PNR_DIR)/6_final.odb
-$(PNR_DIR)/place_ci.md5: flow/place.tcl scripts/check_floorplan.py $(FLOW_COMMON) $(PNR_DIR)/2_pdn.odb \
+$(PNR_DIR)/place_ci.md5: flow/place.tcl scripts/check_floorplan.py scripts/check_sram_clocks.py $(FLOW_COMMON) \
+	$(PNR_DIR)/2_pdn.odb \
 	$(wildcard flow/scan_stitch.tcl)
 
 # stages
@@ -63,8 +64,11 @@ $(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/pdn.md5
 $(PNR_DIR)/3_3_place.odb: $(PNR_DIR)/place.md5
 	$(PNR_RUN) -log $(PNR_DIR)/logs/place.log flow/place.tcl
 
+# the stage fails unless every SRAM clock pin is driven through a clock gate and a buffer of its own
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/cts.md5
 	$(PNR_RUN) -log $(PNR_DIR)/logs/cts.log flow/cts.tcl
+	python3 scripts/check_sram_clocks.py --netlist $(PNR_DIR)/4_cts.v --stage tree \
+		--report $(PNR_DIR)/reports/check_sram_clocks_cts.txt || { rm -f $@; exit 1; }
 
 $(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/route.md5
 	$(PNR_RUN) -log $(PNR_DIR)/logs/route.log flow/route.tcl
@@ -108,6 +112,8 @@ $(PNR_DIR)/place_ci.ok: $(PNR_DIR)/place_ci.md5
 	PLACE_GLOBAL_ONLY=1 $(PNR_RUN) -log $(PNR_DIR)/logs/place_ci.log flow/place.tcl
 	python3 scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/3_1_global.def \
 		--chains $(PNR_DIR)/reports/scan_chains.tsv --report $(PNR_DIR)/reports/check_floorplan.txt
+	python3 scripts/check_sram_clocks.py --netlist $(PNR_DIR)/3_1_global.v --stage placed \
+		--report $(PNR_DIR)/reports/check_sram_clocks_global.txt
 	touch $@
 
 # layout picture of the routed block

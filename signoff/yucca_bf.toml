@@ -112,6 +112,13 @@ needs = ["build/synth/yucca_bf.v", "build/lib/approved.txt"]
 says = "CELL CHECK FAIL"
 
 [[fault]]
+name = "bypassed_sram_gate"
+build = "python3 tests/cases/bypass_sram_gate.py build/synth/yucca_bf.v build/tests_bypass.v && mv build/tests_bypass.v build/synth/yucca_bf.v"
+command = "python3 scripts/check_sram_clocks.py --netlist build/synth/yucca_bf.v --stage placed"
+needs = ["build/synth/yucca_bf.v"]
+says = "SRAM CLOCK CHECK FAIL"
+
+[[fault]]
 name = "dropped_reset"
 build = "mkdir -p build/tests && python3 tests/cases/drop_reset.py rtl/bf_line_out.v build/tests/bf_line_out.v && cp build/tests/bf_line_out.v rtl/bf_line_out.v"
 command = "make reset-xcheck-rtl"
