@@ -256,7 +256,9 @@ Release 1.1
 The change for release 1.1, a transmit count and a revision field made as an
 ECO on release 1.0's routed layout, was reviewed in the same way against the
 requirements and release 1.0's RTL, specification and scripts before it was
-made.
+made. The ECO's make targets and sign-off configuration named below were
+removed from the main line after release 1.1 and are kept in its commit,
+``01286f3``.
 
 .. list-table::
    :header-rows: 1
@@ -301,8 +303,8 @@ made.
      - The ECO has its own scan target: each chain at most its release 1.0
        length plus the new flip-flops that it takes. The chain table is
        written again.
-     - ``make eco-checks`` (scan check and scan shift simulation of the ECO
-       netlist)
+     - ``make eco-checks`` at ``01286f3`` (scan check and scan shift
+       simulation of the ECO netlist)
    * - E4
      - Drawing DRC seeds until every window is checked never ends: the draws
        of release 1.0 added 85, 60, 37, 34 and 18 windows and level off near
@@ -326,4 +328,53 @@ made.
      - minor
      - The new flip-flops take the ungated clock leaf of the register that
        they sit beside, and the ECO stops on any other.
-     - gate-level bench on the ECO netlist (sign-off ``gatesim``)
+     - gate-level bench on the ECO netlist (sign-off ``gatesim`` of release
+       1.1)
+
+Release 2.0
+-----------
+
+The plan of release 2.0, which gates the clock of every SRAM and lays the
+block out again in full on release 1.0's floorplan, was reviewed in the same
+way. The review found two faults in how the gated SRAM clocks reach the
+tree, and the plan was corrected for both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The gate's x1 output would drive the macro's 25 fF clock pin with
+       about 330 ps slew and 167 ps delay at SS, beyond the clock slew that
+       sign-off allows and the SRAM view's 227 ps maximum transition. The
+       planned lead of 60 ps would become a lag of 110 to 130 ps and cost
+       the SRAM inputs their hold margin at FF.
+     - serious
+     - A ``BUFx8`` of its own between each gate and its SRAM clock pin,
+       placed at the pin. The gate's tap on the tree is chosen for the lead
+       at the SRAM clock pin, which includes the delay of the gate and its
+       buffer.
+     - the ``BUFx8`` insertion and the lead report
+       (``build/pnr/reports/sram_clocks.txt``) of the tree stage;
+       ``scripts/check_sram_clocks.py --stage tree`` in the tree stage and
+       in ``make checks``; sign-off's clock slew and hold checks on the
+       release 2.0 layout, not yet run
+   * - P2
+     - Release 1.0's tree script takes every macro clock pin off its net and
+       hangs it on a new buffer from the ungated tree. Run as it is on the
+       gated design, it finds no register on the net of the gate's output
+       and stops. Patched the obvious way, it leaves the gates with no load
+       and the SRAM clocks running in every cycle.
+     - serious
+     - The tree step takes each gate's clock input off the net before the
+       tree is built, hangs the gate on the tap chosen for the lead, keeps
+       each SRAM clock pin on its own gate and reports each SRAM's lead. The
+       stage and CI fail if a pin is not driven through its gate.
+     - ``scripts/check_sram_clocks.py`` in the tree stage, in ``make ci``
+       (placed netlist) and in ``make checks`` (final netlist); the sign-off
+       fault ``bypassed_sram_gate``; the lead report of the tree stage

@@ -7,6 +7,18 @@ element coordinates, and a neighbouring block adds the four instances' line
 outputs. This page lists what the chip needs to know to place, connect and
 time the block. Ports and registers are defined in :doc:`interface`.
 
+Releases
+--------
+
+Release 2.0 is being built and is not yet signed off. It is laid out again in
+full on release 1.0's floorplan, with a clock gate on each SRAM clock
+(:doc:`specification`, SRAM clock gating). Its ports, pin order, outline,
+supply pins and register map are those of release 1.1, and ``ID`` stays
+``0x59420104``. Its cells, clock insertion, hold and setup margins, drop and
+power will differ from the figures below, which are those of releases 1.0
+and 1.1, and a chip must take them from release 2.0's own views and run
+records once it is signed off.
+
 Release 1.1
 -----------
 
@@ -35,22 +47,22 @@ power at the workload, TT           73.96 mW              73.99 mW
 scan chain 2 / chain 11 length      1,322 / 1,322         1,338 / 1,323
 =================================== ===================== =====================
 
-The release 1.1 figures come from the ECO's layout (``runs/eco1.rst``): the
-clock reports and hand-off constraints of ``make handoff``, and the sign-off
-runs that recorded release 1.1's figures. The other chains keep their
-lengths, and every chain keeps its inversion parity, so no chain inverts in
-either release. The new flip-flops are ``u_ctrl_core.tx_count[15:0]`` in
-chain 2 and ``u_line_out.last_taken`` in chain 11 (``scan_chains.tsv``).
+The release 1.1 figures come from the ECO's layout (``runs/eco1.rst``), from
+the clock reports and hand-off constraints of ``make handoff`` at ``01286f3``
+and the sign-off runs that recorded release 1.1's figures. The other chains
+keep their lengths, and every chain keeps its inversion parity, so no chain
+inverts in either release. The new flip-flops are
+``u_ctrl_core.tx_count[15:0]`` in chain 2 and ``u_line_out.last_taken`` in
+chain 11 (``scan_chains.tsv``).
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views below for release 1.1 into
-``build/handoff/``, and ``make handoff-1.0`` writes them for release 1.0 into
-``build/handoff_1_0/``. Each removes any other file from its folder. The
-reports of each release's read-back, view and clock checks are kept in its
-layout folder, ``build/pnr/reports/`` for release 1.0 and
-``build/eco1/pnr/reports/`` for release 1.1.
+``make handoff`` writes the views below of the layout in ``build/pnr/`` into
+``build/handoff/`` and removes any other file from that folder. The reports
+of the read-back, view and clock checks are kept in ``build/pnr/reports/``.
+The views of releases 1.0 and 1.1 are rebuilt from their own commits,
+``ce040f1`` and ``01286f3``, with an empty build folder.
 
 ========================== =====================================================================
 File                       Contents
@@ -134,6 +146,10 @@ clk_ctrl   SS     72.6 ps        87.6 ps        80.0 ps
 clk_ctrl   FF     42.9 ps        51.9 ps        47.3 ps
 ========== ====== ============== ============== =====================
 
+In release 2.0 every SRAM clock pin is driven through a clock gate and a
+``BUFx8`` of its own, and the tap of each gate on the tree is chosen for a
+lead of 60 ps over the registers near it.
+
 The Liberty views carry no separate latency attribute. The insertion is part
 of every arc: the clock-to-output arcs of the outputs and the setup and hold
 arcs of the inputs count from the clock port through the tree as built (for
@@ -188,9 +204,10 @@ Liberty of that corner. The check fails on any of the following:
 The kit's integrated clock gates (``ICGx*``) carry the condition
 ``(ENA) + (!ENA * SE)`` on their falling clock arc. OpenSTA then passes no
 rising edge through a gate whose ``SE`` or ``ENA`` is held at 1, which in the
-shift mode leaves 30,940 endpoints behind the 81 gates unclocked. The check
-reads a copy of each Liberty file with that condition removed, as sign-off
-does, and a chip that times the block flat in OpenSTA must do the same.
+shift mode of release 1.0 leaves 30,940 endpoints behind the 81 gates
+unclocked. The check reads a copy of each Liberty file with that condition
+removed, as sign-off does, and a chip that times the block flat in OpenSTA
+must do the same.
 
 Its reports are ``build/pnr/reports/handoff_sdc_MODE_CORNER.txt``, which
 end in a PASS or FAIL line. The results of the release layout (clean build
@@ -264,8 +281,9 @@ complement of their scan input, and the links between them hold buffers and
 pairs of inverters, so a chain inverts when its length is odd. In release 1.1
 chain 11 holds 1,323 flip-flops and one inverter on a link, so no chain
 inverts in either release. The scan chain table gives the parity of each
-chain. The SRAMs are not enabled
-during shift.
+chain. The SRAMs are not enabled during shift. In release 2.0 their clock
+gates, like every other, are held open by ``scan_en``, so the SRAM clocks run
+during shift with the chip enables low.
 
 Scan chain table
 ----------------
@@ -308,7 +326,8 @@ left to the chip grid, of 2.5%      1.74%                1.64%
 =================================== ==================== ====================
 
 The worst point of both rails is an SRAM clock buffer beside bank 5. The
-block's power at the workload (``test=workload``, TT, 0.941 ns) is 73.96 mW,
-of which 59.94 mW are the twelve SRAMs. It is an estimate, because the SRAM
-views are typical only and the activity comes from a run without cell
-delays.
+block's power at the workload (``test=workload``, TT, 0.941 ns) is 73.96 mW
+in release 1.0, of which 59.94 mW are the twelve SRAMs. It is an estimate,
+because the SRAM views are typical only and the activity comes from a run
+without cell delays. Release 2.0 gates the SRAM clocks to meet a goal of at
+most 48 mW at the workload.

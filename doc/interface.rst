@@ -392,9 +392,11 @@ Address      Name           Access Reset  Contents
 
 Note 1: ID is a constant.
 
-Note 2: new in revision 1. ``REVISION`` is 0 in release 1.0 and 1 in release
-1.1, so ID reads ``0x59420104`` at ``LINES = 4``. In revision 0, address 0x015
-is unmapped and answered with ``ctrl_err``.
+Note 2: new in revision 1. ``REVISION`` counts revisions of the register map,
+not releases. It is 0 in release 1.0 and 1 in release 1.1. Release 2.0 keeps
+the register map of release 1.1, so ``REVISION`` stays 1 and ID reads
+``0x59420104`` at ``LINES = 4``. In revision 0, address 0x015 is unmapped and
+answered with ``ctrl_err``.
 
 Configuration registers are ``BURST_LEN``, ``DEPTH`` and ``ZONE_LEN``. A write
 of ``BURST_LEN`` must leave ``DEPTH`` and ``ZONE_LEN`` multiples of the new

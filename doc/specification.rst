@@ -87,7 +87,7 @@ Module              Function
 ``bf_sync``,        two-stage synchronizer and reset synchronizer wrappers
 ``bf_reset_sync``
 ``bf_clock_gate``   integrated clock gate wrapper
-``bf_sram_256x64``, SRAM wrappers
+``bf_sram_256x64``, SRAM wrappers, each with the clock gate of its SRAM
 ``bf_sram_64x28``
 =================== ====================================================================
 
@@ -216,28 +216,118 @@ each SRAM at its Liberty power plus 2 mW (``runs/ir_zone_grid.rst``).
 Clock tree
 ----------
 
-Both trees are built from the west edge. The SRAM clock pins are taken off
-before the tree is built and hung on the register tree after it, clocked about
-60 ps ahead of their neighbouring registers. In the signed-off layout the lead
-is 42 to 46 ps at the profile SRAMs and the zone table, 49 to 62 ps at banks
-0, 1, 4 and 5, and only 2 to 14 ps at banks 2, 3, 6 and 7, whose nearest tree
-nets all arrive late (``build/pnr/reports/sram_clocks.txt``). Each SRAM gets a
-clock buffer of its own, which taps the tree net near it, up to three levels
-above the leaves, whose arrival comes closest to the target, so the lead moves
-in steps of the tree's levels. That helps the read path and the
-hold check at the SRAM inputs, whose address and write paths have hundreds of
-picoseconds to spare. Clock gates are enabled during reset, so gated registers
-reset.
+Both trees are built from the west edge, for the registers alone. The SRAM
+clocks are gated and hung on the register tree after it is built, as
+described under SRAM clock gating. The register clock gates are enabled
+during reset, so gated registers reset. The SRAM clock gates are closed
+during reset, because the SRAMs hold no reset state.
+
+In releases 1.0 and 1.1 the SRAM clocks were not gated. Each SRAM clock pin
+had a buffer of its own on the tree, and its lead over the neighbouring
+registers was 42 to 46 ps at the profile SRAMs and the zone table, 49 to
+62 ps at banks 0, 1, 4 and 5, and only 2 to 14 ps at banks 2, 3, 6 and 7,
+whose nearest tree nets all arrive late.
+
+SRAM clock gating
+-----------------
+
+Without gating, every SRAM clock pin toggles in every cycle, and the SRAM
+Liberty view charges about 1.345 pJ for each clock edge whatever the chip
+enable. Each SRAM then takes about 3.0 mW, and the twelve take 35.9 mW of the
+block's 73.96 mW at the workload (release 1.0, TT). The transpose banks are
+accessed in roughly 10 to 25% of cycles, and the profile SRAMs and the zone
+table only for table loads and zone switches. Release 2.0 has a goal of at
+most 48 mW at the workload, so from release 2.0 on every SRAM clock runs only
+in the cycles in which its chip enable is high.
+
+Each SRAM wrapper holds a clock gate (``bf_clock_gate``, an
+``ICGx1_ASAP7_75t_R``, which the tree stage sizes up) in front of the SRAM
+clock pin. The gate's enable is
+the register ``gate_open``, which is loaded in every cycle with the chip
+enable of the next cycle (``ce_next``). The gate is then open exactly in the
+cycles in which the chip enable is high, and the enable path into the gate is
+one flop. The gate's ``SE`` pin takes ``scan_en``, as for every other gate,
+and the chip enable is held low while ``scan_en`` is 1. The next cycle's chip
+enables are formed from the next states of the registers that make the chip
+enables:
+
+================= ==========================================================
+Unit              Source of ``ce_next``
+================= ==========================================================
+``bf_transpose``  the slot counter, the write register and the column pass's
+                  next read request (``rd_req_next``, ``rd_bank_next`` and
+                  ``rd_zero_next``, outputs of ``bf_col_pass``)
+``bf_delay_gen``  the job engine's next state. The table request's address
+                  and write flag stay fixed from the request until the job
+                  ends, so their present values serve for the next cycle.
+================= ==========================================================
+
+What is seen at the ports does not change. The wrappers assert in simulation
+that the gate is open in every cycle with the chip enable high and closed in
+every other cycle, outside scan shift.
+
+Layout
+~~~~~~
+
+An ``ICGx1`` on the macro's 25 fF clock pin would give about 330 ps slew and
+170 ps delay at SS, beyond the SRAM view's 227 ps maximum transition
+(:doc:`design_review`, P1). Before the tree is built, each gate therefore has
+its clock input taken off the net and is sized to ``ICGx4_ASAP7_75t_L``, and a
+``BUFx8`` of its own (``sram_clock_buffer_N``) is placed at the SRAM clock
+pin, between the gate and the pin. The gate is placed beside it. With the x1
+gate the gate and buffer took 72 to 111 ps, and the far banks could not
+reach their lead from any tap.
+
+After the tree is built, each SRAM clock pin is aimed at the planned lead,
+60 ps before the mean clock arrival of the 24 nearest registers of the same
+clock. The arrival is taken at the SRAM clock pin, so the delay of the gate
+and its buffer counts into the lead. The gate is hung on the latest tree net
+that does not bring the pin later than that target, among the nets of the
+tree buffers within 40 um of the one nearest the gate and the nets above them
+up to the root. If none is early enough, the earliest is taken. Delay buffers
+(``BUFx4``, ``sram_clock_delay_N_M``, at most 12) are then inserted between
+the tap and the gate, one at a time, for as long as each brings the pin
+nearer its target. The lead helps the read path and the hold check at the
+SRAM inputs, whose address and write paths have hundreds of picoseconds to
+spare.
+
+================= ===================== ============
+SRAMs             Instances             Planned lead
+================= ===================== ============
+transpose banks   ``u_tr_bank[0..7]``   60 ps
+profile SRAMs     ``u_dly_ram[0..2]``   60 ps
+zone table        ``u_zone_ram``        60 ps
+================= ===================== ============
+
+The tree stage writes ``build/pnr/reports/sram_clocks.txt`` with one line for
+each SRAM:
+
+============== ==============================================================
+Column         Contents
+============== ==============================================================
+``sram``       SRAM instance
+``tree_net``   the tree net that the gate is hung on
+``delays``     delay buffers between that net and the gate
+``target_ps``  mean arrival of the 24 nearest registers, less 60 ps
+``arrival_ps`` arrival at the SRAM clock pin
+``lead_ps``    lead of the SRAM clock pin over the registers' mean arrival
+``gate_ps``    delay from the gate's clock input to the SRAM clock pin
+============== ==============================================================
+
+The stage fails unless every SRAM clock pin is driven through a ``BUFx8`` of
+its own from a clock gate of its own (``scripts/check_sram_clocks.py
+--stage tree``, :doc:`verification`).
 
 Cell list
 ---------
 
-``scripts/cell_list.py`` builds the approved list from the installed Liberty at
-build time. It removes logic cells with drive below x1, full-adder, half-adder
-and majority cells, gates with more than four inputs, and SLVT flip-flops,
-latches and clock gates. Synthesis, repair, hold fixing and ECO use only the
-approved list, and ``scripts/check_cells.py`` counts banned instances (zero
-allowed) and the SLVT share (35% at most) at every checkpoint.
+``scripts/cell_list.py`` builds the approved list from the installed Liberty
+at build time. It removes logic cells with drive below x1, full-adder,
+half-adder and majority cells, gates with more than four inputs, and SLVT
+flip-flops, latches and clock gates. Synthesis and every repair and
+hold-fixing step use only the approved list, and ``scripts/check_cells.py``
+counts banned instances (zero allowed) and the SLVT share (35% at most) at
+every checkpoint.
 :doc:`cell_list` is the table of each rule and the cells it removes.
 
 RTL freeze
@@ -261,50 +351,29 @@ frozen outline to 56.8% at the floorplan. The RTL is frozen again at
 core of 240.192 x 159.840 um (38,392 um2) and a die of 244.512 x 164.160 um
 (40,139 um2), 51.99% at the floorplan (``runs/coarse_step_change.rst``).
 
+Two changes were made after release 1.0: the transmit count of release 1.1
+(below) and the SRAM clock gates of release 2.0 (SRAM clock gating), which
+serve its power goal. Release 2.0 is laid out again in full on release 1.0's
+floorplan.
+
 Release 1.1
 -----------
 
-Release 1.1 adds ``TX_COUNT`` and the ``REVISION`` field of ``ID``
+Release 1.1 added ``TX_COUNT`` and the ``REVISION`` field of ``ID``
 (:doc:`interface`, Register map and Transmit count) as an ECO on release 1.0's
-routed layout. Release 1.0's RTL, bench, model, constraints, layout scripts
-and sign-off configuration stay as they are, and its database is rebuilt
-exactly. ``eco/`` holds the change: patches of the RTL (``yucca_bf``,
-``bf_ctrl_regs``, ``bf_ctrl_core`` and ``bf_line_out``), of ``design.json``
-and of the model and bench, and the layout scripts of the ECO. make applies
-the patches to a copy in ``build/eco1/src``, synthesizes the copy with the
-release's synthesis script as the reference for equivalence, and runs the ECO
-on release 1.0's ``6_final.odb``.
+routed layout (commit ``01286f3``, ``runs/eco1.rst``). From release 2.0 on
+the change is part of the RTL and is synthesized and laid out with the rest
+of the design.
 
 =================== ===========================================================
 Part                Implementation
 =================== ===========================================================
 Event register      ``u_line_out.last_taken``, set in the cycle after a line
                     beat with ``out_valid``, ``out_ready`` and ``out_last``
-                    at 1, placed beside the line bus registers
-Counter             ``u_ctrl_core.tx_count[15:0]``, beside ``bf_ctrl_core``'s
-                    answer registers, with carries formed by blocks of four bits
+                    at 1
+Counter             ``u_ctrl_core.tx_count[15:0]``
 Core decode         0x015 is answered in the decode cycle with the count, is
-                    refused for a write and no longer reaches the generator
+                    refused for a write and does not reach the generator
 Control decode      the core-address decode covers 0x010 to 0x015
 ``ID``              bit 8 set for ``REVISION`` 1
 =================== ===========================================================
-
-The ECO changes no existing cell. A function changes by a gate inserted on an
-existing net. On the control side the inserted gate sits on the one net that
-decodes a core address, which feeds the request level, the held request
-registers and the local answer. In the core, whose address decode synthesis
-merged into the registers' input logic, the inserted gates sit at the inputs
-of the registers whose next state changes. Both lists come from comparing the
-next states of release 1.0's layout netlist and the patched synthesis
-(``scripts/eco_points.py``), and the edited netlist must show no difference
-before the layout goes on. New cells take the free sites nearest to the cell
-they serve, and every release 1.0 cell is locked while they are legalized.
-
-The 17 new flip-flops are scan flip-flops on the ungated ``clk_core`` leaf and
-the scan enable net of the register they sit beside. The counter joins chain 2
-as one run of 16 ahead of the nearest core flip-flop and the event register
-joins chain 11 with an inverter on its outgoing link, so that no chain changes
-its inversion parity. Each chain is bounded by its release 1.0 length plus the
-flip-flops that it takes. Only the nets of new cells and the nets that gained
-or lost a pin are routed again, and repair adds buffers only on nets, with
-every release 1.0 cell kept as it is.

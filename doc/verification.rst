@@ -263,8 +263,8 @@ is cleared, and each test counts its own transmits and watchdog cycles.
 repeats exactly in any simulator. ``+period_ns`` is appended by the sign-off
 runner.
 
-The sign-off command accepts at most twelve runs, so the eighteen tests are
-grouped into the twelve entries of ``design.json``:
+The sign-off command accepts at most twelve runs, so the twenty-one tests
+are grouped into the twelve entries of ``design.json``:
 
 ============================================= ================================
 Plusargs                                      Tests
@@ -276,13 +276,16 @@ Plusargs                                      Tests
                                               then ctrl_phase
 ``+test=zones,straddle``                      zones, then straddle
 ``+test=steering``                            steering
-``+test=early_end``                           early_end
+``+test=early_end,tx_count``                  early_end, then tx_count
 ``+test=pair_latency,carry``                  pair_latency, then carry
 ``+test=overlap,holdoff``                     overlap, then holdoff
 ``+test=coarse_steps``                        coarse_steps
-``+test=partial_block``                       partial_block
-``+test=orphan_beats``                        orphan_beats
+``+test=partial_block,tx_count_lag``          partial_block, then tx_count_lag
+``+test=orphan_beats,tx_count_reset``         orphan_beats, then
+                                              tx_count_reset
 ============================================= ================================
+
+The three tests of ``TX_COUNT`` are described under Release 1.1.
 
 Every test also runs alone (``+test=NAME``). In the last column of the next
 table, R-numbers are findings of :doc:`design_review` and the other entries
@@ -749,6 +752,44 @@ while ``clk_ctrl`` runs at 10 ns in a zero-delay simulation. The state that
 the core reaches is the same as without the mutant (idle, armed) one core
 cycle later.
 
+SRAM clock gates
+----------------
+
+The SRAM clock gates cannot be seen at the ports. A gate that stays closed in
+a cycle with the chip enable high loses an access, which the line beats can
+show, but a gate left open in a cycle without an access changes only the power.
+Each SRAM wrapper therefore asserts, in every cycle with ``scan_en`` at 0,
+that its gate is open when the chip enable is high and closed when it is low.
+The commit that added the gates (``d1ef935``) records the bench passing, 16
+of 16, on that RTL, and a copy with the zone table's next chip enable forced
+low failing the wrapper assertion in ``table_access``.
+
+In the layout the gates are checked by ``scripts/check_sram_clocks.py``,
+which reads a flat netlist and traces the clock pin of each of the twelve
+SRAMs:
+
+========== ===================================================================
+Stage      Rule for every SRAM clock pin
+========== ===================================================================
+placed     driven by the ``GCLK`` output of a clock gate (``ICG*``) that
+           drives nothing else
+tree       driven by a ``BUFx8`` that drives nothing else, whose input is
+           driven by such a clock gate alone
+========== ===================================================================
+
+No gate may serve two SRAMs, each gate must have its clock and enable
+connected, and exactly twelve SRAMs must be found. The check ends with
+``SRAM CLOCK CHECK PASS`` or ``SRAM CLOCK CHECK FAIL``. It runs at three
+points:
+
+- the tree stage, on ``4_cts.v`` with ``--stage tree``. A failure fails the
+  stage and removes its database.
+- ``make ci``, on the globally placed netlist with ``--stage placed``.
+- ``make check-sram-clocks`` (part of ``make checks``), on the final netlist
+  with ``--stage tree``.
+
+The fault ``bypassed_sram_gate`` (Project checks) shows it failing.
+
 Project checks
 --------------
 
@@ -763,6 +804,9 @@ Check (make target)                  Bad input                                 M
 ==================================== ========================================= ===================================== =======
 cell check (``check-cells``)         ``banned_cells.v`` as the synthesized     ``CELL CHECK FAIL``                   no
                                      netlist
+SRAM clock gates                     the synthesized netlist with one SRAM     ``SRAM CLOCK CHECK FAIL``             no
+(``check-sram-clocks``)              clock pin moved onto ``clk_core`` by
+                                     ``bypass_sram_gate.py``
 four-state reset (``reset-xcheck``)  ``bf_line_out`` with its reset taken out  ``RESET XCHECK FAIL``                 no
                                      by ``drop_reset.py``
 floorplan and scan                   ``pin_order_swapped.txt`` as the pin      ``FAIL pins south``                   yes
@@ -781,12 +825,13 @@ modes' constraints against the final database with the flow's reader, which
 stops on a name that matches nothing, and fails on any finding of
 ``check_setup``. The two faults without a layout pass in the sign-off run on
 ``2b984d3``, and all six passed in a run of the same entries without the
-release flag on a complete build. With ``bf_beat_in`` or ``bf_ctrl_regs`` as
-the unit whose reset is taken out, the four-state check still passes,
-because their control registers settle from other reset state (``RUN`` at 0,
-the control side's state machine falling to its default branch) before the
-first sample. The read-back of the hand-off constraints has its own bad
-input (:doc:`integration`, Constraints).
+release flag on a complete build. ``bypassed_sram_gate`` is new in release
+2.0, and no sign-off run of it is recorded yet. With ``bf_beat_in`` or
+``bf_ctrl_regs`` as the unit whose reset is taken out, the four-state check
+still passes, because their control registers settle from other reset
+state (``RUN`` at 0, the control side's state machine falling to its default
+branch) before the first sample. The read-back of the hand-off constraints
+has its own bad input (:doc:`integration`, Constraints).
 
 Not covered
 -----------
@@ -828,9 +873,9 @@ Release 1.1
 -----------
 Release 1.1 adds the read-only register ``TX_COUNT`` at 0x015 and the field
 ``REVISION`` in bits 15:8 of ``ID``. The testbench and the model follow
-:doc:`interface` for both. They reach the release 1.0 sources as
-``eco/bench.patch``, which applies after the RTL patch, and the bench still
-drives ``yucca_bf`` through its ports alone.
+:doc:`interface` for both. The testbench, the model and the wrap proof in
+``tb/`` and ``model/`` are those of release 1.1, and the bench still drives
+``yucca_bf`` through its ports alone.
 
 Model and checks
 ~~~~~~~~~~~~~~~~
@@ -941,7 +986,7 @@ complete block of 256 beats, at one beat every two cycles at most, so the run
 would last at least 33.5 million core cycles, against about 1.7 million for
 the twelve runs together. The wrap is shown by a bounded proof instead.
 
-``tb/tx_count_wrap.sv`` drives the patched ``yucca_bf`` at its ports, with
+``tb/tx_count_wrap.sv`` drives ``yucca_bf`` at its ports, with
 both resets held inactive and every register of the design starting at any
 value. The two clocks have the same period and rise on alternate steps. The
 datapath modules and the memories are cut, so their outputs are free and the
@@ -949,15 +994,17 @@ line FIFO may offer any beat. The check makes three ``TX_COUNT`` reads and
 takes last line beats only between the answer of the second and the request
 of the third. The third must then return the second plus the number of beats
 taken, modulo 2^16, with bits 31:16 at 0. The first read only brings the
-register port to a known state. ``make eco-proof`` (``eco/bench.mk``) runs the
-check to 80 steps with Yices, and a cover task that must reach a second read
-of 0xFFFF followed by one and by two last line beats. The target fails when
-either task fails or cannot run.
+register port to a known state. ``make proof`` (``tb/tx_count_wrap.sby``)
+runs the check on the RTL to 80 steps with Yices, and a cover task that must
+reach a second read of 0xFFFF followed by one and by two last line beats. The
+target fails when either task fails or cannot run.
 
-On the patched RTL both tasks pass, in about 40 s together. No
+On release 1.1's RTL both tasks passed, in about 40 s together. No
 counterexample exists within 80 steps, and both covers are reached at step 56.
 The proof covers every start state and so every value of the count, but only
-reads answered within 80 steps, at one clock ratio.
+reads answered within 80 steps, at one clock ratio. The SRAM wrappers, the
+transpose, the column pass and the generator are cut in the proof, so the
+SRAM clock gates of release 2.0 do not enter it.
 
 Checks shown failing
 ~~~~~~~~~~~~~~~~~~~~
@@ -983,11 +1030,14 @@ the proof's check without the wrap         prove task fails with a counterexampl
 Results
 ~~~~~~~
 
-The sign-off bench (``signoff run signoff/yucca_bf_eco1.toml --only
-lock,design,bench --out build/signoff/eco_bench``) passed all 16 items on
-``38feb62``, and every one of the twelve runs ended with ``BENCH PASS``. The
-runs took 22.1 s of simulation together in Verilator, one core each on an
-otherwise idle machine, of which the three new tests take about 2 s.
+These runs used release 1.1's sign-off configuration,
+``signoff/yucca_bf_eco1.toml``, which was removed from the main line after
+release 1.1 and is kept in its commit, ``01286f3``. The sign-off bench
+(``signoff run signoff/yucca_bf_eco1.toml --only lock,design,bench --out
+build/signoff/eco_bench``) passed all 16 items on ``38feb62``, and every one
+of the twelve runs ended with ``BENCH PASS``. The runs took 22.1 s of
+simulation together in Verilator, one core each on an otherwise idle machine,
+of which the three new tests take about 2 s.
 
 =========================================== ======= ===========
 Entry                                       Time    Core cycles
@@ -1064,18 +1114,11 @@ Not covered
 Project checks of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco-checks`` runs the project's own checks on the ECO's outputs, and
-six ``[[fault]]`` entries of ``signoff/yucca_bf_eco1.toml`` plant a bad input
-for each. The ECO's scan target replaces the balance rule: each chain may be
-at most its release 1.0 length plus the new flip-flops that it takes.
-
-==================================================== ============================================== ============================ ======
-Check (make target)                                  Bad input                                      Must print                   Layout
-==================================================== ============================================== ============================ ======
-cell check of the patched synthesis                  ``banned_cells.v`` as the patched netlist      ``CELL CHECK FAIL``          no
-four-state reset, patched RTL (``reset-xcheck-rtl``) ``bf_ctrl_core`` of the copy, reset taken out  ``RESET XCHECK FAIL``        no
-cell check at ECO checkpoints (``eco-check-cells``)  an ``INVxp33`` cell in the edit stage's layout ``CELL CHECK FAIL``          yes
-floorplan and scan bound (``eco-check-floorplan``)   one flip-flop moved from chain 3 to chain 4    ``FAIL scan bound``          yes
-scan shift of the ECO netlist (``scan-shift``)       one chain cut by ``cut_chain.py``              ``SCAN SHIFT FAIL``          yes
-strict constraints (``eco-check-constraints``)       ``unmatched_name.sdc``                         ``in_vaild matches nothing`` yes
-==================================================== ============================================== ============================ ======
+Release 1.1's ECO outputs had project checks and faults of their own (``make
+eco-checks`` and six ``[[fault]]`` entries of ``signoff/yucca_bf_eco1.toml``),
+among them the cell check at each ECO checkpoint, a scan bound in place of the
+balance rule (each chain at most its release 1.0 length plus the new
+flip-flops that it takes), the scan shift of the ECO netlist and the strict
+constraints. They belong to commit ``01286f3`` and are rebuilt from it
+(``runs/release_1_1.rst``). From release 2.0 on, the whole flow runs again,
+and the checks and faults of Project checks apply.

@@ -18,11 +18,23 @@ The picture is the routed block of release 1.0, drawn by `make picture`
 north-west, beat and line buses on the south edge). Release 1.1 adds 134
 cells beside the register port's control units and the line output.
 
+## Releases
+
+**Release 2.0 is being built on main and is not yet signed off.** It aims at
+lower power. In release 1.0 every SRAM clock pin toggled in every cycle, and
+the SRAM clocks took 35.9 mW of the block's 73.96 mW at the workload. Release
+2.0 gates each SRAM clock so that it runs only in the cycles with the chip
+enable high (`doc/specification.rst`, SRAM clock gating), and the sign-off
+limits now carry a goal of at most 48 mW at the workload, TT. It is a full
+implementation on release 1.0's floorplan, from release 1.1's RTL, bench,
+model and wrap proof, which are the sources in `rtl/`, `tb/` and `model/`.
+The register map is release 1.1's, so `ID` stays 0x59420104.
+
 **Release 1.1: commit 01286f3, SIGNOFF PASS** with the release bars.
 Release 1.1 adds the transmit count register `TX_COUNT` and the revision
 field of `ID` (`doc/interface.rst`, Transmit count) as an ECO on release
-1.0's routed layout (`eco/`, `runs/eco1.rst`). A fresh clone of 01286f3 with
-an empty build folder ran `make signoff SIGNOFF_FLAGS=--release` once, in 130
+1.0's routed layout (`runs/eco1.rst`). A fresh clone of 01286f3 with an
+empty build folder ran `make signoff SIGNOFF_FLAGS=--release` once, in 130
 minutes. It rebuilt release 1.0 exactly, which ended SIGNOFF PASS, made the
 ECO and judged it: SIGNOFF PASS, 31 checks, with every fault and goal met
 (`runs/release_1_1.rst`). An earlier release run of 30129d9, whose design
@@ -30,19 +42,25 @@ and layout are the same, failed one fault entry of the project's own, which
 was corrected before this run.
 
 **Release 1.0 (the base): commit ce040f1, SIGNOFF PASS** with the release
-bars (`runs/release_1_0.rst`). Its RTL, bench, model, constraints, layout
-scripts and sign-off configuration are unchanged in release 1.1, and the
-release 1.1 run rebuilt its final layout identical to ce040f1's.
+bars (`runs/release_1_0.rst`). The release 1.1 run rebuilt its final layout
+identical to ce040f1's.
+
+Release 1.1's ECO flow is no longer on main, so releases 1.0 and 1.1 are
+rebuilt from their own commits. In a clone with an empty build folder, run
+`git checkout ce040f1` or `git checkout 01286f3`, then `make signoff`
+(`SIGNOFF_FLAGS=--release` for the release bars). At 01286f3 this builds
+release 1.0 and then release 1.1 on its layout.
 
 ## Targets and results
 
-Figures of release 1.1 come from its release run (`release_1_1_pass` in
+The measured figures below are those of the signed-off releases 1.1 and 1.0.
+Release 1.1's come from its release run (`release_1_1_pass` in
 `runs/runs.csv`) and the runs that recorded its figures (`eco1`), as the
-last column says; release 1.0's are in `runs/release_1_0.rst`. Timing, power
-and drop that touch an SRAM rest on the kit's typical-only SRAM views and
-are estimates.
+last column says, and release 1.0's are in `runs/release_1_0.rst`. Timing,
+power and drop that touch an SRAM rest on the kit's typical-only SRAM views
+and are estimates.
 
-| Target | Limit | Release 1.1 | Release 1.0 | Run |
+| Target | Limit | Measured, release 1.1 | Measured, release 1.0 | Run |
 |---|---|---|---|---|
 | Core clock, setup at SS | 941 ps, 28 ps uncertainty, 5% OCV | +32.7 ps worst slack, both modes | +32.7 ps | release 1.1 |
 | Hold at FF and SS | 8 ps uncertainty | +10.2 ps (FF), +26.3 ps (SS) | the same | release 1.1 |
@@ -55,14 +73,14 @@ are estimates.
 | Sustained input | 500 beats per 1,000 cycles | 500 (locked goal) | 500 | release 1.1 (bench `test=workload`) |
 | `in_ready` hold-off with `out_ready` at 1 | the Hold-off table of `doc/interface.rst` | as release 1.0 | 0 back to back, 1 after an idle cycle, 32 in a steering write, 2,724 after an early end | release 1.1 (bench) |
 | `TX_COUNT` lag | two `clk_core` cycles (`doc/interface.rst`) | every read judged; beats taken on E+1 or earlier counted, E+2 or later not | (no register) | release 1.1 (bench `test=tx_count_lag`) |
-| SLVT share | at most 35% | 5.5% at synthesis, 3.1% in the final netlist | 6.1%, 3.1% | `make eco-checks` |
-| Banned cells | zero | zero in the patched synthesis and at every ECO checkpoint | zero | `make eco-checks` |
+| SLVT share | at most 35% | 5.5% at synthesis, 3.1% in the final netlist | 6.1%, 3.1% | release 1.1 (`make eco-checks` at 01286f3) |
+| Banned cells | zero | zero in the patched synthesis and at every ECO checkpoint | zero | release 1.1 (`make eco-checks` at 01286f3) |
 | Starting utilization | 52% | 51.99% at release 1.0's floorplan, which the ECO keeps | 51.99% | release 1.0 |
 | Die area | at most 40,140 um2 (locked goal) | 40,139 um2, outline frozen | 40,139 um2 | release 1.1 |
-| ECO goals | 0 cells moved, 0 removed, at most 250 added | 0, 0, 134 | (no ECO) | release 1.1 |
+| ECO goals of release 1.1 | 0 cells moved, 0 removed, at most 250 added | 0, 0, 134 | (no ECO) | release 1.1 |
 | Static IR drop | 2.5% per rail, SRAMs at 2 mW | 0.76% (VDD), 0.86% (VSS) | 0.76%, 0.86% | release 1.1 |
 | DRC, LVS | no class beyond a stock block's | clean; DRC on 305 of 425 windows over 17 draws, 52 of the 62 windows that the ECO changed | clean; DRC on 236 of 425 windows | release 1.1 and sixteen `--seed` runs |
-| Power | (estimate) | 74.0 mW at the workload, TT | 74.0 mW | release 1.1 |
+| Power at the workload, TT | at most 48 mW (goal from release 2.0 on) | 74.0 mW | 74.0 mW | release 1.1 |
 | Cells | about 50,000 placed (estimate) | 65,832 synthesized, 73,673 placed | 65,957, 73,539 | release 1.1 |
 
 The placed count is above the estimate because the generator is about 21,000
@@ -91,16 +109,16 @@ every placed cell of release 1.0 by purpose and unit.
   request address of `bf_ctrl_regs` loaded in every cycle, which the register
   port's rules leave unseen (`doc/verification.rst`, Release 1.1).
 - The wrap of `TX_COUNT` from 0xFFFF to 0 is shown by a bounded proof of 80
-  steps at one clock ratio, not by a run (`make eco-proof`).
-- The changed points of the ECO come from random and biased vectors; their
-  completeness rests on the equivalence proof of the ECO netlist against the
-  patched synthesis, which passes.
-- SRAM clock pins lead their neighbouring registers by only 2 to 14 ps at
-  banks 2, 3, 6 and 7, against about 60 ps planned; hold at those SRAM inputs
-  is met with buffers. A trial at the tree stage that searched two more tree
-  levels up for each SRAM's tap gave leads of 29 to 53 ps at every SRAM, with
-  1,507 hold buffers after the tree against 1,476 and 1.1 ps less setup
-  slack, so it was not kept.
+  steps at one clock ratio, not by a run (`make proof`).
+- The changed points of release 1.1's ECO come from random and biased
+  vectors. Their completeness rests on the equivalence proof of the ECO
+  netlist against the patched synthesis, which passes.
+- In releases 1.0 and 1.1 the SRAM clock pins lead their neighbouring
+  registers by only 2 to 14 ps at banks 2, 3, 6 and 7, against about 60 ps
+  planned, and hold at those SRAM inputs is met with buffers. A trial at the
+  tree stage that searched two more tree levels up for each SRAM's tap gave
+  leads of 29 to 53 ps at every SRAM, with 1,507 hold buffers after the tree
+  against 1,476 and 1.1 ps less setup slack, so it was not kept.
 - The tables must keep each channel's coarse delay from falling, or rising by
   more than one sample, from one sample time to the next
   (`doc/interface.rst`, Row pass). Outside that rule the interpolation is off
@@ -110,12 +128,11 @@ every placed cell of release 1.0 by purpose and unit.
 
 ## Hand-off
 
-`make handoff` writes the views of release 1.1 into `build/handoff/`, from
-the ECO's final layout in `build/eco1/pnr/`, and `make handoff-1.0` writes
-those of release 1.0 into `build/handoff_1_0/`, from `build/pnr/`.
-`doc/integration.rst` describes each file and the figures that chip
-integration budgets with (clock insertion, hold margin, static drop by rail,
-power). Either target fails if its folder differs from that list.
+`make handoff` writes the views of the layout in `build/pnr/` into
+`build/handoff/`. `doc/integration.rst` describes each file and the figures
+that chip integration budgets with (clock insertion, hold margin, static drop
+by rail, power). The target fails if the folder differs from that list. The
+hand-off of release 1.0 or 1.1 is rebuilt from its commit.
 
 | View | Files |
 |---|---|
@@ -140,17 +157,11 @@ the other mode and give the resets the data ports' driver and load; none is
 looser than a locked figure. It also lists the clock-domain crossings (two
 reset synchronizers, the synchronized request, acknowledge and status
 levels, and the held request and answer data), the scan ports inserted
-after synthesis, and six faults, each planting a bad input from
+after synthesis, and seven faults, each planting a bad input from
 `tests/cases/` under one of the project's own checks, which must then fail
-(four of them need a layout and run only with `--release`).
-
-`signoff/yucca_bf_eco1.toml` (`name = "yucca_bf-eco1"`) judges release 1.1.
-It includes the same locked limits unchanged and repeats the other entries
-of `signoff/yucca_bf.toml`, with the patched sources of `build/eco1/src` as
-its design, the patched synthesis as the reference for equivalence, a
-`[frozen]` table that keeps release 1.0's ports, placement, pins, pin order
-and outline, the goals `cells_moved` 0, `cells_removed` 0 and `cells_added`
-at most 250, and six faults planted in the ECO's outputs.
+(four of them need a layout and run only with `--release`). The locked
+limits hold goals for the bench rate, the die area and, from release 2.0 on,
+the power.
 
 ## Building
 
@@ -164,20 +175,15 @@ command, which judges the result.
 |---|---|
 | `make synth` | approved cell list and the synthesized netlist in `build/synth/` |
 | `make place` | floorplan, power grid, scan, placement in `build/pnr/` |
-| `make finish` | clock tree, routing, ECO, GDS, netlist, SPEF, LEF, Liberty views of both modes and the standalone constraints |
-| `make handoff` | release 1.1's hand-off views in `build/handoff/`, the scan chain table, and the read-back of the constraints at both corners |
-| `make handoff-1.0` | the same for release 1.0, in `build/handoff_1_0/` |
-| `make eco-src`, `make eco-synth` | the patched copy of the sources in `build/eco1/src` and its synthesis |
-| `make eco-edit`, `eco-route`, `eco-repair`, `eco-final` | the ECO's stages on release 1.0's `6_final.odb`, each saving its database in `build/eco1/pnr/` |
-| `make eco-points` | the next-state points where release 1.0's layout netlist and the patched synthesis differ |
-| `make eco-proof` | the bounded proof that `TX_COUNT` wraps from 0xFFFF to 0 |
-| `make eco-views` | release 1.1's GDS, Liberty views of both modes and standalone constraints, from the ECO's final database |
+| `make finish` | clock tree with the SRAM clock gates and their buffers, routing, post-route repair, GDS, netlist, SPEF, LEF, Liberty views of both modes and the standalone constraints |
+| `make handoff` | the hand-off views of `build/pnr/` in `build/handoff/`, the scan chain table, and the read-back of the constraints at both corners |
 | `make handoff-sdc-broken` | the read-back on broken functional constraints, which must fail |
+| `make proof` | the bounded proof on the RTL that `TX_COUNT` wraps from 0xFFFF to 0 |
 | `make census` | the cells of the synthesized and the final netlist by purpose and unit, in `build/pnr/reports/census.txt` |
-| `make checks` | the project's own checks on the built layout: cells at every checkpoint, floorplan and scan targets, strict constraints, scan shift, four-state reset |
-| `make eco-checks` | the same checks on release 1.1: cells of the patched netlist and of the ECO's edit, route and final layouts, floorplan with each scan chain at most its release 1.0 length plus its new flip-flops, strict constraints, scan shift, four-state reset on the patched RTL and the final netlist |
-| `make signoff` | the above from a clean checkout, the project's own checks of both releases and the full sign-off run of each (`signoff/yucca_bf.toml`, then `signoff/yucca_bf_eco1.toml`; `SIGNOFF_FLAGS=--release` for a release); it fails if either fails |
-| `make ci` | the test command: the flow through global placement, bench with coverage, mutants and the faults that need no layout, equivalence, the early sign-off, and the bench on release 1.1's patched RTL |
+| `make checks` | the project's own checks on the built layout: cells at every checkpoint, floorplan and scan targets, strict constraints, SRAM clock gates, scan shift, four-state reset |
+| `make check-sram-clocks` | every SRAM clock pin of the final netlist driven through a `BUFx8` of its own from a clock gate of its own |
+| `make signoff` | the above from a clean checkout, the project's own checks and the full sign-off run (`signoff run signoff/yucca_bf.toml`; `SIGNOFF_FLAGS=--release` for a release) |
+| `make ci` | the test command: the flow through global placement with the SRAM clock check, bench with coverage, mutants and the faults that need no layout, equivalence, the early sign-off |
 
 `.ci/run` installs what the build needs and runs `make ci`. `build/` is
 expected to be a link to a scratch folder; nothing under it is committed.
