@@ -191,10 +191,11 @@ signoff: handoff checks
 	signoff run signoff/yucca_bf.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # continuous integration: the flow through global placement with the SRAM clock gates checked,
-# bench, coverage, mutants and the faults that need no layout, equivalence of the placed netlist
-# with the RTL, and the early sign-off of its constraints
+# bench, coverage, mutants and the faults that need no layout, the TX_COUNT wrap proof,
+# equivalence of the placed netlist with the RTL, and the early sign-off of its constraints
 ci: lib
 	$(MAKE) place-ci
+	$(MAKE) proof
 	signoff run signoff/yucca_bf.toml --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff/ci_function
 	$(EQUIV_CMD) $(PNR_DIR)/3_1_global.v $(BUILD)/equiv
 	signoff run signoff/yucca_bf.toml --early $(PNR_DIR)/3_1_global.def --out $(BUILD)/signoff/ci_early
