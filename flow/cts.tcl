@@ -156,7 +156,7 @@ dict for {name gate} $sram_gates {
     set delays 0
     while {$arrival < $target && $delays < 12} {
         set delay [odb::dbInst_create $block $delay_buffer "sram_clock_delay_${index}_$delays"]
-        set delay_net [odb::dbNet_create $block "sram_clock_delay_${index}_$delays"]
+        set delay_net [odb::dbNet_create $block "sram_clock_delayed_${index}_$delays"]
         set feed [$gate_clock getNet]
         [$delay findITerm A] connect $feed
         [$delay findITerm Y] connect $delay_net
