@@ -35,13 +35,16 @@ module bf_sram_256x64 (
     );
 
     // gate open exactly in the cycles of an access
+    // written as plain checks, because the sign-off bench compiles without assertion support
+`ifndef SYNTHESIS
     always @(posedge clk) begin
-        if (!scan_en && ce) begin
-            assert (gate_open);
+        if (!scan_en && ce && !gate_open) begin
+            $error("SRAM clock gate closed in a cycle with the chip enable high");
         end
-        if (!scan_en && gate_open) begin
-            assert (ce);
+        if (!scan_en && !ce && gate_open) begin
+            $error("SRAM clock gate open in a cycle with the chip enable low");
         end
     end
+`endif
 
 endmodule
