@@ -53,9 +53,9 @@ estimate_parasitics -placement
 
 # SRAM gates on the register tree
 # each SRAM clock pin, through its gate and buffer, should arrive 60 ps before the mean of the registers
-# around it, which helps the read path and the hold checks at the SRAM inputs. The gate is fed from the
-# latest tree net near it, or above it up to the root, that is not later than that, and delay buffers
-# between the tap and the gate then trim the lead while each brings the pin nearer its target.
+# around it, which helps the read path and the hold checks at the SRAM inputs. The gate is fed, through a
+# buffer placed at the tap, from the latest tree net near it, or above it up to the root, that is not later
+# than that, and delay buffers before the gate then trim the lead while each brings the pin nearer its target.
 set lead 60.0
 set neighbours 24
 set reach 40.0
@@ -89,6 +89,7 @@ dict for {name gate} $sram_gates {
 }
 
 set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set report [open $build_dir/reports/sram_clocks.txt w]
 puts $report [format "%-40s %-26s %6s %10s %10s %10s %10s" sram tree_net delays target_ps arrival_ps lead_ps gate_ps]
 set index 0
@@ -133,10 +134,19 @@ dict for {name gate} $sram_gates {
         }
     }
 
+    # a buffer of its own at the tap, so that the wire to the gate never loads the tree net
+    set tap_buffer [odb::dbInst_create $block $tap_master "sram_clock_tap_$index"]
+    set tapped [odb::dbNet_create $block "sram_clock_tapped_$index"]
+    [$tap_buffer findITerm Y] connect $tapped
+    $gate_clock connect $tapped
+    $tap_buffer setPlacementStatus PLACED
+
     set best ""
     set earliest ""
     foreach net $tries {
-        $gate_clock connect $net
+        lassign [[$net getFirstOutput] getAvgXY] found x y
+        $tap_buffer setLocation $x $y
+        [$tap_buffer findITerm A] connect $net
         estimate_parasitics -placement
         set arrival [get_property [get_pins $name/clk] arrival_max_rise]
         if {$arrival <= $target && ($best eq "" || $arrival > [lindex $best 1])} {
@@ -150,7 +160,9 @@ dict for {name gate} $sram_gates {
         set best $earliest
     }
     lassign $best tap arrival
-    $gate_clock connect $tap
+    lassign [[$tap getFirstOutput] getAvgXY] found x y
+    $tap_buffer setLocation $x $y
+    [$tap_buffer findITerm A] connect $tap
 
     # delay trim
     set delays 0
