@@ -709,6 +709,20 @@ counts. Neither changes a port:
   the core is always busy for another reason (the beat's transmit is held
   until its beats have left the row pass).
 
+Release 2.0's RTL adds a third survivor in the draw over all modules, so that
+28 of 30 are caught there and 19 of 20 in control logic (CI run on
+``46130d1``, coverage 100% of 1,040 lines and 99.6% of 535 branches):
+
+- ``bf_transpose``, bank 0's ``write_ce_next`` stuck at 1. It opens bank 0's
+  clock gate in every write slot, also when no word is written to bank 0,
+  which changes only the cycles in which the SRAM clock runs, not what the
+  SRAM stores or returns. The wrapper's check stops a simulation with the
+  mutant (a copy run with ``+test=table_access`` in the simulator), but the
+  sign-off command simulates mutants from the RTL as it is read for
+  synthesis, without the checks, and does not set this one aside as a change
+  of an idle RAM's pins. The bench is locked for release 2.0, so it stays a
+  survivor.
+
 The withdrawn mutant and ``ctrl_phase``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -758,11 +772,23 @@ SRAM clock gates
 The SRAM clock gates cannot be seen at the ports. A gate that stays closed in
 a cycle with the chip enable high loses an access, which the line beats can
 show, but a gate left open in a cycle without an access changes only the power.
-Each SRAM wrapper therefore asserts, in every cycle with ``scan_en`` at 0,
-that its gate is open when the chip enable is high and closed when it is low.
-The commit that added the gates (``d1ef935``) records the bench passing, 16
-of 16, on that RTL, and a copy with the zone table's next chip enable forced
-low failing the wrapper assertion in ``table_access``.
+Each SRAM wrapper therefore checks, in every cycle with ``scan_en`` at 0,
+that its gate is open when the chip enable is high and closed when it is low,
+and stops the simulation with ``$error`` otherwise. The commit that added the
+gates (``d1ef935``) records the bench passing, 16 of 16, on that RTL, and a
+copy with the zone table's next chip enable forced low failing the check in
+``table_access``.
+
+The checks were first written as immediate assertions. The sign-off bench
+compiles the RTL without assertion support, so they ran only in the
+simulator's own runs, and a mutant that held bank 0's next write enable at 1
+survived the mutant draw of a CI run on ``51ad8b7`` (gate open in every
+write slot, no port changed). They are now plain checks outside synthesis
+(``6de312e``), and a copy with that mutant fails them in ``table_access``.
+The immediate assertions of ``bf_transpose`` (acceptance to write within 16
+cycles, write register never overwritten) and ``bf_delay_gen`` (output time
+order) are still assertions, so they too run only in the simulator's own runs
+and not in the sign-off bench.
 
 In the layout the gates are checked by ``scripts/check_sram_clocks.py``,
 which reads a flat netlist and traces the clock pin of each of the twelve

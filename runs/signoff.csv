@@ -5,38 +5,19 @@ yucca_bf,bench_holdoff_early_max,0
 yucca_bf,bench_holdoff_start_max,0
 yucca_bf,bench_holdoff_steer_max,0
 yucca_bf,bench_holdoff_transmit_max,0
-yucca_bf,cell_area_um2,12833.7
+yucca_bf,bench_tx_count_lag_excluded_min,2
+yucca_bf,bench_tx_count_lag_included_max,1
+yucca_bf,bench_tx_count_reads,536
+yucca_bf,cell_area_um2,12859.8
 yucca_bf,core_area_um2,38392.3
 yucca_bf,die_area_um2,40139.1
 yucca_bf,excepted_endpoints,356
 yucca_bf,exceptions,16
-yucca_bf,hold_slack_ns,0.01023
+yucca_bf,hold_slack_ns,0.010199
 yucca_bf,max_delays_ns,0.941
 yucca_bf,period_ns,0.941
-yucca_bf,power_mw,73.9634
-yucca_bf,setup_slack_ns,0.032712
-yucca_bf,synth_cells,65957
-yucca_bf,timed_endpoints,81738
-yucca_bf,wire_length_um,447585
-yucca_bf-eco1,bench_beats_per_kcycle,500
-yucca_bf-eco1,bench_cycles,355513
-yucca_bf-eco1,bench_holdoff_early_max,0
-yucca_bf-eco1,bench_holdoff_start_max,0
-yucca_bf-eco1,bench_holdoff_steer_max,0
-yucca_bf-eco1,bench_holdoff_transmit_max,0
-yucca_bf-eco1,bench_tx_count_lag_excluded_min,2
-yucca_bf-eco1,bench_tx_count_lag_included_max,1
-yucca_bf-eco1,bench_tx_count_reads,536
-yucca_bf-eco1,cell_area_um2,12851.8
-yucca_bf-eco1,core_area_um2,38392.3
-yucca_bf-eco1,die_area_um2,40139.1
-yucca_bf-eco1,excepted_endpoints,356
-yucca_bf-eco1,exceptions,16
-yucca_bf-eco1,hold_slack_ns,0.01023
-yucca_bf-eco1,max_delays_ns,0.941
-yucca_bf-eco1,period_ns,0.941
-yucca_bf-eco1,power_mw,73.991
-yucca_bf-eco1,setup_slack_ns,0.032708
-yucca_bf-eco1,synth_cells,65832
-yucca_bf-eco1,timed_endpoints,81806
-yucca_bf-eco1,wire_length_um,449076
+yucca_bf,power_mw,42.3921
+yucca_bf,setup_slack_ns,0.04188
+yucca_bf,synth_cells,66139
+yucca_bf,timed_endpoints,81878
+yucca_bf,wire_length_um,446171
