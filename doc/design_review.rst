@@ -362,8 +362,10 @@ tree, and the plan was corrected for both.
      - the ``BUFx8`` insertion and the lead report
        (``build/pnr/reports/sram_clocks.txt``) of the tree stage;
        ``scripts/check_sram_clocks.py --stage tree`` in the tree stage and
-       in ``make checks``; sign-off's clock slew and hold checks on the
-       release 2.0 layout, not yet run
+       in ``make checks``; sign-off's electrical (slew and load) and slack
+       (hold at SS and FF) checks on the release 2.0 layout, passed in the
+       record run of ``46130d1`` (hold +10.2 ps at FF); the routed leads
+       of ``make handoff`` (26 to 109 ps at SS, 28 to 66 ps at FF)
    * - P2
      - Release 1.0's tree script takes every macro clock pin off its net and
        hangs it on a new buffer from the ungated tree. Run as it is on the

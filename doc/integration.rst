@@ -7,28 +7,56 @@ element coordinates, and a neighbouring block adds the four instances' line
 outputs. This page lists what the chip needs to know to place, connect and
 time the block. Ports and registers are defined in :doc:`interface`.
 
-Releases
---------
+Release 2.0
+-----------
 
-Release 2.0 is being built and is not yet signed off. It is laid out again in
-full on release 1.0's floorplan, with a clock gate on each SRAM clock
-(:doc:`specification`, SRAM clock gating). Its ports, pin order, outline,
-supply pins and register map are those of release 1.1, and ``ID`` stays
-``0x59420104``. Its cells, clock insertion, hold and setup margins, drop and
-power will differ from the figures below, which are those of releases 1.0
-and 1.1, and a chip must take them from release 2.0's own views and run
-records once it is signed off.
+Release 2.0 is laid out again in full on release 1.0's floorplan, with a
+clock gate on each SRAM clock (:doc:`specification`, SRAM clock gating). Its
+ports, pin order, outline, supply pins and register map are those of release
+1.1, and ``ID`` stays ``0x59420104``. A chip that integrated release 1.1
+replaces every view and checks the figures below, which come from the
+release run of release 2.0 (``runs/release_2_0.rst``) and the clock reports
+and hand-off constraints of its ``make handoff``. The other sections give
+release 2.0's figures.
+
+=================================== ===================== =====================
+Figure                              Release 1.1           Release 2.0
+=================================== ===================== =====================
+placed cells                        73,673                73,961
+``clk_core`` insertion, SS          185.0 to 303.2 ps     149.8 to 297.5 ps
+``clk_core`` insertion, FF          113.1 to 186.2 ps     93.8 to 189.0 ps
+``clk_core`` mean at registers      254.9 / 156.0 ps      261.5 / 162.9 ps
+(SS / FF)
+``clk_ctrl`` insertion, SS          72.6 to 87.8 ps       69.7 to 85.0 ps
+worst hold slack, FF / SS           +10.2 / +26.3 ps      +10.2 / +34.1 ps
+worst setup slack, SS               +32.7 ps              +41.9 ps
+port register skew, ``clk_core``,   12.0 ps               7.2 ps
+SS
+static drop, VDD / VSS              0.76% / 0.86%         0.72% / 0.73%
+power at the workload, TT           73.99 mW              42.39 mW
+SRAM clock pins                     every cycle, from a   only in cycles of an
+                                    buffer on the tree    access, through a
+                                                          gate and a buffer of
+                                                          their own
+core scan chain lengths             1,322 to 1,338        1,323 and 1,324
+=================================== ===================== =====================
+
+The earliest ``clk_core`` pin is an SRAM clock pin in both releases. In
+release 2.0 it is bank 4's, whose clock leads its neighbouring registers by
+about 109 ps at SS and 66 ps at FF on the routed layout. The SRAM clocks are
+gated inside the block, so the chip sees no change at the clock port. Power
+falls because each SRAM clock runs only in about 10% of the cycles (transpose
+banks) or 0.2 to 1.1% (profile SRAMs and zone table) at the workload
+(``runs/power_2_0.rst``). Power, drop and every path through an SRAM rest on
+typical-only SRAM views and are estimates.
 
 Release 1.1
 -----------
 
-Release 1.1 adds the ``TX_COUNT`` register and the ``REVISION`` field of
+Release 1.1 added the ``TX_COUNT`` register and the ``REVISION`` field of
 ``ID`` (:doc:`interface`). It is an ECO on release 1.0's layout, so ports,
 pins, pin order, outline, supply pins and every release 1.0 cell and its
-place are unchanged. A chip that integrated release 1.0 replaces the views
-and checks the figures below. Unless a section says otherwise, the figures in
-the other sections are release 1.0's, which release 1.1 matches within the
-differences given here.
+place are unchanged. Its figures against release 1.0's were:
 
 =================================== ===================== =====================
 Figure                              Release 1.0           Release 1.1
@@ -131,30 +159,31 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 The insertion delay from each clock port to the clock pins inside the block
-is given below for the routed layout of release 1.0 (``make handoff``,
+is given below for the routed layout of release 2.0 (``make handoff``,
 ``build/pnr/reports/clock_latency_CORNER.txt`` and the first lines of the
-hand-off constraints, clean build of ``ce040f1``). The earliest ``clk_core``
-pin is an SRAM clock pin, which the tree drives ahead of the registers on
-purpose.
+hand-off constraints, release run). The earliest ``clk_core`` pin is an SRAM
+clock pin, which the tree drives ahead of the registers on purpose.
 
 ========== ====== ============== ============== =====================
 Clock      Corner Earliest pin   Latest pin     Mean at the registers
 ========== ====== ============== ============== =====================
-clk_core   SS     184.9 ps       303.1 ps       254.8 ps
-clk_core   FF     113.0 ps       186.1 ps       155.9 ps
-clk_ctrl   SS     72.6 ps        87.6 ps        80.0 ps
-clk_ctrl   FF     42.9 ps        51.9 ps        47.3 ps
+clk_core   SS     149.8 ps       297.5 ps       261.5 ps
+clk_core   FF     93.8 ps        189.0 ps       162.9 ps
+clk_ctrl   SS     69.7 ps        85.0 ps        77.0 ps
+clk_ctrl   FF     40.2 ps        50.4 ps        44.9 ps
 ========== ====== ============== ============== =====================
 
-In release 2.0 every SRAM clock pin is driven through a clock gate and a
-``BUFx8`` of its own, and the tap of each gate on the tree is chosen for a
-lead of 60 ps over the registers near it.
+Every SRAM clock pin is driven through a clock gate and a ``BUFx8`` of its
+own, and the tap of each gate on the tree is chosen for a lead of 60 ps over
+the registers near it. On the routed layout the SRAM pins lead their 24
+nearest registers by 26 to 109 ps at SS and 28 to 66 ps at FF
+(``build/pnr/reports/sram_leads_CORNER.txt``).
 
 The Liberty views carry no separate latency attribute. The insertion is part
 of every arc: the clock-to-output arcs of the outputs and the setup and hold
 arcs of the inputs count from the clock port through the tree as built (for
-example ``out_valid`` at SS has a clock-to-output of 414 ps with a sharp clock edge and the smallest
-load, of which about 255 ps is the tree). A chip that times the block from
+example ``out_valid`` at SS has a clock-to-output of about 400 ps with a
+sharp clock edge and the smallest load, of which about 260 ps is the tree). A chip that times the block from
 its views balances its own tree to the clock port, and one that times it
 flat uses the SPEF and the netlist.
 
@@ -163,8 +192,8 @@ Hold margin
 
 Hold is repaired inside the block with a margin of 10 ps after the clock
 tree and 5 ps after routing. The release layout keeps a worst hold slack of
-+10.2 ps at FF and +26.3 ps at SS in the release sign-off run
-(``runs/release_1_0.rst``), so the block leaves at least 10 ps of hold margin
++10.2 ps at FF and +34.1 ps at SS in the release sign-off run
+(``runs/release_2_0.rst``), so the block leaves at least 10 ps of hold margin
 to flat timing at the top. Flat timing of a
 block inside a chip can read a block's hold a few picoseconds worse than
 the block alone, because the chip's clock arrives with its own slew and the
@@ -204,22 +233,22 @@ Liberty of that corner. The check fails on any of the following:
 The kit's integrated clock gates (``ICGx*``) carry the condition
 ``(ENA) + (!ENA * SE)`` on their falling clock arc. OpenSTA then passes no
 rising edge through a gate whose ``SE`` or ``ENA`` is held at 1, which in the
-shift mode of release 1.0 leaves 30,940 endpoints behind the 81 gates
-unclocked. The check reads a copy of each Liberty file with that condition
+shift mode of release 1.0 left 30,940 endpoints behind the 81 gates
+unclocked (release 2.0 has 93 gates). The check reads a copy of each Liberty file with that condition
 removed, as sign-off does, and a chip that times the block flat in OpenSTA
 must do the same.
 
 Its reports are ``build/pnr/reports/handoff_sdc_MODE_CORNER.txt``, which
-end in a PASS or FAIL line. The results of the release layout (clean build
-of ``ce040f1``) are:
+end in a PASS or FAIL line. The results of the release layout of release 2.0
+are:
 
 ===== ====== ================= ================ ======
 Mode  Corner Worst setup slack Worst hold slack Result
 ===== ====== ================= ================ ======
-func  ss     28.9 ps           29.5 ps          PASS
-func  ff     329.6 ps          10.3 ps          PASS
-shift ss     580.3 ps          29.5 ps          PASS
-shift ff     733.7 ps          10.3 ps          PASS
+func  ss     39.2 ps           36.0 ps          PASS
+func  ff     312.2 ps          10.3 ps          PASS
+shift ss     568.0 ps          36.0 ps          PASS
+shift ff     724.5 ps          10.3 ps          PASS
 ===== ====== ================= ================ ======
 
 ``make handoff-sdc-broken`` shows the check refusing a bad input. It runs
@@ -314,20 +343,21 @@ Power
 The static drop limit is 2.5% per rail with each SRAM taken at 2 mW. In a
 hierarchy the chip's own drop to the block's M9 straps adds to the block's,
 so the chip grid must leave the block its share. The release sign-off run
-(``runs/release_1_0.rst``) gives these figures, with ideal supplies on the
+of release 2.0 (``runs/release_2_0.rst``) gives these figures, with ideal supplies on the
 block's 22 M9 pin shapes of each rail and each SRAM counted at its Liberty
 power plus 2 mW:
 
 =================================== ==================== ====================
 Figure                              VDD                  VSS
 =================================== ==================== ====================
-worst static drop in the block      0.76% (5.3 mV)       0.86% (6.05 mV)
-left to the chip grid, of 2.5%      1.74%                1.64%
+worst static drop in the block      0.72% (5.05 mV)      0.73% (5.13 mV)
+left to the chip grid, of 2.5%      1.78%                1.77%
 =================================== ==================== ====================
 
-The worst point of both rails is an SRAM clock buffer beside bank 5. The
-block's power at the workload (``test=workload``, TT, 0.941 ns) is 73.96 mW
-in release 1.0, of which 59.94 mW are the twelve SRAMs. It is an estimate,
-because the SRAM views are typical only and the activity comes from a run
-without cell delays. Release 2.0 gates the SRAM clocks to meet a goal of at
-most 48 mW at the workload.
+The worst points are the root buffer of the ``clk_core`` tree (VDD) and the
+tap buffer of bank 7's clock gate beside it (VSS), at the west edge. The
+block's power at the workload (``test=workload``, TT, 0.941 ns) is 42.39 mW,
+of which 28.05 mW are the twelve SRAMs (their Liberty power of 4.05 mW plus
+2 mW each), against a goal of at most 48 mW and 73.96 mW in release 1.0
+(``runs/power_2_0.rst``). It is an estimate, because the SRAM views are
+typical only and the activity comes from a run without cell delays.

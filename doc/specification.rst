@@ -281,23 +281,41 @@ reach their lead from any tap.
 After the tree is built, each SRAM clock pin is aimed at the planned lead,
 60 ps before the mean clock arrival of the 24 nearest registers of the same
 clock. The arrival is taken at the SRAM clock pin, so the delay of the gate
-and its buffer counts into the lead. The gate is hung on the latest tree net
-that does not bring the pin later than that target, among the nets of the
-tree buffers within 40 um of the one nearest the gate and the nets above them
-up to the root. If none is early enough, the earliest is taken. Delay buffers
-(``BUFx4``, ``sram_clock_delay_N_M``, at most 12) are then inserted between
-the tap and the gate, one at a time, for as long as each brings the pin
+and its buffer counts into the lead. Each gate is fed through a ``BUFx12f``
+of its own (``sram_clock_tap_N``) placed at its tap, so that the wire to the
+gate never loads a tree net that registers hang from. The tap is the latest
+tree net that does not bring the pin later than the target, among the nets
+of the tree buffers within 40 um of the one nearest the gate and the nets
+above them up to the root. If none is early enough, the earliest is taken.
+Delay buffers (``BUFx4``, ``sram_clock_delay_N_M``, at most 12) are then
+inserted before the gate, one at a time, for as long as each brings the pin
 nearer its target. The lead helps the read path and the hold check at the
 SRAM inputs, whose address and write paths have hundreds of picoseconds to
 spare.
 
-================= ===================== ============
-SRAMs             Instances             Planned lead
-================= ===================== ============
-transpose banks   ``u_tr_bank[0..7]``   60 ps
-profile SRAMs     ``u_dly_ram[0..2]``   60 ps
-zone table        ``u_zone_ram``        60 ps
-================= ===================== ============
+The tree stage estimates wires from the placement and reads the long wire
+from a tap near the root to a far gate as slower than it routes. The leads
+are therefore also read on the routed and extracted layout, by the hand-off
+clock report (``build/pnr/reports/sram_leads_CORNER.txt``). Release 2.0's
+leads are (``runs/release_2_0.rst``):
+
+================= ===================== ======= =========== ========= =========
+SRAMs             Instances             Planned Tree stage  Routed SS Routed FF
+================= ===================== ======= =========== ========= =========
+transpose banks   ``u_tr_bank[0,1]``    60 ps   28, 22 ps   90, 97 ps 51, 57 ps
+transpose banks   ``u_tr_bank[2,3]``    60 ps   -35, -44 ps 31, 26 ps 33, 28 ps
+transpose banks   ``u_tr_bank[4,5]``    60 ps   65, 59 ps   109,      66, 66 ps
+                                                            108 ps
+transpose banks   ``u_tr_bank[6,7]``    60 ps   12, 6 ps    87, 86 ps 48, 47 ps
+profile SRAMs     ``u_dly_ram[0..2]``   60 ps   54 to 67 ps 57 to 67  40 to 44
+                                                            ps        ps
+zone table        ``u_zone_ram``        60 ps   50 ps       67 ps     43 ps
+================= ===================== ======= =========== ========= =========
+
+Every routed lead is positive. The largest, 109 ps at banks 4 and 5, takes
+time from those SRAMs' input paths, which the routed setup slack covers, and
+the smallest, 26 ps at bank 3, leaves the hold check at its inputs to the
+hold buffers.
 
 The tree stage writes ``build/pnr/reports/sram_clocks.txt`` with one line for
 each SRAM:
@@ -306,8 +324,8 @@ each SRAM:
 Column         Contents
 ============== ==============================================================
 ``sram``       SRAM instance
-``tree_net``   the tree net that the gate is hung on
-``delays``     delay buffers between that net and the gate
+``tree_net``   the tree net that the gate's tap buffer is hung on
+``delays``     delay buffers between the tap buffer and the gate
 ``target_ps``  mean arrival of the 24 nearest registers, less 60 ps
 ``arrival_ps`` arrival at the SRAM clock pin
 ``lead_ps``    lead of the SRAM clock pin over the registers' mean arrival

@@ -788,7 +788,10 @@ write slot, no port changed). They are now plain checks outside synthesis
 The immediate assertions of ``bf_transpose`` (acceptance to write within 16
 cycles, write register never overwritten) and ``bf_delay_gen`` (output time
 order) are still assertions, so they too run only in the simulator's own runs
-and not in the sign-off bench.
+and not in the sign-off bench. The twelve bench entries of ``design.json`` were
+run in the simulator, four-state, on the RTL of ``4f9664d`` with every
+assertion and check active: all twelve ended ``BENCH PASS`` with no failed
+assertion or check.
 
 In the layout the gates are checked by ``scripts/check_sram_clocks.py``,
 which reads a flat netlist and traces the clock pin of each of the twelve
@@ -851,8 +854,10 @@ modes' constraints against the final database with the flow's reader, which
 stops on a name that matches nothing, and fails on any finding of
 ``check_setup``. The two faults without a layout pass in the sign-off run on
 ``2b984d3``, and all six passed in a run of the same entries without the
-release flag on a complete build. ``bypassed_sram_gate`` is new in release
-2.0, and no sign-off run of it is recorded yet. With ``bf_beat_in`` or
+release flag on a complete build. On release 2.0 the three faults without a
+layout, ``bypassed_sram_gate`` among them, passed in CI on ``46130d1`` and in
+the record run, and all seven in the release run (``runs/release_2_0.rst``).
+With ``bf_beat_in`` or
 ``bf_ctrl_regs`` as the unit whose reset is taken out, the four-state check
 still passes, because their control registers settle from other reset
 state (``RUN`` at 0, the control side's state machine falling to its default

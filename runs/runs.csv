@@ -16,3 +16,8 @@ eco1,2026-12-20,dede7f4,eco,32.7,0.0,10.2,0,,12851.8,"Release 1.1 as an ECO on r
 release_1_1,2026-12-20,30129d9,signoff,32.7,0.0,10.2,0,0,12851.8,"Release 1.1 from an empty build with the release bars, 131 min: release 1.0 rebuilt exactly and SIGNOFF PASS (30 checks); release 1.1 SIGNOFF FAIL on one fault entry of the project's own (cut scan chain rebuilt in signoff's copy), 30 checks passed; DRC on 280 of 425 windows with eight seeds."
 eco1_release_fix,2026-12-20,296c548,signoff,32.7,0.0,10.2,0,0,12851.8,"Second run of the release 1.1 configuration with the release bars on the release build, after a first fix of the scan shift fault: 30 checks passed with the same figures; the faults check refused the fix (no netlist without the fault). The entry was corrected in 0d3af9f and passes in a run of the faults alone; it stands in signoff/pending."
 release_1_1_pass,2026-12-20,01286f3,signoff,32.7,0.0,10.2,0,0,12851.8,"Release 1.1 from an empty build with the release bars, 130 min: release 1.0 rebuilt exactly and SIGNOFF PASS (30 checks); release 1.1 SIGNOFF PASS (31 checks, faults 6 of 6, goals 5 of 5), ECO layout equal to that of 30129d9; DRC on 305 of 425 windows with sixteen seeds, 52 of the 62 windows that the ECO changed."
+sram_gate_first,2026-12-20,d1ef935,finish,31.4,0.0,11.4,,0,12888.7,"Gated SRAM clocks, first layout: x1 gate and BUFx8 at each SRAM, tap within two tree levels (tree stage then uncommitted). SRAM leads -35 to 85 ps at the tree stage, 1,738 hold buffers after the tree; 73,877 cells; power 42.13 mW in a power-only sign-off run (runs/sram_clock_tree.rst)."
+sram_gate_icgx4,2026-12-20,9f602bf,finish,30.9,0.0,10.3,,0,12862.4,"Gates sized to ICGx4 and taps searched to the root with delay trim: leads 50 to 76 ps at the tree stage, 1,217 hold buffers; routed, the root net carried the gates' wires and the registers' mean clock arrival rose to 304 ps at SS (release 1.0: 255). A record run was stopped after equiv, rtl, structure and crossings failed on a delay buffer whose net had its name (fixed in 80ee497)."
+sram_gate_tap,2026-12-21,46130d1,finish,39.2,0.0,10.3,17,0,12859.8,"Each gate fed through a BUFx12f at its tap: registers' mean arrival 261.5 ps at SS, latest 297.5 ps; routed SRAM leads 26 to 109 ps (SS), 28 to 66 ps (FF); 1,384 hold buffers after the tree; 73,961 cells. Global route ends with 17 tracks of overflow on 16 edges, detailed route with 0 violations."
+record_2_0,2026-12-21,46130d1,signoff,41.9,0.0,10.2,17,0,12859.8,"make signoff SIGNOFF_FLAGS=--record, 51 min: SIGNOFF PASS, 29 checks, goals 3 of 3, power 42.39 mW (goal at most 48), drop 0.72% / 0.73%; 22 figures written to runs/signoff.csv (committed in 4f9664d)."
+release_2_0,2026-12-21,4f9664d,signoff,41.9,0.0,10.2,17,0,12859.8,"Release 2.0 from an empty build with the release bars, 61 min: SIGNOFF PASS, 30 checks (faults 7 of 7, goals 3 of 3 with power 42.39 mW against at most 48, record 24 of 24); final DEF equal to the record run's; DRC on 238 of 425 windows with the release run and seeds 1 to 4."

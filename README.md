@@ -13,37 +13,34 @@ flat as `yucca_bf` on ASAP7 at 1.0625 GHz (941 ps) with `LINES` = 4.
 
 ![layout](doc/layout.png)
 
-The picture is the routed block of release 1.0, drawn by `make picture`
+The picture is the routed block of release 2.0, drawn by `make picture`
 (transpose banks in the north-east, profile SRAMs and zone table in the
-north-west, beat and line buses on the south edge). Release 1.1 adds 134
-cells beside the register port's control units and the line output.
+north-west, beat and line buses on the south edge).
 
 ## Releases
 
-**Release 2.0 is being built on main and is not yet signed off.** It aims at
-lower power. In release 1.0 every SRAM clock pin toggled in every cycle, and
-the SRAM clocks took 35.9 mW of the block's 73.96 mW at the workload. Release
-2.0 gates each SRAM clock so that it runs only in the cycles with the chip
-enable high (`doc/specification.rst`, SRAM clock gating), and the sign-off
-limits now carry a goal of at most 48 mW at the workload, TT. It is a full
-implementation on release 1.0's floorplan, from release 1.1's RTL, bench,
-model and wrap proof, which are the sources in `rtl/`, `tb/` and `model/`.
-The register map is release 1.1's, so `ID` stays 0x59420104.
+**Release 2.0: commit 4f9664d, SIGNOFF PASS** with the release bars. Release
+2.0 is a full implementation on release 1.0's floorplan (outline, macro
+placement, pin order, power grid and scan structure) from release 1.1's RTL,
+bench, model and wrap proof, which are now the sources in `rtl/`, `tb/` and
+`model/`. It gates each SRAM clock so that it runs only in the cycles of an
+access (`doc/specification.rst`, SRAM clock gating). Power at the workload
+falls from 73.99 mW to 42.39 mW, against a goal of at most 48 mW
+(`runs/power_2_0.rst`). The register map is release 1.1's, so `ID` stays
+0x59420104. A fresh clone of 4f9664d with an empty build folder ran `make signoff
+SIGNOFF_FLAGS=--release` once, in 61 minutes: SIGNOFF PASS, 30 checks, with
+every fault, goal and recorded figure met (`runs/release_2_0.rst`).
 
 **Release 1.1: commit 01286f3, SIGNOFF PASS** with the release bars.
-Release 1.1 adds the transmit count register `TX_COUNT` and the revision
+Release 1.1 added the transmit count register `TX_COUNT` and the revision
 field of `ID` (`doc/interface.rst`, Transmit count) as an ECO on release
 1.0's routed layout (`runs/eco1.rst`). A fresh clone of 01286f3 with an
 empty build folder ran `make signoff SIGNOFF_FLAGS=--release` once, in 130
-minutes. It rebuilt release 1.0 exactly, which ended SIGNOFF PASS, made the
-ECO and judged it: SIGNOFF PASS, 31 checks, with every fault and goal met
-(`runs/release_1_1.rst`). An earlier release run of 30129d9, whose design
-and layout are the same, failed one fault entry of the project's own, which
-was corrected before this run.
+minutes: release 1.0 rebuilt exactly, and both ended SIGNOFF PASS
+(`runs/release_1_1.rst`).
 
 **Release 1.0 (the base): commit ce040f1, SIGNOFF PASS** with the release
-bars (`runs/release_1_0.rst`). The release 1.1 run rebuilt its final layout
-identical to ce040f1's.
+bars (`runs/release_1_0.rst`).
 
 Release 1.1's ECO flow is no longer on main, so releases 1.0 and 1.1 are
 rebuilt from their own commits. In a clone with an empty build folder, run
@@ -53,35 +50,34 @@ release 1.0 and then release 1.1 on its layout.
 
 ## Targets and results
 
-The measured figures below are those of the signed-off releases 1.1 and 1.0.
-Release 1.1's come from its release run (`release_1_1_pass` in
-`runs/runs.csv`) and the runs that recorded its figures (`eco1`), as the
-last column says, and release 1.0's are in `runs/release_1_0.rst`. Timing,
-power and drop that touch an SRAM rest on the kit's typical-only SRAM views
-and are estimates.
+Release 2.0's figures come from its release run (`release_2_0` in
+`runs/runs.csv`, `runs/release_2_0.rst`), release 1.1's from its release run
+(`runs/release_1_1.rst`) and the runs that recorded its figures, as the last
+column says. Timing, power and drop that touch an SRAM rest on the kit's
+typical-only SRAM views and are estimates.
 
-| Target | Limit | Measured, release 1.1 | Measured, release 1.0 | Run |
+| Target | Limit | Release 2.0 | Release 1.1 | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 941 ps, 28 ps uncertainty, 5% OCV | +32.7 ps worst slack, both modes | +32.7 ps | release 1.1 |
-| Hold at FF and SS | 8 ps uncertainty | +10.2 ps (FF), +26.3 ps (SS) | the same | release 1.1 |
-| Control clock | 10 ns, 300 ps uncertainty | met | met | release 1.1 |
-| Beat bus input delay | 380 ps | met from the mean clock arrival | met | release 1.1 |
-| Line bus output delay | 470 ps | met from the mean clock arrival | met | release 1.1 |
-| Control port delays | 4.5 ns in and out | met | met | release 1.1 |
-| Row beat to transpose write | at most 16 cycles | at most 16, asserted in `bf_transpose` in every bench run | the same | release 1.1 (bench) |
-| Transpose read with 8:1 select | one cycle | SRAM read, then a registered select | the same | RTL, adcc520 |
-| Sustained input | 500 beats per 1,000 cycles | 500 (locked goal) | 500 | release 1.1 (bench `test=workload`) |
-| `in_ready` hold-off with `out_ready` at 1 | the Hold-off table of `doc/interface.rst` | as release 1.0 | 0 back to back, 1 after an idle cycle, 32 in a steering write, 2,724 after an early end | release 1.1 (bench) |
-| `TX_COUNT` lag | two `clk_core` cycles (`doc/interface.rst`) | every read judged; beats taken on E+1 or earlier counted, E+2 or later not | (no register) | release 1.1 (bench `test=tx_count_lag`) |
-| SLVT share | at most 35% | 5.5% at synthesis, 3.1% in the final netlist | 6.1%, 3.1% | release 1.1 (`make eco-checks` at 01286f3) |
-| Banned cells | zero | zero in the patched synthesis and at every ECO checkpoint | zero | release 1.1 (`make eco-checks` at 01286f3) |
-| Starting utilization | 52% | 51.99% at release 1.0's floorplan, which the ECO keeps | 51.99% | release 1.0 |
-| Die area | at most 40,140 um2 (locked goal) | 40,139 um2, outline frozen | 40,139 um2 | release 1.1 |
-| ECO goals of release 1.1 | 0 cells moved, 0 removed, at most 250 added | 0, 0, 134 | (no ECO) | release 1.1 |
-| Static IR drop | 2.5% per rail, SRAMs at 2 mW | 0.76% (VDD), 0.86% (VSS) | 0.76%, 0.86% | release 1.1 |
-| DRC, LVS | no class beyond a stock block's | clean; DRC on 305 of 425 windows over 17 draws, 52 of the 62 windows that the ECO changed | clean; DRC on 236 of 425 windows | release 1.1 and sixteen `--seed` runs |
-| Power at the workload, TT | at most 48 mW (goal from release 2.0 on) | 74.0 mW | 74.0 mW | release 1.1 |
-| Cells | about 50,000 placed (estimate) | 65,832 synthesized, 73,673 placed | 65,957, 73,539 | release 1.1 |
+| Core clock, setup at SS | 941 ps, 28 ps uncertainty, 5% OCV | +41.9 ps worst slack, both modes | +32.7 ps | release runs |
+| Hold at FF and SS | 8 ps uncertainty | +10.2 ps (FF), +34.1 ps (SS) | +10.2 ps, +26.3 ps | release runs |
+| Control clock | 10 ns, 300 ps uncertainty | met | met | release runs |
+| Beat bus input delay | 380 ps | met from the mean clock arrival | met | release runs |
+| Line bus output delay | 470 ps | met from the mean clock arrival | met | release runs |
+| Control port delays | 4.5 ns in and out | met | met | release runs |
+| Row beat to transpose write | at most 16 cycles | at most 16, asserted in `bf_transpose` in the simulator's runs of the bench (not in the sign-off bench, see Open points) | the same | release 2.0 (simulator runs of the twelve bench entries) |
+| Transpose read with 8:1 select | one cycle | SRAM read, then a registered select; the SRAM clock gate's enable is one flop | SRAM read, then a registered select | RTL, d1ef935 |
+| Sustained input | 500 beats per 1,000 cycles | 500 (locked goal) | 500 | release runs (bench `test=workload`) |
+| `in_ready` hold-off with `out_ready` at 1 | the Hold-off table of `doc/interface.rst` | as release 1.1 | 0 back to back, 1 after an idle cycle, 32 in a steering write, 2,724 after an early end | release runs (bench) |
+| `TX_COUNT` lag | two `clk_core` cycles (`doc/interface.rst`) | every read judged, 536 reads | every read judged | release runs (bench `test=tx_count_lag`) |
+| SLVT share | at most 35% | 6.3% at synthesis, 3.7% in the final netlist | 5.5%, 3.1% | release 2.0 (`make checks`) |
+| Banned cells | zero | zero at synthesis and at every layout checkpoint | zero | release 2.0 (`make checks`) |
+| Starting utilization | 52% | 52.07% at the floorplan | 51.99% | release 2.0 (`make checks`) |
+| Die area | at most 40,140 um2 (locked goal) | 40,139 um2, outline kept | 40,139 um2 | release runs |
+| Static IR drop | 2.5% per rail, SRAMs at 2 mW | 0.72% (VDD), 0.73% (VSS) | 0.76%, 0.86% | release runs |
+| DRC, LVS | no class beyond a stock block's | clean; DRC on 238 of 425 windows over the release run and seeds 1 to 4 | clean; DRC on 305 of 425 windows over 17 draws | release runs and `--seed` runs |
+| Power at the workload, TT | at most 48 mW (locked goal from release 2.0 on) | 42.39 mW | 73.99 mW | release runs (`runs/power_2_0.rst`) |
+| SRAM clock lead | about 60 ps over the capturing registers | 26 to 109 ps at SS, 28 to 66 ps at FF, routed | 2 to 62 ps (tree stage) | release 2.0 (`make handoff`) |
+| Cells | about 50,000 placed (estimate) | 66,139 synthesized, 73,961 placed | 65,832, 73,673 | release runs |
 
 The placed count is above the estimate because the generator is about 21,000
 cells against its 8,000 estimate (`runs/synth_lines.rst`), which is why
@@ -92,33 +88,36 @@ every placed cell of release 1.0 by purpose and unit.
 
 ## Open points
 
-- The block places 73,539 cells against the estimate of about 50,000, for
+- The block places 73,961 cells against the estimate of about 50,000, for
   the reasons above.
 - Timing, power and drop that involve the SRAMs rest on the kit's
   typical-only views and are estimates. The SRAMs are black boxes in DRC and
   LVS.
-- The sign-off DRC samples windows. For release 1.1 the release runs and
-  sixteen more seeds checked 305 of the die's 425 windows, and 52 of the 62
-  windows that hold a new cell or a net with new wires; 10 of those, at the
-  west edge and beside the line output, were not checked
-  (`runs/release_1_1.rst`).
-- Two mutants survive the bench without changing any port
-  (`doc/verification.rst`, Mutants): `!request_sync` stuck at 0 in
-  `bf_ctrl_core` and `stage_valid | hist_valid` stuck at 0 in `row_busy`.
-  A second draw on release 1.1's RTL leaves four more, among them the held
-  request address of `bf_ctrl_regs` loaded in every cycle, which the register
-  port's rules leave unseen (`doc/verification.rst`, Release 1.1).
+- The sign-off DRC samples windows. For release 2.0 the release run and
+  seeds 1 to 4 checked 238 of the die's 425 windows (`runs/release_2_0.rst`);
+  the others were not checked.
+- Three mutants survive the bench without changing any port
+  (`doc/verification.rst`, Mutants), 28 of 30 caught over all modules and 19
+  of 20 in control logic: `!request_sync` stuck at 0 in `bf_ctrl_core` and
+  `stage_valid | hist_valid` stuck at 0 in `row_busy`, as in releases 1.0 and
+  1.1, and bank 0's next write enable stuck at 1 in `bf_transpose`, which
+  only opens that bank's clock gate in write slots without a write. The
+  wrapper's check stops a simulation with it, but mutants are simulated
+  without the checks, and the bench is locked for this release.
+- The immediate assertions in `bf_transpose` (row beat to transpose write in
+  at most 16 cycles, write register never overwritten) and `bf_delay_gen`
+  run only in the simulator's runs of the bench. The sign-off bench compiles
+  the RTL without assertion support and does not run them; the SRAM clock
+  gate checks are written as plain checks so that it does.
+- The SRAM clock leads are aimed at 60 ps with wires estimated from the
+  placement. Routed, they are 26 to 109 ps at SS and 28 to 66 ps at FF; every
+  SRAM leads, and the routed setup and hold slacks hold
+  (`doc/specification.rst`, SRAM clock gating).
+- The next power lever is the row pass's 1,780 flip-flops, clocked in every
+  cycle while a beat comes at most every second cycle: gating them to beat
+  cycles would save about 1.1 to 1.3 mW by estimate (`runs/power_2_0.rst`).
 - The wrap of `TX_COUNT` from 0xFFFF to 0 is shown by a bounded proof of 80
   steps at one clock ratio, not by a run (`make proof`).
-- The changed points of release 1.1's ECO come from random and biased
-  vectors. Their completeness rests on the equivalence proof of the ECO
-  netlist against the patched synthesis, which passes.
-- In releases 1.0 and 1.1 the SRAM clock pins lead their neighbouring
-  registers by only 2 to 14 ps at banks 2, 3, 6 and 7, against about 60 ps
-  planned, and hold at those SRAM inputs is met with buffers. A trial at the
-  tree stage that searched two more tree levels up for each SRAM's tap gave
-  leads of 29 to 53 ps at every SRAM, with 1,507 hold buffers after the tree
-  against 1,476 and 1.1 ps less setup slack, so it was not kept.
 - The tables must keep each channel's coarse delay from falling, or rising by
   more than one sample, from one sample time to the next
   (`doc/interface.rst`, Row pass). Outside that rule the interpolation is off
@@ -183,7 +182,7 @@ command, which judges the result.
 | `make checks` | the project's own checks on the built layout: cells at every checkpoint, floorplan and scan targets, strict constraints, SRAM clock gates, scan shift, four-state reset |
 | `make check-sram-clocks` | every SRAM clock pin of the final netlist driven through a `BUFx8` of its own from a clock gate of its own |
 | `make signoff` | the above from a clean checkout, the project's own checks and the full sign-off run (`signoff run signoff/yucca_bf.toml`; `SIGNOFF_FLAGS=--release` for a release) |
-| `make ci` | the test command: the flow through global placement with the SRAM clock check, bench with coverage, mutants and the faults that need no layout, equivalence, the early sign-off |
+| `make ci` | the test command: the flow through global placement with the SRAM clock check, bench with coverage, mutants and the faults that need no layout, the wrap proof, equivalence, the early sign-off |
 
 `.ci/run` installs what the build needs and runs `make ci`. `build/` is
 expected to be a link to a scratch folder; nothing under it is committed.
