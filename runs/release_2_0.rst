@@ -79,10 +79,11 @@ DRC coverage
 ------------
 
 Each sign-off DRC run checks 85 of the die's 425 windows. ``--only drc --seed
-N`` for N = 1 to 4 ran on another build of the same layout (final DEF md5 ``89faac92``), four at a
-time beside the release run, each with its own ``--out``: all four passed
-with no judged marker (3,171 to 3,232 s each). ``scripts/drc_windows.py``
-maps each run's windows onto the 25 x 17 grid of the die:
+N`` for N = 1 to 8 ran on another build of the same layout (final DEF md5
+``89faac92``), four at a time, the first four beside the release run, each
+with its own ``--out``: all eight passed with no judged marker (2,631 to
+3,232 s each). ``scripts/drc_windows.py`` maps each run's windows onto the
+25 x 17 grid of the die:
 
 ====================== ======= =============== ===============
 Run                    Windows New             Union
@@ -92,9 +93,14 @@ seed 1                 85      56              141
 seed 2                 85      41              182
 seed 3                 85      33              215
 seed 4                 85      23              238
+seed 5                 85      17              255
+seed 6                 85      11              266
+seed 7                 85      8               274
+seed 8                 85      10              284
 ====================== ======= =============== ===============
 
-238 of 425 windows are checked, 187 are not.
+284 of 425 windows are checked, 141 are not. As in release 1.1, the new
+windows of each draw fall off, so more draws add few.
 
 Not checked
 -----------

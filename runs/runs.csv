@@ -20,4 +20,4 @@ sram_gate_first,2026-12-20,d1ef935,finish,31.4,0.0,11.4,,0,12888.7,"Gated SRAM c
 sram_gate_icgx4,2026-12-20,9f602bf,finish,30.9,0.0,10.3,,0,12862.4,"Gates sized to ICGx4 and taps searched to the root with delay trim: leads 50 to 76 ps at the tree stage, 1,217 hold buffers; routed, the root net carried the gates' wires and the registers' mean clock arrival rose to 304 ps at SS (release 1.0: 255). A record run was stopped after equiv, rtl, structure and crossings failed on a delay buffer whose net had its name (fixed in 80ee497)."
 sram_gate_tap,2026-12-21,46130d1,finish,39.2,0.0,10.3,17,0,12859.8,"Each gate fed through a BUFx12f at its tap: registers' mean arrival 261.5 ps at SS, latest 297.5 ps; routed SRAM leads 26 to 109 ps (SS), 28 to 66 ps (FF); 1,384 hold buffers after the tree; 73,961 cells. Global route ends with 17 tracks of overflow on 16 edges, detailed route with 0 violations."
 record_2_0,2026-12-21,46130d1,signoff,41.9,0.0,10.2,17,0,12859.8,"make signoff SIGNOFF_FLAGS=--record, 51 min: SIGNOFF PASS, 29 checks, goals 3 of 3, power 42.39 mW (goal at most 48), drop 0.72% / 0.73%; 22 figures written to runs/signoff.csv (committed in 4f9664d)."
-release_2_0,2026-12-21,4f9664d,signoff,41.9,0.0,10.2,17,0,12859.8,"Release 2.0 from an empty build with the release bars, 61 min: SIGNOFF PASS, 30 checks (faults 7 of 7, goals 3 of 3 with power 42.39 mW against at most 48, record 24 of 24); final DEF equal to the record run's; DRC on 238 of 425 windows with the release run and seeds 1 to 4."
+release_2_0,2026-12-21,4f9664d,signoff,41.9,0.0,10.2,17,0,12859.8,"Release 2.0 from an empty build with the release bars, 61 min: SIGNOFF PASS, 30 checks (faults 7 of 7, goals 3 of 3 with power 42.39 mW against at most 48, record 24 of 24); final DEF equal to the record run's; DRC on 284 of 425 windows with the release run and seeds 1 to 8, all clean."

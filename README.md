@@ -74,7 +74,7 @@ typical-only SRAM views and are estimates.
 | Starting utilization | 52% | 52.07% at the floorplan | 51.99% | release 2.0 (`make checks`) |
 | Die area | at most 40,140 um2 (locked goal) | 40,139 um2, outline kept | 40,139 um2 | release runs |
 | Static IR drop | 2.5% per rail, SRAMs at 2 mW | 0.72% (VDD), 0.73% (VSS) | 0.76%, 0.86% | release runs |
-| DRC, LVS | no class beyond a stock block's | clean; DRC on 238 of 425 windows over the release run and seeds 1 to 4 | clean; DRC on 305 of 425 windows over 17 draws | release runs and `--seed` runs |
+| DRC, LVS | no class beyond a stock block's | clean; DRC on 284 of 425 windows over the release run and seeds 1 to 8 | clean; DRC on 305 of 425 windows over 17 draws | release runs and `--seed` runs |
 | Power at the workload, TT | at most 48 mW (locked goal from release 2.0 on) | 42.39 mW | 73.99 mW | release runs (`runs/power_2_0.rst`) |
 | SRAM clock lead | about 60 ps over the capturing registers | 26 to 109 ps at SS, 28 to 66 ps at FF, routed | 2 to 62 ps (tree stage) | release 2.0 (`make handoff`) |
 | Cells | about 50,000 placed (estimate) | 66,139 synthesized, 73,961 placed | 65,832, 73,673 | release runs |
@@ -94,8 +94,8 @@ every placed cell of release 1.0 by purpose and unit.
   typical-only views and are estimates. The SRAMs are black boxes in DRC and
   LVS.
 - The sign-off DRC samples windows. For release 2.0 the release run and
-  seeds 1 to 4 checked 238 of the die's 425 windows (`runs/release_2_0.rst`);
-  the others were not checked.
+  seeds 1 to 8 checked 284 of the die's 425 windows (`runs/release_2_0.rst`);
+  the other 141 were not checked.
 - Three mutants survive the bench without changing any port
   (`doc/verification.rst`, Mutants), 28 of 30 caught over all modules and 19
   of 20 in control logic: `!request_sync` stuck at 0 in `bf_ctrl_core` and
