@@ -29,7 +29,8 @@ falls from 73.99 mW to 42.39 mW, against a goal of at most 48 mW
 (`runs/power_2_0.rst`). The register map is release 1.1's, so `ID` stays
 0x59420104. A fresh clone of 4f9664d with an empty build folder ran `make signoff
 SIGNOFF_FLAGS=--release` once, in 61 minutes: SIGNOFF PASS, 30 checks, with
-every fault, goal and recorded figure met (`runs/release_2_0.rst`).
+every fault, goal and recorded figure met (`runs/release_2_0.rst`). The
+commits after 4f9664d change only documents and run records.
 
 **Release 1.1: commit 01286f3, SIGNOFF PASS** with the release bars.
 Release 1.1 added the transmit count register `TX_COUNT` and the revision
