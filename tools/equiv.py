@@ -66,6 +66,8 @@ def main():
         command += ["--lib", path]
     for directory in design.get("inc") or []:
         command += ["-I", directory]
+    for name, value in (design.get("defines") or {}).items():
+        command += ["-D", f"{name}={value}"]
     command += design["files"]
     result = subprocess.run(command)
     if result.returncode != 0:

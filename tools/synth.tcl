@@ -18,6 +18,13 @@ file mkdir $out_dir
 set channel [open $design_json]
 set body [string range [string trim [read $channel]] 1 end-1]
 close $channel
+# defines of the part, such as its line count
+set defines {}
+if {[regexp {"defines"\s*:\s*\{([^{}]*)\}} $body -> define_list]} {
+  foreach {- name value} [regexp -all -inline {"(\w+)"\s*:\s*"?([^",\s]+)"?} $define_list] {
+    lappend defines $name=$value
+  }
+}
 # nested objects (the bench, the flow) hold file lists of their own
 while {[regsub -all {\{[^{}]*\}} $body {} body]} {}
 if {![regexp {"top"\s*:\s*"([^"]+)"} $body -> top]
@@ -76,6 +83,9 @@ set_dont_use -quiet $dont_use
 set read_options [list -top $top]
 foreach directory $include_dirs {
   lappend read_options -include $directory
+}
+foreach define $defines {
+  lappend read_options -define $define
 }
 foreach parameter [setting SYNTH_PARAMETERS ""] {
   lappend read_options -parameter $parameter

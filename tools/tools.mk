@@ -16,6 +16,7 @@ PNR_CMD = $(PNR) -exit
 SIM_CMD = $(SIM) sim
 SIM_NETLIST_FLAGS = -nospecify
 SIM_TOP_FLAG = --top
+SIM_DEFINE_FLAG = -D
 
 # cell models from the Liberty of one corner: $(call cell_models,LIBERTY_TABLE,CORNER,OUTPUT)
 cell_models = $(SYNTH) models $$(awk -F'\t' '$$1 == "$(2)" {printf " --lib %s", $$4}' $(1)) -o $(3)
