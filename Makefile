@@ -2,19 +2,32 @@ BUILD := build
 PYTHON ?= python3
 THREADS ?= 8
 
+# the part that a target builds: yucca_bf (four lines) or yucca_bf_lines8
+PARTS := yucca_bf yucca_bf_lines8
+PART ?= yucca_bf
+ifeq ($(filter $(PART),$(PARTS)),)
+$(error PART must be one of $(PARTS))
+endif
+include flow/parts/$(PART).mk
+SYNTH_NETLIST := $(SYNTH_DIR)/yucca_bf.v
+
 include tools/tools.mk
 include flow/flow.mk
 include tests/scan_shift.mk
 include tests/reset_xcheck.mk
 include tests/handoff_sdc.mk
+include tests/rtl_checks.mk
 
-RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 LIB_DIR := $(BUILD)/lib
-SYNTH_DIR := $(BUILD)/synth
-CHECK_CELLS = $(PYTHON) scripts/check_cells.py --approved $(LIB_DIR)/approved.txt --design design.json
+CHECK_CELLS = $(PYTHON) scripts/check_cells.py --approved $(LIB_DIR)/approved.txt --design $(DESIGN_JSON)
 
 .PHONY: all lib synth checks census ci bench signoff signoff-early handoff clean
-all: finish checks
+.PHONY: part-all part-signoff part-ci
+all: $(addprefix part-all-,$(PARTS))
+
+part-all-%:
+	$(MAKE) PART=$* finish checks
 
 # approved cell list
 $(BUILD)/stamps/lib.md5: scripts/cell_list.py FORCE
@@ -29,14 +42,14 @@ $(LIB_DIR)/approved.txt $(LIB_DIR)/dont_use.txt $(LIB_DIR)/liberty.tsv &: $(BUIL
 lib: $(LIB_DIR)/approved.txt
 
 # synthesis
-$(BUILD)/stamps/synth.md5: $(RTL) design.json $(FUNC_SDC) tools/synth.tcl $(LIB_DIR)/dont_use.txt FORCE
+$(BUILD)/stamps/synth_$(PART).md5: $(RTL) $(DESIGN_JSON) $(FUNC_SDC) tools/synth.tcl $(LIB_DIR)/dont_use.txt FORCE
 	@mkdir -p $(@D)
 	@md5sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(SYNTH_NETLIST): $(BUILD)/stamps/synth.md5
+$(SYNTH_NETLIST): $(BUILD)/stamps/synth_$(PART).md5
 	mkdir -p $(SYNTH_DIR)
-	SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	DESIGN_JSON=$(DESIGN_JSON) SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	$(CHECK_CELLS) $@ | tee $(SYNTH_DIR)/check_cells.txt
 
 synth: $(SYNTH_NETLIST)
@@ -76,15 +89,14 @@ CENSUS_LEFS = $(foreach flavor,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavor)_
 	$(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeram7_64x28.lef
 CENSUS_STAGES = global=3_1_global place=3_3_place cts=4_cts route=5_2_route eco=5_3_eco
 census: $(PNR_DIR)/reports/census.txt
-$(PNR_DIR)/reports/census.txt: scripts/census.py design.json $(SYNTH_NETLIST) $(PNR_DIR)/6_final.def
+$(PNR_DIR)/reports/census.txt: scripts/census.py $(DESIGN_JSON) $(SYNTH_NETLIST) $(PNR_DIR)/6_final.def
 	rm -f $@
 	$(PYTHON) scripts/census.py --synth $(SYNTH_NETLIST) --netlist $(PNR_DIR)/6_final.v --def $(PNR_DIR)/6_final.def \
-		--stage-report $(PNR_DIR)/reports/6_final.txt --design design.json $(addprefix --lef ,$(CENSUS_LEFS)) \
+		--stage-report $(PNR_DIR)/reports/6_final.txt --design $(DESIGN_JSON) $(addprefix --lef ,$(CENSUS_LEFS)) \
 		$(foreach stage,$(CENSUS_STAGES),--stage-def $(subst =,=$(PNR_DIR)/,$(stage)).def) --out $@
 
 # hand-off views
-HANDOFF := $(BUILD)/handoff
-MACRO_LIBERTY := $(foreach macro,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))'),\
+MACRO_LIBERTY := $(foreach macro,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["macros"]))'),\
 	$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
 HANDOFF_NAMES := yucca_bf.gds yucca_bf.lef yucca_bf.v \
 	yucca_bf_func_ss.lib yucca_bf_func_ff.lib yucca_bf_shift_ss.lib yucca_bf_shift_ff.lib \
@@ -163,7 +175,13 @@ $(1)/sdc_check_$(3)_$(4).md5: scripts/check_sdc.tcl $(2)/yucca_bf.$(3).sdc $(2)/
 	$(2)/yucca_bf_$(4).spef $(LIB_DIR)/liberty.tsv
 endef
 
-$(eval $(call handoff_rules,handoff,$(PNR_DIR),$(HANDOFF)))
+$(eval $(call handoff_rules,handoff-part,$(PNR_DIR),$(HANDOFF)))
+
+# both parts' views, each in its own folder
+handoff: $(addprefix handoff-,$(PARTS))
+
+handoff-%:
+	$(MAKE) PART=$* handoff-part
 $(foreach mode,func shift,$(foreach corner,ss ff,\
 	$(eval $(call sdc_check_inputs,$(PNR_DIR),$(HANDOFF),$(mode),$(corner)))))
 
@@ -180,15 +198,21 @@ proof:
 
 # bench and sign-off
 bench:
-	signoff run signoff/yucca_bf.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/$(PART)_bench
 
 signoff-early: $(PNR_DIR)/place_ci.ok
-	signoff run signoff/yucca_bf.toml --early $(PNR_DIR)/3_1_global.def --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_1_global.def --out $(BUILD)/signoff/$(PART)_early
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# the parts are judged one after the other, since each run needs most of the memory
 SIGNOFF_FLAGS ?=
-signoff: handoff checks
-	signoff run signoff/yucca_bf.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+signoff: $(addprefix signoff-,$(PARTS))
+
+signoff-%:
+	$(MAKE) PART=$* part-signoff
+
+part-signoff: handoff-part checks
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # continuous integration: the flow through global placement with the SRAM clock gates checked,
 # bench, coverage, mutants and the faults that need no layout, the TX_COUNT wrap proof,
@@ -196,9 +220,16 @@ signoff: handoff checks
 ci: lib
 	$(MAKE) place-ci
 	$(MAKE) proof
-	signoff run signoff/yucca_bf.toml --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff/ci_function
-	$(EQUIV_CMD) $(PNR_DIR)/3_1_global.v $(BUILD)/equiv
-	signoff run signoff/yucca_bf.toml --early $(PNR_DIR)/3_1_global.def --out $(BUILD)/signoff/ci_early
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff/ci_function
+	$(EQUIV_CMD) --design $(DESIGN_JSON) --stages $(SYNTH_DIR)/stages $(PNR_DIR)/3_1_global.v $(BUILD)/equiv
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_1_global.def --out $(BUILD)/signoff/ci_early
+	$(MAKE) PART=yucca_bf_lines8 ci-synth-bench
+
+# the synthesized netlist with its SRAM clock gates checked, and the bench, for a part that CI does not lay out
+ci-synth-bench: lib synth
+	$(PYTHON) scripts/check_sram_clocks.py --netlist $(SYNTH_NETLIST) --stage placed \
+		--report $(SYNTH_DIR)/check_sram_clocks.txt
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/$(PART)_bench
 
 clean:
 	rm -rf $(BUILD)/*

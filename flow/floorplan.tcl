@@ -40,9 +40,9 @@ foreach pass {1 2} {
 }
 puts [format "outline for 52%%: core %.3f x %.3f um" $core_width $core_height]
 
-# the outline is frozen with the RTL at the size that its netlist gives at 52%
-set core_width 240.192
-set core_height 159.840
+# each part's outline is frozen at the size that its first netlist gave at 52%
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set margin 2.16
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \

@@ -7,6 +7,7 @@ export FLOW_HOME
 
 PNR_DIR ?= $(BUILD)/pnr
 SYNTH_NETLIST ?= $(BUILD)/synth/yucca_bf.v
+export CORE_WIDTH CORE_HEIGHT
 DONT_USE_FILE ?= $(BUILD)/lib/dont_use.txt
 FUNC_SDC ?= constraints/yucca_bf.func.sdc
 SHIFT_SDC ?= constraints/yucca_bf.shift.sdc
@@ -27,7 +28,7 @@ eco: $(PNR_DIR)/5_3_eco.odb
 finish: $(PNR_DIR)/6_final.gds views
 views: $(VIEWS) $(PNR_DIR)/6_final.func.sdc $(PNR_DIR)/6_final.shift.sdc
 place-ci: $(PNR_DIR)/place_ci.ok
-picture: doc/layout.png
+picture: $(LAYOUT_PICTURE)
 
 # content stamps
 # a stamp is rewritten only when the md5 of one of its inputs changes, so that a stage is redone
@@ -39,7 +40,7 @@ $(PNR_DIR)/%.md5: FORCE
 FORCE:
 .PRECIOUS: $(PNR_DIR)/%.md5
 
-$(PNR_DIR)/floorplan.md5: flow/floorplan.tcl constraints/pin_order.txt $(FLOW_COMMON) $(SYNTH_NETLIST) \
+$(PNR_DIR)/floorplan.md5: flow/floorplan.tcl flow/parts/$(PART).mk constraints/pin_order.txt $(FLOW_COMMON) $(SYNTH_NETLIST) \
 	$(wildcard flow/scan_insert.tcl)
 $(PNR_DIR)/pdn.md5: flow/pdn.tcl $(FLOW_COMMON) $(PNR_DIR)/1_floorplan.odb
 $(PNR_DIR)/place.md5: flow/place.tcl $(FLOW_COMMON) $(PNR_DIR)/2_pdn.odb $(wildcard flow/scan_stitch.tcl)
@@ -117,5 +118,5 @@ $(PNR_DIR)/place_ci.ok: $(PNR_DIR)/place_ci.md5
 	touch $@
 
 # layout picture of the routed block
-doc/layout.png: scripts/picture.py scripts/check_floorplan.py $(PNR_DIR)/6_final.def
+$(LAYOUT_PICTURE): scripts/picture.py scripts/check_floorplan.py $(PNR_DIR)/6_final.def
 	klayout -zz -r scripts/picture.py -rd layout_def=$(PNR_DIR)/6_final.def -rd picture=$@

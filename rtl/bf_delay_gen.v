@@ -1243,6 +1243,8 @@ module bf_delay_gen #(
     assign col_time_ack = col_ack;
 
     // requests come in order of output time from 0 after col_tx_start
+    // plain check, because the sign-off bench is compiled without assertion support
+`ifndef SYNTHESIS
     reg [11:0] col_expected;
 
     always @(posedge clk) begin
@@ -1253,11 +1255,15 @@ module bf_delay_gen #(
         end
     end
 
+    // an unknown compare fails too
     always @(posedge clk) begin
         if (!rst && col_time_req) begin
-            assert (col_time == col_expected);
+            if ((col_time == col_expected) !== 1'b1) begin
+                $error("column output time out of order");
+            end
         end
     end
+`endif
 
     // column pass sequencing
     always @(posedge clk) begin

@@ -228,6 +228,8 @@ module bf_transpose #(
 
   assign rd_valid = out_valid;
 
+  // plain checks, because the sign-off bench is compiled without assertion support
+`ifndef SYNTHESIS
   // the row pass delivers a beat ten cycles after its acceptance, which leaves
   // six cycles of the bound to reach the bank. An even beat followed by an even
   // beat is the dropped one above
@@ -242,24 +244,52 @@ module bf_transpose #(
     end
   endfunction
 
+  // history, index k holds the value of k cycles ago
+  reg [6:1]  rst_past;
+  reg [6:1]  valid_past;
+  reg [4:1]  even_past;
+  reg [43:0] beat_past [1:6];
+  reg [75:0] write_past [1:5];
+  integer    age;
+
   always @(posedge clk) begin
-    if (!rst && !$past(rst, 1) && !$past(rst, 2) && !$past(rst, 3) && !$past(rst, 4) && !$past(rst, 5) && !$past(rst, 6)) begin
-      assert (!$past(pb_valid, 6)
-        || (!$past(pb_ring[0], 6) && ($past(pb_valid, 4) ? $past(pb_even, 4) : $past(pb_valid, 3) ? $past(pb_even, 3) : $past(pb_valid, 2) ? $past(pb_even, 2) : $past(pb_valid, 1) ? $past(pb_even, 1) : pb_even))
-        || written($past(beat_record, 6), write_record)
-        || written($past(beat_record, 6), $past(write_record, 1))
-        || written($past(beat_record, 6), $past(write_record, 2))
-        || written($past(beat_record, 6), $past(write_record, 3))
-        || written($past(beat_record, 6), $past(write_record, 4))
-        || written($past(beat_record, 6), $past(write_record, 5)));
+    rst_past   <= {rst_past[5:1], rst};
+    valid_past <= {valid_past[5:1], pb_valid};
+    even_past  <= {even_past[3:1], pb_even};
+    for (age = 6; age > 1; age = age - 1) begin
+      beat_past[age] <= beat_past[age-1];
+    end
+    beat_past[1] <= beat_record;
+    for (age = 5; age > 1; age = age - 1) begin
+      write_past[age] <= write_past[age-1];
+    end
+    write_past[1] <= write_record;
+  end
+
+  // unknown values fail both checks
+  always @(posedge clk) begin
+    if (!rst && rst_past == 6'd0) begin
+      if ((!valid_past[6]
+          || (!beat_past[6][43] && (valid_past[4] ? even_past[4] : valid_past[3] ? even_past[3] : valid_past[2] ? even_past[2] : valid_past[1] ? even_past[1] : pb_even))
+          || written(beat_past[6], write_record)
+          || written(beat_past[6], write_past[1])
+          || written(beat_past[6], write_past[2])
+          || written(beat_past[6], write_past[3])
+          || written(beat_past[6], write_past[4])
+          || written(beat_past[6], write_past[5])) !== 1'b1) begin
+        $error("transpose write later than the 16-cycle bound");
+      end
     end
   end
 
   // the write register is never loaded while it holds a word
   always @(posedge clk) begin
     if (!rst) begin
-      assert (!((whole | timeout) && word_valid && !write_slot && !drop));
+      if (((whole | timeout) && word_valid && !write_slot && !drop) !== 1'b0) begin
+        $error("transpose write register loaded while full");
+      end
     end
   end
+`endif
 
 endmodule

@@ -1,5 +1,10 @@
+// lines per transmit of the part being built, four unless its design description sets it
+`ifndef YUCCA_LINES
+`define YUCCA_LINES 4
+`endif
+
 module yucca_bf #(
-  parameter LINES    = 4,
+  parameter LINES    = `YUCCA_LINES,
   parameter REVISION = 1
 ) (
   input          clk_core,

@@ -1,0 +1,9 @@
+# eight-line part
+DESIGN_JSON := designs/yucca_bf_lines8.json
+SIGNOFF_CONFIG := signoff/yucca_bf_lines8.toml
+SYNTH_DIR := $(BUILD)/synth_lines8
+PNR_DIR := $(BUILD)/pnr_lines8
+HANDOFF := $(BUILD)/handoff_lines8
+CORE_WIDTH := 245.808
+CORE_HEIGHT := 164.160
+LAYOUT_PICTURE := doc/layout_lines8.png

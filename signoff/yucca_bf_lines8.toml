@@ -1,0 +1,82 @@
+include = ["signoff/yucca_bf_lines8.limits.toml", "signoff/block.toml"]
+design = "designs/yucca_bf_lines8.json"
+patience = 3
+
+[vars]
+layout = "pnr_lines8"
+
+[files]
+synth = "build/synth_lines8/yucca_bf.v"
+def = "build/$layout/6_final.def"
+gds = "build/$layout/6_final.gds"
+
+# the project's own checks, each shown failing on its bad input from tests/cases
+[[fault]]
+name = "banned_cell"
+build = "cp tests/cases/banned_cells.v build/synth_lines8/yucca_bf.v"
+command = "python3 scripts/check_cells.py --approved build/lib/approved.txt --design designs/yucca_bf_lines8.json build/synth_lines8/yucca_bf.v"
+needs = ["build/synth_lines8/yucca_bf.v", "build/lib/approved.txt"]
+says = "CELL CHECK FAIL"
+
+[[fault]]
+name = "bypassed_sram_gate"
+build = "python3 tests/cases/bypass_sram_gate.py build/synth_lines8/yucca_bf.v build/tests_bypass.v && mv build/tests_bypass.v build/synth_lines8/yucca_bf.v"
+command = "python3 scripts/check_sram_clocks.py --netlist build/synth_lines8/yucca_bf.v --stage placed"
+needs = ["build/synth_lines8/yucca_bf.v"]
+says = "SRAM CLOCK CHECK FAIL"
+
+[[fault]]
+name = "dropped_reset"
+build = "mkdir -p build/tests && python3 tests/cases/drop_reset.py rtl/bf_line_out.v build/tests/bf_line_out.v && cp build/tests/bf_line_out.v rtl/bf_line_out.v"
+command = "make reset-xcheck-rtl PART=yucca_bf_lines8"
+says = "RESET XCHECK FAIL"
+
+[[fault]]
+name = "drop_pair_timeout"
+build = "mkdir -p build/tests && python3 tests/cases/drop_pair_timeout.py rtl/bf_transpose.v build/tests/bf_transpose.v && cp build/tests/bf_transpose.v rtl/bf_transpose.v"
+command = "make rtl-checks PART=yucca_bf_lines8"
+says = "transpose write later than the 16-cycle bound"
+
+[[fault]]
+name = "hold_written_word"
+build = "mkdir -p build/tests && python3 tests/cases/hold_written_word.py rtl/bf_transpose.v build/tests/bf_transpose.v && cp build/tests/bf_transpose.v rtl/bf_transpose.v"
+command = "make rtl-checks PART=yucca_bf_lines8"
+says = "transpose write register loaded while full"
+
+[[fault]]
+name = "skip_output_time"
+build = "mkdir -p build/tests && python3 tests/cases/skip_output_time.py rtl/bf_col_pass.v build/tests/bf_col_pass.v && cp build/tests/bf_col_pass.v rtl/bf_col_pass.v"
+command = "make rtl-checks PART=yucca_bf_lines8"
+says = "column output time out of order"
+
+[[fault]]
+name = "swapped_pin_order"
+build = "cp tests/cases/pin_order_swapped.txt constraints/pin_order.txt"
+command = "make check-floorplan PART=yucca_bf_lines8"
+needs = ["build/pnr_lines8/1_floorplan.def", "build/pnr_lines8/6_final.def", "build/pnr_lines8/reports/scan_chains.tsv"]
+says = "FAIL pins south"
+release = true
+
+[[fault]]
+name = "unmatched_constraint_name"
+build = "cp constraints/yucca_bf.func.sdc build/func_base.sdc && sed 's|constraints/yucca_bf.func.sdc|build/func_base.sdc|' tests/cases/unmatched_name.sdc > constraints/yucca_bf.func.sdc"
+command = "make check-constraints PART=yucca_bf_lines8"
+needs = ["build/pnr_lines8/6_final.odb"]
+says = "in_vaild matches nothing"
+release = true
+
+[[fault]]
+name = "unconstrained_output"
+build = "cp constraints/yucca_bf.func.sdc build/func_base.sdc && sed 's|constraints/yucca_bf.func.sdc|build/func_base.sdc|' tests/cases/unconstrained_output.sdc > constraints/yucca_bf.func.sdc"
+command = "make check-constraints PART=yucca_bf_lines8"
+needs = ["build/pnr_lines8/6_final.odb"]
+says = "the func constraints leave gaps"
+release = true
+
+[[fault]]
+name = "cut_scan_chain"
+build = "python3 tests/cases/cut_chain.py build/pnr_lines8/6_final.v build/tests_cut_chain.v && mv build/tests_cut_chain.v build/pnr_lines8/6_final.v"
+command = "make scan-shift PART=yucca_bf_lines8 SCAN_NETLIST=build/pnr_lines8/6_final.v"
+needs = ["build/pnr_lines8/6_final.v", "build/pnr_lines8/reports/scan_chains.tsv", "build/sim/cells_ss.v"]
+says = "SCAN SHIFT FAIL"
+release = true
