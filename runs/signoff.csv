@@ -21,3 +21,25 @@ yucca_bf,setup_slack_ns,0.04188
 yucca_bf,synth_cells,66139
 yucca_bf,timed_endpoints,81878
 yucca_bf,wire_length_um,446171
+yucca_bf_lines8,bench_beats_per_kcycle,500
+yucca_bf_lines8,bench_cycles,356406
+yucca_bf_lines8,bench_holdoff_early_max,0
+yucca_bf_lines8,bench_holdoff_start_max,0
+yucca_bf_lines8,bench_holdoff_steer_max,0
+yucca_bf_lines8,bench_holdoff_transmit_max,0
+yucca_bf_lines8,bench_tx_count_lag_excluded_min,2
+yucca_bf_lines8,bench_tx_count_lag_included_max,1
+yucca_bf_lines8,bench_tx_count_reads,536
+yucca_bf_lines8,cell_area_um2,13832
+yucca_bf_lines8,core_area_um2,40351.8
+yucca_bf_lines8,die_area_um2,42141.6
+yucca_bf_lines8,excepted_endpoints,356
+yucca_bf_lines8,exceptions,16
+yucca_bf_lines8,hold_slack_ns,0.011414
+yucca_bf_lines8,max_delays_ns,0.941
+yucca_bf_lines8,period_ns,0.941
+yucca_bf_lines8,power_mw,45.1519
+yucca_bf_lines8,setup_slack_ns,0.030314
+yucca_bf_lines8,synth_cells,71918
+yucca_bf_lines8,timed_endpoints,86846
+yucca_bf_lines8,wire_length_um,492954
