@@ -204,9 +204,11 @@ signoff-early: $(PNR_DIR)/place_ci.ok
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_1_global.def --out $(BUILD)/signoff/$(PART)_early
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
-# the parts are judged one after the other, since each run needs most of the memory
+# the parts are judged one after the other, since each run needs most of the memory, and a part
+# that fails does not keep the next from being judged
 SIGNOFF_FLAGS ?=
-signoff: $(addprefix signoff-,$(PARTS))
+signoff:
+	status=0; for part in $(PARTS); do $(MAKE) PART=$$part part-signoff || status=1; done; exit $$status
 
 signoff-%:
 	$(MAKE) PART=$* part-signoff
