@@ -380,3 +380,64 @@ tree, and the plan was corrected for both.
      - ``scripts/check_sram_clocks.py`` in the tree stage, in ``make ci``
        (placed netlist) and in ``make checks`` (final netlist); the sign-off
        fault ``bypassed_sram_gate``; the lead report of the tree stage
+
+Release 3.0
+-----------
+
+The plan of release 3.0, which adds the eight-line part, was reviewed in the
+same way against the requirements, the whole plan and the signed-off
+four-line RTL, scripts and records. The review covered ordinary operation at
+``LINES`` = 8, limits and mode changes, and the budgets, and found no serious
+fault. Three figures of the plan were corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Reads take about 8.1 of each bank's 10.1% clock share at the
+       workload. Twice the reads, at 2.98 mW per bank at a full clock share,
+       add about 2.0 mW to the SRAM power, not the 1.6 mW first estimated.
+     - minor
+     - The eight-line estimate is 45.8 to 46.5 mW, about 2 mW inside the
+       goal of at most 48 mW. If the goal is missed, the row pass's
+       flip-flops are gated to beat cycles first, in both parts.
+     - power at the workload in the record run of the eight-line part,
+       45.15 mW against the goal of at most 48 mW
+   * - D2
+     - The size check's bound of 150,000 cells (the locked ``cells`` of
+       100,000 times the size ratio of 1.5) applies to synthesized cells,
+       and was compared with the placed estimate of about 80,000.
+     - minor
+     - About 71,600 synthesized cells against 150,000.
+     - first synthesis of the release 3.0 RTL, 71,918 cells at ``LINES`` =
+       8; size check of the record run of the eight-line part, 71,813 cells
+       without buffers and ties, at most 150,000
+   * - D3
+     - The outline was estimated from the synthesized area. The scan
+       flip-flops add about 14% by the floorplan (10,529 against about
+       11,980 um2 in the four-line part).
+     - minor
+     - About 945 um2 more cell area at the floorplan, about 42,000 um2 of
+       die (250 x 168 um). The frozen outline still comes from the first
+       placed netlist.
+     - the outline derived from the first placed netlist, 42,141.6 um2
+       (250.128 x 168.480 um) (:doc:`specification`, Release 3.0); the
+       floorplan check of the record run of the eight-line part, 51.84% at
+       the floorplan against 52% +- 1%
+
+Two conditional points of the plan were settled as well. Pipelining the
+generator's steering sums was planned in case they failed at ``LINES`` = 8,
+as they did in the synthesis estimate (-141.6 ps with ideal clocks and an
+unbuffered select of fanout 65). It was not needed, because at placement, once the placer's design repair
+had buffered that select, the paths into the sums had +158.2 ps and those
+from them +104.8 ps. The plain checks that replace the immediate assertions had to leave
+the four-line netlist as it is, although the generator's order check reads a
+counter of its own (``col_expected``). The checks, their history registers
+and ``col_expected`` sit inside the simulation-only code, and the synthesized
+four-line netlist of the release 3.0 RTL is byte-identical to release 2.0's.

@@ -4,8 +4,73 @@ Integration notes
 Yucca-BF is delivered as one hard block, ``yucca_bf``, for each of the four
 quadrants of the probe. Each instance is loaded with tables in its own
 element coordinates, and a neighbouring block adds the four instances' line
-outputs. This page lists what the chip needs to know to place, connect and
-time the block. Ports and registers are defined in :doc:`interface`.
+outputs. From release 3.0 on the block comes in a four-line and an
+eight-line part. Both have the same module name and ports, and a chip places
+one of them in every quadrant, never both. This page lists what the chip
+needs to know to place, connect and time the block. Ports and registers are defined in :doc:`interface`.
+
+Release 3.0
+-----------
+
+Release 3.0 adds the eight-line part (``LINES`` = 8) beside the four-line
+part, which is release 2.0's layout unchanged (:doc:`specification`, Release
+3.0). A chip that takes the eight-line part instead of the four-line one
+sees these differences:
+
+- The die is 250.128 x 168.480 um, with a core of 245.808 x 164.160 um and
+  the same margin of 2.16 um. The pins keep their order and edges, and the
+  south pins are spread along the 250.128 um edge.
+- ``ID`` reads ``0x59420108``.
+- The line bus carries two line beats per output time, lines 0 to 3 and then
+  lines 4 to 7, with ``out_last`` on the second beat of output time
+  ``LAST``.
+- The views are written to ``build/handoff_lines8``, with the file names of
+  the four-line part (Hand-off views).
+
+The figures of the eight-line part come from the record run of the
+eight-line part (``make signoff-yucca_bf_lines8 SIGNOFF_FLAGS=--record``) and
+the clock reports and hand-off constraints of its hand-off. The four-line
+figures are release 2.0's.
+
+=================================== ===================== =====================
+Figure                              Four-line part        Eight-line part
+=================================== ===================== =====================
+die                                 244.512 x 164.160 um  250.128 x 168.480 um
+``ID``                              ``0x59420104``        ``0x59420108``
+line beats per output time          1                     2
+placed cells                        73,961                80,024
+``clk_core`` insertion, SS          149.8 to 297.5 ps     150.2 to 289.3 ps
+``clk_core`` insertion, FF          93.8 to 189.0 ps      94.8 to 185.0 ps
+``clk_core`` mean at registers      261.5 / 162.9 ps      253.4 / 158.0 ps
+(SS / FF)
+``clk_ctrl`` insertion, SS          69.7 to 85.0 ps       71.4 to 86.2 ps
+``clk_ctrl`` insertion, FF          40.2 to 50.4 ps       42.1 to 50.7 ps
+worst hold slack, FF / SS           +10.2 / +34.1 ps      +11.4 / +35.5 ps
+worst setup slack, SS               +41.9 ps              +30.3 ps
+port register skew, ``clk_core``,   7.2 ps                13.3 ps
+SS
+static drop, VDD / VSS              0.72% / 0.73%         0.69% / 0.70%
+power at the workload, TT           42.39 mW              45.15 mW
+routed SRAM clock leads, SS         26 to 109 ps          -10 to 103 ps
+routed SRAM clock leads, FF         28 to 66 ps           -9 to 62 ps
+core scan chain lengths             1,323 and 1,324       1,406 and 1,407
+=================================== ===================== =====================
+
+The earliest ``clk_core`` pin is bank 4's SRAM clock pin in both parts. In
+the eight-line part the clock pins of banks 2 and 3 arrive about 10 ps after
+their neighbouring registers at both corners, which the routed slack
+includes. The hand-off constraints of the eight-line part read back clean in
+both modes at SS and FF, with a worst setup slack of 26.5 ps (func, SS) and a
+worst hold slack of 11.9 ps (func, FF).
+
+The eight-line part's static drop is 0.69% on VDD (4.83 mV, at the root
+buffer of the ``clk_core`` tree) and 0.70% on VSS (4.92 mV, at the tap buffer
+of an SRAM clock gate beside it, at the west edge), with ideal supplies on
+its 23 M9 pin shapes of each rail. Its power at the workload is 45.15 mW, of
+which 29.96 mW are the twelve SRAMs (their Liberty power of 5.96 mW plus 2 mW
+each), against the same goal of at most 48 mW. Power, drop and every path
+through an SRAM rest on typical-only SRAM views and are estimates, as in
+release 2.0.
 
 Release 2.0
 -----------
@@ -89,6 +154,9 @@ Hand-off views
 ``make handoff`` writes the views below of the layout in ``build/pnr/`` into
 ``build/handoff/`` and removes any other file from that folder. The reports
 of the read-back, view and clock checks are kept in ``build/pnr/reports/``.
+For the eight-line part it writes the same files from ``build/pnr_lines8/``
+into ``build/handoff_lines8/``, with its reports in
+``build/pnr_lines8/reports/``.
 The views of releases 1.0 and 1.1 are rebuilt from their own commits,
 ``ce040f1`` and ``01286f3``, with an empty build folder.
 
@@ -121,8 +189,11 @@ steering to every beat (:doc:`interface`, Row pass).
 Pins and floorplan
 ------------------
 
-The block is 244.512 x 164.160 um, with a core of 240.192 x 159.840 um and a
-margin of 2.16 um on every side. The beat bus and the line bus lie on the south edge in the acquisition
+The four-line part is 244.512 x 164.160 um, with a core of 240.192 x
+159.840 um and a margin of 2.16 um on every side. The eight-line part is
+250.128 x 168.480 um, with a core of 245.808 x 164.160 um and the same
+margin. Its pins keep the same order and edges, and the south pins are
+spread along its 250.128 um edge. The beat bus and the line bus lie on the south edge in the acquisition
 buffer's order, from west to east: ``in_data[0]`` to ``in_data[191]``,
 ``in_valid``, ``in_start``, ``in_ready``, ``out_valid``, ``out_last``,
 ``out_ready``, ``out_data[0]`` to ``out_data[63]``. The acquisition buffer's
@@ -162,7 +233,8 @@ The insertion delay from each clock port to the clock pins inside the block
 is given below for the routed layout of release 2.0 (``make handoff``,
 ``build/pnr/reports/clock_latency_CORNER.txt`` and the first lines of the
 hand-off constraints, release run). The earliest ``clk_core`` pin is an SRAM
-clock pin, which the tree drives ahead of the registers on purpose.
+clock pin, which the tree drives ahead of the registers on purpose. The
+eight-line part's insertion is given under Release 3.0.
 
 ========== ====== ============== ============== =====================
 Clock      Corner Earliest pin   Latest pin     Mean at the registers
@@ -342,7 +414,8 @@ Power
 
 The static drop limit is 2.5% per rail with each SRAM taken at 2 mW. In a
 hierarchy the chip's own drop to the block's M9 straps adds to the block's,
-so the chip grid must leave the block its share. The release sign-off run
+so the chip grid must leave the block its share. The eight-line part's drop
+and power are given under Release 3.0. The release sign-off run
 of release 2.0 (``runs/release_2_0.rst``) gives these figures, with ideal supplies on the
 block's 22 M9 pin shapes of each rail and each SRAM counted at its Liberty
 power plus 2 mW:

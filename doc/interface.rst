@@ -13,7 +13,9 @@ Sections II.A and II.C.
 
 The top-level parameter ``LINES`` (4, 6, 8, 10 or 12) is the number of lines
 per transmit. Line ``L`` is azimuth beam ``a = L mod 2`` of elevation lane
-``e = L / 2``, and there are ``LANES = LINES / 2`` lanes.
+``e = L / 2``, and there are ``LANES = LINES / 2`` lanes. From release 3.0 on
+the block is delivered in two parts, at ``LINES`` = 4 and ``LINES`` = 8, with
+the same ports.
 
 Ports
 -----
@@ -171,7 +173,8 @@ Line bus
 --------
 
 For each output time ``t = 0 .. LAST`` of a transmit, in order, the block sends
-``ceil(LINES / 4)`` line beats. Beat ``k`` carries line samples ``4k`` to
+``ceil(LINES / 4)`` line beats (one in the four-line part, two in the
+eight-line part). Beat ``k`` carries line samples ``4k`` to
 ``4k+3``, line ``4k+j`` in ``out_data[16j+15:16j]``. Bits of a line number
 ``LINES`` or above are 0. ``out_last`` is 1 on the last beat of output time
 ``LAST``. Transmits are sent in the order received. A beat is taken in a cycle
@@ -395,7 +398,9 @@ Note 1: ID is a constant.
 Note 2: new in revision 1. ``REVISION`` counts revisions of the register map,
 not releases. It is 0 in release 1.0 and 1 in release 1.1. Release 2.0 keeps
 the register map of release 1.1, so ``REVISION`` stays 1 and ID reads
-``0x59420104`` at ``LINES = 4``. In revision 0, address 0x015 is unmapped and
+``0x59420104`` at ``LINES = 4``. Release 3.0 keeps it as well, and ID reads
+``0x59420104`` in the four-line part and ``0x59420108`` in the eight-line
+part. In revision 0, address 0x015 is unmapped and
 answered with ``ctrl_err``.
 
 Configuration registers are ``BURST_LEN``, ``DEPTH`` and ``ZONE_LEN``. A write

@@ -10,7 +10,9 @@ forms ``LINES`` volume lines for every transmit by summing across rows
 (column pass). The separable delay and the trimmed rectangular Hanning
 apodization follow "Apodization Scheme for Hardware-Efficient Beamformer",
 Sections II.A and II.C. The block is hardened flat as one level,
-``yucca_bf``, on ASAP7 at 1.0625 GHz (941 ps).
+``yucca_bf``, on ASAP7 at 1.0625 GHz (941 ps). From release 3.0 on, two parts
+are built from the same RTL, with four and with eight lines per transmit
+(Release 3.0).
 
 What is seen at the ports and registers is defined in :doc:`interface`. This
 document gives the structure, the clocks, the budgets and the floorplan.
@@ -23,8 +25,10 @@ Sizing
 line packer scale with it; the row pass, the transpose buffer and every SRAM
 keep their size. It was planned at 8. The first synthesis at 8 gave 63,112
 cells, and at 4 gave 57,469 (the generator alone takes about 21,000), so
-``LINES`` is set to 4, the value nearest the planned 50,000 placed cells. The
-counts by unit are in ``runs/synth_lines.rst``.
+``LINES`` was set to 4 for releases 1.0 to 2.0, the value nearest the planned
+50,000 placed cells. The counts by unit are in ``runs/synth_lines.rst``.
+Release 3.0 adds a part at ``LINES`` = 8, the product's planned line count,
+in an outline of its own.
 
 Clocks, resets and modes
 ------------------------
@@ -159,8 +163,9 @@ input rate                   one beat every two cycles at 1.0625 GHz         531
 cycles per sample time       16 rows x 2 cycles                              32
 column reads per output time 16 per lane, 3 read slots in 4 cycles           21.3 cycles
 beat to transpose write      capture, interpolate, weight, sum, round and    at most 16 cycles,
-                             pair, then the slot wait                        asserted in the RTL
-line beats per output time   ``ceil(LINES / 4)``                             1
+                             pair, then the slot wait                        checked in the RTL
+line beats per output time   ``ceil(LINES / 4)``                             1 (four-line part),
+                                                                             2 (eight-line part)
 ============================ =============================================== =====================
 
 Budgets
@@ -262,7 +267,7 @@ Unit              Source of ``ce_next``
                   ends, so their present values serve for the next cycle.
 ================= ==========================================================
 
-What is seen at the ports does not change. The wrappers assert in simulation
+What is seen at the ports does not change. The wrappers check in simulation
 that the gate is open in every cycle with the chip enable high and closed in
 every other cycle, outside scan shift.
 
@@ -299,99 +304,44 @@ are therefore also read on the routed and extracted layout, by the hand-off
 clock report (``build/pnr/reports/sram_leads_CORNER.txt``). Release 2.0's
 leads are (``runs/release_2_0.rst``):
 
-================= ===================== ======= =========== ========= =========
-SRAMs             Instances             Planned Tree stage  Routed SS Routed FF
-================= ===================== ======= =========== ========= =========
-transpose banks   ``u_tr_bank[0,1]``    60 ps   28, 22 ps   90, 97 ps 51, 57 ps
-transpose banks   ``u_tr_bank[2,3]``    60 ps   -35, -44 ps 31, 26 ps 33, 28 ps
-transpose banks   ``u_tr_bank[4,5]``    60 ps   65, 59 ps   109,      66, 66 ps
-                                                            108 ps
-transpose banks   ``u_tr_bank[6,7]``    60 ps   12, 6 ps    87, 86 ps 48, 47 ps
-profile SRAMs     ``u_dly_ram[0..2]``   60 ps   54 to 67 ps 57 to 67  40 to 44
-                                                            ps        ps
-zone table        ``u_zone_ram``        60 ps   50 ps       67 ps     43 ps
-================= ===================== ======= =========== ========= =========
+=============== =================== ======= =========== =========== ===========
+SRAMs           Instances           Planned Tree stage  Routed SS   Routed FF
+=============== =================== ======= =========== =========== ===========
+transpose banks ``u_tr_bank[0,1]``  60 ps   4, -2 ps    94, 87 ps   54, 48 ps
+transpose banks ``u_tr_bank[2,3]``  60 ps   -54, -59 ps -10, -10 ps -9, -9 ps
+transpose banks ``u_tr_bank[4,5]``  60 ps   51, 43 ps   103, 100 ps 62, 61 ps
+transpose banks ``u_tr_bank[6,7]``  60 ps   -4, -10 ps  85, 77 ps   48, 43 ps
+profile SRAMs   ``u_dly_ram[0..2]`` 60 ps   53 to 63 ps 57 to 72 ps 42 to 49 ps
+zone table      ``u_zone_ram``      60 ps   72 ps       94 ps       61 ps
+=============== =================== ======= =========== =========== ===========
 
-Every routed lead is positive. The largest, 109 ps at banks 4 and 5, takes
-time from those SRAMs' input paths, which the routed setup slack covers, and
-the smallest, 26 ps at bank 3, leaves the hold check at its inputs to the
-hold buffers.
+On the routed layout banks 2 and 3 are the only SRAMs whose clock arrives
+after their registers'.
+Their gates hang on a leaf net of the tree (``clknet_leaf_4_clk_core``), and
+their routed clocks lag their 24 nearest registers by about 10 ps at both
+corners. Their reads and the hold check at their inputs lose that time, and
+the routed setup and hold slack above include both.
 
-The tree stage writes ``build/pnr/reports/sram_clocks.txt`` with one line for
-each SRAM:
+Plain checks
+~~~~~~~~~~~~
 
-============== ==============================================================
-Column         Contents
-============== ==============================================================
-``sram``       SRAM instance
-``tree_net``   the tree net that the gate's tap buffer is hung on
-``delays``     delay buffers between the tap buffer and the gate
-``target_ps``  mean arrival of the 24 nearest registers, less 60 ps
-``arrival_ps`` arrival at the SRAM clock pin
-``lead_ps``    lead of the SRAM clock pin over the registers' mean arrival
-``gate_ps``    delay from the gate's clock input to the SRAM clock pin
-============== ==============================================================
+Up to release 2.0 the checks below were immediate assertions, which the
+sign-off bench never ran, because it compiles the RTL without assertion
+support. From release 3.0 they are plain checks inside ``ifndef SYNTHESIS``,
+as the SRAM gate checks are, and each stops a simulation with ``$error``:
 
-The stage fails unless every SRAM clock pin is driven through a ``BUFx8`` of
-its own from a clock gate of its own (``scripts/check_sram_clocks.py
---stage tree``, :doc:`verification`).
+================= ==================================== ===================================================
+Unit              Rule                                 Message
+================= ==================================== ===================================================
+``bf_transpose``  every accepted beat is written       ``transpose write later than the 16-cycle bound``
+                  within 16 cycles
+``bf_transpose``  the write register is never loaded   ``transpose write register loaded while full``
+                  while it holds a word
+``bf_delay_gen``  column requests come in order of     ``column output time out of order``
+                  output time from 0
+================= ==================================== ===================================================
 
-Cell list
----------
-
-``scripts/cell_list.py`` builds the approved list from the installed Liberty
-at build time. It removes logic cells with drive below x1, full-adder,
-half-adder and majority cells, gates with more than four inputs, and SLVT
-flip-flops, latches and clock gates. Synthesis and every repair and
-hold-fixing step use only the approved list, and ``scripts/check_cells.py``
-counts banned instances (zero allowed) and the SLVT share (35% at most) at
-every checkpoint.
-:doc:`cell_list` is the table of each rule and the cells it removes.
-
-RTL freeze
-----------
-
-The RTL is frozen at commit ``1a3762e`` with ``LINES`` = 4. The first routed
-run of that RTL (``runs/first_full_pass.rst``) gave 57,979 synthesized cells,
-70,520 placed cells, a core of 228.96 x 153.36 um (35,113 um2) and a die of
-233.28 x 157.68 um (36,784 um2), 51.8% utilization at the floorplan. The
-floorplan script now holds that outline instead of sizing it from the netlist.
-From the freeze on, an RTL change needs a reason from a report, a review
-finding or a failing test, named in its commit.
-
-One change was made after the freeze. The row pass interpolated across a
-coarse-delay step between a repeated raw sample and itself (design review
-R21). The step flag, the kept tap history and the third carry sample were
-added to the generator, the row pass and the carry file (commits ``d27968d``
-and ``adcc520``), which took synthesis from 57,991 to 65,957 cells and the
-frozen outline to 56.8% at the floorplan. The RTL is frozen again at
-``adcc520``, and the outline was derived again at 52% from its netlist: a
-core of 240.192 x 159.840 um (38,392 um2) and a die of 244.512 x 164.160 um
-(40,139 um2), 51.99% at the floorplan (``runs/coarse_step_change.rst``).
-
-Two changes were made after release 1.0: the transmit count of release 1.1
-(below) and the SRAM clock gates of release 2.0 (SRAM clock gating), which
-serve its power goal. Release 2.0 is laid out again in full on release 1.0's
-floorplan.
-
-Release 1.1
------------
-
-Release 1.1 added ``TX_COUNT`` and the ``REVISION`` field of ``ID``
-(:doc:`interface`, Register map and Transmit count) as an ECO on release 1.0's
-routed layout (commit ``01286f3``, ``runs/eco1.rst``). From release 2.0 on
-the change is part of the RTL and is synthesized and laid out with the rest
-of the design.
-
-=================== ===========================================================
-Part                Implementation
-=================== ===========================================================
-Event register      ``u_line_out.last_taken``, set in the cycle after a line
-                    beat with ``out_valid``, ``out_ready`` and ``out_last``
-                    at 1
-Counter             ``u_ctrl_core.tx_count[15:0]``
-Core decode         0x015 is answered in the decode cycle with the count, is
-                    refused for a write and does not reach the generator
-Control decode      the core-address decode covers 0x010 to 0x015
-``ID``              bit 8 set for ``REVISION`` 1
-=================== ===========================================================
+The history registers that stand in for ``$past`` and the generator's
+counter ``col_expected`` are inside the same simulation-only code, so the
+four-line synthesized netlist does not change. The checks and their faults
+are described in :doc:`verification` (Checks in the RTL).

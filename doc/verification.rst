@@ -787,11 +787,11 @@ write slot, no port changed). They are now plain checks outside synthesis
 (``6de312e``), and a copy with that mutant fails them in ``table_access``.
 The immediate assertions of ``bf_transpose`` (acceptance to write within 16
 cycles, write register never overwritten) and ``bf_delay_gen`` (output time
-order) are still assertions, so they too run only in the simulator's own runs
-and not in the sign-off bench. The twelve bench entries of ``design.json`` were
-run in the simulator, four-state, on the RTL of ``4f9664d`` with every
-assertion and check active: all twelve ended ``BENCH PASS`` with no failed
-assertion or check.
+order) stayed assertions in release 2.0 and ran only in the simulator's own
+runs. The twelve bench entries of ``design.json`` were run in the simulator,
+four-state, on the RTL of ``4f9664d`` with every assertion and check active:
+all twelve ended ``BENCH PASS`` with no failed assertion or check. Release 3.0
+makes them plain checks as well (Checks in the RTL).
 
 In the layout the gates are checked by ``scripts/check_sram_clocks.py``,
 which reads a flat netlist and traces the clock pin of each of the twelve
@@ -818,6 +818,45 @@ points:
   with ``--stage tree``.
 
 The fault ``bypassed_sram_gate`` (Project checks) shows it failing.
+
+Checks in the RTL
+-----------------
+
+Three checks inside the RTL watch what the ports cannot show: the 16-cycle
+bound from an accepted beat to its transpose write, the write register of
+``bf_transpose`` never loaded while full, and the order of the column
+requests in ``bf_delay_gen``. From release 3.0 they are plain checks outside
+synthesis (:doc:`specification`, Release 3.0), so the simulator's own runs
+and the sign-off bench both run them, at both ``LINES``. Each stops the
+simulation with ``$error`` and its message.
+
+Each check is shown failing by a fault in ``tests/cases``, a script that
+writes a bad copy of one unit:
+
+===================== ================ ===================================== ==========
+Fault                 Unit             Bad copy                              Messages
+===================== ================ ===================================== ==========
+``drop_pair_timeout`` ``bf_transpose`` timeout tied to 0, so a lone even     905
+                                       beat waits for its partner
+``hold_written_word`` ``bf_transpose`` ``word_valid`` not cleared by a bank  1,159
+                                       write
+``skip_output_time``  ``bf_col_pass``  output time 1 skipped                 394
+===================== ================ ===================================== ==========
+
+The messages are ``transpose write later than the 16-cycle bound``,
+``transpose write register loaded while full`` and ``column output time out
+of order``, in that order. Only the check catches ``drop_pair_timeout``, and
+the bench alone still passes with it. The counts come from one run of each
+fault in the simulator on the four-line RTL, and each fault also fails at
+``LINES`` = 8. The immediate assertions failed exactly as often, at the same
+simulation times, on the same bad copies. All twelve bench entries pass in
+the simulator with the checks active at ``LINES`` = 4 and 8.
+
+``make rtl-checks`` runs the bench in the simulator on the RTL as it stands,
+with ``+test=pair_latency,carry``, and ``make rtl-check-fault
+RTL_FAULT=NAME`` runs it on the fault's copy. Both sign-off configurations
+list the three faults as ``[[fault]]`` entries, which plant the copy, run
+``make rtl-checks`` of the part and need its message.
 
 Project checks
 --------------
@@ -864,12 +903,17 @@ state (``RUN`` at 0, the control side's state machine falling to its default
 branch) before the first sample. The read-back of the hand-off constraints
 has its own bad input (:doc:`integration`, Constraints).
 
+Both configurations also list the three faults of Checks in the RTL, which
+need no layout, so each holds ten. The eight-line configuration runs every
+fault on the eight-line build (``PART=yucca_bf_lines8``).
+
 Not covered
 -----------
 
 - Scan. ``scan_en`` and ``scan_in`` are held at 0.
-- The 16-cycle bound from an accepted beat to its transpose write is asserted
-  inside the RTL and cannot be seen at the ports. The bench only exercises it.
+- The 16-cycle bound from an accepted beat to its transpose write cannot be
+  seen at the ports. It is checked inside the RTL (Checks in the RTL), so
+  gate-level runs do not check it.
 - Gate-level runs and runs from random or all-ones starts are made by the
   sign-off command on the netlists, not by these runs. The Verilator runs
   with other seeds and starts were not repeated with the current model.
@@ -882,15 +926,16 @@ Not covered
 - Coarse steps in a transmit cut short by ``in_start`` or by a core reset.
 - How many cycles the next ``in_start`` may wait for the transpose ring while
   ``out_ready`` has been 0, which the specification does not bound.
-- Only the ``LINES`` of the built design is run.
+- Only ``LINES`` = 4 and 8, the values of the two parts, are run.
 - Steering writes against an ``in_start`` at BURST_LEN 16 only, and with one
   register per write; the sweep is not repeated at other sizes.
 - A request or a reset input that changes close to a clock edge, where the
   specification allows one more edge. ``ctrl_phase`` moves ``rst_ctrl_n`` in
   steps of about 1 ns against ``clk_ctrl``, but a zero-delay simulation has no
   setup window.
-- The Hold-off bounds at ``LINES`` other than 4, and the early-end bound with
-  out_ready stalls before the early end (not judged by the specification).
+- The Hold-off bounds at ``LINES`` other than 4 and 8, and the early-end bound
+  with out_ready stalls before the early end (not judged by the
+  specification).
 - Control resets against table reads and writes, steering writes and
   ``DEPTH`` writes only (``ctrl_phase``), with ``RUN`` 0 and an idle core, and
   released on a falling edge of ``clk_ctrl``.
@@ -1153,3 +1198,66 @@ flip-flops that it takes), the scan shift of the ECO netlist and the strict
 constraints. They belong to commit ``01286f3`` and are rebuilt from it
 (``runs/release_1_1.rst``). From release 2.0 on, the whole flow runs again,
 and the checks and faults of Project checks apply.
+
+Release 3.0
+-----------
+
+The testbench, the model and the wrap proof are those of release 2.0 and stay
+locked. The bench reads ``LINES`` from ``ID`` and judges either part as it
+is, so the eight-line part runs the same twelve entries from its own design
+description, ``designs/yucca_bf_lines8.json``.
+
+Eight-line bench
+~~~~~~~~~~~~~~~~
+
+The sign-off bench of the eight-line part (``make PART=yucca_bf_lines8
+bench``, Verilator) passed 16 of 16 items, and every one of the twelve runs
+ended with ``BENCH PASS``. ``FIGURE beats_per_kcycle`` is 500, against a goal
+of at least 500. The twelve entries also pass in the simulator with the
+plain checks active (Checks in the RTL).
+
+The runs simulate twice the lanes at ``LINES`` = 8. Their wall time in the
+sign-off bench of each part, summed over the twelve runs, is:
+
+=================================== ============ ============
+Figure                              ``LINES`` 4  ``LINES`` 8
+=================================== ============ ============
+wall time of the twelve runs        14.1 s       18.4 s
+bound of the sign-off bench         40 s         40 s
+=================================== ============ ============
+
+Coverage, mutants, equivalence and gate-level simulation of the eight-line
+part run in its own sign-off, on its RTL and netlists. The record run of the
+eight-line part gave:
+
+============ ============================================================
+Check        Result
+============ ============================================================
+bench        16 of 16 items, the twelve runs in 20.6 s beside the run's
+             other checks
+coverage     100% of lines (1,046), 99.8% of branches (537 of 538)
+mutants      28 of 30 drawn over all modules and 19 of 20 in control
+             logic caught, three set aside by rule and redrawn
+equivalence  final netlist equal to the synthesized one at every output,
+             register, clock, reset and macro input, with ``scan_en`` at 0
+RTL          final netlist against the RTL, 101 of 101 outputs and 20,830
+             of 21,206 register next states proved equal, no difference in
+             64 random runs of 20,000 cycles
+gate level   24 of 24 items, the twelve runs on the synthesized and the
+             final netlists from three random starts and from all ones
+faults       6 of 6, the four that need a layout being planted only at a
+             release
+============ ============================================================
+
+The comparison of the final netlist with the RTL is not a full proof. Its
+other 376 compare points (among them
+``u_col_pass.u_lane[0].u_beam[0].product[10]``) rest on the random runs. The branch left uncovered is the one of ``bf_ctrl_regs``
+(``else if (!ack_sync)``) that the four-line part leaves as well. The
+``bf_line_out`` branch that the four-line part leaves (``pending`` while
+``pack_active``) is reached at ``LINES`` = 8.
+
+The survivors are the three of release 2.0: the ``withdrawn`` mutant of
+``bf_ctrl_core`` and bank 0's ``write_ce_next`` stuck at 1 in
+``bf_transpose`` in the draw over all modules, and the ``row_busy`` term of
+``bf_row_pass`` in the draw over control logic (see Mutants). The bench is
+locked for release 3.0, so they stay survivors and are listed here.
