@@ -9,6 +9,7 @@ import sys
 
 import klayout.db as db
 
+# the deck's window grid of each part's die: 25 x 17 of the four-line part, 26 x 17 of the eight-line part
 COLUMNS = 25
 ROWS = 17
 
@@ -89,13 +90,17 @@ def route_cells(route, scale, width, height):
 
 
 def main():
+    global COLUMNS, ROWS
     parser = argparse.ArgumentParser()
     parser.add_argument("--width", type=float, required=True, help="die width in um")
     parser.add_argument("--height", type=float, required=True, help="die height in um")
     parser.add_argument("--base-def", help="final DEF of the layout that an ECO started from")
     parser.add_argument("--def", dest="layout_def", help="final DEF of the ECO")
+    parser.add_argument("--columns", type=int, default=COLUMNS, help="windows across the die")
+    parser.add_argument("--rows", type=int, default=ROWS, help="windows up the die")
     parser.add_argument("runs", nargs="+", help="output folders of sign-off runs that ran drc")
     arguments = parser.parse_args()
+    COLUMNS, ROWS = arguments.columns, arguments.rows
     if bool(arguments.base_def) != bool(arguments.layout_def):
         raise RuntimeError("--base-def and --def go together")
 
