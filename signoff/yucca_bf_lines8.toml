@@ -73,10 +73,12 @@ needs = ["build/pnr_lines8/6_final.odb"]
 says = "the func constraints leave gaps"
 release = true
 
+# the scan shift reads copies of the netlist and chain table that no build rule makes, because signoff's
+# copy of a large build lacks the layout databases, and make would rebuild the layout over the cut
 [[fault]]
 name = "cut_scan_chain"
 build = "python3 tests/cases/cut_chain.py build/pnr_lines8/6_final.v build/tests_cut_chain.v && mv build/tests_cut_chain.v build/pnr_lines8/6_final.v"
-command = "make scan-shift PART=yucca_bf_lines8 SCAN_NETLIST=build/pnr_lines8/6_final.v"
+command = "mkdir -p build/tests && cp build/pnr_lines8/6_final.v build/tests/shift_lines8.v && cp build/pnr_lines8/reports/scan_chains.tsv build/tests/chains_lines8.tsv && make scan-shift PART=yucca_bf_lines8 SCAN_NETLIST=build/tests/shift_lines8.v SCAN_CHAINS=build/tests/chains_lines8.tsv"
 needs = ["build/pnr_lines8/6_final.v", "build/pnr_lines8/reports/scan_chains.tsv", "build/sim/cells_ss.v"]
 says = "SCAN SHIFT FAIL"
 release = true
