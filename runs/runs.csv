@@ -24,3 +24,4 @@ release_2_0,2026-12-21,4f9664d,signoff,41.9,0.0,10.2,17,0,12859.8,"Release 2.0 f
 synth_lines8,2026-12-21,92e951d,place,-60.0,-346.0,-2.5,,,13225.6,"First synthesis and placement at LINES 8 (71,918 cells, +5,779 and +832.9 um2 over LINES 4, whose netlist equals release 2.0's). Outline core 245.808 x 164.160 um from the placed netlist at 52%. Placed worst in the row pass adder tree (-60.0 ps, 15 endpoints); the steering sums +158.2 ps in and +104.8 ps out, so no RTL change (runs/synth_lines8.rst)."
 lines8_first_route,2026-12-21,92e951d,finish,26.5,0.0,11.9,1,0,13832.0,"Eight-line part, first route with release 2.0's scripts on its own outline: +27.9 ps after the tree, +26.5 ps routed, hold +11.9 ps at FF; 80,024 cells; global route ends with 1 track of overflow, detailed route with 0 violations; make checks passes (runs/synth_lines8.rst)."
 closure_lines8,2026-12-21,92e951d,signoff,30.3,0.0,11.4,1,0,13832.0,"make signoff-yucca_bf_lines8 SIGNOFF_FLAGS=--record, 47 min: SIGNOFF PASS, 29 checks, goals 2 of 2 (power 45.15 mW, bench 500), drop 0.69% / 0.70%, 80,024 placed cells, SRAM leads -10.4 to 103.2 ps at SS (banks 2 and 3 lag); 22 figures written to runs/signoff.csv (runs/closure_lines8.rst)."
+release_3_0,2026-12-21,4cef477,signoff,30.3,0.0,11.4,1,0,13832.0,"Release 3.0 from an empty build with the release bars, both parts: on 26be2ea (132 min) four-line SIGNOFF PASS and eight-line FAIL on faults:cut_scan_chain (make rebuilt the layout in signoff's copy of the 4.8 GB build), fixed in 4cef477; on 4cef477 (148 min) both SIGNOFF PASS, 30 checks each. Figures are the eight-line part's (four-line: release 2.0's); eight-line DRC on 296 of 442 windows with seeds 1 to 8, all clean."

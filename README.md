@@ -9,28 +9,49 @@ corner-turned through eight 256x64 SRAM banks, and the column pass sums them
 across the 16 rows at per-row delays into `LINES` volume lines per transmit.
 Delay profiles and windows come from three profile SRAMs and a zone table,
 loaded through a request/acknowledge register port. The block is hardened
-flat as `yucca_bf` on ASAP7 at 1.0625 GHz (941 ps) with `LINES` = 4.
+flat as `yucca_bf` on ASAP7 at 1.0625 GHz (941 ps), in two parts from one
+RTL: the four-line part (`LINES` = 4, level `yucca_bf`) and, from release
+3.0 on, the eight-line part (`LINES` = 8, level `yucca_bf_lines8`), each in
+an outline of its own. The parts share module name, ports and pin order, and
+a chip places one of them, never both.
 
 ![layout](doc/layout.png)
 
-The picture is the routed block of release 2.0, drawn by `make picture`
-(transpose banks in the north-east, profile SRAMs and zone table in the
-north-west, beat and line buses on the south edge).
+The picture is the routed four-line part of releases 2.0 and 3.0, drawn by
+`make picture` (transpose banks in the north-east, profile SRAMs and zone
+table in the north-west, beat and line buses on the south edge). The
+eight-line part is drawn in `doc/layout_lines8.png`
+(`make PART=yucca_bf_lines8 picture`).
 
 ## Releases
+
+**Release 3.0: commit 4cef477, four-line part SIGNOFF PASS, eight-line
+part SIGNOFF PASS** with the release bars. Release 3.0 adds the eight-line
+part beside the four-line part of release 2.0 (`doc/specification.rst`,
+Release 3.0). The four-line part is release 2.0's design unchanged: its
+synthesized netlist is byte-identical to release 2.0's, and its layout
+rebuilds to the same final DEF (md5 89faac92). The eight-line part is the
+same RTL with `LINES` = 8 (`ID` 0x59420108), in an outline of 250.128 x
+168.480 um derived from its first placed netlist at 52%
+(`runs/synth_lines8.rst`, `runs/closure_lines8.rst`). The immediate
+assertions of the RTL became plain checks that the sign-off bench runs. A
+fresh clone with an empty build folder ran `make signoff
+SIGNOFF_FLAGS=--release` for both parts twice: on 26be2ea the eight-line
+part failed one fault entry, whose make call rebuilt the layout in
+sign-off's copy of the large build; that entry was fixed in 4cef477, and
+the second run, on 4cef477, ended SIGNOFF PASS for both parts in 148
+minutes, 30 checks each with every fault, goal and recorded figure met
+(`runs/release_3_0.rst`). The
+commits after 4cef477 change only documents and run records.
 
 **Release 2.0: commit 4f9664d, SIGNOFF PASS** with the release bars. Release
 2.0 is a full implementation on release 1.0's floorplan (outline, macro
 placement, pin order, power grid and scan structure) from release 1.1's RTL,
-bench, model and wrap proof, which are now the sources in `rtl/`, `tb/` and
-`model/`. It gates each SRAM clock so that it runs only in the cycles of an
-access (`doc/specification.rst`, SRAM clock gating). Power at the workload
-falls from 73.99 mW to 42.39 mW, against a goal of at most 48 mW
-(`runs/power_2_0.rst`). The register map is release 1.1's, so `ID` stays
-0x59420104. A fresh clone of 4f9664d with an empty build folder ran `make signoff
-SIGNOFF_FLAGS=--release` once, in 61 minutes: SIGNOFF PASS, 30 checks, with
-every fault, goal and recorded figure met (`runs/release_2_0.rst`). The
-commits after 4f9664d change only documents and run records.
+bench, model and wrap proof. It gates each SRAM clock so that it runs only
+in the cycles of an access (`doc/specification.rst`, SRAM clock gating).
+Power at the workload fell from 73.99 mW to 42.39 mW, against a goal of at
+most 48 mW (`runs/power_2_0.rst`). Its release run took 61 minutes
+(`runs/release_2_0.rst`).
 
 **Release 1.1: commit 01286f3, SIGNOFF PASS** with the release bars.
 Release 1.1 added the transmit count register `TX_COUNT` and the revision
@@ -47,78 +68,85 @@ Release 1.1's ECO flow is no longer on main, so releases 1.0 and 1.1 are
 rebuilt from their own commits. In a clone with an empty build folder, run
 `git checkout ce040f1` or `git checkout 01286f3`, then `make signoff`
 (`SIGNOFF_FLAGS=--release` for the release bars). At 01286f3 this builds
-release 1.0 and then release 1.1 on its layout.
+release 1.0 and then release 1.1 on its layout. Release 2.0 is rebuilt by
+main's four-line part, or from 4f9664d.
 
 ## Targets and results
 
-Release 2.0's figures come from its release run (`release_2_0` in
-`runs/runs.csv`, `runs/release_2_0.rst`), release 1.1's from its release run
-(`runs/release_1_1.rst`) and the runs that recorded its figures, as the last
-column says. Timing, power and drop that touch an SRAM rest on the kit's
-typical-only SRAM views and are estimates.
+The figures of both parts come from the release run of release 3.0
+(`release_3_0` in `runs/runs.csv`, `runs/release_3_0.rst`) unless the last
+column says otherwise. The four-line figures equal release 2.0's, since the
+layout is the same. Timing, power and drop that touch an SRAM rest on the
+kit's typical-only SRAM views and are estimates.
 
-| Target | Limit | Release 2.0 | Release 1.1 | Run |
+| Target | Limit | Four-line part | Eight-line part | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 941 ps, 28 ps uncertainty, 5% OCV | +41.9 ps worst slack, both modes | +32.7 ps | release runs |
-| Hold at FF and SS | 8 ps uncertainty | +10.2 ps (FF), +34.1 ps (SS) | +10.2 ps, +26.3 ps | release runs |
-| Control clock | 10 ns, 300 ps uncertainty | met | met | release runs |
-| Beat bus input delay | 380 ps | met from the mean clock arrival | met | release runs |
-| Line bus output delay | 470 ps | met from the mean clock arrival | met | release runs |
-| Control port delays | 4.5 ns in and out | met | met | release runs |
-| Row beat to transpose write | at most 16 cycles | at most 16, asserted in `bf_transpose` in the simulator's runs of the bench (not in the sign-off bench, see Open points) | the same | release 2.0 (simulator runs of the twelve bench entries) |
-| Transpose read with 8:1 select | one cycle | SRAM read, then a registered select; the SRAM clock gate's enable is one flop | SRAM read, then a registered select | RTL, d1ef935 |
-| Sustained input | 500 beats per 1,000 cycles | 500 (locked goal) | 500 | release runs (bench `test=workload`) |
-| `in_ready` hold-off with `out_ready` at 1 | the Hold-off table of `doc/interface.rst` | as release 1.1 | 0 back to back, 1 after an idle cycle, 32 in a steering write, 2,724 after an early end | release runs (bench) |
-| `TX_COUNT` lag | two `clk_core` cycles (`doc/interface.rst`) | every read judged, 536 reads | every read judged | release runs (bench `test=tx_count_lag`) |
-| SLVT share | at most 35% | 6.3% at synthesis, 3.7% in the final netlist | 5.5%, 3.1% | release 2.0 (`make checks`) |
-| Banned cells | zero | zero at synthesis and at every layout checkpoint | zero | release 2.0 (`make checks`) |
-| Starting utilization | 52% | 52.07% at the floorplan | 51.99% | release 2.0 (`make checks`) |
-| Die area | at most 40,140 um2 (locked goal) | 40,139 um2, outline kept | 40,139 um2 | release runs |
-| Static IR drop | 2.5% per rail, SRAMs at 2 mW | 0.72% (VDD), 0.73% (VSS) | 0.76%, 0.86% | release runs |
-| DRC, LVS | no class beyond a stock block's | clean; DRC on 284 of 425 windows over the release run and seeds 1 to 8 | clean; DRC on 305 of 425 windows over 17 draws | release runs and `--seed` runs |
-| Power at the workload, TT | at most 48 mW (locked goal from release 2.0 on) | 42.39 mW | 73.99 mW | release runs (`runs/power_2_0.rst`) |
-| SRAM clock lead | about 60 ps over the capturing registers | 26 to 109 ps at SS, 28 to 66 ps at FF, routed | 2 to 62 ps (tree stage) | release 2.0 (`make handoff`) |
-| Cells | about 50,000 placed (estimate) | 66,139 synthesized, 73,961 placed | 65,832, 73,673 | release runs |
+| Core clock, setup at SS | 941 ps, 28 ps uncertainty, 5% OCV | +41.9 ps worst slack, both modes | +30.3 ps | release run |
+| Hold at FF and SS | 8 ps uncertainty | +10.2 ps (FF), +34.1 ps (SS) | +11.4 ps, +35.5 ps | release run |
+| Control clock | 10 ns, 300 ps uncertainty | met | met | release run |
+| Beat bus input delay | 380 ps | met from the mean clock arrival | met | release run |
+| Line bus output delay | 470 ps | met from the mean clock arrival | met | release run |
+| Control port delays | 4.5 ns in and out | met | met | release run |
+| Row beat to transpose write | at most 16 cycles | at most 16, checked in `bf_transpose` in every bench run (sign-off bench included) | the same | release run (bench) |
+| Transpose read with 8:1 select | one cycle | SRAM read, then a registered select for each of the two lanes | the same for each of the four lanes | RTL |
+| Sustained input | 500 beats per 1,000 cycles | 500 (locked goal) | 500 (locked goal) | release run (bench `test=workload`) |
+| `in_ready` hold-off with `out_ready` at 1 | the Hold-off table of `doc/interface.rst` | 0 back to back, 1 after an idle cycle, 32 in a steering write, 2,724 after an early end | the same | release run (bench) |
+| `TX_COUNT` lag | two `clk_core` cycles (`doc/interface.rst`) | every read judged, 536 reads | the same | release run (bench) |
+| SLVT share | at most 35% | 6.3% at synthesis, 3.7% in the final netlist | 5.2%, 3.6% | release run (`make checks`) |
+| Banned cells | zero | zero at synthesis and at every layout checkpoint | zero | release run (`make checks`) |
+| Starting utilization | 52% | 52.07% at the floorplan | 51.84% | release run (`make checks`) |
+| Die area | four-line at most 40,140 um2 (locked goal); eight-line from its first placed netlist | 40,139 um2 | 42,141.6 um2 | release run |
+| Static IR drop | 2.5% per rail, SRAMs at 2 mW | 0.72% (VDD), 0.73% (VSS) | 0.69%, 0.70% | release run |
+| Signals on M1 to M7 | M8 and M9 power only | met | met | release run |
+| DRC, LVS | no class beyond a stock block's | clean; DRC on 284 of 425 windows over release 2.0's runs | clean; DRC on 296 of 442 windows over the release run and seeds 1 to 8 | release run and `--seed` runs |
+| Power at the workload, TT | at most 48 mW (locked goal) | 42.39 mW | 45.15 mW | release run (`runs/power_3_0.rst`) |
+| SRAM clock lead | about 60 ps over the capturing registers | 26 to 109 ps at SS, 28 to 66 ps at FF, routed | -10 to 103 ps at SS, -9 to 62 ps at FF (banks 2 and 3 lag by about 10 ps) | `make handoff` |
+| Coverage, mutants | bench locked | 100% lines, 99.6% branches; 28 of 30, 19 of 20 | 100%, 99.8%; 28 of 30, 19 of 20 | release run |
+| Cells | about 50,000 placed (estimate) | 66,139 synthesized, 73,961 placed | 71,918, 80,024 | release run |
 
-The placed count is above the estimate because the generator is about 21,000
-cells against its 8,000 estimate (`runs/synth_lines.rst`), which is why
-`LINES` is 4, the smallest accepted value, and because the tap history adds
-about 8,000 cells, the third carry sample of every row and the selects in
-front of the row pass's history registers. `runs/cell_census.rst` counts
-every placed cell of release 1.0 by purpose and unit.
+Both parts place more cells than the estimate because the generator is about
+21,000 cells against its 8,000 estimate (`runs/synth_lines.rst`) and the tap
+history adds about 8,000 cells, the third carry sample of every row and the
+selects in front of the row pass's history registers. The eight-line part
+adds 5,779 synthesized cells in the column lanes, the generator's column
+side and the transpose read selects (`runs/synth_lines8.rst`).
+`runs/cell_census.rst` counts every placed cell of release 1.0 by purpose
+and unit.
 
 ## Open points
 
-- The block places 73,961 cells against the estimate of about 50,000, for
-  the reasons above.
+- The four-line part places 73,961 cells and the eight-line part 80,024,
+  against the estimate of about 50,000, for the reasons above.
 - Timing, power and drop that involve the SRAMs rest on the kit's
   typical-only views and are estimates. The SRAMs are black boxes in DRC and
   LVS.
-- The sign-off DRC samples windows. For release 2.0 the release run and
-  seeds 1 to 8 checked 284 of the die's 425 windows (`runs/release_2_0.rst`);
-  the other 141 were not checked.
-- Three mutants survive the bench without changing any port
-  (`doc/verification.rst`, Mutants), 28 of 30 caught over all modules and 19
-  of 20 in control logic: `!request_sync` stuck at 0 in `bf_ctrl_core` and
-  `stage_valid | hist_valid` stuck at 0 in `row_busy`, as in releases 1.0 and
-  1.1, and bank 0's next write enable stuck at 1 in `bf_transpose`, which
-  only opens that bank's clock gate in write slots without a write. The
-  wrapper's check stops a simulation with it, but mutants are simulated
-  without the checks, and the bench is locked for this release.
-- The immediate assertions in `bf_transpose` (row beat to transpose write in
-  at most 16 cycles, write register never overwritten) and `bf_delay_gen`
-  run only in the simulator's runs of the bench. The sign-off bench compiles
-  the RTL without assertion support and does not run them; the SRAM clock
-  gate checks are written as plain checks so that it does.
-- The SRAM clock leads are aimed at 60 ps with wires estimated from the
-  placement. Routed, they are 26 to 109 ps at SS and 28 to 66 ps at FF; every
-  SRAM leads, and the routed setup and hold slacks hold
-  (`doc/specification.rst`, SRAM clock gating).
-- The next power lever is the row pass's 1,780 flip-flops, clocked in every
-  cycle while a beat comes at most every second cycle: gating them to beat
-  cycles would save about 1.1 to 1.3 mW by estimate (`runs/power_2_0.rst`).
+- The sign-off DRC samples windows. For the eight-line part the release run
+  and seeds 1 to 8 checked 296 of the die's 442 windows, and the
+  other 146 were not checked. For the four-line part release 2.0's
+  draws checked 284 of 425 (`runs/release_2_0.rst`).
+- In the eight-line part the clocks of transpose banks 2 and 3 arrive about
+  10 ps after their neighbouring registers (routed, both corners), against
+  the planned lead of about 60 ps. No tap that the tree step tries (the tree
+  nets near each gate and those above them up to the root) reaches their
+  target at that distance from the root, so the step took the earliest one, a
+  leaf net. The routed setup and hold slacks include the lag and pass.
+- The eight-line part's placed slack before timing repair was -60.0 ps in
+  the row pass's adder tree, 13 ps beyond the aim of about 5% of the period.
+  The row pass does not depend on `LINES`, and changing it would change the
+  four-line netlist, so the RTL was left as it is; the tree stage's repair
+  closes it (`runs/synth_lines8.rst`).
+- Three mutants survive the bench without changing any port, in both parts
+  (`doc/verification.rst`, Mutants): `!request_sync` stuck at 0 in
+  `bf_ctrl_core`, `stage_valid | hist_valid` stuck at 0 in `row_busy`, and
+  bank 0's next write enable stuck at 1 in `bf_transpose`, which only opens
+  that bank's clock gate in write slots without a write. The bench is locked,
+  so they stay.
+- The next power lever is the row pass's flip-flops gated to beat cycles,
+  about 1.1 to 1.3 mW by estimate (`runs/power_3_0.rst`); both parts meet
+  the goal without it.
 - The wrap of `TX_COUNT` from 0xFFFF to 0 is shown by a bounded proof of 80
-  steps at one clock ratio, not by a run (`make proof`).
+  steps at one clock ratio on the four-line RTL, not by a run (`make
+  proof`). `TX_COUNT` does not depend on `LINES`.
 - The tables must keep each channel's coarse delay from falling, or rising by
   more than one sample, from one sample time to the next
   (`doc/interface.rst`, Row pass). Outside that rule the interpolation is off
@@ -128,11 +156,14 @@ every placed cell of release 1.0 by purpose and unit.
 
 ## Hand-off
 
-`make handoff` writes the views of the layout in `build/pnr/` into
-`build/handoff/`. `doc/integration.rst` describes each file and the figures
-that chip integration budgets with (clock insertion, hold margin, static drop
-by rail, power). The target fails if the folder differs from that list. The
-hand-off of release 1.0 or 1.1 is rebuilt from its commit.
+`make handoff` writes the views of each part, the four-line layout in
+`build/pnr/` into `build/handoff/` and the eight-line layout in
+`build/pnr_lines8/` into `build/handoff_lines8/`, with the same file names.
+`doc/integration.rst` describes each file and the figures that chip
+integration budgets with (clock insertion, hold margin, static drop by rail,
+power), and what differs for the eight-line part. The target fails if a
+folder differs from that list. The hand-off of release 1.0 or 1.1 is rebuilt
+from its commit.
 
 | View | Files |
 |---|---|
@@ -148,8 +179,11 @@ hand-off of release 1.0 or 1.1 is rebuilt from its commit.
 
 ## Sign-off configuration
 
-`signoff/yucca_bf.toml` includes the locked limits (`signoff/yucca_bf.limits.toml`)
-unchanged. The locked limits give the functional ports budgets in the `func`
+Each part has its own configuration: `signoff/yucca_bf.toml` (four-line)
+and `signoff/yucca_bf_lines8.toml` (eight-line). Each includes the locked
+limits of its name (`signoff/yucca_bf.limits.toml`,
+`signoff/yucca_bf_lines8.limits.toml`) unchanged, and `signoff/block.toml`,
+which holds the entries that both parts share. The locked limits give the functional ports budgets in the `func`
 mode only, the scan port in the `shift` mode only, and the resets none, while
 the constraints drive, load and time every port in both modes. The
 configuration therefore adds port entries that repeat the locked figures for
@@ -157,11 +191,12 @@ the other mode and give the resets the data ports' driver and load; none is
 looser than a locked figure. It also lists the clock-domain crossings (two
 reset synchronizers, the synchronized request, acknowledge and status
 levels, and the held request and answer data), the scan ports inserted
-after synthesis, and seven faults, each planting a bad input from
-`tests/cases/` under one of the project's own checks, which must then fail
-(four of them need a layout and run only with `--release`). The locked
-limits hold goals for the bench rate, the die area and, from release 2.0 on,
-the power.
+after synthesis. Each configuration lists ten faults on its own build, each
+planting a bad input from `tests/cases/` under one of the project's own
+checks, which must then fail (four of them need a layout and run only with
+`--release`; three are bad copies of the RTL that the plain checks must
+stop). The locked limits hold goals for the bench rate and the power for
+both parts, and the die area for the four-line part.
 
 ## Building
 
@@ -171,19 +206,24 @@ the synthesis, layout, simulation and equivalence tools named in
 (`sta`) for the read-back of the hand-off constraints, and the `signoff`
 command, which judges the result.
 
+Every target builds the four-line part unless `PART=yucca_bf_lines8` is
+given; the part's folders, design description, configuration and outline
+come from `flow/parts/PART.mk`.
+
 | Command | Result |
 |---|---|
-| `make synth` | approved cell list and the synthesized netlist in `build/synth/` |
-| `make place` | floorplan, power grid, scan, placement in `build/pnr/` |
+| `make synth` | approved cell list and the synthesized netlist in `build/synth/` (`build/synth_lines8/`) |
+| `make place` | floorplan, power grid, scan, placement in `build/pnr/` (`build/pnr_lines8/`) |
 | `make finish` | clock tree with the SRAM clock gates and their buffers, routing, post-route repair, GDS, netlist, SPEF, LEF, Liberty views of both modes and the standalone constraints |
-| `make handoff` | the hand-off views of `build/pnr/` in `build/handoff/`, the scan chain table, and the read-back of the constraints at both corners |
+| `make handoff` | both parts' hand-off views, the scan chain tables, and the read-back of the constraints at both corners (`make handoff-part` for one part) |
 | `make handoff-sdc-broken` | the read-back on broken functional constraints, which must fail |
 | `make proof` | the bounded proof on the RTL that `TX_COUNT` wraps from 0xFFFF to 0 |
 | `make census` | the cells of the synthesized and the final netlist by purpose and unit, in `build/pnr/reports/census.txt` |
 | `make checks` | the project's own checks on the built layout: cells at every checkpoint, floorplan and scan targets, strict constraints, SRAM clock gates, scan shift, four-state reset |
+| `make rtl-checks` | the bench in the simulator on the RTL with its plain checks (`make rtl-check-fault RTL_FAULT=NAME` on a bad copy) |
 | `make check-sram-clocks` | every SRAM clock pin of the final netlist driven through a `BUFx8` of its own from a clock gate of its own |
-| `make signoff` | the above from a clean checkout, the project's own checks and the full sign-off run (`signoff run signoff/yucca_bf.toml`; `SIGNOFF_FLAGS=--release` for a release) |
-| `make ci` | the test command: the flow through global placement with the SRAM clock check, bench with coverage, mutants and the faults that need no layout, the wrap proof, equivalence, the early sign-off |
+| `make signoff` | both parts, one after the other, from a clean checkout: the flow, the hand-off, the project's own checks and the full sign-off run (`SIGNOFF_FLAGS=--release` for a release; `make signoff-yucca_bf_lines8` for one part) |
+| `make ci` | the test command: for the four-line part the flow through global placement with the SRAM clock check, bench with coverage, mutants and the faults that need no layout, the wrap proof, equivalence and the early sign-off; for the eight-line part its synthesis, its SRAM clock check and its bench |
 
 `.ci/run` installs what the build needs and runs `make ci`. `build/` is
 expected to be a link to a scratch folder; nothing under it is committed.
