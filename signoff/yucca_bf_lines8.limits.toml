@@ -76,5 +76,9 @@ figure = "bench_beats_per_kcycle"
 min = 500
 
 [[goal]]
+figure = "die_area_um2"
+max = 42142
+
+[[goal]]
 figure = "power_mw"
 max = 48
