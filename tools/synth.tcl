@@ -109,6 +109,14 @@ if {[llength $clock_gates] > 0} {
   set_dont_touch $clock_gates
 }
 
+# the revision ties, their unused twins and the read gates stay as written, for metal-only changes
+set revision_ties [get_cells -hierarchical -filter {ref_name == bf_rev_tie}]
+if {[llength $revision_ties] != 1} {
+  error "expected one bf_rev_tie instance, found [llength $revision_ties]"
+}
+set_dont_touch $revision_ties
+set_dont_touch [get_cells -hierarchical -filter {ref_name =~ TIE*}]
+
 synthesize -effort [setting SYNTH_EFFORT medium] -stages $stages_dir
 
 # reports
