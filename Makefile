@@ -192,8 +192,10 @@ PROOF_DIR = $(BUILD)/proof
 proof:
 	rm -rf $(PROOF_DIR)
 	mkdir -p $(PROOF_DIR)
-	cp tb/tx_count_wrap.sv tb/tx_count_wrap.sby tests/gate_models.v tb/models/fakeram_256x64.v \
-		tb/models/fakeram7_64x28.v $(RTL) $(PROOF_DIR)/
+	cp tb/tx_count_wrap.sv tb/tx_count_wrap.sby tb/models/fakeram_256x64.v tb/models/fakeram7_64x28.v \
+		$(RTL) $(PROOF_DIR)/
+	# the proof's file list predates the revision ties, so their wrapper and cells go with the gate models
+	cat tests/gate_models.v tests/rtl_cells.v rtl/bf_rev_tie.v > $(PROOF_DIR)/gate_models.v
 	cd $(PROOF_DIR) && sby -f tx_count_wrap.sby prove cover
 
 # bench and sign-off

@@ -4,6 +4,7 @@
     "rtl/bf_sync.v",
     "rtl/bf_reset_sync.v",
     "rtl/bf_clock_gate.v",
+    "rtl/bf_rev_tie.v",
     "rtl/bf_sram_256x64.v",
     "rtl/bf_sram_64x28.v",
     "rtl/bf_hann_rom.v",

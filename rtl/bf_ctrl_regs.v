@@ -69,7 +69,18 @@ module bf_ctrl_regs #(
                      || (ctrl_addr[11:6] == 6'b010000)
                      || (ctrl_addr[11] && ctrl_addr[10:9] != 2'b11);
 
-    wire [31:0] local_rdata = addr_id ? ID_VALUE : {29'd0, status_sync};
+    // revision field of ID from tie cells that a metal change can swap
+    wire [7:0] revision_read;
+
+    bf_rev_tie #(
+        .VALUE (ID_VALUE[15:8])
+    ) u_rev_tie (
+        .read      (addr_id),
+        .read_data (revision_read)
+    );
+
+    wire [31:0] id_fixed    = ID_VALUE & 32'hffff00ff;
+    wire [31:0] local_rdata = (addr_id ? id_fixed : {29'd0, status_sync}) | {16'd0, revision_read, 8'd0};
     wire        local_err   = !addr_local || ctrl_we;
 
     // request handling; a request is armed when ctrl_req was low at the last reset edge or

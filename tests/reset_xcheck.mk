@@ -21,7 +21,7 @@ reset-xcheck: reset-xcheck-rtl reset-xcheck-netlist
 
 reset-xcheck-rtl: $(RESET_DESIGN) $(RESET_RTL_FILES)
 	@test -n "$(RESET_RTL_FILES)" || { echo "RESET XCHECK FAIL: no RTL files read from $(RESET_DESIGN)"; exit 1; }
-	$(SIM_CMD) $(SIM_TOP_FLAG) reset_xcheck $(addprefix $(SIM_DEFINE_FLAG),$(RTL_DEFINES)) tests/reset_xcheck.sv tests/gate_models.v $(MACRO_MODELS) \
+	$(SIM_CMD) $(SIM_TOP_FLAG) reset_xcheck $(addprefix $(SIM_DEFINE_FLAG),$(RTL_DEFINES)) tests/reset_xcheck.sv tests/gate_models.v tests/rtl_cells.v $(MACRO_MODELS) \
 	  $(RESET_RTL_FILES)
 
 reset-xcheck-netlist: $(SIM_CELL_MODELS) $(RESET_NETLIST)

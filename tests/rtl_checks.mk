@@ -29,11 +29,11 @@ endif
 rtl-check-fault: $(RTL_CHECK_DESIGN) $(if $(RTL_FAULT_UNIT),$(RTL_FAULT_FILES))
 	@test -n "$(RTL_FAULT_UNIT)" || { echo "RTL CHECK FAIL: RTL_FAULT must be one of $(RTL_FAULTS)"; exit 1; }
 	@test -n "$(filter $(RTL_FAULT_DIR)/%,$(RTL_FAULT_FILES))" || { echo "RTL CHECK FAIL: $(RTL_FAULT_UNIT) is not in $(RTL_CHECK_DESIGN)"; exit 1; }
-	$(SIM_CMD) $(SIM_TOP_FLAG) $(RTL_CHECK_TOP) $(addprefix $(SIM_DEFINE_FLAG),$(RTL_CHECK_DEFINES)) tests/gate_models.v \
+	$(SIM_CMD) $(SIM_TOP_FLAG) $(RTL_CHECK_TOP) $(addprefix $(SIM_DEFINE_FLAG),$(RTL_CHECK_DEFINES)) tests/gate_models.v tests/rtl_cells.v \
 	  $(MACRO_MODELS) $(RTL_FAULT_FILES) $(RTL_CHECK_BENCH) $(RTL_CHECK_TEST) +period_ns=$(RTL_CHECK_PERIOD)
 
 # the same run on the RTL as it stands, which a planted fault must turn into a failure
 .PHONY: rtl-checks
 rtl-checks: $(RTL_CHECK_DESIGN) $(RTL_CHECK_FILES)
-	$(SIM_CMD) $(SIM_TOP_FLAG) $(RTL_CHECK_TOP) $(addprefix $(SIM_DEFINE_FLAG),$(RTL_CHECK_DEFINES)) tests/gate_models.v \
+	$(SIM_CMD) $(SIM_TOP_FLAG) $(RTL_CHECK_TOP) $(addprefix $(SIM_DEFINE_FLAG),$(RTL_CHECK_DEFINES)) tests/gate_models.v tests/rtl_cells.v \
 	  $(MACRO_MODELS) $(RTL_CHECK_FILES) $(RTL_CHECK_BENCH) $(RTL_CHECK_TEST) +period_ns=$(RTL_CHECK_PERIOD)
