@@ -396,8 +396,9 @@ def write_document(path, flavours, files, library, removed_by_rule, removed, phy
         "scripts/check_cells.py reads a netlist or a DEF at every checkpoint of the flow. An instance "
         "is banned if its cell is not on the approved list, and macros are not counted. The SLVT share "
         "is the number of SLVT instances over all standard-cell instances, with filler, tap and decap "
-        "cells left out. The check fails on any banned instance, on an SLVT share above 35%, and on "
-        "input that it cannot read.",
+        "cells left out. Spare cells (instances named spare_*) are counted apart from the design's cells "
+        "and are included in both figures. The check fails on any banned instance, on an SLVT share "
+        "above 35%, and on input that it cannot read.",
         "",
         "Synthesis also leaves out DFFHQx4 and DFFLQx4, which have a Q output and no scan twin. They "
         "stay on the approved list.",

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Count banned instances and the SLVT share of cells in a Verilog netlist or a DEF."""
+"""Count banned instances and the SLVT share of cells in a Verilog netlist or a DEF, spare cells apart."""
 
 import argparse
 import gzip
@@ -12,6 +12,7 @@ from pathlib import Path
 SLVT_LIMIT = 0.35
 PHYSICAL = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|TAPCELL_WITH_FILLER|DECAPx\w+)_ASAP7_75t_\w+$")
 SLVT = re.compile(r"_ASAP7_75t_SL$")
+SPARE = re.compile(r"^spare_")
 VERILOG_TOKEN = re.compile(r"""
     (?P<space>\s+)
   | (?P<comment>//[^\n]*|/\*.*?\*/)
@@ -53,7 +54,7 @@ def verilog_tokens(text):
 
 
 def parse_verilog(text):
-    """Return ({module: Counter(cell type)}, [module order])."""
+    """Return ({module: Counter((cell type, is spare))}, [module order])."""
     tokens = verilog_tokens(text)
     modules = {}
     order = []
@@ -105,7 +106,7 @@ def parse_verilog(text):
                         or statement[cursor + 1][1] not in ("(", "[")
                         or statement[-1][1] != ")"):
                     raise ParseError(f"line {line_of(statement[0][2])}: cannot read statement starting {head!r}")
-                instances[head] += 1
+                instances[(head, bool(SPARE.match(statement[cursor][1])))] += 1
             else:
                 raise ParseError(f"line {line_of(statement[0][2])}: cannot read statement starting {head!r}")
             statement = []
@@ -116,7 +117,7 @@ def parse_verilog(text):
 
 def flatten(modules, order, top):
     if top is None:
-        used = {cell for counts in modules.values() for cell in counts if cell in modules}
+        used = {cell for counts in modules.values() for cell, _ in counts if cell in modules}
         tops = [module for module in order if module not in used]
         if len(tops) != 1:
             raise ParseError(f"cannot tell the top module among {tops}")
@@ -128,11 +129,11 @@ def flatten(modules, order, top):
     def visit(module, multiplier, path):
         if module in path:
             raise ParseError(f"module {module} instantiates itself")
-        for cell, count in modules[module].items():
+        for (cell, spare), count in modules[module].items():
             if cell in modules:
                 visit(cell, multiplier * count, path | {module})
             else:
-                totals[cell] += multiplier * count
+                totals[(cell, spare)] += multiplier * count
 
     visit(top, 1, frozenset())
     return totals
@@ -151,7 +152,7 @@ def parse_def(text):
             continue
         if words[0] != "-" or len(words) < 3:
             raise ParseError(f"cannot read component entry {' '.join(words[:4])!r}")
-        totals[words[2]] += 1
+        totals[(words[2], bool(SPARE.match(words[1])))] += 1
         found += 1
     if found != declared:
         raise ParseError(f"COMPONENTS declares {declared} entries, {found} read")
@@ -189,10 +190,11 @@ def main():
 
     banned = Counter()
     cells = 0
+    spares = 0
     slvt = 0
     macro_count = 0
     physical = 0
-    for cell, count in totals.items():
+    for (cell, spare), count in totals.items():
         if cell in macros:
             macro_count += count
             continue
@@ -201,20 +203,23 @@ def main():
             if cell not in approved:
                 banned[cell] += count
             continue
-        cells += count
+        if spare:
+            spares += count
+        else:
+            cells += count
         if SLVT.search(cell):
             slvt += count
         if cell not in approved:
             banned[cell] += count
 
-    share = slvt / cells if cells else 0.0
-    print(f"checked {arguments.layout}: {cells} cells, {macro_count} macros, {physical} physical cells")
+    share = slvt / (cells + spares) if cells + spares else 0.0
+    print(f"checked {arguments.layout}: {cells} cells, {spares} spare cells, {macro_count} macros, {physical} physical cells")
     print(f"banned instances: {sum(banned.values())}")
     for cell, count in banned.most_common(arguments.list):
         print(f"  {count:7d}  {cell}")
     if len(banned) > arguments.list:
         print(f"  ... and {len(banned) - arguments.list} more cell types")
-    print(f"SLVT share: {100 * share:.1f}% ({slvt} of {cells} cells, limit {100 * SLVT_LIMIT:.0f}%)")
+    print(f"SLVT share: {100 * share:.1f}% ({slvt} of {cells + spares} cells with the spares, limit {100 * SLVT_LIMIT:.0f}%)")
 
     failed = []
     if banned:
