@@ -6,6 +6,7 @@ read_verilog $::env(SYNTH_NETLIST)
 link_design yucca_bf
 read_constraints
 set_design_rules
+revision_dont_touch
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]

@@ -43,7 +43,7 @@ FORCE:
 $(PNR_DIR)/floorplan.md5: flow/floorplan.tcl flow/parts/$(PART).mk constraints/pin_order.txt $(FLOW_COMMON) $(SYNTH_NETLIST) \
 	$(wildcard flow/scan_insert.tcl)
 $(PNR_DIR)/pdn.md5: flow/pdn.tcl $(FLOW_COMMON) $(PNR_DIR)/1_floorplan.odb
-$(PNR_DIR)/place.md5: flow/place.tcl $(FLOW_COMMON) $(PNR_DIR)/2_pdn.odb $(wildcard flow/scan_stitch.tcl)
+$(PNR_DIR)/place.md5: flow/place.tcl flow/spares.tcl flow/spares.tsv $(FLOW_COMMON) $(PNR_DIR)/2_pdn.odb $(wildcard flow/scan_stitch.tcl)
 $(PNR_DIR)/cts.md5: flow/cts.tcl flow/scan_order.tcl scripts/check_sram_clocks.py $(FLOW_COMMON) $(PNR_DIR)/3_3_place.odb
 $(PNR_DIR)/route.md5: flow/route.tcl $(FLOW_COMMON) $(PNR_DIR)/4_cts.odb
 $(PNR_DIR)/eco.md5: flow/eco.tcl $(FLOW_COMMON) $(PNR_DIR)/5_2_route.odb
@@ -51,7 +51,7 @@ $(PNR_DIR)/finish.md5: flow/finish.tcl $(FLOW_COMMON) $(PNR_DIR)/5_3_eco.odb
 $(PNR_DIR)/gds.md5: flow/gds_merge.py $(PNR_DIR)/6_final.def
 $(PNR_DIR)/views.md5: flow/views.tcl $(FLOW_COMMON) $(SHIFT_VIEW_SDC) $(PNR_DIR)/6_final.odb
 $(PNR_DIR)/handoff_sdc.md5: flow/handoff_sdc.tcl $(FLOW_COMMON) $(PNR_DIR)/6_final.odb
-$(PNR_DIR)/place_ci.md5: flow/place.tcl scripts/check_floorplan.py scripts/check_sram_clocks.py $(FLOW_COMMON) \
+$(PNR_DIR)/place_ci.md5: flow/place.tcl flow/spares.tcl flow/spares.tsv scripts/check_floorplan.py scripts/check_sram_clocks.py $(FLOW_COMMON) \
 	$(PNR_DIR)/2_pdn.odb \
 	$(wildcard flow/scan_stitch.tcl)
 
@@ -83,6 +83,9 @@ $(addprefix $(PNR_DIR)/,$(FINAL_FILES)) &: $(PNR_DIR)/finish.md5
 
 # the stitching's chain table, which the tree stage writes again
 $(PNR_DIR)/reports/scan_chains.tsv: $(PNR_DIR)/4_cts.odb ;
+
+# the spare cells as the placement step inserted them
+$(PNR_DIR)/reports/spares_placed.tsv: $(PNR_DIR)/3_3_place.odb ;
 
 # timing views, one mode and corner a session
 $(PNR_DIR)/6_final_func_%.lib: $(PNR_DIR)/views.md5

@@ -7,9 +7,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # global placement
 global_placement -timing_driven -routability_driven -density 0.60
+
+# spare groups placed and fixed before the chains are stitched, so that their flip-flops join them
+source $flow_dir/spares.tcl
 if {[file exists $flow_dir/scan_stitch.tcl]} {
     source $flow_dir/scan_stitch.tcl
 }
+spare_dont_touch 1
 
 # a buffer at every port
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R

@@ -91,6 +91,40 @@ proc set_design_rules {} {
     set_dont_use $banned
 }
 
+# spare cells and their tie nets are kept from every repair
+# the flip-flops are released while the tree and the chains connect them
+proc spare_dont_touch {value {kind all}} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        set flop [expr {[$inst findITerm CLK] ne "NULL"}]
+        if {$kind eq "flops" && !$flop} continue
+        $inst setDoNotTouch $value
+    }
+    if {$kind eq "all"} {
+        foreach net [$block getNets] {
+            if {[string match spare_*_tie [$net getName]]} { $net setDoNotTouch $value }
+        }
+    }
+}
+
+# the revision ties, their nets and read gates are kept too, so that a later revision stays a metal change
+proc revision_dont_touch {} {
+    set block [ord::get_db_block]
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![string match u_ctrl_regs.u_rev_tie.* [$inst getName]]} continue
+        $inst setDoNotTouch 1
+        incr found
+        if {[string match TIE* [[$inst getMaster] getName]]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+            }
+        }
+    }
+    if {$found != 24} { error "expected 16 revision ties and 8 read gates, found $found cells" }
+}
+
 # slack of every scene, area and cell count after a step
 proc report_stage {stage} {
     global build_dir
