@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build_dir/3_3_place.odb
 read_constraints
 set_design_rules
+spare_dont_touch 0 flops
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -54,8 +55,9 @@ estimate_parasitics -placement
 # SRAM gates on the register tree
 # each SRAM clock pin, through its gate and buffer, should arrive 60 ps before the mean of the registers
 # around it, which helps the read path and the hold checks at the SRAM inputs. The gate is fed, through a
-# buffer placed at the tap, from the latest tree net near it, or above it up to the root, that is not later
-# than that, and delay buffers before the gate then trim the lead while each brings the pin nearer its target.
+# buffer placed at the tap and repeaters on the way where they help, from the latest tree net near it, or
+# above it up to the clock port, that is not later than that, and delay buffers before the gate then trim
+# the lead while each brings the pin nearer its target.
 set lead 60.0
 set neighbours 24
 set reach 40.0
@@ -90,8 +92,61 @@ dict for {name gate} $sram_gates {
 
 set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set repeater_spacings {0 90 60 40}
+
+# the gate hangs on a buffer of its own at the tap, so that the wire to the gate never loads the tree net,
+# and a far gate may get repeaters on its way, whose stages can cost less than one long wire
+proc net_source {net} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        return [lrange [$driver getAvgXY] 1 2]
+    }
+    return [lrange [[lindex [$net getBTerms] 0] getFirstPinLocation] 1 2]
+}
+proc hang_gate {index tree_net gate_clock gate_x gate_y spacing} {
+    global block tap_master micron
+    lassign [net_source $tree_net] x y
+    set across [expr {$gate_x - $x}]
+    set along [expr {$gate_y - $y}]
+    set length [expr {abs($across) + abs($along)}]
+    set stages [expr {$spacing > 0 ? 1 + int($length / double($micron) / $spacing) : 1}]
+    set path {}
+    set feed $tree_net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        # across first, then along
+        set travel [expr {$length * double($stage) / $stages}]
+        if {$travel <= abs($across)} {
+            set point_x [expr {$x + ($across < 0 ? -$travel : $travel)}]
+            set point_y $y
+        } else {
+            set rest [expr {$travel - abs($across)}]
+            set point_x $gate_x
+            set point_y [expr {$y + ($along < 0 ? -$rest : $rest)}]
+        }
+        set name [expr {$stage == 0 ? "sram_clock_tap_$index" : "sram_clock_repeat_${index}_$stage"}]
+        set buffer [odb::dbInst_create $block $tap_master $name]
+        set net [odb::dbNet_create $block "${name}_net"]
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation [expr {round($point_x)}] [expr {round($point_y)}]
+        $buffer setPlacementStatus PLACED
+        lappend path $buffer $net
+        set feed $net
+    }
+    $gate_clock connect $feed
+    return $path
+}
+proc unhang_gate {path} {
+    foreach {buffer net} $path {
+        odb::dbInst_destroy $buffer
+    }
+    foreach {buffer net} $path {
+        odb::dbNet_destroy $net
+    }
+}
 set report [open $build_dir/reports/sram_clocks.txt w]
-puts $report [format "%-40s %-26s %6s %10s %10s %10s %10s" sram tree_net delays target_ps arrival_ps lead_ps gate_ps]
+puts $report [format "%-40s %-26s %9s %6s %10s %10s %10s %10s" sram tree_net repeaters delays target_ps arrival_ps \
+    lead_ps gate_ps]
 set index 0
 dict for {name gate} $sram_gates {
     lassign $gate gate_name root
@@ -126,43 +181,36 @@ dict for {name gate} $sram_gates {
         lassign $driver distance buffer
         if {$distance > $limit} break
         set net [[$buffer findITerm Y] getNet]
+        # up to the clock port's own net, which a path of its own may also start from
         while {$net ni $tries} {
             lappend tries $net
-            set upstream [[[[$net getFirstOutput] getInst] findITerm A] getNet]
-            if {[$upstream getFirstOutput] eq "NULL"} break
-            set net $upstream
+            if {[$net getFirstOutput] eq "NULL"} break
+            set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
         }
     }
-
-    # a buffer of its own at the tap, so that the wire to the gate never loads the tree net
-    set tap_buffer [odb::dbInst_create $block $tap_master "sram_clock_tap_$index"]
-    set tapped [odb::dbNet_create $block "sram_clock_tapped_$index"]
-    [$tap_buffer findITerm Y] connect $tapped
-    $gate_clock connect $tapped
-    $tap_buffer setPlacementStatus PLACED
 
     set best ""
     set earliest ""
     foreach net $tries {
-        lassign [[$net getFirstOutput] getAvgXY] found x y
-        $tap_buffer setLocation $x $y
-        [$tap_buffer findITerm A] connect $net
-        estimate_parasitics -placement
-        set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-        if {$arrival <= $target && ($best eq "" || $arrival > [lindex $best 1])} {
-            set best [list $net $arrival]
-        }
-        if {$earliest eq "" || $arrival < [lindex $earliest 1]} {
-            set earliest [list $net $arrival]
+        foreach spacing $repeater_spacings {
+            set path [hang_gate $index $net $gate_clock $gate_x $gate_y $spacing]
+            estimate_parasitics -placement
+            set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+            if {$arrival <= $target && ($best eq "" || $arrival > [lindex $best 2])} {
+                set best [list $net $spacing $arrival]
+            }
+            if {$earliest eq "" || $arrival < [lindex $earliest 2]} {
+                set earliest [list $net $spacing $arrival]
+            }
+            unhang_gate $path
         }
     }
     if {$best eq ""} {
         set best $earliest
     }
-    lassign $best tap arrival
-    lassign [[$tap getFirstOutput] getAvgXY] found x y
-    $tap_buffer setLocation $x $y
-    [$tap_buffer findITerm A] connect $tap
+    lassign $best tap spacing arrival
+    set path [hang_gate $index $tap $gate_clock $gate_x $gate_y $spacing]
+    set repeaters [expr {[llength $path] / 2 - 1}]
 
     # delay trim
     set delays 0
@@ -189,7 +237,7 @@ dict for {name gate} $sram_gates {
 
     estimate_parasitics -placement
     set gate_delay [expr {$arrival - [get_property [get_pins $gate_name/CLK] arrival_max_rise]}]
-    puts $report [format "%-40s %-26s %6d %10.1f %10.1f %10.1f %10.1f" $name [$tap getName] $delays $target \
+    puts $report [format "%-40s %-26s %9d %6d %10.1f %10.1f %10.1f %10.1f" $name [$tap getName] $repeaters $delays $target \
         $arrival [expr {$target + $lead - $arrival}] $gate_delay]
     incr index
 }
@@ -200,6 +248,7 @@ estimate_parasitics -placement
 
 # scan chains by clock leaf
 source $flow_dir/scan_order.tcl
+spare_dont_touch 1 flops
 estimate_parasitics -placement
 
 # port budgets from the real mean arrival of each clock

@@ -22,7 +22,7 @@ INVERTER = re.compile(r"^INV")
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
 # names given by clock tree synthesis (clkbuf_0_clk_core, clkbuf_leaf_12_clk_core) and by the SRAM clock step
-CLOCK_NAME = re.compile(r"^(clkbuf_\w+|sram_clock_(buffer|tap)_\d+|sram_clock_delay_\d+_\d+)$")
+CLOCK_NAME = re.compile(r"^(clkbuf_\w+|sram_clock_(buffer|tap)_\d+|sram_clock_repeat_\d+_\d+|sram_clock_delay_\d+_\d+)$")
 # Hold repair names its buffers hold<number> at the top level, and the name is the only mark they carry.
 # Buffers that an ECO adds by hand (eco1_line_taken_hold) do not match and count as other logic.
 HOLD_NAME = re.compile(r"^hold\d+$")
