@@ -17,6 +17,8 @@ include tests/scan_shift.mk
 include tests/reset_xcheck.mk
 include tests/handoff_sdc.mk
 include tests/rtl_checks.mk
+include tests/rev_ties.mk
+include tests/spares.mk
 
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 LIB_DIR := $(BUILD)/lib
@@ -51,16 +53,21 @@ $(SYNTH_NETLIST): $(BUILD)/stamps/synth_$(PART).md5
 	mkdir -p $(SYNTH_DIR)
 	DESIGN_JSON=$(DESIGN_JSON) SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	$(CHECK_CELLS) $@ | tee $(SYNTH_DIR)/check_cells.txt
+	$(PYTHON) scripts/check_rev_ties.py $@ > $(SYNTH_DIR)/check_rev_ties.txt || { cat $(SYNTH_DIR)/check_rev_ties.txt; rm $@; exit 1; }
 
 synth: $(SYNTH_NETLIST)
 
 # own checks: cells at every checkpoint (hold repair runs in the tree, route and ECO stages),
-# floorplan and scan targets, strict constraints, SRAM clock gates, chains and reset on the final netlist
+# floorplan and scan targets, strict constraints, SRAM clock gates, revision ties and spare cells,
+# chains and reset on the final netlist, and a metal change of the revision on a copy of it
 .PHONY: check-cells check-floorplan check-constraints check-sram-clocks
 checks: $(SYNTH_NETLIST) $(PNR_DIR)/6_final.def
 	$(MAKE) check-cells check-floorplan check-constraints check-sram-clocks
+	$(MAKE) check-rev-ties REV_TIE_NETLIST=$(PNR_DIR)/6_final.v
+	$(MAKE) check-spares
 	$(MAKE) scan-shift SCAN_NETLIST=$(PNR_DIR)/6_final.v
 	$(MAKE) reset-xcheck RESET_NETLIST=$(PNR_DIR)/6_final.v
+	$(MAKE) rev-metal-change
 
 # these read what is built and rebuild nothing, so that a damaged copy of a result is judged as it is
 check-cells:
@@ -101,7 +108,7 @@ MACRO_LIBERTY := $(foreach macro,$(shell $(PYTHON) -c 'import json; print(" ".jo
 HANDOFF_NAMES := yucca_bf.gds yucca_bf.lef yucca_bf.v \
 	yucca_bf_func_ss.lib yucca_bf_func_ff.lib yucca_bf_shift_ss.lib yucca_bf_shift_ff.lib \
 	yucca_bf_ss.spef yucca_bf_ff.spef yucca_bf.func.sdc yucca_bf.shift.sdc \
-	pin_order.txt scan_chains.tsv approved.txt cell_list.rst
+	pin_order.txt scan_chains.tsv spare_cells.tsv revision_ties.tsv approved.txt cell_list.rst
 STA ?= sta
 
 # read-back of the hand-off constraints, each mode at each corner in a fresh session
@@ -142,6 +149,21 @@ $(3)/approved.txt: $(LIB_DIR)/approved.txt FORCE
 $(3)/cell_list.rst: doc/cell_list.rst FORCE
 	@mkdir -p $$(@D)
 	cmp -s $$< $$@ || cp $$< $$@
+
+# spare cells and revision ties as the final layout holds them; the spare table fails the build on any
+# difference from the settings and the insertion table
+$(2)/spare_table.md5: scripts/check_spares.py flow/spares.tsv $(2)/reports/spares_placed.tsv $(2)/6_final.def $(2)/6_final.v
+
+$(3)/spare_cells.tsv: $(2)/spare_table.md5
+	@mkdir -p $$(@D)
+	$(MAKE) check-spares PNR_DIR=$(2)
+	cp $(2)/reports/spare_cells.tsv $$@
+
+$(2)/rev_table.md5: scripts/check_rev_ties.py $(2)/6_final.v
+
+$(3)/revision_ties.tsv: $(2)/rev_table.md5
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/check_rev_ties.py $(2)/6_final.v --table $$@
 
 # clock insertion at each corner, for the integration notes
 $(2)/clock_report.md5: flow/report_clocks.tcl $(FLOW_COMMON) $(2)/6_final.odb $(2)/6_final.spef
@@ -223,6 +245,8 @@ part-signoff: handoff-part checks
 # equivalence of the placed netlist with the RTL, and the early sign-off of its constraints
 ci: lib
 	$(MAKE) place-ci
+	$(MAKE) check-rev-ties REV_TIE_NETLIST=$(PNR_DIR)/3_1_global.v
+	$(MAKE) check-spares SPARE_DEF=$(PNR_DIR)/3_1_global.def SPARE_NETLIST=$(PNR_DIR)/3_1_global.v
 	$(MAKE) proof
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff/ci_function
 	$(EQUIV_CMD) --design $(DESIGN_JSON) --stages $(SYNTH_DIR)/stages $(PNR_DIR)/3_1_global.v $(BUILD)/equiv

@@ -73,6 +73,21 @@ needs = ["build/pnr/6_final.odb"]
 says = "the func constraints leave gaps"
 release = true
 
+[[fault]]
+name = "removed_revision_tie"
+build = "python3 tests/cases/remove_tie.py build/synth/yucca_bf.v build/tests_no_tie.v && mv build/tests_no_tie.v build/synth/yucca_bf.v"
+command = "python3 scripts/check_rev_ties.py build/synth/yucca_bf.v"
+needs = ["build/synth/yucca_bf.v"]
+says = "REVISION TIE CHECK FAIL"
+
+[[fault]]
+name = "resized_spare"
+build = "python3 tests/cases/resize_spare.py build/pnr/6_final.def build/tests_resized.def && mv build/tests_resized.def build/pnr/6_final.def"
+command = "make check-spares"
+needs = ["build/pnr/6_final.def", "build/pnr/6_final.v", "build/pnr/reports/spares_placed.tsv"]
+says = "SPARE CHECK FAIL"
+release = true
+
 # the scan shift reads copies of the netlist and chain table that no build rule makes, because signoff's
 # copy of a large build lacks the layout databases, and make would rebuild the layout over the cut
 [[fault]]
