@@ -56,11 +56,15 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.v"]
 
+# Spare cells (spare_*) and the revision ties: equiv and rtl compare the functional mode, in which the
+# spare flip-flops (D tied low, stitched into the chains after global placement) reach no output, and the
+# unloaded spare gates and unused ties drive nothing. structure finds no constant output, unread input or
+# undriven net among them, and an [[allow]] entry that matches no finding fails, so none is listed.
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in and stitched after the floorplan"
+reason = "scan flip-flops are swapped in and stitched after the floorplan, and the spare flip-flops join the chains after global placement, seen only by scan"
 
 [[crossing]]
 scheme = "reset"
