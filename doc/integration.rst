@@ -176,6 +176,8 @@ File                       Contents
 ``yucca_bf.shift.sdc``     The standalone constraints of the shift mode, resolved against the routed block.
 ``pin_order.txt``          The order of the pins on each edge, as the floorplan places them.
 ``scan_chains.tsv``        The scan chains of the routed netlist, one line a chain.
+``spare_cells.tsv``        Every spare cell with its cell, group, lower-left corner in um, orientation, clock and scan chain, written from the routed layout only when it matches the spare settings.
+``revision_ties.tsv``      For each bit of the ``REVISION`` field, its tie-high and tie-low cells, the tie in use and the read gate input that a metal change moves.
 ``approved.txt``           The approved cell list, one library cell a line, which every cell of the netlist is taken from.
 ``cell_list.rst``          The rules that make the approved cell list from the kit's Liberty.
 ========================== =====================================================================

@@ -288,10 +288,15 @@ After the tree is built, each SRAM clock pin is aimed at the planned lead,
 clock. The arrival is taken at the SRAM clock pin, so the delay of the gate
 and its buffer counts into the lead. Each gate is fed through a ``BUFx12f``
 of its own (``sram_clock_tap_N``) placed at its tap, so that the wire to the
-gate never loads a tree net that registers hang from. The tap is the latest
-tree net that does not bring the pin later than the target, among the nets
-of the tree buffers within 40 um of the one nearest the gate and the nets
-above them up to the root. If none is early enough, the earliest is taken.
+gate never loads a tree net that registers hang from. From release 4.0 on, a
+far gate may also get ``BUFx12f`` repeaters on its way
+(``sram_clock_repeat_N_M``), at a spacing of 90, 60 or 40 um or none, because
+a chain of strong stages reaches a far bank sooner than one long wire. The tap
+and spacing are the latest pair that does not bring the pin later than the
+target, among the nets of the tree buffers within 40 um of the one nearest
+the gate, the nets above them up to the root, and the clock port's own net,
+from which a gate's path starts beside the root buffer. If none is early
+enough, the earliest is taken.
 Delay buffers (``BUFx4``, ``sram_clock_delay_N_M``, at most 12) are then
 inserted before the gate, one at a time, for as long as each brings the pin
 nearer its target. The lead helps the read path and the hold check at the
@@ -345,3 +350,66 @@ The history registers that stand in for ``$past`` and the generator's
 counter ``col_expected`` are inside the same simulation-only code, so the
 four-line synthesized netlist does not change. The checks and their faults
 are described in :doc:`verification` (Checks in the RTL).
+
+Cell list
+---------
+
+``scripts/cell_list.py`` builds the approved list from the installed Liberty
+at build time. It removes logic cells with drive below x1, full-adder,
+half-adder and majority cells, gates with more than four inputs, and SLVT
+flip-flops, latches and clock gates. Synthesis and every repair and
+hold-fixing step use only the approved list, and ``scripts/check_cells.py``
+counts banned instances (zero allowed) and the SLVT share (35% at most) at
+every checkpoint. From release 4.0 on it counts the spare cells apart from the
+design's cells and includes them in both figures.
+:doc:`cell_list` is the table of each rule and the cells it removes.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``1a3762e`` with ``LINES`` = 4. The first routed
+run of that RTL (``runs/first_full_pass.rst``) gave 57,979 synthesized cells,
+70,520 placed cells, a core of 228.96 x 153.36 um (35,113 um2) and a die of
+233.28 x 157.68 um (36,784 um2), 51.8% utilization at the floorplan. The
+floorplan script now holds that outline instead of sizing it from the netlist.
+From the freeze on, an RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit.
+
+One change was made after the freeze. The row pass interpolated across a
+coarse-delay step between a repeated raw sample and itself (design review
+R21). The step flag, the kept tap history and the third carry sample were
+added to the generator, the row pass and the carry file (commits ``d27968d``
+and ``adcc520``), which took synthesis from 57,991 to 65,957 cells and the
+frozen outline to 56.8% at the floorplan. The RTL is frozen again at
+``adcc520``, and the outline was derived again at 52% from its netlist: a
+core of 240.192 x 159.840 um (38,392 um2) and a die of 244.512 x 164.160 um
+(40,139 um2), 51.99% at the floorplan (``runs/coarse_step_change.rst``).
+
+Two changes were made after release 1.0: the transmit count of release 1.1
+(below) and the SRAM clock gates of release 2.0 (SRAM clock gating), which
+serve its power goal. Release 2.0 is laid out again in full on release 1.0's
+floorplan. Release 3.0 adds the eight-line part without changing the
+four-line netlist, and release 4.0 adds the revision tie cells and the spare
+cells (below).
+
+Release 1.1
+-----------
+
+Release 1.1 added ``TX_COUNT`` and the ``REVISION`` field of ``ID``
+(:doc:`interface`, Register map and Transmit count) as an ECO on release 1.0's
+routed layout (commit ``01286f3``, ``runs/eco1.rst``). From release 2.0 on
+the change is part of the RTL and is synthesized and laid out with the rest
+of the design.
+
+=================== ===========================================================
+Part                Implementation
+=================== ===========================================================
+Event register      ``u_line_out.last_taken``, set in the cycle after a line
+                    beat with ``out_valid``, ``out_ready`` and ``out_last``
+                    at 1
+Counter             ``u_ctrl_core.tx_count[15:0]``
+Core decode         0x015 is answered in the decode cycle with the count, is
+                    refused for a write and does not reach the generator
+Control decode      the core-address decode covers 0x010 to 0x015
+``ID``              bit 8 set for ``REVISION`` 1
+=================== ===========================================================
