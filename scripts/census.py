@@ -57,7 +57,7 @@ CLASSES = [
     ("port", "port buffers"),
     ("unclassified", "inverters and buffers of no class above"),
 ]
-OTHER_ROWS = [("flop", "flip-flops"), ("logic", "other logic")]
+OTHER_ROWS = [("flop", "flip-flops"), ("logic", "other logic"), ("spare", "spare cells for metal changes")]
 
 
 class CensusError(Exception):
@@ -290,7 +290,8 @@ class Netlist:
         if net in self.ports:
             found.append(("PORT", net))
         for name, pin in self.loads.get(net, []):
-            if self.is_buffer(name) and name not in seen:
+            # a spare buffer's output has no net, so it ends the search as a load
+            if self.is_buffer(name) and name not in seen and "Y" in self.instances[name][1]:
                 seen.add(name)
                 self.sinks(self.output_net(name), found, seen)
             else:
@@ -306,6 +307,9 @@ def classify(netlist):
         if netlist.is_macro(name):
             continue
         base = base_name(master)
+        if name.startswith("spare_"):
+            result[name] = ("spare", "", "")
+            continue
         if FLOP.match(base):
             result[name] = ("flop", "", "")
             continue
@@ -396,6 +400,8 @@ def unit_table(netlist, classes):
                 unit = TOP_LEVEL
             else:
                 unit = "inserted by the layout flow"
+        if kind == "spare":
+            unit = "spare cells"
         if kind == "flop":
             column = "flops"
         elif netlist.is_inverter(name) or netlist.is_buffer(name):
@@ -587,7 +593,7 @@ def main():
     # units
     synth_rows, synth_areas = unit_table(synth, synth_classes)
     final_rows, final_areas = unit_table(final, final_classes)
-    order = [unit for unit, prefixes in UNITS] + [TOP_LEVEL, "inserted by the layout flow"]
+    order = [unit for unit, prefixes in UNITS] + [TOP_LEVEL, "inserted by the layout flow", "spare cells"]
     rows = []
     for unit in order:
         before = synth_rows.get(unit, Counter())
