@@ -175,21 +175,40 @@ proc in_keepout {x y margin} {
     return 0
 }
 
-# regular grid above the band of port registers along the south edge
+# regular grid above the band of port registers along the south edge: its first row of points lies just
+# above the band, so that the band's cells are as near a group as any, and its last at the top of the core
 set pitch [dict get $grid pitch_um]
 set band [dict get $grid south_band_um]
 set group_window 12.0
+set edge 2.0
 set columns [expr {max(1, round(($core_right - $core_left) / $pitch))}]
-set grid_rows [expr {max(1, round(($core_top - $core_bottom - $band) / $pitch))}]
+set grid_rows [expr {max(1, round(($core_top - $core_bottom - $band - 2 * $edge) / $pitch))}]
 set step_x [expr {($core_right - $core_left) / $columns}]
-set step_y [expr {($core_top - $core_bottom - $band) / $grid_rows}]
+set step_y [expr {($core_top - $core_bottom - $band - 2 * $edge) / $grid_rows}]
+# a point in a macro's keep-out moves to the nearest free place within half a pitch, on the grid's axes,
+# rather than being dropped, which left gaps of 30 um along the macros' edges
+proc free_point {x y reach} {
+    global core_left core_right core_bottom core_top band edge
+    set step 1.0
+    for {set shift 0.0} {$shift <= $reach} {set shift [expr {$shift + $step}]} {
+        foreach {dx dy} [list 0 [expr {-$shift}] 0 $shift [expr {-$shift}] 0 $shift 0] {
+            set px [expr {$x + $dx}]
+            set py [expr {$y + $dy}]
+            if {$px < $core_left + 6.0 || $px > $core_right - 6.0} continue
+            if {$py < $core_bottom + $band + $edge || $py > $core_top - $edge} continue
+            if {![in_keepout $px $py 4.0]} { return [list $px $py] }
+        }
+    }
+    return {}
+}
 set grid_groups 0
-for {set row 0} {$row < $grid_rows} {incr row} {
+for {set row 0} {$row <= $grid_rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
         set x [expr {$core_left + ($column + 0.5) * $step_x}]
-        set y [expr {$core_bottom + $band + ($row + 0.5) * $step_y}]
-        if {[in_keepout $x $y 4.0]} continue
-        make_group [format grid_%02d_%02d $column $row] $x $y $group_window clk_core
+        set y [expr {$core_bottom + $band + $edge + $row * $step_y}]
+        set point [free_point $x $y [expr {$pitch / 2}]]
+        if {![llength $point]} continue
+        make_group [format grid_%02d_%02d $column $row] {*}$point $group_window clk_core
         incr grid_groups
     }
 }
