@@ -36,6 +36,7 @@ CLASSES = (
     ("clock", "clock-tree buffers"),
     ("hold", "hold buffers"),
     ("gate", "clock gates"),
+    ("spare", "spare cells (flip-flop clock pins)"),
     ("other", "other logic"),
     ("leakage", "leakage, all instances"),
 )
@@ -171,6 +172,8 @@ def classify(name, cell, sram_cells):
         if not BUFFER.match(cell):
             raise InputError(f"{name} has a hold buffer name but is a {cell}")
         return "hold"
+    if name.startswith("spare_"):
+        return "spare"
     if CLOCK_GATE.match(cell):
         return "gate"
     if FLOP.match(cell):
