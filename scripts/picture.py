@@ -24,6 +24,7 @@ die_layer = layout.layer(1, 0)
 cell_layer = layout.layer(2, 0)
 macro_layer = layout.layer(3, 0)
 pin_layer = layout.layer(4, 0)
+spare_layer = layout.layer(5, 0)
 left, bottom, right, top = (int(value) for value in design["die"])
 frame = int(0.5 * scale)
 for box in (pya.Box(left, bottom, right, bottom + frame), pya.Box(left, top - frame, right, top),
@@ -37,6 +38,10 @@ for name, (master, x, y, orient) in design["components"].items():
         width, height = height, width
     layer = macro_layer if master.startswith("fakeram") else cell_layer
     sheet.shapes(layer).insert(pya.Box(int(x), int(y), int(x + width), int(y + height)))
+    if name.startswith("spare_"):
+        # spare cells are drawn taller than they are, so that each group shows at the picture's scale
+        grow = int(0.8 * scale)
+        sheet.shapes(spare_layer).insert(pya.Box(int(x), int(y) - grow, int(x + width), int(y + height) + grow))
 mark = int(1.0 * scale)
 for name, (pin_layer_name, x, y) in design["pins"].items():
     if x is not None:
@@ -45,7 +50,7 @@ for name, (pin_layer_name, x, y) in design["pins"].items():
 view = pya.LayoutView()
 view.show_layout(layout, False)
 view.clear_layers()
-for layer, color in ((4, 0xc03020), (3, 0x3c5a8c), (2, 0x9a9a9a), (1, 0x202020)):
+for layer, color in ((4, 0xc03020), (3, 0x3c5a8c), (2, 0x9a9a9a), (1, 0x202020), (5, 0x1a9a3a)):
     properties = pya.LayerPropertiesNode()
     properties.source = f"{layer}/0@1"
     properties.fill_color = color
