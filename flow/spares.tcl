@@ -118,11 +118,39 @@ proc place_group {group x y window cells} {
     }
 }
 
+# scan enable of the spare flip-flops: the scan_en branch of the nearest scan flip-flop, so that each
+# spare hangs on a short local net; on the port's own net the spares would form scan_en groups of
+# their own that span 100 um, which repair cannot split once the spares are kept from it
+set enable_points {}
+foreach inst [$block getInsts] {
+    set enable [$inst findITerm SE]
+    if {$enable eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+    set net [$enable getNet]
+    if {$net eq "NULL"} continue
+    lassign [$inst getLocation] inst_x inst_y
+    lappend enable_points [list $inst_x $inst_y $net]
+}
+if {![llength $enable_points]} { error "spares: no scan flip-flop with a scan enable" }
+proc nearest_enable {x y} {
+    global enable_points
+    set best ""
+    set best_distance inf
+    foreach point $enable_points {
+        lassign $point px py net
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $net
+        }
+    }
+    return $best
+}
+
 # one group: the tie first, then the gates and flip-flops, every input on the tie
-set scan_en_net [[$block findBTerm scan_en] getNet]
 set spare_table {}
 proc make_group {group x y window clock} {
-    global block db members tie_master tie_label scan_en_net spare_table micron
+    global block db members tie_master tie_label spare_table micron
+    set enable_net [nearest_enable [expr {round($x * $micron)}] [expr {round($y * $micron)}]]
     set tie [odb::dbInst_create $block [$db findMaster $tie_master] spare_${group}_$tie_label]
     set tie_net [odb::dbNet_create $block spare_${group}_tie]
     [$tie findITerm L] connect $tie_net
@@ -134,7 +162,7 @@ proc make_group {group x y window clock} {
             if {![$iterm isInputSignal]} continue
             switch [[$iterm getMTerm] getName] {
                 CLK { $iterm connect $clock_net }
-                SE { $iterm connect $scan_en_net }
+                SE { $iterm connect $enable_net }
                 SI { }
                 default { $iterm connect $tie_net }
             }
