@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 # last slew, setup and hold misses, with the approved cells only
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design_all_nets
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 0
 

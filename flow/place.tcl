@@ -48,7 +48,7 @@ if {[info exists ::env(PLACE_GLOBAL_ONLY)] && $::env(PLACE_GLOBAL_ONLY)} {
 }
 
 # slew, capacitance and fanout
-repair_design
+repair_design_all_nets
 report_stage 3_2_repair
 write_db $build_dir/3_2_repair.odb
 

@@ -91,6 +91,21 @@ proc set_design_rules {} {
     set_dont_use $banned
 }
 
+# design repair with the constants of the modes lifted: both modes hold scan_en (and in the functional
+# mode scan_in) constant, which hides the slew of those nets from repair, while the slew and capacitance
+# limits hold whatever the mode; the constants come back with the constraints read again
+proc repair_design_all_nets {} {
+    global sdc_files
+    foreach mode [dict keys $sdc_files] {
+        set_mode $mode
+        foreach port [get_ports {scan_en scan_in[*]}] {
+            catch {unset_case_analysis $port}
+        }
+    }
+    repair_design
+    read_constraints
+}
+
 # spare cells and their tie nets are kept from every repair
 # the flip-flops are released while the tree and the chains connect them
 proc spare_dont_touch {value {kind all}} {

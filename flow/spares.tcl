@@ -118,9 +118,13 @@ proc place_group {group x y window cells} {
     }
 }
 
-# scan enable of the spare flip-flops: the scan_en branch of the nearest scan flip-flop, so that each
-# spare hangs on a short local net; on the port's own net the spares would form scan_en groups of
-# their own that span 100 um, which repair cannot split once the spares are kept from it
+# scan enable of the spare flip-flops: each group's pair hangs on a buffer of its own
+# (scan_en_spare_<group>), whose input takes the scan_en branch of the nearest scan flip-flop. The
+# buffer is not kept from repair, so repair can move or resize it with that branch. The spares' own
+# pins are kept from repair: on the port's net they formed scan_en groups of their own over 100 um,
+# and on a shared branch repair left them on a weak stub when it moved the other loads away; both
+# gave more than 320 ps of slew at their SE pins
+set enable_buffer [$db findMaster BUFx2_ASAP7_75t_R]
 set enable_points {}
 foreach inst [$block getInsts] {
     set enable [$inst findITerm SE]
@@ -149,8 +153,8 @@ proc nearest_enable {x y} {
 # one group: the tie first, then the gates and flip-flops, every input on the tie
 set spare_table {}
 proc make_group {group x y window clock} {
-    global block db members tie_master tie_label spare_table micron
-    set enable_net [nearest_enable [expr {round($x * $micron)}] [expr {round($y * $micron)}]]
+    global block db members tie_master tie_label spare_table micron enable_buffer
+    set enable_buffer_inst ""
     set tie [odb::dbInst_create $block [$db findMaster $tie_master] spare_${group}_$tie_label]
     set tie_net [odb::dbNet_create $block spare_${group}_tie]
     [$tie findITerm L] connect $tie_net
@@ -162,7 +166,16 @@ proc make_group {group x y window clock} {
             if {![$iterm isInputSignal]} continue
             switch [[$iterm getMTerm] getName] {
                 CLK { $iterm connect $clock_net }
-                SE { $iterm connect $enable_net }
+                SE {
+                    if {$enable_buffer_inst eq ""} {
+                        set enable_buffer_inst [odb::dbInst_create $block $enable_buffer scan_en_spare_$group]
+                        set enable_net [odb::dbNet_create $block scan_en_spare_$group]
+                        [$enable_buffer_inst findITerm Y] connect $enable_net
+                        [$enable_buffer_inst findITerm A] connect \
+                            [nearest_enable [expr {round($x * $micron)}] [expr {round($y * $micron)}]]
+                    }
+                    $iterm connect $enable_net
+                }
                 SI { }
                 default { $iterm connect $tie_net }
             }
@@ -170,6 +183,11 @@ proc make_group {group x y window clock} {
         lappend cells $inst
     }
     place_group $group $x $y $window $cells
+    if {$enable_buffer_inst ne ""} {
+        # beside the group; detailed placement legalizes it
+        $enable_buffer_inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+        $enable_buffer_inst setPlacementStatus PLACED
+    }
     foreach inst $cells {
         set flop [expr {[$inst findITerm CLK] ne "NULL"}]
         if {!$flop} { $inst setDoNotTouch 1 }
