@@ -169,7 +169,9 @@ proc make_group {group x y window clock} {
                 SE {
                     if {$enable_buffer_inst eq ""} {
                         set enable_buffer_inst [odb::dbInst_create $block $enable_buffer scan_en_spare_$group]
-                        set enable_net [odb::dbNet_create $block scan_en_spare_$group]
+                        # the net is not named as the buffer is: a reader of the parasitics took the
+                        # two for one and found the net without parasitics
+                        set enable_net [odb::dbNet_create $block scan_en_spare_${group}_net]
                         [$enable_buffer_inst findITerm Y] connect $enable_net
                         [$enable_buffer_inst findITerm A] connect \
                             [nearest_enable [expr {round($x * $micron)}] [expr {round($y * $micron)}]]
