@@ -441,3 +441,122 @@ the four-line netlist as it is, although the generator's order check reads a
 counter of its own (``col_expected``). The checks, their history registers
 and ``col_expected`` sit inside the simulation-only code, and the synthesized
 four-line netlist of the release 3.0 RTL is byte-identical to release 2.0's.
+
+Release 4.0
+-----------
+
+The plan of release 4.0, which adds spare cells and a revision field set in
+metal to both parts, was reviewed against the requirements, the whole plan
+and the released synthesis, placement, tree, scan and ECO scripts, for faults
+that would defeat a later metal-only change, break scan, hold or the tree,
+or miss a budget. Three serious faults were found and fixed in the plan
+before the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Synthesis removes the revision ties. The unused tie of each pair has
+       no load and is dropped, and a constant passed into a kept module
+       folds ``addr_id ? 1 : 0`` to ``addr_id``, so the used tie goes too.
+       A metal change then has neither a second tie nor a gate input to
+       move.
+     - serious
+     - The wrapper ``bf_rev_tie`` instantiates the ties and each bit's read
+       gate, and synthesis keeps them by name; the layout keeps them from
+       repair and the spare step fixes each pair beside its read gate. A
+       check at synthesis and on the final netlist finds the 16 ties and
+       one read-gate input for each bit.
+     - ``scripts/check_rev_ties.py`` at synthesis and in ``make checks``
+       passes on the synthesized and final netlists of both parts (record runs
+       of both configurations, ``runs/closure_4_0.rst``); it fails on a copy
+       with one tie removed
+       (``tests/cases/remove_tie.py``, sign-off fault
+       ``removed_revision_tie``); ``make rev-metal-change`` moves bit 1 of a
+       copy of each final netlist to its other tie, and ``ID`` reads 0x59420304
+       and 0x59420308 instead of 0x59420104 and 0x59420108
+       (``runs/spares_4_0.rst``)
+   * - S2
+     - Fixed spares are still resized. Placement runs design repair right
+       after the spares go in, and the tree and ECO stages repair timing
+       again; a fixed ``INVx2`` or ``BUFx4`` can become ``INVx1`` or
+       ``BUFx2``, both approved, and the group table no longer holds.
+     - serious
+     - Spares and their tie nets are marked don't-touch as they are
+       inserted. The hand-off spare table is written from the final layout
+       and compared with the settings table, and the build fails on any
+       difference.
+     - ``scripts/check_spares.py`` in ``make checks`` passes on both final
+       layouts, and the hand-off table ``spare_cells.tsv`` is written from
+       them; it fails on
+       a copy with one spare resized (``tests/cases/resize_spare.py``,
+       sign-off fault ``resized_spare``). The same mark keeps the revision
+       ties: in the first layout, before it, the placement stage's repair
+       had merged five of the eight tie-lows.
+   * - S3
+     - No spares in the macro-pair channels. Each transpose pair channel has
+       about 6 um of free rows, which a 20 um grid with the macro and halo
+       points dropped usually misses; the north end of a channel lies 60 to
+       86 um from a group, while the channel holds the write staging and the
+       first 2:1 bank select, whose read path has the least slack.
+     - serious
+     - Every macro-pair channel of the banks and the profile SRAMs gets a
+       group of its own, one for each bank row.
+     - six channel groups in each part (``spare_cells.tsv``); the largest
+       distance from a logic cell to its nearest group is 32.0 um (four-line)
+       and 31.9 um (eight-line), in the rows of about 1 um between the
+       transpose macro columns; 98.9% and 99.1% of the logic cells lie within
+       15 um of a group
+       (``runs/spares_4_0.rst``)
+   * - S4
+     - The structure, equivalence and ``rtl`` entries would treat the spares
+       and ties by default.
+     - minor
+     - Each entry states how it treats them, with the reason.
+     - ``signoff/block.toml`` (the entries' comments and the scan insertion
+       reason); structure, equivalence and ``rtl`` pass in the record runs
+   * - S5
+     - The register port needs spares for a change of release 1.1's size
+       (17 flip-flops in both domains, about 140 cells).
+     - minor
+     - About eight groups around it, their flip-flops split between
+       ``clk_ctrl`` and ``clk_core``.
+     - eight groups in each part, four with ``clk_ctrl`` and four with
+       ``clk_core`` flip-flops; with the grid groups beside them, 17 and 19
+       groups within 10 um of the register port, with 34 and 38 spare
+       flip-flops and 204 and 228 spare gates (``runs/spares_4_0.rst``)
+   * - S6
+     - The remedy for the eight-line banks 2 and 3 contradicted its own
+       reason.
+     - minor
+     - Both levers are named: a path of their own with fewer, stronger
+       levels, or a later leaf for the capturing registers where their paths
+       have slack.
+     - paths from the clock port with ``BUFx12f`` repeaters; routed leads of
+       the eight-line part's banks 2 and 3 of 120 and 107 ps at SS and 72 and
+       66 ps at FF (:doc:`specification`, Release 4.0)
+   * - S7
+     - The spare flip-flops add clock power.
+     - minor
+     - About 0.2 to 0.3 mW, inside the 2.85 mW margin of the eight-line part.
+     - power by class in the record runs: spare cells 0.22 mW (four-line)
+       and 0.24 mW (eight-line); the eight-line part takes 45.90 mW, 2.10 mW
+       inside the goal (``runs/closure_4_0.rst``)
+
+Two faults that the review did not name were found by the sign-off's record
+runs and fixed at their cause (``runs/spares_4_0.rst``,
+``runs/closure_4_0.rst``). Keeping the spares from repair also keeps their
+``SE`` pins on whatever net they were first given, where repair cannot
+split or re-drive it, and both modes hold ``scan_en`` constant, which hid
+those nets' slew from repair: ``SE`` pins reached 323 to 375 ps against
+320 ps. Each group's spare flip-flops now take ``scan_en`` through a buffer
+of their own, and design repair lifts the constants. The buffer's net was
+first given the buffer's own name, which Verilog forbids in one module, and
+the sign-off's netlist reader refused the netlist; the net has a name of its
+own since.

@@ -5,9 +5,66 @@ Yucca-BF is delivered as one hard block, ``yucca_bf``, for each of the four
 quadrants of the probe. Each instance is loaded with tables in its own
 element coordinates, and a neighbouring block adds the four instances' line
 outputs. From release 3.0 on the block comes in a four-line and an
-eight-line part. Both have the same module name and ports, and a chip places
+eight-line part, and from release 4.0 on both hold spare cells and a revision
+field set in metal. Both have the same module name and ports, and a chip places
 one of them in every quadrant, never both. This page lists what the chip
 needs to know to place, connect and time the block. Ports and registers are defined in :doc:`interface`.
+
+Release 4.0
+-----------
+
+Release 4.0 lays out both parts again, in the same outlines, with spare
+cells for metal-only changes and a ``REVISION`` field of ``ID`` set by tie
+cells that a metal change can swap (:doc:`specification`, Release 4.0).
+Nothing changes at the ports: the pins, their order and edges, the clocks,
+modes, budgets, the register map and the ``ID`` values (``0x59420104`` and
+``0x59420108``) are release 3.0's, and the views have the same files and
+names, with two tables more (Hand-off views):
+
+- ``spare_cells.tsv``: every spare cell (89 groups of 15 in the four-line
+  part, 98 in the eight-line part), with its cell, group, place, clock and
+  scan chain. Spare gates have their inputs tied low and their outputs
+  open; spare flip-flops sit in the scan chains of their band, so the scan
+  chains are 12 to 13 flip-flops longer than in release 3.0.
+- ``revision_ties.tsv``: for each ``REVISION`` bit, its tie-high and tie-low
+  cell, the tie in use and the read-gate input that a metal change moves.
+
+A later fix made in metal by rewiring spares or ties changes only the
+layers above the cells, and its views come with the release that makes it.
+The figures of release 4.0 come from the record runs of both parts
+(``make signoff-yucca_bf SIGNOFF_FLAGS=--record`` and the same for
+``yucca_bf_lines8``, ``runs/closure_4_0.rst``) and the clock reports and
+constraints of their hand-off:
+
+=================================== ===================== =====================
+Figure                              Four-line part        Eight-line part
+=================================== ===================== =====================
+placed cells, of them spare cells   75,053, 1,335         81,147, 1,470
+``clk_core`` insertion, SS          147.0 to 342.8 ps     147.8 to 339.3 ps
+``clk_core`` insertion, FF          88.8 to 207.2 ps      94.3 to 207.6 ps
+``clk_core`` mean at registers      297.9 / 178.6 ps      297.1 / 180.3 ps
+(SS / FF)
+``clk_core`` pin capacitance, SS    21.5 fF               13.8 fF
+view
+worst hold slack, FF / SS           +10.6 / +32.1 ps      +9.9 / +31.7 ps
+worst setup slack, SS               +35.4 ps              +31.7 ps
+port register skew, ``clk_core``    7.0 ps                14.4 ps
+static drop, VDD / VSS              0.82% / 0.74%         0.76% / 0.86%
+power at the workload, TT           42.76 mW              45.90 mW
+routed SRAM clock leads, SS         42 to 153 ps          58 to 160 ps
+routed SRAM clock leads, FF         31 to 88 ps           41 to 91 ps
+core scan chain lengths             1,335 and 1,336       1,419 and 1,420
+=================================== ===================== =====================
+
+The mean ``clk_core`` arrival at the registers is 36 and 44 ps later than in
+release 3.0, and the ``clk_core`` pin loads the chip's clock more, because
+the SRAM gates of eight banks (four-line) and five banks (eight-line) now
+take their clock from the port's own net beside the root buffer. The
+earliest ``clk_core`` pin is still an SRAM clock pin. The eight-line part's
+worst hold slack at FF is 9.9 ps, 0.1 ps under the 10 ps that the tree
+stage's hold repair aims for; the routed repair aims for 5 ps, and the
+sign-off passes. The hand-off constraints of both parts read back clean in
+both modes at SS and FF.
 
 Release 3.0
 -----------
@@ -232,32 +289,34 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 The insertion delay from each clock port to the clock pins inside the block
-is given below for the routed layout of release 2.0 (``make handoff``,
-``build/pnr/reports/clock_latency_CORNER.txt`` and the first lines of the
-hand-off constraints, release run). The earliest ``clk_core`` pin is an SRAM
-clock pin, which the tree drives ahead of the registers on purpose. The
-eight-line part's insertion is given under Release 3.0.
+is given below for the routed four-line layout of release 4.0 (``make
+handoff``, ``build/pnr/reports/clock_latency_CORNER.txt`` and the first lines
+of the hand-off constraints, record run). The earliest ``clk_core`` pin is an
+SRAM clock pin, which the tree drives ahead of the registers on purpose. The
+eight-line part's insertion is given under Release 4.0, and release 3.0's
+under Release 3.0.
 
 ========== ====== ============== ============== =====================
 Clock      Corner Earliest pin   Latest pin     Mean at the registers
 ========== ====== ============== ============== =====================
-clk_core   SS     149.8 ps       297.5 ps       261.5 ps
-clk_core   FF     93.8 ps        189.0 ps       162.9 ps
-clk_ctrl   SS     69.7 ps        85.0 ps        77.0 ps
-clk_ctrl   FF     40.2 ps        50.4 ps        44.9 ps
+clk_core   SS     147.0 ps       342.8 ps       297.9 ps
+clk_core   FF     88.8 ps        207.2 ps       178.6 ps
+clk_ctrl   SS     72.0 ps        87.8 ps        79.7 ps
+clk_ctrl   FF     42.5 ps        52.2 ps        46.9 ps
 ========== ====== ============== ============== =====================
 
 Every SRAM clock pin is driven through a clock gate and a ``BUFx8`` of its
-own, and the tap of each gate on the tree is chosen for a lead of 60 ps over
-the registers near it. On the routed layout the SRAM pins lead their 24
-nearest registers by 26 to 109 ps at SS and 28 to 66 ps at FF
-(``build/pnr/reports/sram_leads_CORNER.txt``).
+own, and the tap of each gate on the tree or the clock port's net is chosen
+for a lead of 60 ps over the registers near it. On the routed layout the
+SRAM pins lead their 24 nearest registers by 42 to 153 ps at SS and 31 to
+88 ps at FF (``build/pnr/reports/sram_leads_CORNER.txt``).
 
 The Liberty views carry no separate latency attribute. The insertion is part
 of every arc: the clock-to-output arcs of the outputs and the setup and hold
 arcs of the inputs count from the clock port through the tree as built (for
-example ``out_valid`` at SS has a clock-to-output of about 400 ps with a
-sharp clock edge and the smallest load, of which about 260 ps is the tree). A chip that times the block from
+example, in release 2.0 ``out_valid`` at SS had a clock-to-output of about
+400 ps with a sharp clock edge and the smallest load, of which about 260 ps
+was the tree; in release 4.0 the tree's mean is about 36 ps longer). A chip that times the block from
 its views balances its own tree to the clock port, and one that times it
 flat uses the SPEF and the netlist.
 
@@ -265,10 +324,10 @@ Hold margin
 ~~~~~~~~~~~
 
 Hold is repaired inside the block with a margin of 10 ps after the clock
-tree and 5 ps after routing. The release layout keeps a worst hold slack of
-+10.2 ps at FF and +34.1 ps at SS in the release sign-off run
-(``runs/release_2_0.rst``), so the block leaves at least 10 ps of hold margin
-to flat timing at the top. Flat timing of a
+tree and 5 ps after routing. The release 4.0 layouts keep a worst hold
+slack of +10.6 ps (four-line) and +9.9 ps (eight-line) at FF and +32.1 and
++31.7 ps at SS in their record runs (``runs/closure_4_0.rst``), so the block
+leaves about 10 ps of hold margin to flat timing at the top. Flat timing of a
 block inside a chip can read a block's hold a few picoseconds worse than
 the block alone, because the chip's clock arrives with its own slew and the
 coupling to the chip's wires is added. The margin is for that. A chip that
@@ -313,17 +372,18 @@ removed, as sign-off does, and a chip that times the block flat in OpenSTA
 must do the same.
 
 Its reports are ``build/pnr/reports/handoff_sdc_MODE_CORNER.txt``, which
-end in a PASS or FAIL line. The results of the release layout of release 2.0
-are:
+end in a PASS or FAIL line. The results of the four-line layout of release
+4.0 (record run of ``fbc9856``) are, with the eight-line part's in
+brackets:
 
-===== ====== ================= ================ ======
-Mode  Corner Worst setup slack Worst hold slack Result
-===== ====== ================= ================ ======
-func  ss     39.2 ps           36.0 ps          PASS
-func  ff     312.2 ps          10.3 ps          PASS
-shift ss     568.0 ps          36.0 ps          PASS
-shift ff     724.5 ps          10.3 ps          PASS
-===== ====== ================= ================ ======
+===== ====== ================== ================ ======
+Mode  Corner Worst setup slack  Worst hold slack Result
+===== ====== ================== ================ ======
+func  ss     32.2 (28.6) ps     32.5 (32.0) ps   PASS
+func  ff     303.6 (321.4) ps   10.6 (10.1) ps   PASS
+shift ss     447.6 (474.0) ps   32.5 (32.0) ps   PASS
+shift ff     671.6 (676.2) ps   10.6 (10.1) ps   PASS
+===== ====== ================== ================ ======
 
 ``make handoff-sdc-broken`` shows the check refusing a bad input. It runs
 the check at the slow corner on a copy of ``yucca_bf.func.sdc`` that
@@ -417,22 +477,22 @@ Power
 The static drop limit is 2.5% per rail with each SRAM taken at 2 mW. In a
 hierarchy the chip's own drop to the block's M9 straps adds to the block's,
 so the chip grid must leave the block its share. The eight-line part's drop
-and power are given under Release 3.0. The release sign-off run
-of release 2.0 (``runs/release_2_0.rst``) gives these figures, with ideal supplies on the
-block's 22 M9 pin shapes of each rail and each SRAM counted at its Liberty
-power plus 2 mW:
+and power are given under Release 4.0. The record run of the four-line part
+of release 4.0 (``runs/closure_4_0.rst``) gives these figures, with ideal
+supplies on the block's 22 M9 pin shapes of each rail and each SRAM counted
+at its Liberty power plus 2 mW:
 
 =================================== ==================== ====================
 Figure                              VDD                  VSS
 =================================== ==================== ====================
-worst static drop in the block      0.72% (5.05 mV)      0.73% (5.13 mV)
-left to the chip grid, of 2.5%      1.78%                1.77%
+worst static drop in the block      0.82% (5.75 mV)      0.74% (5.21 mV)
+left to the chip grid, of 2.5%      1.68%                1.76%
 =================================== ==================== ====================
 
-The worst points are the root buffer of the ``clk_core`` tree (VDD) and the
-tap buffer of bank 7's clock gate beside it (VSS), at the west edge. The
-block's power at the workload (``test=workload``, TT, 0.941 ns) is 42.39 mW,
-of which 28.05 mW are the twelve SRAMs (their Liberty power of 4.05 mW plus
-2 mW each), against a goal of at most 48 mW and 73.96 mW in release 1.0
-(``runs/power_2_0.rst``). It is an estimate, because the SRAM views are
+The worst points are ``BUFx12f`` repeaters on the clock paths of banks 3
+(``sram_clock_repeat_7_2``, VDD) and 7 (``sram_clock_repeat_11_2``, VSS),
+between the bank rows of the transpose block, which toggle in every cycle. The block's power at the workload (``test=workload``, TT, 0.941 ns)
+is 42.76 mW, of which 28.05 mW are the twelve SRAMs (their Liberty power of
+4.05 mW plus 2 mW each), against a goal of at most 48 mW and 73.96 mW in
+release 1.0 (``runs/power_2_0.rst``, ``runs/closure_4_0.rst``). It is an estimate, because the SRAM views are
 typical only and the activity comes from a run without cell delays.

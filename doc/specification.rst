@@ -306,8 +306,9 @@ spare.
 The tree stage estimates wires from the placement and reads the long wire
 from a tap near the root to a far gate as slower than it routes. The leads
 are therefore also read on the routed and extracted layout, by the hand-off
-clock report (``build/pnr/reports/sram_leads_CORNER.txt``). Release 2.0's
-leads are (``runs/release_2_0.rst``):
+clock report (``build/pnr/reports/sram_leads_CORNER.txt``). In release 3.0
+the eight-line part's leads were these (``runs/closure_lines8.rst``; the
+four-line part's were 26 to 109 ps routed at SS, ``runs/release_2_0.rst``):
 
 =============== =================== ======= =========== =========== ===========
 SRAMs           Instances           Planned Tree stage  Routed SS   Routed FF
@@ -320,12 +321,33 @@ profile SRAMs   ``u_dly_ram[0..2]`` 60 ps   53 to 63 ps 57 to 72 ps 42 to 49 ps
 zone table      ``u_zone_ram``      60 ps   72 ps       94 ps       61 ps
 =============== =================== ======= =========== =========== ===========
 
-On the routed layout banks 2 and 3 are the only SRAMs whose clock arrives
-after their registers'.
-Their gates hang on a leaf net of the tree (``clknet_leaf_4_clk_core``), and
-their routed clocks lag their 24 nearest registers by about 10 ps at both
-corners. Their reads and the hold check at their inputs lose that time, and
-the routed setup and hold slack above include both.
+In that release banks 2 and 3 of the eight-line part were the only SRAMs
+whose clock arrived after their registers'. Their gates hung on a leaf net of
+the tree (``clknet_leaf_4_clk_core``), because no tree net near them or above
+them arrived early enough, and their routed clocks lagged their 24 nearest
+registers by about 10 ps at both corners. The paths from the clock port with
+repeaters of release 4.0 give every SRAM a routed lead (Release 4.0).
+
+The tree stage writes ``build/pnr/reports/sram_clocks.txt`` with one line for
+each SRAM:
+
+============== ==============================================================
+Column         Contents
+============== ==============================================================
+``sram``       SRAM instance
+``tree_net``   the net that the gate's tap buffer is hung on: a tree net, or
+               the clock port's net (``clk_core``)
+``repeaters``  ``BUFx12f`` repeaters between the tap buffer and the gate
+``delays``     delay buffers between the tap buffer and the gate
+``target_ps``  mean arrival of the 24 nearest registers, less 60 ps
+``arrival_ps`` arrival at the SRAM clock pin
+``lead_ps``    lead of the SRAM clock pin over the registers' mean arrival
+``gate_ps``    delay from the gate's clock input to the SRAM clock pin
+============== ==============================================================
+
+The stage fails unless every SRAM clock pin is driven through a ``BUFx8`` of
+its own from a clock gate of its own (``scripts/check_sram_clocks.py
+--stage tree``, :doc:`verification`).
 
 Plain checks
 ~~~~~~~~~~~~
@@ -413,3 +435,200 @@ Core decode         0x015 is answered in the decode cycle with the count, is
 Control decode      the core-address decode covers 0x010 to 0x015
 ``ID``              bit 8 set for ``REVISION`` 1
 =================== ===========================================================
+
+Release 3.0
+-----------
+
+Release 3.0 adds a second part, built from the same RTL with ``LINES`` = 8
+(define ``YUCCA_LINES``), beside the four-line part. The parts share the
+module name ``yucca_bf``, the ports, the pin order and edges, the clocks,
+modes and budgets; a chip places one of them. The eight-line part has its
+own design description (``designs/yucca_bf_lines8.json``), configuration
+(``signoff/yucca_bf_lines8.toml``, with the locked
+``signoff/yucca_bf_lines8.limits.toml``) and build folders
+(``flow/parts/yucca_bf_lines8.mk``); ``make PART=yucca_bf_lines8`` builds it.
+
+===================================== ===================== =====================
+Figure                                Four-line part        Eight-line part
+===================================== ===================== =====================
+``ID``                                ``0x59420104``        ``0x59420108``
+column lanes                          2                     4
+line beats per output time            1                     2
+core                                  240.192 x 159.840 um  245.808 x 164.160 um
+die (margin 2.16 um)                  244.512 x 164.160 um  250.128 x 168.480 um
+synthesized cells (release 3.0)       66,139                71,918
+===================================== ===================== =====================
+
+The eight-line outline was derived from its first placed netlist at 52%,
+as the four-line outline was (``runs/synth_lines8.rst``), and is frozen. The
+macros keep their places relative to the north-east and north-west corners,
+the pins keep their order on each edge, and the power grid, the 16 scan
+chains, the tree method and the SRAM clock gates are the four-line part's.
+The immediate assertions of the RTL became plain checks (Plain checks),
+which leave the four-line netlist byte-identical to release 2.0's. The
+records of the part are ``runs/synth_lines8.rst``,
+``runs/closure_lines8.rst``, ``runs/power_3_0.rst`` and
+``runs/release_3_0.rst``.
+
+Release 4.0
+-----------
+
+Release 4.0 lays out both parts again in their frozen outlines, with spare
+cells for metal-only changes and the ``REVISION`` field of ``ID`` set by tie
+cells that a metal change can swap. A fix found after a part's base layers
+(cells, their places, taps and fill) are committed can then be made by
+rewiring spare cells and ties alone. Nothing seen at the ports or registers
+changes: ``ID`` reads ``0x59420104`` and ``0x59420108`` as before, and every
+port, clock, mode and budget is release 3.0's.
+
+Revision field set in metal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``bf_ctrl_regs`` reads the ``REVISION`` field (bits 15 to 8 of ``ID``)
+through ``bf_rev_tie`` (instance ``u_ctrl_regs.u_rev_tie``), one module in
+one file. For each bit ``g_bit[N]`` it holds a ``TIEHIx1`` (``u_high``), a
+``TIELOx1`` (``u_low``) and an ``AND2x2`` (``u_read``), whose ``A`` input is
+the ``ID`` address decode and whose ``B`` input is the tie of today's value.
+The other bits of ``ID`` and ``STATUS`` are formed as before, and ``LINES``
+stays a build constant. A later revision moves one ``B`` input from one tie
+to the other in metal, which changes that bit of ``ID`` and nothing else.
+
+Synthesis removes unread cells and folds constants into the gates that read
+them, so the wrapper's instances and the tie cells are kept by name
+(``tools/synth.tcl``), as the clock gates are. The layout keeps them from
+repair (``revision_dont_touch`` in ``flow/setup.tcl``): in the first layout
+the placement stage's repair had merged five of the eight tie-low cells into
+one. After global placement the spare step places each tie pair beside its
+read gate and fixes it. ``scripts/check_rev_ties.py`` finds the 16 ties and
+the one read-gate input that each bit reaches, in the synthesized and the
+final netlist, and writes the hand-off table ``revision_ties.tsv``.
+
+Spare cells
+~~~~~~~~~~~
+
+One table in the flow's settings, ``flow/spares.tsv``, gives the cells of a
+group, the grid, the channel groups and the groups around units, and one
+script, ``flow/spares.tcl``, reads it. A group holds 15 cells of the
+approved list, 7.344 um of row (1.98 um2):
+
+====================================== ===== ======================================
+Cell                                   Count Inputs and output
+====================================== ===== ======================================
+``INVx2``                              2     input tied low, output open
+``BUFx4``                              1     input tied low, output open
+``NAND2x1``, ``NOR2x1``                2     each inputs tied low, outputs open
+``AND2x2``, ``OR2x2``, ``XOR2x1``      1     each inputs tied low, outputs open
+``AOI22x1``, ``OAI22x1``               1     each inputs tied low, outputs open
+``SDFHx1`` (the flow's scan flip-flop) 2     ``D`` tied low, ``SE`` through
+                                             the group's ``scan_en`` buffer,
+                                             clock from an ungated leaf,
+                                             stitched into a chain
+``TIELOx1``                            1     ties every input of the group
+====================================== ===== ======================================
+
+Instances are named ``spare_<group>_<cell>`` (for example
+``spare_grid_03_02_nand2_1``), so that a later change's frozen check can name
+them and count them. Groups stand at these points, each placed at its point
+after global placement, legalized in the free rows nearest it and fixed
+before detailed placement:
+
+- a grid of about 20 x 20 um over the standard-cell rows, from just above a
+  band of 10 um along the south edge that holds the port registers to the
+  top of the core; a point that falls in a macro, its halo or 4 um beside
+  them moves to the nearest free place within half a pitch along the grid's
+  axes, and is left out only if there is none;
+- one group in each macro-pair channel of the transpose banks (four, one for
+  each bank row of each pair column) and of the profile SRAMs and zone table
+  (two);
+- eight groups around the register port, four at the quartiles of
+  ``u_ctrl_regs``'s cells with ``clk_ctrl`` flip-flops and four at those of
+  ``u_ctrl_core`` with ``clk_core`` flip-flops. With the grid groups beside
+  them, 17 to 19 groups stand within 10 um of the register port's cells,
+  with 34 to 38 spare flip-flops (8 on ``clk_ctrl``) and 204 to 228 spare
+  gates, more than release 1.1's change of 17 flip-flops and 134 cells;
+- one group at the median of the cells of ``u_line_out`` and one at that of
+  ``u_beat_in``.
+
+Spare flip-flops take their clock from an ungated leaf of their domain's tree
+once it is built, and are stitched into the chain of their band, chain 15 for
+``clk_ctrl``, with the chains kept within one flip-flop of each other. The
+two ``SE`` pins of a group hang on a ``BUFx2`` of their own
+(``scan_en_spare_<group>``), whose input takes the ``scan_en`` branch of the
+nearest scan flip-flop. The buffer is an ordinary cell that repair may move,
+resize or buffer, while the spares' own pins stay where they are connected.
+Design repair at placement and at the ECO stage lifts the modes' constants
+on ``scan_en`` and ``scan_in``, so that it sees the slew of those nets
+(``repair_design_all_nets`` in ``flow/setup.tcl``). Before these two steps
+the first record runs of release 4.0 found spare and regular ``SE`` pins at
+323 to 375 ps of slew at SS against the limit of 320 ps
+(``runs/spares_4_0.rst``).
+Spares and their tie nets are marked don't-touch as they are inserted, so
+that no repair at placement, after the tree or at the ECO stage resizes or
+buffers them; the tree stage releases the spare flip-flops for the tree and
+the chain order and marks them again. ``scripts/check_spares.py`` writes the
+hand-off table ``spare_cells.tsv`` from the final layout and fails on any
+difference from the settings and from the placement table
+(``reports/spares_placed.tsv``).
+
+The figures of the release 4.0 layouts (``runs/spares_4_0.rst``):
+
+=================================== ============== ==============
+Figure                              Four-line      Eight-line
+=================================== ============== ==============
+groups (grid, channels, units)      89 (73, 6, 10) 98 (82, 6, 10)
+spare cells, of them flip-flops     1,335, 178     1,470, 196
+spare cell area                     176.5 um2      194.3 um2
+utilization at the floorplan        52.06%         51.85%
+with the spares                     52.52%         52.33%
+logic cells within 15 um of a group 98.9%          99.1%
+largest distance to a group         32.0 um        31.9 um
+=================================== ============== ==============
+
+The farthest cells stand in the rows of about 1 um between the transpose
+macro columns, where no group fits.
+
+The starting utilization of 52% is the synthesized netlist's at the
+floorplan, which the floorplan check judges as before; the spares add the
+points in the table. The spare gates do not switch. The spare flip-flops add
+sinks to the clock trees, about 0.2 to 0.3 mW by estimate.
+
+Banks 2 and 3 of the eight-line part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 3.0 the clocks of the eight-line part's banks 2 and 3 lagged their
+registers by about 10 ps, routed, because no tap of the register tree near
+their gates or above them arrived early enough. From release 4.0 on an SRAM
+gate's path may start at the clock port's own net and carry ``BUFx12f``
+repeaters (SRAM clock gating, Layout), so that a far gate has a path of its
+own with fewer, stronger stages than the register leaves there. The leads of
+release 4.0 are:
+
+================ ============== ============== ============== ==============
+SRAMs            Tree stage     Tree stage     Routed SS      Routed FF
+                 four-line      eight-line     four / eight   four / eight
+================ ============== ============== ============== ==============
+banks 0, 1       69, 60 ps      60, 61 ps      100, 104 /     61, 63 /
+                                               81, 160 ps     52, 91 ps
+banks 2, 3       40, 32 ps      59, 47 ps      108, 106 /     65, 64 /
+                                               120, 107 ps    72, 66 ps
+banks 4, 5       69, 61 ps      63, 64 ps      147, 153 /     84, 88 /
+                                               102, 118 ps    67, 75 ps
+banks 6, 7       46, 39 ps      62, 61 ps      115, 114 /     71, 70 /
+                                               115, 127 ps    73, 79 ps
+profile SRAMs    50 to 72 ps    59 to 71 ps    42 to 66 /     31 to 45 /
+0 to 2                                         58 to 64 ps    41 to 48 ps
+zone table       65 ps          60 ps          67 / 91 ps     45 / 56 ps
+================ ============== ============== ============== ==============
+
+The figures are the tree stage's report and the hand-off clock reports of
+the layouts of ``94e2e6e``. Every routed lead is positive at both corners in
+both parts. Banks 2 and 3 of the eight-line part lead their registers by 120
+and 107 ps at SS and 72 and 66 ps at FF, against a lag of about 10 ps in
+release 3.0: their gates start at the clock port's net and reach the banks
+through two and three ``BUFx12f`` repeaters, fewer and stronger stages than
+the register leaves there. The tree stage reads these leads as 59 and
+47 ps, because it estimates the long wire from the port as slower than it
+routes. The largest lead, 160 ps at bank 1 of the eight-line part, takes
+time from that bank's input paths, which the routed setup slack includes.
+The smallest, 31 ps at profile SRAM 0 of the four-line part at FF, leaves
+the hold check at its inputs to the hold buffers.

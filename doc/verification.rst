@@ -885,6 +885,11 @@ strict constraints                   ``unconstrained_output.sdc`` as the       `
 (``check-constraints``)              functional constraints
 scan shift (``scan-shift``)          the final netlist with one chain cut by   ``SCAN SHIFT FAIL``                   yes
                                      ``cut_chain.py``
+revision ties (``check-rev-ties``)   the synthesized netlist without bit 0's   ``REVISION TIE CHECK FAIL``           no
+                                     tie-high, by ``remove_tie.py``
+spare cells (``check-spares``)       the final DEF with one spare inverter     ``SPARE CHECK FAIL``                  yes
+                                     resized to ``INVx1`` by
+                                     ``resize_spare.py``
 ==================================== ========================================= ===================================== =======
 
 The check targets read what is built and rebuild nothing, so a damaged copy
@@ -904,7 +909,8 @@ branch) before the first sample. The read-back of the hand-off constraints
 has its own bad input (:doc:`integration`, Constraints).
 
 Both configurations also list the three faults of Checks in the RTL, which
-need no layout, so each holds ten. The eight-line configuration runs every
+need no layout, so each holds twelve with the two of release 4.0 (revision
+ties and spare cells, Release 4.0). The eight-line configuration runs every
 fault on the eight-line build (``PART=yucca_bf_lines8``).
 
 Not covered
@@ -1261,3 +1267,78 @@ The survivors are the three of release 2.0: the ``withdrawn`` mutant of
 ``bf_transpose`` in the draw over all modules, and the ``row_busy`` term of
 ``bf_row_pass`` in the draw over control logic (see Mutants). The bench is
 locked for release 3.0, so they stay survivors and are listed here.
+
+Release 4.0
+-----------
+
+The testbench, the model and the wrap proof are release 3.0's and stay
+locked. Release 4.0 changes the netlists by the revision ties and the spare
+cells, and nothing that the bench sees: both parts read the ``ID`` of
+release 3.0.
+
+Revision ties and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================ ============================================ ==========================================
+Check                            Passes on                                    Seen failing on
+================================ ============================================ ==========================================
+revision tie check               the synthesized and final netlists of both   a copy without bit 0's tie-high
+(``check-rev-ties``)             parts, in every build and in CI on the       (``remove_tie.py``), by hand and as the
+                                 netlist after global placement               fault ``removed_revision_tie``
+spare check (``check-spares``)   both final layouts, and in CI after global   a copy with ``spare_grid_00_00_inv_0``
+                                 placement                                    resized to ``INVx1`` (``make
+                                                                              check-spares-fault``, fault
+                                                                              ``resized_spare``)
+revision change in metal         copies of both final netlists: unchanged,
+(``rev-metal-change``)           ``ID`` 0x59420104 and 0x59420108; bit 1
+                                 moved to its tie-high, 0x59420304 and
+                                 0x59420308
+================================ ============================================ ==========================================
+
+The revision change is a gate-level run of ``tests/rev_change.sv`` in the
+simulator with the slow-corner cell models: it reads ``ID`` through the
+register port and compares it with the value it is given. The moved copy is
+made by ``tests/cases/move_rev_tie.py``, which moves one pin connection and
+adds, removes, moves or resizes no cell. It is a test of the copy, not a
+release: no layout of a changed revision was made.
+
+Sign-off on the new netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record runs of ``fbc9856`` (``runs/closure_4_0.rst``) gave, for the
+four-line part and, in brackets, the eight-line part:
+
+============ ============================================================
+Check        Result
+============ ============================================================
+bench        16 of 16 items
+coverage     100% of 1,045 lines; 99.6% of branches, 534 of 536 (99.8%,
+             535 of 536)
+mutants      27 of 30 drawn over all modules and 19 of 20 in control
+             logic caught, three set aside by rule and redrawn
+equivalence  final netlist equal to the synthesized one at every output,
+             register, clock, reset and macro input, with ``scan_en`` at 0
+RTL          final netlist against the RTL: 101 of 101 outputs and 19,698
+             of 20,070 register next states proved equal (20,937 of
+             21,315); no difference in 64 random runs of 20,000 cycles
+gate level   24 of 24 items
+faults       7 of 7 without a layout; the five that need one run only with
+             ``--release``
+============ ============================================================
+
+The ``rtl`` comparison is not a full proof: 372 (378) compare points rest
+on the random runs. The spare gates drive nothing and the spare flip-flops
+are seen only by scan, which both comparisons leave out with ``scan_en`` at
+0; the unused tie of each revision bit drives nothing
+(``signoff/block.toml``).
+
+The draw over all modules catches 27 of 30 mutants, one fewer than in
+release 3.0, because the draw now reaches ``bf_rev_tie``: its survivor 13
+holds the read gate's ``A`` input of ``REVISION`` bit 6 at 0. That bit's
+``B`` input is on its tie-low, so the gate gives 0 either way; no test can
+catch the mutant, although the sign-off command did not prove it
+equivalent. The other two survivors over all modules and the one in control
+logic are release 3.0's (Mutants): ``!request_sync`` stuck at 0 in
+``bf_ctrl_core``, bank 0's ``write_ce_next`` stuck at 1 in
+``bf_transpose``, and ``stage_valid | hist_valid`` stuck at 0 in
+``row_busy``. The bench is locked, so they stay listed survivors.
