@@ -17,13 +17,34 @@ a chip places one of them, never both.
 
 ![layout](doc/layout.png)
 
-The picture is the routed four-line part of releases 2.0 and 3.0, drawn by
+The picture is the routed four-line part of release 4.0, drawn by
 `make picture` (transpose banks in the north-east, profile SRAMs and zone
-table in the north-west, beat and line buses on the south edge). The
-eight-line part is drawn in `doc/layout_lines8.png`
+table in the north-west, beat and line buses on the south edge, spare cell
+groups in green). The eight-line part is drawn in `doc/layout_lines8.png`
 (`make PART=yucca_bf_lines8 picture`).
 
 ## Releases
+
+**Release 4.0: commit f7fc9a1, four-line part SIGNOFF PASS, eight-line
+part SIGNOFF PASS** with the release bars. Release 4.0 lays out both parts again in
+their frozen outlines with spare cells for metal-only changes and the
+`REVISION` field of `ID` set by tie cells that a metal change can swap
+(`doc/specification.rst`, Release 4.0). Nothing seen at the ports or
+registers changes: `ID` reads 0x59420104 and 0x59420108 as before. The
+four-line part holds 89 spare groups (1,335 cells, 176.5 um2) and the
+eight-line part 98 (1,470 cells, 194.3 um2), on a 20 um grid, in every
+macro-pair channel and around the register port, line output and beat
+input; `make handoff` adds the tables `spare_cells.tsv` and
+`revision_ties.tsv`. The SRAM clock paths may start at the clock port with
+repeaters, so every routed SRAM clock leads its registers, banks 2 and 3 of
+the eight-line part included. The record runs of both parts on fbc9856
+ended SIGNOFF PASS (`runs/closure_4_0.rst`), and a fresh clone of f7fc9a1
+with an empty build folder ran the release sign-off of both parts side by
+side (`make signoff-yucca_bf SIGNOFF_FLAGS=--release` and the same for
+`yucca_bf_lines8`): SIGNOFF PASS for both, 30 checks each with every fault
+(twelve), goal and recorded figure met, final DEFs equal to the record
+runs', in 71 and 77 minutes (`runs/release_4_0.rst`). The commits after
+f7fc9a1 change only documents and run records.
 
 **Release 3.0: commit 4cef477, four-line part SIGNOFF PASS, eight-line
 part SIGNOFF PASS** with the release bars. Release 3.0 adds the eight-line
@@ -41,8 +62,7 @@ part failed one fault entry, whose make call rebuilt the layout in
 sign-off's copy of the large build; that entry was fixed in 4cef477, and
 the second run, on 4cef477, ended SIGNOFF PASS for both parts in 148
 minutes, 30 checks each with every fault, goal and recorded figure met
-(`runs/release_3_0.rst`). The
-commits after 4cef477 change only documents and run records.
+(`runs/release_3_0.rst`). Release 3.0 is rebuilt from 4cef477.
 
 **Release 2.0: commit 4f9664d, SIGNOFF PASS** with the release bars. Release
 2.0 is a full implementation on release 1.0's floorplan (outline, macro
@@ -68,85 +88,94 @@ Release 1.1's ECO flow is no longer on main, so releases 1.0 and 1.1 are
 rebuilt from their own commits. In a clone with an empty build folder, run
 `git checkout ce040f1` or `git checkout 01286f3`, then `make signoff`
 (`SIGNOFF_FLAGS=--release` for the release bars). At 01286f3 this builds
-release 1.0 and then release 1.1 on its layout. Release 2.0 is rebuilt by
-main's four-line part, or from 4f9664d.
+release 1.0 and then release 1.1 on its layout. Releases 2.0 and 3.0 are
+rebuilt in the same way from 4f9664d and 4cef477; main builds release 4.0.
 
 ## Targets and results
 
-The figures of both parts come from the release run of release 3.0
-(`release_3_0` in `runs/runs.csv`, `runs/release_3_0.rst`) unless the last
-column says otherwise. The four-line figures equal release 2.0's, since the
-layout is the same. Timing, power and drop that touch an SRAM rest on the
-kit's typical-only SRAM views and are estimates.
+The figures of both parts come from the record runs of release 4.0
+(`make signoff-PART SIGNOFF_FLAGS=--record` on fbc9856, `runs/closure_4_0.rst`,
+`runs/spares_4_0.rst`) and were met again by the release run
+(`runs/release_4_0.rst`) unless the last column says otherwise. Timing,
+power and drop that touch an SRAM rest on the kit's typical-only SRAM views
+and are estimates.
 
 | Target | Limit | Four-line part | Eight-line part | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 941 ps, 28 ps uncertainty, 5% OCV | +41.9 ps worst slack, both modes | +30.3 ps | release run |
-| Hold at FF and SS | 8 ps uncertainty | +10.2 ps (FF), +34.1 ps (SS) | +11.4 ps, +35.5 ps | release run |
-| Control clock | 10 ns, 300 ps uncertainty | met | met | release run |
-| Beat bus input delay | 380 ps | met from the mean clock arrival | met | release run |
-| Line bus output delay | 470 ps | met from the mean clock arrival | met | release run |
-| Control port delays | 4.5 ns in and out | met | met | release run |
-| Row beat to transpose write | at most 16 cycles | at most 16, checked in `bf_transpose` in every bench run (sign-off bench included) | the same | release run (bench) |
+| Core clock, setup at SS | 941 ps, 28 ps uncertainty, 5% OCV | +35.4 ps worst slack, both modes | +31.7 ps | record run |
+| Hold at FF and SS | 8 ps uncertainty | +10.6 ps (FF), +32.1 ps (SS) | +9.9 ps, +31.7 ps | record run |
+| Control clock | 10 ns, 300 ps uncertainty | met | met | record run |
+| Beat bus input delay | 380 ps | met from the mean clock arrival | met | record run |
+| Line bus output delay | 470 ps | met from the mean clock arrival, +222.9 ps at SS | met, +206.0 ps | record run |
+| Control port delays | 4.5 ns in and out | met | met | record run |
+| Row beat to transpose write | at most 16 cycles | at most 16, checked in `bf_transpose` in every bench run (sign-off bench included) | the same | record run (bench) |
 | Transpose read with 8:1 select | one cycle | SRAM read, then a registered select for each of the two lanes | the same for each of the four lanes | RTL |
-| Sustained input | 500 beats per 1,000 cycles | 500 (locked goal) | 500 (locked goal) | release run (bench `test=workload`) |
-| `in_ready` hold-off with `out_ready` at 1 | the Hold-off table of `doc/interface.rst` | 0 back to back, 1 after an idle cycle, 32 in a steering write, 2,724 after an early end | the same | release run (bench) |
-| `TX_COUNT` lag | two `clk_core` cycles (`doc/interface.rst`) | every read judged, 536 reads | the same | release run (bench) |
-| SLVT share | at most 35% | 6.3% at synthesis, 3.7% in the final netlist | 5.2%, 3.6% | release run (`make checks`) |
-| Banned cells | zero | zero at synthesis and at every layout checkpoint | zero | release run (`make checks`) |
-| Starting utilization | 52% | 52.07% at the floorplan | 51.84% | release run (`make checks`) |
-| Die area | four-line at most 40,140 um2 (locked goal); eight-line from its first placed netlist | 40,139 um2 | 42,141.6 um2 | release run |
-| Static IR drop | 2.5% per rail, SRAMs at 2 mW | 0.72% (VDD), 0.73% (VSS) | 0.69%, 0.70% | release run |
-| Signals on M1 to M7 | M8 and M9 power only | met | met | release run |
-| DRC, LVS | no class beyond a stock block's | clean; DRC on 284 of 425 windows over release 2.0's runs | clean; DRC on 296 of 442 windows over the release run and seeds 1 to 8 | release run and `--seed` runs |
-| Power at the workload, TT | at most 48 mW (locked goal) | 42.39 mW | 45.15 mW | release run (`runs/power_3_0.rst`) |
-| SRAM clock lead | about 60 ps over the capturing registers | 26 to 109 ps at SS, 28 to 66 ps at FF, routed | -10 to 103 ps at SS, -9 to 62 ps at FF (banks 2 and 3 lag by about 10 ps) | `make handoff` |
-| Coverage, mutants | bench locked | 100% lines, 99.6% branches; 28 of 30, 19 of 20 | 100%, 99.8%; 28 of 30, 19 of 20 | release run |
-| Cells | about 50,000 placed (estimate) | 66,139 synthesized, 73,961 placed | 71,918, 80,024 | release run |
+| Sustained input | 500 beats per 1,000 cycles | 500 (locked goal) | 500 (locked goal) | record run (bench `test=workload`) |
+| `in_ready` hold-off with `out_ready` at 1 | the Hold-off table of `doc/interface.rst` | 0 back to back, 1 after an idle cycle, 32 in a steering write, 2,724 after an early end | the same | record run (bench) |
+| `TX_COUNT` lag | two `clk_core` cycles (`doc/interface.rst`) | every read judged, 536 reads | the same | record run (bench) |
+| SLVT share | at most 35% | 5.8% at synthesis, 3.8% in the final netlist, spares included | 5.5%, 3.0% | `make checks` |
+| Banned cells | zero | zero at synthesis and at every layout checkpoint, spares included | zero | `make checks` |
+| Starting utilization | 52% | 52.06% at the floorplan (52.52% with the spares) | 51.85% (52.33%) | `make checks` |
+| Die area | at most 40,140 um2 (four-line), 42,142 um2 (eight-line), locked goals | 40,139 um2 | 42,141.6 um2 | record run |
+| Static IR drop | 2.5% per rail, SRAMs at 2 mW | 0.82% (VDD), 0.74% (VSS) | 0.76%, 0.86% | record run |
+| Signals on M1 to M7 | M8 and M9 power only | met | met | record run |
+| DRC, LVS | no class beyond a stock block's | clean; DRC on 85 of 425 windows of this layout | clean; DRC on 89 of 442 windows | record and release runs |
+| Power at the workload, TT | at most 48 mW (locked goal) | 42.76 mW | 45.90 mW | record run (`runs/closure_4_0.rst`) |
+| SRAM clock lead | about 60 ps over the capturing registers | 42 to 153 ps at SS, 31 to 88 ps at FF, routed | 58 to 160 ps at SS, 41 to 91 ps at FF (banks 2 and 3: 120 and 107 ps, 72 and 66 ps) | `make handoff` |
+| Coverage, mutants | bench locked | 100% lines, 99.6% branches; 27 of 30, 19 of 20 | 100%, 99.8%; 27 of 30, 19 of 20 | record run |
+| Cells | about 50,000 placed (estimate) | 66,170 synthesized, 75,053 placed, of them 1,335 spares | 71,830, 81,147, 1,470 spares | record run |
+| Spare cells | groups of 15 about every 20 um, in every macro-pair channel, around the register port, line output and beat input | 89 groups, 98.9% of logic cells within 15 um, the farthest 32.0 um | 98 groups, 99.1%, 31.9 um | `make checks`, `scripts/spare_reach.py` |
 
 Both parts place more cells than the estimate because the generator is about
 21,000 cells against its 8,000 estimate (`runs/synth_lines.rst`) and the tap
 history adds about 8,000 cells, the third carry sample of every row and the
 selects in front of the row pass's history registers. The eight-line part
-adds 5,779 synthesized cells in the column lanes, the generator's column
-side and the transpose read selects (`runs/synth_lines8.rst`).
+adds about 5,700 synthesized cells in the column lanes, the generator's
+column side and the transpose read selects (`runs/synth_lines8.rst`).
 `runs/cell_census.rst` counts every placed cell of release 1.0 by purpose
-and unit.
+and unit, and `make census` does so for any build.
 
 ## Open points
 
-- The four-line part places 73,961 cells and the eight-line part 80,024,
-  against the estimate of about 50,000, for the reasons above.
+- The four-line part places 75,053 cells and the eight-line part 81,147,
+  1,335 and 1,470 of them spares, against the estimate of about 50,000, for
+  the reasons above.
 - Timing, power and drop that involve the SRAMs rest on the kit's
   typical-only views and are estimates. The SRAMs are black boxes in DRC and
   LVS.
-- The sign-off DRC samples windows. For the eight-line part the release run
-  and seeds 1 to 8 checked 296 of the die's 442 windows, and the
-  other 146 were not checked. For the four-line part release 2.0's
-  draws checked 284 of 425 (`runs/release_2_0.rst`).
-- In the eight-line part the clocks of transpose banks 2 and 3 arrive about
-  10 ps after their neighbouring registers (routed, both corners), against
-  the planned lead of about 60 ps. No tap that the tree step tries (the tree
-  nets near each gate and those above them up to the root) reaches their
-  target at that distance from the root, so the step took the earliest one, a
-  leaf net. The routed setup and hold slacks include the lag and pass.
-- The eight-line part's placed slack before timing repair was -60.0 ps in
-  the row pass's adder tree, 13 ps beyond the aim of about 5% of the period.
-  The row pass does not depend on `LINES`, and changing it would change the
-  four-line netlist, so the RTL was left as it is; the tree stage's repair
-  closes it (`runs/synth_lines8.rst`).
-- Three mutants survive the bench without changing any port, in both parts
-  (`doc/verification.rst`, Mutants): `!request_sync` stuck at 0 in
-  `bf_ctrl_core`, `stage_valid | hist_valid` stuck at 0 in `row_busy`, and
-  bank 0's next write enable stuck at 1 in `bf_transpose`, which only opens
-  that bank's clock gate in write slots without a write. The bench is locked,
-  so they stay.
+- The sign-off DRC samples windows. The release 4.0 layouts were checked on
+  the windows of their record and release runs only (85 of 425 and 89 of
+  442 each run); the `--seed` draws of release 3.0 were made on other
+  layouts and do not count for these.
+- Spare reach: 819 (four-line) and 717 (eight-line) logic cells lie more
+  than 15 um from a spare group, most of them in the rows of about 1 um
+  between the transpose macro columns, where no group fits; the farthest is
+  32.0 um away (`runs/spares_4_0.rst`).
+- The `clk_core` pin now drives the tap buffers of the SRAM gates that start
+  at the port (eight in the four-line part, five in the eight-line part):
+  its capacitance in the timing views is 21.5 and 13.8 fF, and the mean
+  register clock arrival is 36 and 44 ps later than in release 3.0
+  (`doc/integration.rst`, Release 4.0).
+- The worst slew of both parts is on the `scan_en` tree, which both modes
+  hold constant: 298.6 ps against 320 ps in the eight-line part.
+- The eight-line part's worst hold slack at FF is 9.9 ps, 0.1 ps under the
+  10 ps that the tree stage's hold repair aims for.
+- Four mutants survive the bench without changing any port, in both parts
+  (`doc/verification.rst`, Mutants and Release 4.0): `!request_sync` stuck
+  at 0 in `bf_ctrl_core`, `stage_valid | hist_valid` stuck at 0 in
+  `row_busy`, bank 0's next write enable stuck at 1 in `bf_transpose`, which
+  only opens that bank's clock gate in write slots without a write, and the
+  read gate of `REVISION` bit 6 with its address input at 0, which cannot
+  change the bit while it reads its tie-low. The bench is locked, so they
+  stay.
 - The next power lever is the row pass's flip-flops gated to beat cycles,
   about 1.1 to 1.3 mW by estimate (`runs/power_3_0.rst`); both parts meet
   the goal without it.
 - The wrap of `TX_COUNT` from 0xFFFF to 0 is shown by a bounded proof of 80
   steps at one clock ratio on the four-line RTL, not by a run (`make
   proof`). `TX_COUNT` does not depend on `LINES`.
+- The comparison of the final netlists with the RTL is not a full proof:
+  372 and 378 compare points rest on random runs.
 - The tables must keep each channel's coarse delay from falling, or rising by
   more than one sample, from one sample time to the next
   (`doc/interface.rst`, Row pass). Outside that rule the interpolation is off
@@ -175,6 +204,7 @@ from its commit.
 | constraints by mode, standalone | `yucca_bf.func.sdc`, `yucca_bf.shift.sdc` |
 | pin order | `pin_order.txt` |
 | scan chains | `scan_chains.tsv` |
+| spare cells, revision ties (release 4.0) | `spare_cells.tsv`, `revision_ties.tsv` |
 | approved cell list and its rules | `approved.txt`, `cell_list.rst` |
 
 ## Sign-off configuration
@@ -191,11 +221,13 @@ the other mode and give the resets the data ports' driver and load; none is
 looser than a locked figure. It also lists the clock-domain crossings (two
 reset synchronizers, the synchronized request, acknowledge and status
 levels, and the held request and answer data), the scan ports inserted
-after synthesis. Each configuration lists ten faults on its own build, each
-planting a bad input from `tests/cases/` under one of the project's own
-checks, which must then fail (four of them need a layout and run only with
+after synthesis. Each configuration lists twelve faults on its own build,
+each planting a bad input from `tests/cases/` under one of the project's own
+checks, which must then fail (five of them need a layout and run only with
 `--release`; three are bad copies of the RTL that the plain checks must
-stop). The locked limits hold goals for the bench rate and the power for
+stop; two, from release 4.0, remove a revision tie and resize a spare cell).
+`signoff/block.toml` says how structure, equivalence and the `rtl`
+comparison treat the spare cells and revision ties. The locked limits hold goals for the bench rate and the power for
 both parts, and the die area for the four-line part.
 
 ## Building
@@ -219,9 +251,12 @@ come from `flow/parts/PART.mk`.
 | `make handoff-sdc-broken` | the read-back on broken functional constraints, which must fail |
 | `make proof` | the bounded proof on the RTL that `TX_COUNT` wraps from 0xFFFF to 0 |
 | `make census` | the cells of the synthesized and the final netlist by purpose and unit, in `build/pnr/reports/census.txt` |
-| `make checks` | the project's own checks on the built layout: cells at every checkpoint, floorplan and scan targets, strict constraints, SRAM clock gates, scan shift, four-state reset |
+| `make checks` | the project's own checks on the built layout: cells at every checkpoint, floorplan and scan targets, strict constraints, SRAM clock gates, scan shift, four-state reset, revision ties, spare cells, the revision change in metal |
 | `make rtl-checks` | the bench in the simulator on the RTL with its plain checks (`make rtl-check-fault RTL_FAULT=NAME` on a bad copy) |
 | `make check-sram-clocks` | every SRAM clock pin of the final netlist driven through a `BUFx8` of its own from a clock gate of its own |
+| `make check-rev-ties` | the 16 revision ties and the read-gate input of each `REVISION` bit in the synthesized netlist (`REV_TIE_NETLIST=` for another) |
+| `make check-spares` | the spare cells of the final layout against `flow/spares.tsv` and the placement table; writes the hand-off spare table (`make check-spares-fault` on a copy with one spare resized) |
+| `make rev-metal-change` | gate-level run of copies of the final netlist, unchanged and with one `REVISION` bit's read-gate input moved to its other tie |
 | `make signoff` | both parts, one after the other, from a clean checkout: the flow, the hand-off, the project's own checks and the full sign-off run (`SIGNOFF_FLAGS=--release` for a release; `make signoff-yucca_bf_lines8` for one part) |
 | `make ci` | the test command: for the four-line part the flow through global placement with the SRAM clock check, bench with coverage, mutants and the faults that need no layout, the wrap proof, equivalence and the early sign-off; for the eight-line part its synthesis, its SRAM clock check and its bench |
 
