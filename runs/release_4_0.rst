@@ -72,12 +72,27 @@ DRC coverage
 
 Each sign-off DRC run checks 85 of the four-line part's 425 windows and 89
 of the eight-line part's 442 (a 25 x 17 and a 26 x 17 grid). The record and
-release runs of the same layout drew the same windows. The seeds of release
-3.0 were drawn on other layouts and do not count for these. ``--only drc
---seed N`` for N = 1 to 8 on each new layout, asked for with this release,
-was not run in full in the session that made it: the layout changed three
-times after the first seeds had started (``runs/closure_4_0.rst``), and the
-seeds that ran on earlier layouts (four-line seeds 1 to 4 on ``f4e89d3``,
-all clean, 142 to 242 windows with the record run) judge a layout that is
-not released. 340 of 425 and 353 of 442 windows of the release layouts are
-not checked.
+release runs of the same layout drew the same windows. ``--only drc --seed
+N`` for N = 1 to 4 ran on each released layout in the main build, whose
+final DEFs equal the release run's (md5 ``28accb70`` and ``bfb1bfbe``),
+each with its own ``--out``, seeds 1 and 2 on one thread each beside the
+release run and seeds 3 and 4 on two threads each after it: all eight
+passed with no judged marker (2,480 to 5,352 s each). ``scripts/drc_windows.py``
+maps each run's windows onto the grid:
+
+=========== ================= ================= ================= =================
+Run         Four-line, new    Four-line, union  Eight-line, new   Eight-line, union
+=========== ================= ================= ================= =================
+release run 85                85                89                89
+seed 1      57                142               62                151
+seed 2      40                182               46                197
+seed 3      37                219               35                232
+seed 4      23                242               19                251
+=========== ================= ================= ================= =================
+
+242 of 425 and 251 of 442 windows of the release layouts were checked, and
+183 and 191 were not. Seeds 5 to 8, asked for with this release, were not
+run: the layout changed three times after the first seeds had started
+(``runs/closure_4_0.rst``), and the seeds that ran on earlier layouts
+(four-line seeds 1 to 4 on ``f4e89d3``, all clean) judge a layout that is
+not released. The SRAMs are black boxes in DRC and LVS.

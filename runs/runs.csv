@@ -27,4 +27,4 @@ closure_lines8,2026-12-21,92e951d,signoff,30.3,0.0,11.4,1,0,13832.0,"make signof
 release_3_0,2026-12-21,4cef477,signoff,30.3,0.0,11.4,1,0,13832.0,"Release 3.0 from an empty build with the release bars, both parts: on 26be2ea (132 min) four-line SIGNOFF PASS and eight-line FAIL on faults:cut_scan_chain (make rebuilt the layout in signoff's copy of the 4.8 GB build), fixed in 4cef477; on 4cef477 (148 min) both SIGNOFF PASS, 30 checks each. Figures are the eight-line part's (four-line: release 2.0's); eight-line DRC on 296 of 442 windows with seeds 1 to 8, all clean."
 spares_4_0,2026-12-21,fbc9856,finish,32.0,0.0,10.6,1,0,13051.7,"Release 4.0 layouts with spare groups and revision ties (runs/spares_4_0.rst): four-line 89 groups / 1,335 spare cells / 176.5 um2, eight-line 98 / 1,470 / 194.3 um2; 98.9% and 99.1% of logic cells within 15 um of a group, farthest 32.0 and 31.9 um; utilization 52.06% and 51.85% at the floorplan, 52.52% and 52.33% with spares. Flow figures of the four-line part; eight-line +28.5 ps setup, +10.1 ps hold. Earlier spare layouts 1bf7514, f4e89d3, a9cd66d, 94e2e6e in the record."
 closure_4_0,2026-12-21,fbc9856,signoff,35.4,0.0,10.6,1,0,13051.7,"make part-signoff SIGNOFF_FLAGS=--record for both parts side by side: SIGNOFF PASS, 29 checks each. Four-line figures (eight-line: +31.7 ps setup, +9.9 ps hold, 45.90 mW, drop 0.86%, 13982.3 um2); four-line power 42.76 mW, drop 0.82%. Earlier record runs failed electrical (spare SE slew, f4e89d3 and a9cd66d) and the netlist read (net named as a cell, 94e2e6e), each fixed at its cause (runs/closure_4_0.rst)."
-release_4_0,2026-12-21,f7fc9a1,signoff,35.4,0.0,10.6,1,0,13051.7,"Release 4.0 from a fresh clone with an empty build and the release bars, both parts side by side (make signoff-PART SIGNOFF_FLAGS=--release): SIGNOFF PASS, 30 checks each, faults 12 of 12 (removed_revision_tie and resized_spare included), goals 3 of 3, record 24 of 24; 71 and 77 min; final DEFs 28accb70 and bfb1bfbe equal to the record runs'. Four-line figures (eight-line +31.7 ps, +9.9 ps, 45.90 mW). DRC on the run's 85 of 425 and 89 of 442 windows only."
+release_4_0,2026-12-21,f7fc9a1,signoff,35.4,0.0,10.6,1,0,13051.7,"Release 4.0 from a fresh clone with an empty build and the release bars, both parts side by side (make signoff-PART SIGNOFF_FLAGS=--release): SIGNOFF PASS, 30 checks each, faults 12 of 12 (removed_revision_tie and resized_spare included), goals 3 of 3, record 24 of 24; 71 and 77 min; final DEFs 28accb70 and bfb1bfbe equal to the record runs'. Four-line figures (eight-line +31.7 ps, +9.9 ps, 45.90 mW). DRC on 242 of 425 and 251 of 442 windows with seeds 1 to 4, all clean; seeds 5 to 8 not run."

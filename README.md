@@ -119,7 +119,7 @@ and are estimates.
 | Die area | at most 40,140 um2 (four-line), 42,142 um2 (eight-line), locked goals | 40,139 um2 | 42,141.6 um2 | record run |
 | Static IR drop | 2.5% per rail, SRAMs at 2 mW | 0.82% (VDD), 0.74% (VSS) | 0.76%, 0.86% | record run |
 | Signals on M1 to M7 | M8 and M9 power only | met | met | record run |
-| DRC, LVS | no class beyond a stock block's | clean; DRC on 85 of 425 windows of this layout | clean; DRC on 89 of 442 windows | record and release runs |
+| DRC, LVS | no class beyond a stock block's | clean; DRC on 242 of 425 windows (release run and seeds 1 to 4) | clean; DRC on 251 of 442 windows | release run and `--seed` runs |
 | Power at the workload, TT | at most 48 mW (locked goal) | 42.76 mW | 45.90 mW | record run (`runs/closure_4_0.rst`) |
 | SRAM clock lead | about 60 ps over the capturing registers | 42 to 153 ps at SS, 31 to 88 ps at FF, routed | 58 to 160 ps at SS, 41 to 91 ps at FF (banks 2 and 3: 120 and 107 ps, 72 and 66 ps) | `make handoff` |
 | Coverage, mutants | bench locked | 100% lines, 99.6% branches; 27 of 30, 19 of 20 | 100%, 99.8%; 27 of 30, 19 of 20 | record run |
@@ -143,10 +143,10 @@ and unit, and `make census` does so for any build.
 - Timing, power and drop that involve the SRAMs rest on the kit's
   typical-only views and are estimates. The SRAMs are black boxes in DRC and
   LVS.
-- The sign-off DRC samples windows. The release 4.0 layouts were checked on
-  the windows of their record and release runs only (85 of 425 and 89 of
-  442 each run); the `--seed` draws of release 3.0 were made on other
-  layouts and do not count for these.
+- The sign-off DRC samples windows. The release run and seeds 1 to 4
+  checked 242 of the four-line part's 425 windows and 251 of the eight-line
+  part's 442, all clean; the other 183 and 191 were not checked, and seeds
+  5 to 8 were not run (`runs/release_4_0.rst`).
 - Spare reach: 819 (four-line) and 717 (eight-line) logic cells lie more
   than 15 um from a spare group, most of them in the rows of about 1 um
   between the transpose macro columns, where no group fits; the farthest is
