@@ -56,10 +56,10 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
-      "+test=core_reset,table_reset",
+      "+test=core_reset,table_reset,reset_answer",
       "+test=ctrl_reset,table_access,ctrl_phase",
       "+test=zones,straddle",
-      "+test=steering",
+      "+test=steering,steer_start",
       "+test=early_end,tx_count",
       "+test=pair_latency,carry",
       "+test=overlap,holdoff",

@@ -306,17 +306,22 @@ module yucca_bf_tb;
     return text;
   endfunction
 
+  // the case of a directed test that a transmit belongs to, named with its mismatches
+  string transmit_case[int];
+
   function automatic void report_mismatch(bf_line_record rec, int index, string what);
     int nb;
     int t;
     int k;
+    string label;
     nb = model.beats_per_time;
     t = index / nb;
     k = index % nb;
+    label = transmit_case.exists(rec.tx.serial) ? {" (", transmit_case[rec.tx.serial], ")"} : "";
     rec.mismatches++;
     if (rec.mismatches <= 6)
-      fail($sformatf("%s: transmit %0d output time %0d beat %0d (core cycle %0d): expected %h last %0d (%s), got %h last %0d (%s)",
-                     what, rec.tx.serial, t, k, rec.cycle[index],
+      fail($sformatf("%s: transmit %0d%s output time %0d beat %0d (core cycle %0d): expected %h last %0d (%s), got %h last %0d (%s)",
+                     what, rec.tx.serial, label, t, k, rec.cycle[index],
                      rec.tx.expect_data[index], rec.tx.expect_last[index], line_text(rec.tx.expect_data[index], k),
                      rec.data[index], rec.last[index], line_text(rec.data[index], k)));
     else
@@ -4232,6 +4237,311 @@ module yucca_bf_tb;
         fail($sformatf("tx_count_reset: TX_COUNT reads %h after four transmits since the core reset", rdata));
     endtask
 
+    // 22: core reset while the answer of a core register crosses back
+
+    // Predicts E for a request that is raised now. It rises on the next falling edge of
+    // clk_ctrl and is sampled on the rising edge 5 ns later. A sample time within 50 ps
+    // of a core edge is passed over, because E would then hang on the order of two
+    // edges in one time step.
+    task next_request_edge(output longint edge_e);
+      realtime sample_time;
+      real     phase;
+      bit      clear;
+      clear = 0;
+      while (!clear) begin
+        settle_ctrl();
+        sample_time = $realtime - 0.001 + 15.0;
+        phase = (sample_time - last_core_rise) / period_ns;
+        phase = (phase - $floor(phase)) * period_ns;
+        clear = phase > 0.05 && phase < period_ns - 0.05;
+      end
+      edge_e = cycle_at(sample_time) + 1;
+    endtask
+
+    longint entry_seen = -1;
+    bit     entry_released = 0;
+
+    // rst_core_n falls on the falling clk_core edge before edge entry - 3, so that the core
+    // enters reset on edge entry, and rises 60 ns after it fell
+    task reset_on_entry(longint entry);
+      realtime fall_time;
+      while (core_cycle < entry - CORE_RESET_EDGES) begin
+        @(posedge clk_core);
+        #0.001;
+      end
+      next_rst_core_n = 1'b0;
+      settle_core();
+      fall_time = $realtime - 0.001;
+      while (core_low_edges < CORE_RESET_EDGES) begin
+        @(posedge clk_core);
+        #0.001;
+      end
+      entry_seen = core_cycle;
+      #(fall_time + 60.0 - $realtime);
+      next_rst_core_n = 1'b1;
+      rst_core_n = 1'b1;
+      entry_released = 1;
+    endtask
+
+    // An access whose request is held until ctrl_ack is seen, with the core entering
+    // reset on edge E + entry. Returns E and the edge on which the core monitor saw the
+    // reset act.
+    task access_across_entry(bit we, int addr, bit [31:0] data, int entry, output bit seen,
+                             output bit err, output bit [31:0] rdata, output longint edge_e,
+                             output longint entry_edge);
+      realtime ack_time;
+      longint  target;
+      entry_seen = -1;
+      entry_released = 0;
+      next_request_edge(edge_e);
+      target = edge_e + entry;
+      fork
+        reset_on_entry(target);
+      join_none
+      raw_access(we, addr, data, 80, seen, err, rdata, ack_time);
+      while (!entry_released)
+        @(posedge clk_core);
+      wait_core_reset_end();
+      entry_edge = entry_seen;
+      if (req_edge != edge_e || entry_edge != target)
+        fail($sformatf("reset_answer: request meant for E = core edge %0d and reset entry on %0d, the monitors saw E = %0d and entry on %0d",
+                       edge_e, target, req_edge, entry_edge));
+    endtask
+
+    task test_reset_answer();
+      bit        seen;
+      bit        err;
+      bit [31:0] rdata;
+      bit [31:0] zone_old;
+      bit [31:0] zone_new;
+      realtime   ack_time;
+      longint    edge_e;
+      longint    entry_edge;
+      string     what;
+      string     wrong;
+      int        answered;
+      int        refused;
+      watchdog_cycles = 150000;
+      zone_old = 32'h0123456;
+      zone_new = 32'h0FEDCBA;
+      configure(16, 32, 16);
+      reg_write_ok(ADDR_ZONE + 5, zone_old);
+
+      // a core reset clears RUN, the configuration and the steering, so each case sets
+      // them up again
+      note("reset_answer: read of AZ_OFF[0] with the core entering reset on E to E+40");
+      answered = 0;
+      refused = 0;
+      wrong = "";
+      for (int k = 0; k <= 40; k++) begin
+        configure(16, 32, 16);
+        reg_write_ok(ADDR_AZ_OFF, 32'h5A5A5);
+        access_across_entry(0, ADDR_AZ_OFF, '0, k, seen, err, rdata, edge_e, entry_edge);
+        what = $sformatf("reset_answer: read of AZ_OFF[0], core reset entered on E+%0d (core edge %0d, E = %0d)",
+                         k, entry_edge, edge_e);
+        if (!seen) begin
+          fail($sformatf("%s: no ctrl_ack", what));
+          wrong = {wrong, $sformatf(" E+%0d", k)};
+        end else if (err ? rdata !== '0 : rdata !== 32'h0005_A5A5) begin
+          fail($sformatf("%s: answered with ctrl_err %0d and ctrl_rdata %h, expected ctrl_err 0 with 0005a5a5 or ctrl_err 1 with 00000000",
+                         what, err, rdata));
+          wrong = {wrong, $sformatf(" E+%0d", k)};
+        end else if (err) begin
+          refused++;
+        end else begin
+          answered++;
+        end
+      end
+      note($sformatf("reset_answer: AZ_OFF[0] read %0d times with its value and refused %0d times; wrong answers at%s",
+                     answered, refused, wrong == "" ? " none" : wrong));
+
+      note("reset_answer: write of ZONE[5] with RUN 1 and the core entering reset on E to E+40");
+      wrong = "";
+      for (int k = 0; k <= 40; k++) begin
+        configure(16, 32, 16);
+        set_run(1);
+        access_across_entry(1, ADDR_ZONE + 5, zone_new, k, seen, err, rdata, edge_e, entry_edge);
+        what = $sformatf("reset_answer: write of ZONE[5] with RUN 1, core reset entered on E+%0d (core edge %0d, E = %0d)",
+                         k, entry_edge, edge_e);
+        if (!seen) begin
+          fail($sformatf("%s: no ctrl_ack", what));
+          wrong = {wrong, $sformatf(" E+%0d", k)};
+        end else if (!err || rdata !== '0) begin
+          fail($sformatf("%s: answered with ctrl_err %0d and ctrl_rdata %h, expected ctrl_err 1 with 00000000",
+                         what, err, rdata));
+          wrong = {wrong, $sformatf(" E+%0d", k)};
+        end
+        raw_access(0, ADDR_ZONE + 5, '0, 60, seen, err, rdata, ack_time);
+        if (!seen || err) begin
+          fail($sformatf("%s: read-back of ZONE[5] with RUN 0 was not answered", what));
+        end else if (rdata !== zone_old) begin
+          fail($sformatf("%s: ZONE[5] reads %h after the reset, expected %h unchanged", what, rdata, zone_old));
+          reg_write_ok(ADDR_ZONE + 5, zone_old);
+        end
+      end
+      note($sformatf("reset_answer: ZONE[5] write wrongly answered at%s", wrong == "" ? " none" : wrong));
+    endtask
+
+    // 23: in_start offered near a steering write
+
+    // the model's line beats of an ended transmit formed with the set given
+    function bf_transmit recomputed(bf_transmit tx, bf_steering set);
+      bf_transmit copy;
+      copy = new(tx.serial, tx.burst_len, tx.depth, tx.zone_len, set);
+      copy.sample = tx.sample;
+      copy.received = tx.received;
+      copy.beats = tx.beats;
+      model.compute(copy, tx.last);
+      return copy;
+    endfunction
+
+    string steer_start_wrong = "";
+
+    // The in_start beat of a 16/64 transmit is first offered on edge E + offset of a write
+    // of addr. The transmit must use the old value if the beat was accepted before ctrl_ack
+    // rose and the new one if after, in every zone.
+    task steer_start_case(int addr, string name, bit [31:0] new_value, int offset);
+      bit [31:0]  old_value;
+      longint     edge_e;
+      longint     ack_at;
+      longint     offered;
+      longint     accepted;
+      int         serial;
+      int         nb;
+      int         zones;
+      int         z;
+      bit         expect_new;
+      bit         all_old;
+      bit         all_new;
+      string      where;
+      string      seen;
+      bf_transmit tx;
+      bf_transmit with_old;
+      bf_transmit with_new;
+      int         sets_differ[];
+      int         off_old[];
+      int         off_new[];
+      int         beats[];
+      bit         kept;
+
+      old_value = steering_field(model.shadow, addr);
+      serial = model.serial;
+      where = $sformatf("steer_start, write of %s, in_start offered on %s", name, edge_name(offset));
+      transmit_case[serial] = where;
+      start_release = 64'sh3FFF_FFFF_FFFF_FFFF;
+      queue_transmit(16, 64, STYLE_FULL);
+      next_request_edge(edge_e);
+      start_release = edge_e + offset;
+      reg_write(addr, new_value);
+      ack_at = steer_windows.size() != 0 && steer_windows[$].acked ? steer_windows[$].ack : -1;
+      wait_transmit_started(serial, 4000);
+      start_release = 0;
+      offered = start_offered_cycle + 1;
+      accepted = start_accepted_cycle;
+      expect_new = ack_at >= 0 && ack_at < accepted;
+      note($sformatf("%s: transmit %0d accepted on %s, ctrl_ack rose after %s, so the %s value %h applies",
+                     where, serial, edge_name(accepted - edge_e), edge_name(ack_at - edge_e),
+                     expect_new ? "new" : "old", expect_new ? new_value : old_value));
+      if (req_edge != edge_e || offered != edge_e + offset)
+        fail($sformatf("%s: meant for E = core edge %0d, the monitors saw E = %0d and the beat offered on %0d",
+                       where, edge_e, req_edge, offered));
+      wait_source_empty(20000);
+      wait_outputs(20000);
+
+      tx = ended[serial];
+      if (steering_field(tx.steer, addr) != (expect_new ? new_value : old_value))
+        fail($sformatf("%s: the model's set of transmit %0d does not follow the order of ctrl_ack and acceptance",
+                       where, serial));
+      if (!kept_lines.exists(serial)) begin
+        fail($sformatf("%s: line beats of transmit %0d were not kept", where, serial));
+        return;
+      end
+      with_old = recomputed(tx, with_register(tx.steer, addr, old_value));
+      with_new = recomputed(tx, with_register(tx.steer, addr, new_value));
+      nb = model.beats_per_time;
+      zones = model.zone_of(tx, tx.last) + 1;
+      sets_differ = new[zones];
+      off_old = new[zones];
+      off_new = new[zones];
+      beats = new[zones];
+      for (int i = 0; i < zones; i++) begin
+        sets_differ[i] = 0;
+        off_old[i] = 0;
+        off_new[i] = 0;
+        beats[i] = 0;
+      end
+      for (int i = 0; i < tx.expected_beats(); i++) begin
+        z = model.zone_of(tx, i / nb);
+        kept = i < kept_lines[serial].size();
+        beats[z]++;
+        if (with_old.expect_data[i] != with_new.expect_data[i])
+          sets_differ[z]++;
+        if (!kept || kept_lines[serial][i] != with_old.expect_data[i])
+          off_old[z]++;
+        if (!kept || kept_lines[serial][i] != with_new.expect_data[i])
+          off_new[z]++;
+      end
+
+      all_old = 1;
+      all_new = 1;
+      seen = "";
+      for (int i = 0; i < zones; i++) begin
+        if (sets_differ[i] == 0)
+          fail($sformatf("%s: the old and new values give the same lines in zone %0d", where, i));
+        if (off_old[i] != 0)
+          all_old = 0;
+        if (off_new[i] != 0)
+          all_new = 0;
+        if (off_old[i] == 0)
+          seen = {seen, $sformatf(" zone %0d old,", i)};
+        else if (off_new[i] == 0)
+          seen = {seen, $sformatf(" zone %0d new,", i)};
+        else
+          seen = {seen, $sformatf(" zone %0d neither (%0d of %0d beats off the old value, %0d off the new),",
+                                  i, off_old[i], beats[i], off_new[i])};
+      end
+      if (all_old || all_new)
+        seen = {" the ", all_old ? "old" : "new", " value in every zone,"};
+      note($sformatf("%s: lines of transmit %0d match%s", where, serial, seen.substr(0, seen.len() - 2)));
+      if (expect_new ? !all_new : !all_old) begin
+        fail($sformatf("%s: accepted on %s, ctrl_ack rose after %s, so transmit %0d must use the %s value %h in every zone; its lines match%s",
+                       where, edge_name(accepted - edge_e), edge_name(ack_at - edge_e), serial,
+                       expect_new ? "new" : "old", expect_new ? new_value : old_value,
+                       seen.substr(0, seen.len() - 2)));
+        steer_start_wrong = {steer_start_wrong, $sformatf(" %s on %s,", name, edge_name(offset))};
+      end
+    endtask
+
+    task test_steer_start();
+      int        addr[2];
+      string     name[2];
+      bit [31:0] value[2][2];
+      bit [31:0] next;
+      watchdog_cycles = 250000;
+      keep_lines = 1;
+      addr = '{ADDR_AZ_OFF + 1, ADDR_EL_OFF};
+      name = '{"AZ_OFF[1]", "EL_OFF[0]"};
+      // beam 1 moves by 0.6 sample and lane 0 by 1.5 samples, in every zone
+      value[0] = '{32'd1900, 32'd1300};
+      value[1] = '{32'd2048, 32'd3584};
+      configure(16, 64, 16);
+      load_flat_zones(0, 4, 16);
+      write_steering_set(steering_set(1000, 1900, 30, -25, -1, 1, 2048, 64));
+      set_run(1);
+      source_mode = 0;
+      sink_mode = 0;
+      core_cycles(100);
+      for (int w = 0; w < 2; w++)
+        for (int offset = -5; offset <= 8; offset++) begin
+          next = steering_field(model.shadow, addr[w]) == value[w][0] ? value[w][1] : value[w][0];
+          steer_start_case(addr[w], name[w], next, offset);
+        end
+      note($sformatf("steer_start: lines against the order of acceptance and ctrl_ack at%s",
+                     steer_start_wrong == "" ? " none" : steer_start_wrong.substr(0, steer_start_wrong.len() - 2)));
+      keep_lines = 0;
+      end_of_test();
+    endtask
+
   endclass
 
   bench sequencer = null;
@@ -4292,6 +4602,8 @@ module yucca_bf_tb;
         "tx_count":       sequencer.test_tx_count();
         "tx_count_lag":   sequencer.test_tx_count_lag();
         "tx_count_reset": sequencer.test_tx_count_reset();
+        "reset_answer":   sequencer.test_reset_answer();
+        "steer_start":    sequencer.test_steer_start();
         default:         fail($sformatf("unknown test %s", names[i]));
       endcase
     end
