@@ -64,8 +64,11 @@ module bf_ctrl_core (
     reg        gen_req_reg;
 
     // open from a steering write until its crossing closes, so that an in_start beat taken
-    // before the write is acknowledged keeps the old steering set
+    // before the write is acknowledged keeps the old steering set. It opens as the request
+    // is taken, a cycle before the decode, because in_ready is decided a cycle ahead.
     reg        steer_open;
+
+    wire       cross_steer = cross_we && cross_addr[11:4] != 8'h01 && !cross_addr[11] && !cross_addr[10];
 
     // request copy, taken when the crossing is seen
     reg        op_we;
@@ -169,14 +172,20 @@ module bf_ctrl_core (
                       || (state == STATE_GEN && gen_ack);
     wire withdrawn  = dropped || !request_sync;
 
+    // an answer already given is held through a core reset until the request falls, because
+    // the control side may be sampling it
+    wire answer_held = ack_reg && request_sync;
+
     always @(posedge clk) begin
         if (rst) begin
-            state       <= STATE_IDLE;
+            state       <= answer_held ? STATE_ACK : STATE_IDLE;
             armed       <= !request_sync;
             dropped     <= 1'b0;
-            ack_reg     <= 1'b0;
-            err_reg     <= 1'b0;
-            rdata_reg   <= 32'd0;
+            ack_reg     <= answer_held;
+            if (!answer_held) begin
+                err_reg   <= 1'b0;
+                rdata_reg <= 32'd0;
+            end
             gen_req_reg <= 1'b0;
             steer_open  <= 1'b0;
             run         <= 1'b0;
@@ -198,7 +207,8 @@ module bf_ctrl_core (
                         rdata_reg <= 32'd0;
                         state     <= STATE_ACK;
                     end else begin
-                        state <= STATE_DECODE;
+                        steer_open <= cross_steer;
+                        state      <= STATE_DECODE;
                     end
                 end
                 STATE_DECODE: begin
@@ -208,7 +218,6 @@ module bf_ctrl_core (
                         state <= STATE_CHECK;
                     end else if (go_gen) begin
                         gen_req_reg <= 1'b1;
-                        steer_open  <= op_we && !sel_table;
                         state       <= STATE_GEN;
                     end else if (!refused) begin
                         if (sel_ctrl && op_we) begin

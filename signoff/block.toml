@@ -88,9 +88,9 @@ reason = "request and acknowledge levels of the register crossing, and the core'
 [[crossing]]
 scheme = "qualified"
 from = ["u_ctrl_regs.cross_we_reg", "u_ctrl_regs.cross_addr_reg", "u_ctrl_regs.cross_wdata_reg"]
-reason = "request data held from before the request level rises until the acknowledge is seen, and read by the core only after the synchronized request"
+reason = "request data held from before the request level rises until the acknowledge is seen, and read by the core (request copy and steering hold-off) only on the edge that takes the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ctrl_core.rdata_reg", "u_ctrl_core.err_reg"]
-reason = "answer data held from before the acknowledge level rises until the request falls, and taken by the control side only after the synchronized acknowledge"
+reason = "answer data held from before the acknowledge level rises until the request falls, through a core reset too, and taken by the control side only after the synchronized acknowledge"
