@@ -61,8 +61,8 @@ after ``rst_core_n`` falls or rises, and the control logic on the third
 rising edge of ``clk_ctrl`` after ``rst_ctrl_n`` falls or rises (one edge
 later where the input changes too close to an edge). A transfer on the edge
 on which a side enters reset still counts, and none is taken after it. Every flip-flop has a
-synchronous reset or none, so the clock must run during reset, for at least
-four cycles of each clock.
+synchronous reset or none, so each reset input must stay low for at least
+four cycles of its own clock, and that clock must run meanwhile.
 
 A core reset returns every core register of the register map to its reset
 value, empties the beat pipeline, the transpose buffer, the column pass and
@@ -76,11 +76,27 @@ A control reset returns the register port to idle. ``ctrl_ack`` and
 ``ctrl_err`` are 0 while the control side is in reset, and no request is taken.
 The core keeps running, and its registers keep their values. An access that was
 in progress when the control reset arrived may or may not have taken effect.
+``STATUS`` reads 0 when its request is first sampled on the ``clk_ctrl`` edge on
+which the control side leaves reset or on the next one.
+
+A core reset ends an access that the core has not answered yet, and the
+access is then refused as below. An access that the core has answered before
+the edge on which it enters reset keeps that answer: ``ctrl_ack`` rises with
+the value read, or with ``ctrl_err`` for a refused access, however long the
+reset lasts.
 
 After either reset ends, a request is executed only if its rising edge on
 ``ctrl_req`` is seen after the reset. A request that is already high when a
-reset ends is answered with ``ctrl_err`` and has no effect (its write may have
-landed before the reset).
+reset ends, and has no answer from before it, is answered with ``ctrl_err``
+and has no effect (its write may have landed before the reset). A request
+first sampled at 1 before the ``clk_ctrl`` edge on which the control side
+leaves reset is already high, and one first sampled on that edge or later is
+executed. After a core reset, a request to a core register whose ``E``
+(defined under Transmit count) comes four or more ``clk_core`` edges before
+the edge on which the core leaves reset is already high, one whose ``E`` comes
+after that edge is executed, and either can happen in between. A core reset
+refuses only requests to core registers, so ``ID``, ``STATUS`` and unmapped
+addresses are answered as usual.
 
 Beat bus
 --------
@@ -151,8 +167,12 @@ are held or a steering write is in progress. A source that sends on a fixed
 schedule loses at most that cycle at each pause of its own, never more, so it
 needs one beat of buffering for it.
 
-A steering write is in progress at the core from the cycle it takes the
-request until the request has been withdrawn after the acknowledge. This is
+A steering write is in progress at the core from edge ``E + 2`` (``E`` as
+defined under Transmit count), on which it takes the request, until a few
+``clk_core`` cycles after ``ctrl_ack`` rises, however long ``ctrl_req`` then
+stays high. Because ``in_ready`` is decided a cycle ahead, an ``in_start`` beat
+accepted on edge ``E + 3`` or earlier gets the old steering set, and one offered
+on ``E + 4`` or later waits until the write is no longer in progress. This is
 what gives the rule under Steering its meaning at the ports. Writes made in
 the first part of the previous transmit never hold an ``in_start`` beat.
 
@@ -180,8 +200,9 @@ eight-line part). Beat ``k`` carries line samples ``4k`` to
 ``LAST``. Transmits are sent in the order received. A beat is taken in a cycle
 where ``out_valid`` and ``out_ready`` are both 1. Once ``out_valid`` is 1 it
 stays 1 with ``out_data`` and ``out_last`` unchanged until the beat is taken,
-unless the core is reset. The line FIFO holds 8 beats; while it is full the
-column pass stops.
+unless the core is reset. ``out_valid`` is 0 in the cycle after every taken
+beat. The line FIFO holds 8 beats, and the column pass starts an output time
+only while room for the beats of two output times is left in it.
 
 Arithmetic
 ----------
@@ -208,7 +229,7 @@ are the channel profiles (``c = 0..15``), slots 16 to 31 the row profiles
 (``r = 0..15``), slot 32 the column correction, and slots 33 to 35 are unused.
 Slot ``j`` of zone ``z`` lies in profile SRAM ``s = (j / 3) mod 3``, word
 ``4z + (j / 9)``, bits ``21i+20:21i`` with ``i = j mod 3``. Bit 63 of every
-word is unused.
+word is unused, and it is stored and read back as written.
 
 A profile entry holds ``START`` in bits 11:0 (unsigned, units of 1/8 sample)
 and ``SLOPE`` in bits 20:12 (signed, units of 1/1024 sample per sample time).
@@ -268,8 +289,8 @@ The acquisition buffer applies the coarse delay ``I(c, t)`` to channel ``c``:
 the beat of sample time ``t`` carries raw sample ``s(t - I(c, t))`` of that
 channel. The block applies the fine delay ``q / 4`` sample, which lies between
 0 and 7/4. Where the two beams of a channel differ by more than 7/4 sample the
-fine delay of the later beam is clamped, which is an error of
-``f / 256 - 7/4`` quarter samples at most.
+fine delay of the later beam is clamped, which is an error of at most
+``f / 256 - 7`` quarter samples.
 
 Where ``I(c, t)`` is one more than ``I(c, t-1)``, the beat of time ``t``
 repeats the raw sample of time ``t-1``. The block then keeps that channel's
@@ -337,7 +358,10 @@ The steering registers (``AZ_OFF``, ``AZ_STEP``, ``EL_OFF``, ``EL_STEP``,
 shadow set is copied into a transmit's own set when its ``in_start`` beat is
 accepted, and that set is used for the whole transmit, both passes. A steering
 write that is acknowledged before the ``in_start`` beat is accepted applies to
-that transmit; one acknowledged later applies to the next.
+that transmit; one acknowledged later applies to the next. A steering write
+cut off by a control reset either does not land, or lands and applies to every
+transmit whose ``in_start`` beat is accepted after the control side entered
+reset.
 
 Register port
 -------------
@@ -358,7 +382,8 @@ edge when the core runs. ``ctrl_err`` is 1 for:
 - a configuration or table access (read or write) while the core is busy or
   ``RUN`` is 1;
 - a configuration write whose value is not allowed;
-- a request that was already high when a reset of either domain ended.
+- a request that was already high when a reset of either domain ended,
+  unless the core had answered it before a core reset (Resets).
 
 A refused access has no effect. The core is busy from the acceptance of a
 beat until the last line beat of every held transmit has been taken, and
@@ -449,8 +474,10 @@ Ordering
   unless the core is idle with ``RUN`` 0, so a table never changes under a
   transmit.
 - Steering write and ``in_start``: as stated under Steering.
-- ``FLAGS`` write-1-to-clear in the same core cycle as a new flag event:
-  the flag stays set.
+- ``FLAGS`` write-1-to-clear and a new flag event: the flag stays set if the
+  event's beat is accepted on ``clk_core`` edge ``E + 2`` or later, ``E`` being
+  that of the clearing request, and is cleared if the beat is accepted on
+  ``E + 1`` or earlier.
 - ``TX_COUNT`` read and a last line beat taken near the decode: as stated
   under Transmit count.
 - Register port against a reset: as stated under Resets.
