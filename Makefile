@@ -119,6 +119,15 @@ check_sdc = SDC_FILE=$(1) CORNER=$(2) REPORT=$(3) NETLIST=$(or $(4),$(HANDOFF))/
 	status=$$?; grep -h "FAIL\|PASS" $(3) 2>/dev/null; \
 	if [ $$status -ne 0 ] || ! tail -1 $(3) | grep -q "^PASS"; then rm -f $(3); exit 1; fi
 
+# slews of the scan enable tree with the modes' constants lifted, a report beside the sign-off
+.PHONY: scan-en-slew
+scan-en-slew: $(HANDOFF)/yucca_bf.func.sdc $(HANDOFF)/yucca_bf.v $(HANDOFF)/yucca_bf_ss.spef
+	SDC_FILE=$(HANDOFF)/yucca_bf.func.sdc CORNER=ss NETLIST=$(HANDOFF)/yucca_bf.v SPEF=$(HANDOFF)/yucca_bf_ss.spef \
+		LIBERTY_TABLE=$(LIB_DIR)/liberty.tsv MACRO_LIBERTY="$(MACRO_LIBERTY)" \
+		$(STA) -no_init -no_splash -exit scripts/scan_en_slew.tcl > $(PNR_DIR)/reports/scan_en_slew.log 2>&1
+	grep -A4 "^max slew" $(PNR_DIR)/reports/scan_en_slew.log
+	grep "^worst SE pin slew" $(PNR_DIR)/reports/scan_en_slew.log
+
 # $(call handoff_rules,TARGET,LAYOUT_FOLDER,HANDOFF_FOLDER)
 # the copies follow their source's content, not its date, so that a file left from an older layout
 # never passes for the current one
