@@ -10,6 +10,51 @@ field set in metal. Both have the same module name and ports, and a chip places
 one of them in every quadrant, never both. This page lists what the chip
 needs to know to place, connect and time the block. Ports and registers are defined in :doc:`interface`.
 
+Release 4.1
+-----------
+
+Release 4.1 corrects two faults of the register port in both parts and lays
+both parts out again in the same outlines with the same spare groups and
+revision ties (:doc:`specification`, Release 4.1). Pins, their order and
+edges, clocks, modes, budgets, the register map, the ``ID`` values and the
+list of views are release 4.0's. Two behaviours at the ports change, as
+stated in :doc:`interface`:
+
+- An access that the core has answered before a core reset keeps that
+  answer (Resets). A release 4.0 part can answer such an access with
+  ``ctrl_err`` 0 and data 0, a refused write included.
+- An ``in_start`` offered on ``E + 4`` of a steering write waits until the
+  write is done and uses the new set (Hold-off). A release 4.0 part accepts
+  it at once and forms its transmit from both sets.
+
+The figures of release 4.1 come from the record runs of both parts
+(``runs/closure_4_1.rst``) and the clock reports and constraints of their
+hand-off:
+
+=================================== ===================== =====================
+Figure                              Four-line part        Eight-line part
+=================================== ===================== =====================
+placed cells, of them spare cells   75,060, 1,335         81,026, 1,470
+``clk_core`` insertion, SS          148.4 to 336.4 ps     155.1 to 339.6 ps
+``clk_core`` insertion, FF          89.9 to 206.1 ps      96.2 to 205.0 ps
+``clk_core`` mean at registers      294.9 / 176.9 ps      294.2 / 176.0 ps
+(SS / FF)
+``clk_core`` pin capacitance, SS    21.5 fF               21.5 fF
+view
+worst hold slack, FF / SS           +11.0 / +29.4 ps      +10.8 / +29.0 ps
+worst setup slack, SS               +36.8 ps              +30.6 ps
+port register skew, ``clk_core``    11.0 ps               12.3 ps
+static drop, VDD / VSS              0.70% / 1.05%         0.64% / 0.66%
+power at the workload, TT           42.83 mW              46.07 mW
+routed SRAM clock leads, SS         45 to 156 ps          43 to 138 ps
+routed SRAM clock leads, FF         35 to 93 ps           33 to 78 ps
+=================================== ===================== =====================
+
+The eight-line part's ``clk_core`` pin now carries the tap buffers of all
+eight banks' SRAM gates, as the four-line part's does, so its capacitance
+rose from 13.8 to 21.5 fF. The hand-off constraints of both parts read back
+clean in both modes at SS and FF.
+
 Release 4.0
 -----------
 
@@ -289,27 +334,27 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 The insertion delay from each clock port to the clock pins inside the block
-is given below for the routed four-line layout of release 4.0 (``make
-handoff``, ``build/pnr/reports/clock_latency_CORNER.txt`` and the first lines
-of the hand-off constraints, record run). The earliest ``clk_core`` pin is an
-SRAM clock pin, which the tree drives ahead of the registers on purpose. The
-eight-line part's insertion is given under Release 4.0, and release 3.0's
-under Release 3.0.
+is given below for the routed four-line layout of release 4.1 (``make
+handoff``, rising edges in ``build/pnr/reports/clock_latency_CORNER.txt``
+and the first lines of the hand-off constraints, record run). The earliest
+``clk_core`` pin is an SRAM clock pin, which the tree drives ahead of the
+registers on purpose. The eight-line part's insertion is given under
+Release 4.1, and that of earlier releases under their own sections.
 
 ========== ====== ============== ============== =====================
 Clock      Corner Earliest pin   Latest pin     Mean at the registers
 ========== ====== ============== ============== =====================
-clk_core   SS     147.0 ps       342.8 ps       297.9 ps
-clk_core   FF     88.8 ps        207.2 ps       178.6 ps
-clk_ctrl   SS     72.0 ps        87.8 ps        79.7 ps
-clk_ctrl   FF     42.5 ps        52.2 ps        46.9 ps
+clk_core   SS     148.4 ps       336.4 ps       294.9 ps
+clk_core   FF     89.9 ps        206.1 ps       176.9 ps
+clk_ctrl   SS     67.0 ps        81.4 ps        74.0 ps
+clk_ctrl   FF     39.2 ps        47.8 ps        43.5 ps
 ========== ====== ============== ============== =====================
 
 Every SRAM clock pin is driven through a clock gate and a ``BUFx8`` of its
 own, and the tap of each gate on the tree or the clock port's net is chosen
 for a lead of 60 ps over the registers near it. On the routed layout the
-SRAM pins lead their 24 nearest registers by 42 to 153 ps at SS and 31 to
-88 ps at FF (``build/pnr/reports/sram_leads_CORNER.txt``).
+SRAM pins lead their 24 nearest registers by 45 to 156 ps at SS and 35 to
+93 ps at FF (``build/pnr/reports/sram_leads_CORNER.txt``).
 
 The Liberty views carry no separate latency attribute. The insertion is part
 of every arc: the clock-to-output arcs of the outputs and the setup and hold
@@ -324,9 +369,9 @@ Hold margin
 ~~~~~~~~~~~
 
 Hold is repaired inside the block with a margin of 10 ps after the clock
-tree and 5 ps after routing. The release 4.0 layouts keep a worst hold
-slack of +10.6 ps (four-line) and +9.9 ps (eight-line) at FF and +32.1 and
-+31.7 ps at SS in their record runs (``runs/closure_4_0.rst``), so the block
+tree and 5 ps after routing. The release 4.1 layouts keep a worst hold
+slack of +11.0 ps (four-line) and +10.8 ps (eight-line) at FF and +29.4 and
++29.0 ps at SS in their record runs (``runs/closure_4_1.rst``), so the block
 leaves about 10 ps of hold margin to flat timing at the top. Flat timing of a
 block inside a chip can read a block's hold a few picoseconds worse than
 the block alone, because the chip's clock arrives with its own slew and the
@@ -477,22 +522,23 @@ Power
 The static drop limit is 2.5% per rail with each SRAM taken at 2 mW. In a
 hierarchy the chip's own drop to the block's M9 straps adds to the block's,
 so the chip grid must leave the block its share. The eight-line part's drop
-and power are given under Release 4.0. The record run of the four-line part
-of release 4.0 (``runs/closure_4_0.rst``) gives these figures, with ideal
+and power are given under Release 4.1. The record run of the four-line part
+of release 4.1 (``runs/closure_4_1.rst``) gives these figures, with ideal
 supplies on the block's 22 M9 pin shapes of each rail and each SRAM counted
 at its Liberty power plus 2 mW:
 
 =================================== ==================== ====================
 Figure                              VDD                  VSS
 =================================== ==================== ====================
-worst static drop in the block      0.82% (5.75 mV)      0.74% (5.21 mV)
-left to the chip grid, of 2.5%      1.68%                1.76%
+worst static drop in the block      0.70% (4.90 mV)      1.05% (7.35 mV)
+left to the chip grid, of 2.5%      1.80%                1.45%
 =================================== ==================== ====================
 
-The worst points are ``BUFx12f`` repeaters on the clock paths of banks 3
-(``sram_clock_repeat_7_2``, VDD) and 7 (``sram_clock_repeat_11_2``, VSS),
-between the bank rows of the transpose block, which toggle in every cycle. The block's power at the workload (``test=workload``, TT, 0.941 ns)
-is 42.76 mW, of which 28.05 mW are the twelve SRAMs (their Liberty power of
-4.05 mW plus 2 mW each), against a goal of at most 48 mW and 73.96 mW in
-release 1.0 (``runs/power_2_0.rst``, ``runs/closure_4_0.rst``). It is an estimate, because the SRAM views are
+The worst point of both rails is the ``BUFx12f`` repeater
+``sram_clock_repeat_7_2`` on the clock path of bank 3, between the bank
+rows of the transpose block, which toggles in every cycle. The block's power
+at the workload (``test=workload``, TT, 0.941 ns) is 42.83 mW, of which
+28.05 mW are the twelve SRAMs (their Liberty power of 4.05 mW plus 2 mW
+each), against a goal of at most 48 mW and 73.96 mW in release 1.0
+(``runs/power_2_0.rst``, ``runs/closure_4_1.rst``). It is an estimate, because the SRAM views are
 typical only and the activity comes from a run without cell delays.

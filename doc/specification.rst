@@ -632,3 +632,53 @@ routes. The largest lead, 160 ps at bank 1 of the eight-line part, takes
 time from that bank's input paths, which the routed setup slack includes.
 The smallest, 31 ps at profile SRAM 0 of the four-line part at FF, leaves
 the hold check at its inputs to the hold buffers.
+
+Release 4.1
+-----------
+
+Release 4.1 corrects two faults of the register crossing in both parts and
+lays both parts out again with release 4.0's flow, floorplan, spare groups
+and revision ties. Ports, pins, clocks, modes, budgets and the register map
+are release 4.0's, so ``REVISION`` and ``ID`` stay as they are. What the
+ports show is stated in :doc:`interface`, Resets and Hold-off; the faults
+and their runs are in ``runs/closure_4_1.rst``.
+
+Answer through a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core's answer (``ack_reg``, ``err_reg`` and ``rdata_reg`` of
+``bf_ctrl_core``) crosses to the control side as levels, and the control
+side takes the error bit and the data once its two-stage synchronizer shows
+the acknowledge. A core reset that finds the acknowledge high and the
+request still seen keeps all three registers and leaves the core in its
+acknowledge state, which it leaves when the request falls. The answer
+registers therefore change only while the acknowledge is low, also across a
+core reset, and the control side takes either the answer given or, for an
+access that the core had not answered when it entered reset, the refusal
+that follows the reset. ``signoff/block.toml`` states this as the reason of
+the answer registers' crossing entry.
+
+Steering hold-off
+~~~~~~~~~~~~~~~~~
+
+``bf_beat_in`` decides ``in_ready`` a cycle ahead from the generator's
+set-up ready, which ``steer_open`` holds low. ``steer_open`` is set on the
+edge that takes a request (``E + 2``) when the held request is a write to a
+steering register, decoded from the crossing's request address, which is
+stable while the request is high. ``in_ready`` for ``E + 4``, decided on
+``E + 3``, therefore sees it. The write reaches the shadow set on ``E + 4``,
+and an ``in_start`` accepted on ``E + 3`` copies the shadow on that same
+edge, before the write, with a zone-0 set-up made from the same set.
+
+Layout
+~~~~~~
+
+Both parts were laid out from synthesis rather than changed in metal, so
+that the netlist is the synthesis of the RTL as it stands and the spare
+groups stay free. The spare groups, their cells and the revision ties are
+release 4.0's; 98.9% of the logic cells of both parts lie within 15 um of a
+group, the farthest 32.0 um (four-line) and 31.7 um (eight-line) away. The
+routed SRAM clocks lead their registers by 45 to 156 ps (four-line) and 43
+to 138 ps (eight-line) at SS, and 35 to 93 ps and 33 to 78 ps at FF. In the
+eight-line part the SRAM gates of all eight banks now start at the clock
+port's net, as in the four-line part.

@@ -263,7 +263,7 @@ is cleared, and each test counts its own transmits and watchdog cycles.
 repeats exactly in any simulator. ``+period_ns`` is appended by the sign-off
 runner.
 
-The sign-off command accepts at most twelve runs, so the twenty-one tests
+The sign-off command accepts at most twelve runs, so the twenty-three tests
 are grouped into the twelve entries of ``design.json``:
 
 ============================================= ================================
@@ -271,11 +271,12 @@ Plusargs                                      Tests
 ============================================= ================================
 ``+test=workload``                            workload
 ``+test=stalls +seed=1``                      stalls
-``+test=core_reset,table_reset``              core_reset, then table_reset
+``+test=core_reset,table_reset,reset_answer`` core_reset, then table_reset,
+                                              then reset_answer
 ``+test=ctrl_reset,table_access,ctrl_phase``  ctrl_reset, then table_access,
                                               then ctrl_phase
 ``+test=zones,straddle``                      zones, then straddle
-``+test=steering``                            steering
+``+test=steering,steer_start``                steering, then steer_start
 ``+test=early_end,tx_count``                  early_end, then tx_count
 ``+test=pair_latency,carry``                  pair_latency, then carry
 ``+test=overlap,holdoff``                     overlap, then holdoff
@@ -360,6 +361,18 @@ are sections of :doc:`interface`.
        ``in_start`` on an idle core, ``in_start`` right after a table load,
        and ``in_start`` in the middle of the previous transmit's second zone.
      - R6, R9
+   * - ``steer_start``
+     - Transmits of 16/64 with four zones of 16, tables loaded, ``RUN`` 1
+       and the line bus free. For each write of ``AZ_OFF[1]`` and of
+       ``EL_OFF[0]`` (old and new values that give different lines in every
+       zone), the next ``in_start`` is first offered on core edge ``E + d``
+       of the write, ``d`` from -5 to 8, with ``E`` predicted from the
+       bench's clocks and compared with the monitor's. The transmit must
+       match the model with the old value in every zone if its ``in_start``
+       was accepted before ``ctrl_ack`` rose, and with the new value if
+       after. Each case prints the edge of acceptance and, per zone, which
+       value the lines match.
+     - Steering, Hold-off
    * - ``early_end``
      - A transmit followed by idle and a table write; transmits cut short in
        the last row of a block and on a block boundary, with column delays at
@@ -378,6 +391,15 @@ are sections of :doc:`interface`.
        ``STATUS``, ``ID`` and an unmapped read answered while the core is held
        in reset, and a core register request that waits through the reset.
      - R8
+   * - ``reset_answer``
+     - With BURST_LEN 16, DEPTH 32 and ZONE_LEN 16, a read of ``AZ_OFF[0]``
+       (written to 0x5A5A5 before) and a write of ``ZONE[5]`` refused for
+       ``RUN`` 1, each 41 times with the core entering reset on edge
+       ``E + k`` of the access, ``k`` from 0 to 40, and leaving it 60 ns
+       after ``rst_core_n`` fell, the request held until ``ctrl_ack``. The
+       read must be answered with 0x0005A5A5 or refused with data 0, the
+       write refused, and ``ZONE[5]`` read back unchanged.
+     - Resets, Register port
    * - ``carry``
      - Back-to-back transmits with ``in_valid`` never falling, full-scale data
        in the previous transmit's last samples, a transmit cut short after
@@ -945,7 +967,8 @@ Not covered
 - Control resets against table reads and writes, steering writes and
   ``DEPTH`` writes only (``ctrl_phase``), with ``RUN`` 0 and an idle core, and
   released on a falling edge of ``clk_ctrl``.
-- ``FLAGS`` write-1-to-clear in the same cycle as a new flag event.
+- ``FLAGS`` write-1-to-clear against a new flag event whose beat is
+  accepted on ``E + 1`` or ``E + 2`` of the clearing request (Ordering).
 - ``STATUS`` is compared only on an idle core, during a transmit and during a
   core reset, because its bits cross clock domains.
 - The register answer time at a core clock other than the nominal one.
@@ -1342,3 +1365,48 @@ logic are release 3.0's (Mutants): ``!request_sync`` stuck at 0 in
 ``bf_ctrl_core``, bank 0's ``write_ce_next`` stuck at 1 in
 ``bf_transpose``, and ``stage_valid | hist_valid`` stuck at 0 in
 ``row_busy``. The bench is locked, so they stay listed survivors.
+
+Release 4.1
+-----------
+
+From release 4.1 the testbench file is no longer locked, and it gains the
+two tests of the release's faults, ``reset_answer`` and ``steer_start``
+(Runs). The model and the wrap proof stay locked. Both tests fail on the
+RTL of release 4.0 in both parts and pass on release 4.1's
+(``runs/closure_4_1.rst``); the two runs that hold them take 0.33 and
+0.66 s in the simulator.
+
+The record runs of ``8dc00e9`` (``runs/closure_4_1.rst``) gave, for the
+four-line part and, in brackets, the eight-line part:
+
+============ ============================================================
+Check        Result
+============ ============================================================
+bench        16 of 16 items
+coverage     100% of 1,046 lines; 99.6% of branches, 538 of 540 (99.8%,
+             539 of 540)
+mutants      27 of 30 drawn over all modules and 19 of 20 in control
+             logic caught, three set aside by rule and redrawn
+equivalence  final netlist equal to the synthesized one, with ``scan_en``
+             at 0
+RTL          final netlist against the RTL: 101 of 101 outputs and 19,755
+             of 20,063 register next states proved equal (20,954 of
+             21,330); no difference in 64 random runs of 20,000 cycles
+gate level   24 of 24 items, both tests included, on the synthesized and
+             final netlists from three random starts and from all ones
+faults       7 of 7 without a layout
+============ ============================================================
+
+The ``rtl`` comparison is not a full proof: 308 (376) compare points rest
+on the random runs. The survivors are release 4.0's four, in both parts:
+``!request_sync`` stuck at 0 in ``withdrawn``, the read gate of
+``REVISION`` bit 6, bank 0's ``write_ce_next`` stuck at 1 and
+``stage_valid | hist_valid`` stuck at 0 in ``row_busy``. Release 4.1 adds
+only the tests of its own faults, so they stay listed.
+
+The weaknesses of the two tests: each reset entry edge is tried at one
+phase of the two clocks and with one reset length (60 ns); ``steer_start``
+writes ``AZ_OFF[1]`` and ``EL_OFF[0]`` only, one write for each transmit,
+with offsets from ``E - 5`` to ``E + 8``; and a zone whose column reads
+cross a zone boundary is reported as matching neither value when the row
+pass is mixed, which still fails the test.
