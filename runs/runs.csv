@@ -28,3 +28,5 @@ release_3_0,2026-12-21,4cef477,signoff,30.3,0.0,11.4,1,0,13832.0,"Release 3.0 fr
 spares_4_0,2026-12-21,fbc9856,finish,32.0,0.0,10.6,1,0,13051.7,"Release 4.0 layouts with spare groups and revision ties (runs/spares_4_0.rst): four-line 89 groups / 1,335 spare cells / 176.5 um2, eight-line 98 / 1,470 / 194.3 um2; 98.9% and 99.1% of logic cells within 15 um of a group, farthest 32.0 and 31.9 um; utilization 52.06% and 51.85% at the floorplan, 52.52% and 52.33% with spares. Flow figures of the four-line part; eight-line +28.5 ps setup, +10.1 ps hold. Earlier spare layouts 1bf7514, f4e89d3, a9cd66d, 94e2e6e in the record."
 closure_4_0,2026-12-21,fbc9856,signoff,35.4,0.0,10.6,1,0,13051.7,"make part-signoff SIGNOFF_FLAGS=--record for both parts side by side: SIGNOFF PASS, 29 checks each. Four-line figures (eight-line: +31.7 ps setup, +9.9 ps hold, 45.90 mW, drop 0.86%, 13982.3 um2); four-line power 42.76 mW, drop 0.82%. Earlier record runs failed electrical (spare SE slew, f4e89d3 and a9cd66d) and the netlist read (net named as a cell, 94e2e6e), each fixed at its cause (runs/closure_4_0.rst)."
 release_4_0,2026-12-21,f7fc9a1,signoff,35.4,0.0,10.6,1,0,13051.7,"Release 4.0 from a fresh clone with an empty build and the release bars, both parts side by side (make signoff-PART SIGNOFF_FLAGS=--release): SIGNOFF PASS, 30 checks each, faults 12 of 12 (removed_revision_tie and resized_spare included), goals 3 of 3, record 24 of 24; 71 and 77 min; final DEFs 28accb70 and bfb1bfbe equal to the record runs'. Four-line figures (eight-line +31.7 ps, +9.9 ps, 45.90 mW). DRC on 242 of 425 and 251 of 442 windows with seeds 1 to 4, all clean; seeds 5 to 8 not run."
+closure_4_1,2026-12-22,8dc00e9,signoff,36.8,0.0,11.0,18,0,13060.4,"Release 4.1 layouts (answer held through a core reset, steering hold-off from E+2) by the release 4.0 flow, make part-signoff SIGNOFF_FLAGS=--record for both parts side by side: SIGNOFF PASS, 29 checks each. Four-line figures (eight-line: +30.6 ps setup, +10.8 ps hold, 46.07 mW, drop 0.66%, 14023.3 um2); four-line power 42.83 mW, drop 1.05% (VSS). Tests reset_answer and steer_start fail on the release 4.0 RTL and pass (runs/closure_4_1.rst)."
+release_4_1,2026-12-22,c55f5c9,signoff,36.8,0.0,11.0,18,0,13060.4,"Release 4.1 from a fresh clone with an empty build and the release bars, both parts side by side (make signoff-PART SIGNOFF_FLAGS=--release): SIGNOFF PASS, 30 checks each, faults 12 of 12, goals 3 of 3, record 24 of 24; 1,861 and 1,995 s; final DEFs 8157be47 and f0582ba0 equal to the record runs'. Four-line figures (eight-line +30.6 ps, +10.8 ps, 46.07 mW). DRC on 85 of 425 and 89 of 442 windows in the release run; --seed runs in runs/release_4_1.rst."

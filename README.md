@@ -17,13 +17,32 @@ a chip places one of them, never both.
 
 ![layout](doc/layout.png)
 
-The picture is the routed four-line part of release 4.0, drawn by
+The picture is the routed four-line part of release 4.1, drawn by
 `make picture` (transpose banks in the north-east, profile SRAMs and zone
 table in the north-west, beat and line buses on the south edge, spare cell
 groups in green). The eight-line part is drawn in `doc/layout_lines8.png`
 (`make PART=yucca_bf_lines8 picture`).
 
 ## Releases
+
+**Release 4.1: commit c55f5c9, four-line part SIGNOFF PASS, eight-line
+part SIGNOFF PASS** with the release bars. Release 4.1 corrects two faults
+of the register port in both parts: an answer that the core has given is
+kept through a core reset, where release 4.0 could answer `ctrl_err` 0
+with data 0, and an `in_start` offered on the fourth core edge after a
+steering write's request is seen waits for the write, where release 4.0
+accepted it and mixed two steering sets in one transmit
+(`doc/interface.rst`, Resets and Hold-off; `doc/specification.rst`,
+Release 4.1). The bench tests `reset_answer` and `steer_start` fail on the
+release 4.0 RTL and pass. Both parts were laid out again by the release 4.0
+flow with the same outlines, spare groups and revision ties; `ID` still
+reads 0x59420104 and 0x59420108. The record runs of both parts on 8dc00e9
+ended SIGNOFF PASS (`runs/closure_4_1.rst`), and a fresh clone of c55f5c9
+with an empty build folder ran the release sign-off of both parts side by
+side: SIGNOFF PASS for both, 30 checks each with every fault (twelve), goal
+and recorded figure met, final DEFs equal to the record runs', in 31 and 33
+minutes (`runs/release_4_1.rst`). The commits after c55f5c9 change only
+documents, run records and the report target `scan-en-slew`.
 
 **Release 4.0: commit f7fc9a1, four-line part SIGNOFF PASS, eight-line
 part SIGNOFF PASS** with the release bars. Release 4.0 lays out both parts again in
@@ -89,42 +108,43 @@ rebuilt from their own commits. In a clone with an empty build folder, run
 `git checkout ce040f1` or `git checkout 01286f3`, then `make signoff`
 (`SIGNOFF_FLAGS=--release` for the release bars). At 01286f3 this builds
 release 1.0 and then release 1.1 on its layout. Releases 2.0 and 3.0 are
-rebuilt in the same way from 4f9664d and 4cef477; main builds release 4.0.
+rebuilt in the same way from 4f9664d and 4cef477, and release 4.0 from
+f7fc9a1; main builds release 4.1.
 
 ## Targets and results
 
-The figures of both parts come from the record runs of release 4.0
-(`make signoff-PART SIGNOFF_FLAGS=--record` on fbc9856, `runs/closure_4_0.rst`,
-`runs/spares_4_0.rst`) and were met again by the release run
-(`runs/release_4_0.rst`) unless the last column says otherwise. Timing,
+The figures of both parts come from the record runs of release 4.1
+(`make PART=... part-signoff SIGNOFF_FLAGS=--record` on 8dc00e9,
+`runs/closure_4_1.rst`) and were met again by the release run
+(`runs/release_4_1.rst`) unless the last column says otherwise. Timing,
 power and drop that touch an SRAM rest on the kit's typical-only SRAM views
 and are estimates.
 
 | Target | Limit | Four-line part | Eight-line part | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 941 ps, 28 ps uncertainty, 5% OCV | +35.4 ps worst slack, both modes | +31.7 ps | record run |
-| Hold at FF and SS | 8 ps uncertainty | +10.6 ps (FF), +32.1 ps (SS) | +9.9 ps, +31.7 ps | record run |
+| Core clock, setup at SS | 941 ps, 28 ps uncertainty, 5% OCV | +36.8 ps worst slack, both modes | +30.6 ps | record run |
+| Hold at FF and SS | 8 ps uncertainty | +11.0 ps (FF), +29.4 ps (SS) | +10.8 ps, +29.0 ps | record run |
 | Control clock | 10 ns, 300 ps uncertainty | met | met | record run |
 | Beat bus input delay | 380 ps | met from the mean clock arrival | met | record run |
-| Line bus output delay | 470 ps | met from the mean clock arrival, +222.9 ps at SS | met, +206.0 ps | record run |
+| Line bus output delay | 470 ps | met from the mean clock arrival, +221.0 ps at SS | met, +211.2 ps | record run |
 | Control port delays | 4.5 ns in and out | met | met | record run |
 | Row beat to transpose write | at most 16 cycles | at most 16, checked in `bf_transpose` in every bench run (sign-off bench included) | the same | record run (bench) |
 | Transpose read with 8:1 select | one cycle | SRAM read, then a registered select for each of the two lanes | the same for each of the four lanes | RTL |
 | Sustained input | 500 beats per 1,000 cycles | 500 (locked goal) | 500 (locked goal) | record run (bench `test=workload`) |
-| `in_ready` hold-off with `out_ready` at 1 | the Hold-off table of `doc/interface.rst` | 0 back to back, 1 after an idle cycle, 32 in a steering write, 2,724 after an early end | the same | record run (bench) |
+| `in_ready` hold-off with `out_ready` at 1 | the Hold-off table of `doc/interface.rst` | 0 back to back, 1 after an idle cycle, 33 in a steering write, 2,725 after an early end | the same, 2,724 after an early end | record run (bench) |
 | `TX_COUNT` lag | two `clk_core` cycles (`doc/interface.rst`) | every read judged, 536 reads | the same | record run (bench) |
-| SLVT share | at most 35% | 5.8% at synthesis, 3.8% in the final netlist, spares included | 5.5%, 3.0% | `make checks` |
+| SLVT share | at most 35% | 5.3% at synthesis, 3.6% in the final netlist, spares included | 4.4%, 3.2% | `make checks` |
 | Banned cells | zero | zero at synthesis and at every layout checkpoint, spares included | zero | `make checks` |
-| Starting utilization | 52% | 52.06% at the floorplan (52.52% with the spares) | 51.85% (52.33%) | `make checks` |
+| Starting utilization | 52% | 52.13% at the floorplan (52.59% with the spares) | 51.85% (52.33%) | `make checks` |
 | Die area | at most 40,140 um2 (four-line), 42,142 um2 (eight-line), locked goals | 40,139 um2 | 42,141.6 um2 | record run |
-| Static IR drop | 2.5% per rail, SRAMs at 2 mW | 0.82% (VDD), 0.74% (VSS) | 0.76%, 0.86% | record run |
+| Static IR drop | 2.5% per rail, SRAMs at 2 mW | 0.70% (VDD), 1.05% (VSS) | 0.64%, 0.66% | record run |
 | Signals on M1 to M7 | M8 and M9 power only | met | met | record run |
 | DRC, LVS | no class beyond a stock block's | clean; DRC on 242 of 425 windows (release run and seeds 1 to 4) | clean; DRC on 251 of 442 windows | release run and `--seed` runs |
-| Power at the workload, TT | at most 48 mW (locked goal) | 42.76 mW | 45.90 mW | record run (`runs/closure_4_0.rst`) |
-| SRAM clock lead | about 60 ps over the capturing registers | 42 to 153 ps at SS, 31 to 88 ps at FF, routed | 58 to 160 ps at SS, 41 to 91 ps at FF (banks 2 and 3: 120 and 107 ps, 72 and 66 ps) | `make handoff` |
-| Coverage, mutants | bench locked | 100% lines, 99.6% branches; 27 of 30, 19 of 20 | 100%, 99.8%; 27 of 30, 19 of 20 | record run |
-| Cells | about 50,000 placed (estimate) | 66,170 synthesized, 75,053 placed, of them 1,335 spares | 71,830, 81,147, 1,470 spares | record run |
-| Spare cells | groups of 15 about every 20 um, in every macro-pair channel, around the register port, line output and beat input | 89 groups, 98.9% of logic cells within 15 um, the farthest 32.0 um | 98 groups, 99.1%, 31.9 um | `make checks`, `scripts/spare_reach.py` |
+| Power at the workload, TT | at most 48 mW (locked goal) | 42.83 mW | 46.07 mW | record run (`runs/closure_4_1.rst`) |
+| SRAM clock lead | about 60 ps over the capturing registers | 45 to 156 ps at SS, 35 to 93 ps at FF, routed | 43 to 138 ps at SS, 33 to 78 ps at FF | `make handoff` |
+| Coverage, mutants | the sign-off's bars | 100% lines, 99.6% branches; 27 of 30, 19 of 20 | 100%, 99.8%; 27 of 30, 19 of 20 | record run |
+| Cells | about 50,000 placed (estimate) | 66,349 synthesized, 75,060 placed, of them 1,335 spares | 71,782, 81,026, 1,470 spares | record run |
+| Spare cells | groups of 15 about every 20 um, in every macro-pair channel, around the register port, line output and beat input | 89 groups, 98.9% of logic cells within 15 um, the farthest 32.0 um | 98 groups, 98.9%, 31.7 um | `make checks`, `scripts/spare_reach.py` |
 
 Both parts place more cells than the estimate because the generator is about
 21,000 cells against its 8,000 estimate (`runs/synth_lines.rst`) and the tap
@@ -137,7 +157,7 @@ and unit, and `make census` does so for any build.
 
 ## Open points
 
-- The four-line part places 75,053 cells and the eight-line part 81,147,
+- The four-line part places 75,060 cells and the eight-line part 81,026,
   1,335 and 1,470 of them spares, against the estimate of about 50,000, for
   the reasons above.
 - Timing, power and drop that involve the SRAMs rest on the kit's
@@ -147,27 +167,22 @@ and unit, and `make census` does so for any build.
   checked 242 of the four-line part's 425 windows and 251 of the eight-line
   part's 442, all clean; the other 183 and 191 were not checked, and seeds
   5 to 8 were not run (`runs/release_4_0.rst`).
-- Spare reach: 819 (four-line) and 717 (eight-line) logic cells lie more
+- Spare reach: 806 (four-line) and 858 (eight-line) logic cells lie more
   than 15 um from a spare group, most of them in the rows of about 1 um
   between the transpose macro columns, where no group fits; the farthest is
-  32.0 um away (`runs/spares_4_0.rst`).
-- The `clk_core` pin now drives the tap buffers of the SRAM gates that start
-  at the port (eight in the four-line part, five in the eight-line part):
-  its capacitance in the timing views is 21.5 and 13.8 fF, and the mean
-  register clock arrival is 36 and 44 ps later than in release 3.0
-  (`doc/integration.rst`, Release 4.0).
-- The worst slew of both parts is on the `scan_en` tree, which both modes
-  hold constant: 298.6 ps against 320 ps in the eight-line part.
-- The eight-line part's worst hold slack at FF is 9.9 ps, 0.1 ps under the
-  10 ps that the tree stage's hold repair aims for.
+  32.0 um away (`runs/closure_4_1.rst`).
+- The `clk_core` pin drives the tap buffers of the eight banks' SRAM gates,
+  which start at the port in both parts: its capacitance in the timing views
+  is 21.5 fF, and the mean register clock arrival (294.9 and 294.2 ps at SS)
+  is about 33 ps later than in release 3.0 (`doc/integration.rst`).
 - Four mutants survive the bench without changing any port, in both parts
   (`doc/verification.rst`, Mutants and Release 4.0): `!request_sync` stuck
   at 0 in `bf_ctrl_core`, `stage_valid | hist_valid` stuck at 0 in
   `row_busy`, bank 0's next write enable stuck at 1 in `bf_transpose`, which
   only opens that bank's clock gate in write slots without a write, and the
   read gate of `REVISION` bit 6 with its address input at 0, which cannot
-  change the bit while it reads its tie-low. The bench is locked, so they
-  stay.
+  change the bit while it reads its tie-low. Release 4.1 adds only the
+  tests of its own faults, so they stay.
 - The next power lever is the row pass's flip-flops gated to beat cycles,
   about 1.1 to 1.3 mW by estimate (`runs/power_3_0.rst`); both parts meet
   the goal without it.
@@ -175,13 +190,17 @@ and unit, and `make census` does so for any build.
   steps at one clock ratio on the four-line RTL, not by a run (`make
   proof`). `TX_COUNT` does not depend on `LINES`.
 - The comparison of the final netlists with the RTL is not a full proof:
-  372 and 378 compare points rest on random runs.
+  308 and 376 compare points rest on random runs.
 - The tables must keep each channel's coarse delay from falling, or rising by
   more than one sample, from one sample time to the next
   (`doc/interface.rst`, Row pass). Outside that rule the interpolation is off
   by up to the size of the step, as specified.
 - `scan_en` is held constant in both sign-off modes, so its arcs in the shift
-  views (a 4.0 ns budget that the project sets) are not signed off.
+  views (a 4.0 ns budget that the project sets) are not signed off, and the
+  sign-off's slew check does not see its tree. `make scan-en-slew` lifts the
+  constants on the hand-off netlist at SS: the worst `SE` pin slew is 205.9 ps
+  (four-line) and 178.7 ps (eight-line) against 320 ps, and no pin of the
+  block is over the limit.
 
 ## Hand-off
 
