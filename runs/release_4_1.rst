@@ -48,6 +48,39 @@ DRC coverage
 ------------
 
 The release run checked 85 of the four-line part's 425 windows and 89 of
-the eight-line part's 442, the same draw as the record runs. The ``--seed``
-runs on the released layouts are listed below as they ended; windows not
-listed were not checked. The SRAMs are black boxes in DRC and LVS.
+the eight-line part's 442, the same draw as the record runs. Each part was
+then checked with ``--seed`` draws on a build from the same sources whose
+final DEFs equal the release run's (md5 ``8157be47`` and ``f0582ba0``), each run
+with its own folder:
+
+::
+
+    signoff run signoff/PART.toml --only drc --seed N -j 1 --out build/signoff/PART_drc_seedN
+
+All twelve runs passed, 2,600 to 2,835 s each. The windows that the release
+run and the seeds covered together were counted with
+``scripts/drc_windows.py`` from the clipped window layouts that the runs
+left (25 x 17 grid of 9.780 x 9.656 um for the four-line part, 26 x 17 of
+9.620 x 9.911 um for the eight-line part):
+
+================== ================== ==================
+Draws              Four-line windows  Eight-line windows
+================== ================== ==================
+release run        85 of 425          89 of 442
+and seed 1         143                152
+and seed 2         186                200
+and seed 3         221                239
+and seed 4         243                260
+and seed 5         261                276
+and seed 6         271                287
+================== ================== ==================
+
+All checked windows are clean. 154 windows of the four-line part and 155 of
+the eight-line part were not checked. Seeds 7 to 9 of both parts were
+started and stopped unfinished when their machine was shut down; they were
+not run again. The SRAMs are black boxes in DRC and LVS.
+
+A later build of ``a5981f3`` on another machine, from the committed files
+with an empty build folder (``make lib``, then ``make PART=PART finish
+THREADS=7``), wrote the same final DEFs (md5 ``8157be47`` and
+``f0582ba0``).

@@ -139,7 +139,7 @@ and are estimates.
 | Die area | at most 40,140 um2 (four-line), 42,142 um2 (eight-line), locked goals | 40,139 um2 | 42,141.6 um2 | record run |
 | Static IR drop | 2.5% per rail, SRAMs at 2 mW | 0.70% (VDD), 1.05% (VSS) | 0.64%, 0.66% | record run |
 | Signals on M1 to M7 | M8 and M9 power only | met | met | record run |
-| DRC, LVS | no class beyond a stock block's | clean; DRC on 242 of 425 windows (release run and seeds 1 to 4) | clean; DRC on 251 of 442 windows | release run and `--seed` runs |
+| DRC, LVS | no class beyond a stock block's | clean; DRC on 271 of 425 windows (release run and seeds 1 to 6) | clean; DRC on 287 of 442 windows | release run and `--seed` runs |
 | Power at the workload, TT | at most 48 mW (locked goal) | 42.83 mW | 46.07 mW | record run (`runs/closure_4_1.rst`) |
 | SRAM clock lead | about 60 ps over the capturing registers | 45 to 156 ps at SS, 35 to 93 ps at FF, routed | 43 to 138 ps at SS, 33 to 78 ps at FF | `make handoff` |
 | Coverage, mutants | the sign-off's bars | 100% lines, 99.6% branches; 27 of 30, 19 of 20 | 100%, 99.8%; 27 of 30, 19 of 20 | record run |
@@ -163,10 +163,10 @@ and unit, and `make census` does so for any build.
 - Timing, power and drop that involve the SRAMs rest on the kit's
   typical-only views and are estimates. The SRAMs are black boxes in DRC and
   LVS.
-- The sign-off DRC samples windows. The release run and seeds 1 to 4
-  checked 242 of the four-line part's 425 windows and 251 of the eight-line
-  part's 442, all clean; the other 183 and 191 were not checked, and seeds
-  5 to 8 were not run (`runs/release_4_0.rst`).
+- The sign-off DRC samples windows. The release run and seeds 1 to 6
+  checked 271 of the four-line part's 425 windows and 287 of the eight-line
+  part's 442, all clean; the other 154 and 155 were not checked
+  (`runs/release_4_1.rst`).
 - Spare reach: 806 (four-line) and 858 (eight-line) logic cells lie more
   than 15 um from a spare group, most of them in the rows of about 1 um
   between the transpose macro columns, where no group fits; the farthest is
