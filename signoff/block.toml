@@ -94,3 +94,9 @@ reason = "request data held from before the request level rises until the acknow
 scheme = "qualified"
 from = ["u_ctrl_core.rdata_reg", "u_ctrl_core.err_reg"]
 reason = "answer data held from before the acknowledge level rises until the request falls, through a core reset too, and taken by the control side only after the synchronized acknowledge"
+
+# set-up after a core reset alone, with no steering or table write since
+[[extra_bench]]
+top = "reset_setup_tb"
+files = ["model/bf_model.sv", "tests/reset_setup_tb.sv"]
+plusargs = ["+seed=1"]
