@@ -7,7 +7,9 @@ ports alone and checks every line beat against the reference model
 specification and the design review, without the RTL. The design is
 instantiated once, as ``dut``, with its own ``LINES``, which the bench reads
 from ``ID`` before anything else. The bench uses no DPI, reads and writes no
-files and does not look inside the design.
+files and does not look inside the design. A second bench,
+``tests/reset_setup_tb.sv``, tests the set-up after a core reset (Set-up
+bench).
 
 Testbench
 ---------
@@ -935,10 +937,76 @@ need no layout, so each holds twelve with the two of release 4.0 (revision
 ties and spare cells, Release 4.0). The eight-line configuration runs every
 fault on the eight-line build (``PART=yucca_bf_lines8``).
 
+Set-up bench
+------------
+
+A core reset alone starts the set-up of the next transmit (:doc:`interface`,
+Beat bus). The main bench writes tables and steering after every reset, so
+none of its tests shows this rule, and the main bench file is locked. The
+rule is tested by a second bench of the same top, ``tests/reset_setup_tb.sv``
+(top ``reset_setup_tb``), listed as ``[[extra_bench]]`` in
+``signoff/block.toml`` for both parts with one run, ``+seed=1``. The sign-off
+command runs it in its coverage and mutants checks, and a failing run fails
+both. Its bench check and the release bars leave it out.
+
+The bench uses the model of the main bench, the same clocks, register-port
+handshake and input timing, ``out_ready`` at 1, and BURST_LEN 16, DEPTH 64
+and ZONE_LEN 32 in every case. ``in_ready`` must be 0 in the cycle after
+every accepted beat.
+
+================ ============================================= ==============================================
+Case             Sequence                                      Checks
+================ ============================================= ==============================================
+``power_on``     both resets, then ``BURST_LEN``, ``DEPTH``,   ``in_start`` offered 64 cycles after the last
+                 ``ZONE_LEN`` and ``RUN`` only                 ``ctrl_ack`` is accepted on that edge; 64 x
+                                                               ceil(LINES/4) line beats, ``out_last`` on the
+                                                               last only
+``core_reset``   tables of zones 0 and 1, a steering set and   steering reads 0 after the reset; each
+                 a transmit; core reset; configuration and     ``in_start`` accepted where offered; every
+                 ``RUN`` only, and the same beats; every       transmit against the model; the lines after
+                 steering register written to 0, and the same  the reset equal those after the writes, and
+                 beats again                                   differ from the steered transmit's in at
+                                                               least half of the beats
+``setup_bound``  core reset with an ``in_start`` beat on       the beat is accepted within 65 cycles of the
+                 offer, ``RUN`` written as soon as the core    edge on which the core leaves reset (one cycle
+                 leaves reset                                  because ``in_ready`` is decided a cycle ahead)
+================ ============================================= ==============================================
+
+In the runs of ``0b4fed7`` (``--only lock,design,bench,coverage,mutants,faults``
+for each part) the bench passed in 0.65 s (four-line) and 0.75 s
+(eight-line) under coverage. 57 of 64 (114 of 128) line beats after the
+reset differ from those of the steering set written before it, and
+``setup_bound`` saw the beat accepted 21 cycles after the core left reset.
+The bench reaches no line or branch that the main bench misses and catches
+no mutant of the draw that the main bench lets through, so the coverage and
+mutant figures are the main bench's. On a copy of the RTL whose core leaves
+reset with no set-up pending, the main bench passes and all three cases fail,
+each with its ``in_start`` never accepted (``runs/reset_setup.rst``).
+
+The bench has these weaknesses:
+
+- ``power_on`` reads tables that were never written. Verilator starts
+  memories at 0, so the transmit is defined there. In the four-state
+  simulator the run prints ``BENCH PASS`` but exits 1, because the
+  transpose write check of ``bf_transpose`` reports the unknown words
+  1,024 times.
+- ``power_on`` and ``core_reset`` offer the beat several hundred cycles after
+  the reset, after the configuration writes, so they cannot tell a set-up
+  started by the reset from one that a configuration write might start. Only
+  ``setup_bound`` holds the 64-cycle bound, and there the ``RUN`` write, not
+  the set-up, decided when the beat was taken.
+- One seed, one configuration and one steering set. With the steering at 0
+  both beams and all lanes give the same lines, so a beam or lane mix-up
+  after the reset would not be seen.
+- The reset always comes on an idle core, and ``out_ready`` never falls.
+- Gate-level runs do not include the bench.
+
 Not covered
 -----------
 
 - Scan. ``scan_en`` and ``scan_in`` are held at 0.
+- The set-up after a core reset at a release: the release bars leave the
+  set-up bench out (Set-up bench).
 - The 16-cycle bound from an accepted beat to its transpose write cannot be
   seen at the ports. It is checked inside the RTL (Checks in the RTL), so
   gate-level runs do not check it.
@@ -1369,9 +1437,9 @@ logic are release 3.0's (Mutants): ``!request_sync`` stuck at 0 in
 Release 4.1
 -----------
 
-From release 4.1 the testbench file is no longer locked, and it gains the
-two tests of the release's faults, ``reset_answer`` and ``steer_start``
-(Runs). The model and the wrap proof stay locked. Both tests fail on the
+In release 4.1 the testbench file gains the two tests of the release's
+faults, ``reset_answer`` and ``steer_start`` (Runs), and is locked again
+with them, as the model and the wrap proof are. Both tests fail on the
 RTL of release 4.0 in both parts and pass on release 4.1's
 (``runs/closure_4_1.rst``); the two runs that hold them take 0.33 and
 0.66 s in the simulator.

@@ -42,7 +42,9 @@ with an empty build folder ran the release sign-off of both parts side by
 side: SIGNOFF PASS for both, 30 checks each with every fault (twelve), goal
 and recorded figure met, final DEFs equal to the record runs', in 31 and 33
 minutes (`runs/release_4_1.rst`). The commits after c55f5c9 change only
-documents, run records and the report target `scan-en-slew`.
+documents, run records, the report target `scan-en-slew` and the set-up
+bench `tests/reset_setup_tb.sv`, a second bench that tests the set-up after
+a core reset (`doc/verification.rst`, Set-up bench).
 
 **Release 4.0: commit f7fc9a1, four-line part SIGNOFF PASS, eight-line
 part SIGNOFF PASS** with the release bars. Release 4.0 lays out both parts again in
@@ -183,6 +185,10 @@ and unit, and `make census` does so for any build.
   read gate of `REVISION` bit 6 with its address input at 0, which cannot
   change the bit while it reads its tie-low. Release 4.1 adds only the
   tests of its own faults, so they stay.
+- The set-up after a core reset alone is tested by the set-up bench, which
+  the sign-off command runs only in its coverage and mutants checks and
+  leaves out at a release (`runs/reset_setup.rst`). The main bench file is
+  locked and none of its tests needs that set-up.
 - The next power lever is the row pass's flip-flops gated to beat cycles,
   about 1.1 to 1.3 mW by estimate (`runs/power_3_0.rst`); both parts meet
   the goal without it.
@@ -246,7 +252,8 @@ checks, which must then fail (five of them need a layout and run only with
 `--release`; three are bad copies of the RTL that the plain checks must
 stop; two, from release 4.0, remove a revision tie and resize a spare cell).
 `signoff/block.toml` says how structure, equivalence and the `rtl`
-comparison treat the spare cells and revision ties. The locked limits hold goals for the bench rate and the power for
+comparison treat the spare cells and revision ties, and lists the set-up
+bench as a second bench, which coverage and mutants run. The locked limits hold goals for the bench rate and the power for
 both parts, and the die area for the four-line part.
 
 ## Building
