@@ -981,7 +981,8 @@ The bench reaches no line or branch that the main bench misses and catches
 no mutant of the draw that the main bench lets through, so the coverage and
 mutant figures are the main bench's. On a copy of the RTL whose core leaves
 reset with no set-up pending, the main bench passes and all three cases fail,
-each with its ``in_start`` never accepted (``runs/reset_setup.rst``).
+each with its ``in_start`` never accepted. The sign-off of both parts on
+``0b4fed7`` ended SIGNOFF PASS (``runs/reset_setup.rst``).
 
 The bench has these weaknesses:
 

@@ -59,6 +59,23 @@ On the good RTL the set-up bench adds no covered line or branch and no
 caught mutant: the sign-off command gives the same figures for the main
 bench alone, so ``runs/signoff.csv`` is unchanged.
 
+Sign-off
+--------
+
+Both parts were laid out again from the committed files on this machine
+(``make lib``, then ``make PART=... finish THREADS=7``), which wrote the final
+DEFs of release 4.1 (md5 8157be47 and f0582ba0). ``make signoff-yucca_bf
+THREADS=7`` and ``make signoff-yucca_bf_lines8 THREADS=7`` then ran side by
+side on ``0b4fed7``, without the release bars::
+
+    SIGNOFF PASS yucca_bf: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS yucca_bf_lines8: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Each passed ``record`` with 24 of 24 figures, ``goals`` 3 of 3 and the seven
+faults that need no layout, in 50 and 52 minutes of sign-off. Setup slack
+at SS is +36.8 and +30.6 ps, hold slack at FF +11.0 and +10.8 ps, and power
+42.83 and 46.07 mW, the figures of release 4.1.
+
 Four-state simulator
 --------------------
 

@@ -30,3 +30,4 @@ closure_4_0,2026-12-21,fbc9856,signoff,35.4,0.0,10.6,1,0,13051.7,"make part-sign
 release_4_0,2026-12-21,f7fc9a1,signoff,35.4,0.0,10.6,1,0,13051.7,"Release 4.0 from a fresh clone with an empty build and the release bars, both parts side by side (make signoff-PART SIGNOFF_FLAGS=--release): SIGNOFF PASS, 30 checks each, faults 12 of 12 (removed_revision_tie and resized_spare included), goals 3 of 3, record 24 of 24; 71 and 77 min; final DEFs 28accb70 and bfb1bfbe equal to the record runs'. Four-line figures (eight-line +31.7 ps, +9.9 ps, 45.90 mW). DRC on 242 of 425 and 251 of 442 windows with seeds 1 to 4, all clean; seeds 5 to 8 not run."
 closure_4_1,2026-12-22,8dc00e9,signoff,36.8,0.0,11.0,18,0,13060.4,"Release 4.1 layouts (answer held through a core reset, steering hold-off from E+2) by the release 4.0 flow, make part-signoff SIGNOFF_FLAGS=--record for both parts side by side: SIGNOFF PASS, 29 checks each. Four-line figures (eight-line: +30.6 ps setup, +10.8 ps hold, 46.07 mW, drop 0.66%, 14023.3 um2); four-line power 42.83 mW, drop 1.05% (VSS). Tests reset_answer and steer_start fail on the release 4.0 RTL and pass (runs/closure_4_1.rst)."
 release_4_1,2026-12-22,c55f5c9,signoff,36.8,0.0,11.0,18,0,13060.4,"Release 4.1 from a fresh clone with an empty build and the release bars, both parts side by side (make signoff-PART SIGNOFF_FLAGS=--release): SIGNOFF PASS, 30 checks each, faults 12 of 12, goals 3 of 3, record 24 of 24; 1,861 and 1,995 s; final DEFs 8157be47 and f0582ba0 equal to the record runs'. Four-line figures (eight-line +30.6 ps, +10.8 ps, 46.07 mW). DRC on 85 of 425 and 89 of 442 windows in the release run; --seed runs in runs/release_4_1.rst."
+reset_setup,2026-12-23,0b4fed7,signoff,36.8,0.0,11.0,18,0,13060.4,"Set-up bench tests/reset_setup_tb.sv added as a second bench; layouts rebuilt from committed files (final DEFs 8157be47 and f0582ba0, release 4.1's). make signoff-PART THREADS=7 for both parts side by side, without the release bars: SIGNOFF PASS, 30 checks each, faults 7 of 7 without a layout, goals 3 of 3, record 24 of 24. Four-line figures (eight-line +30.6 ps, +10.8 ps, 46.07 mW). The bench fails on a copy whose core leaves reset with no set-up pending (runs/reset_setup.rst)."

@@ -44,7 +44,9 @@ and recorded figure met, final DEFs equal to the record runs', in 31 and 33
 minutes (`runs/release_4_1.rst`). The commits after c55f5c9 change only
 documents, run records, the report target `scan-en-slew` and the set-up
 bench `tests/reset_setup_tb.sv`, a second bench that tests the set-up after
-a core reset (`doc/verification.rst`, Set-up bench).
+a core reset (`doc/verification.rst`, Set-up bench). The sign-off of both
+parts on 0b4fed7, which adds that bench, ended SIGNOFF PASS without the
+release bars, with the figures of release 4.1 (`runs/reset_setup.rst`).
 
 **Release 4.0: commit f7fc9a1, four-line part SIGNOFF PASS, eight-line
 part SIGNOFF PASS** with the release bars. Release 4.0 lays out both parts again in
