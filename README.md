@@ -190,7 +190,10 @@ and unit, and `make census` does so for any build.
 - The set-up after a core reset alone is tested by the set-up bench, which
   the sign-off command runs only in its coverage and mutants checks and
   leaves out at a release (`runs/reset_setup.rst`). The main bench file is
-  locked and none of its tests needs that set-up.
+  locked and none of its tests needs that set-up. In the four-state
+  simulator the bench's power-on transmit reads tables that were never
+  written, and the RTL's transpose check reports the unknown values, so the
+  bench is run in Verilator only.
 - The next power lever is the row pass's flip-flops gated to beat cycles,
   about 1.1 to 1.3 mW by estimate (`runs/power_3_0.rst`); both parts meet
   the goal without it.
