@@ -76,6 +76,11 @@ faults that need no layout, in 50 and 52 minutes of sign-off. Setup slack
 at SS is +36.8 and +30.6 ps, hold slack at FF +11.0 and +10.8 ps, and power
 42.83 and 46.07 mW, the figures of release 4.1.
 
+``.ci/run`` in a fresh clone of ``a6e8ecb`` with an empty ``HOME`` exited 0
+in 1,055 s. Its coverage and mutants checks run the set-up bench for the
+four-line part (BENCH PASS, 0.36 s); for the eight-line part CI runs the
+main bench alone.
+
 Four-state simulator
 --------------------
 
